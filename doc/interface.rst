@@ -275,9 +275,14 @@ The previous counters of a window are the current counters of the window before 
 after ``slice_rst_n`` and the first window after a memory test are coded against zero, and the word in
 which that window begins carries ``rec_restart`` and ``rec_zero_ref``.
 
+An end-of-window code that straddles two words counts in ``rec_eow_count`` of the word that holds
+its last bit.
+
 A flush pads the packer's partial word with zeros up to the word boundary and presents it. The next
 word after a flush, a slice reset or a memory test carries ``rec_restart``. A flush with no bits in the
-packer presents no word. The slice accepts a flush only after the last transfer of a window.
+packer presents no word. The top sends a flush only after the last transfer of a window, so a restart
+without a zero reference always continues with the next window. ``rec_zero_ref`` is 0 whenever
+``rec_restart`` is 0.
 
 Slice links
 -----------
@@ -305,8 +310,11 @@ beat. Slot 0 is filled first, so ``pk_keep`` is never 2'b10. Each slice's words 
 how the slices' words interleave is free. A receiver splits the stream by ``pk_slice`` and parses each
 slice's record words as one bit stream, using ``pk_header`` to tell headers from records.
 
+While ``pk_valid`` is 0, ``pk_keep``, ``pk_slice``, ``pk_header`` and ``pk_data`` are 0. In an empty
+slot 1, ``pk_slice[3:2]`` and ``pk_header[1]`` are 0 as well.
+
 The merge puts a window header into a slice's slot just before each word that carries
-``rec_restart`` or a nonzero ``rec_eow_count``, so the header comes in an earlier slot of the same beat
+``rec_restart`` or a nonzero ``rec_eow_count``, and nowhere else, so the header comes in an earlier slot of the same beat
 or in an earlier beat, with no other word of that slice between them. The first word after
 ``core_rst_n`` always carries ``rec_restart``.
 
@@ -328,7 +336,8 @@ or in an earlier beat, with no other word of that slice between them. The first 
        code received before it are padding or belong to an aborted window, and are discarded.
    * - [19]
      - zero_ref
-     - With restart: the window that begins at bit 0 of the next word is coded against zero.
+     - With restart: the window that begins at bit 0 of the next word is coded against zero. 0
+       without restart.
    * - [22:20]
      - eow_count
      - End-of-window codes that end in the next word.
@@ -341,7 +350,8 @@ or in an earlier beat, with no other word of that slice between them. The first 
 
 With a restart, ``window`` is the number that the top gave that window of the counter stream when it
 started delivering it to the slice. Otherwise it is the previous header's ``window`` plus the
-``eow_count`` of every word of that slice since, so windows ``window`` to ``window + eow_count - 1``
+``eow_count`` of every word of that slice since, counting the word that followed the previous
+header, so windows ``window`` to ``window + eow_count - 1``
 end in the next word.
 
 Register port
@@ -428,7 +438,8 @@ Where requests meet
      - The bit is written. The stream starts after the test ends.
    * - ``POWER`` bit set while not idle
      - The write takes effect, and ``ERROR.power_not_idle`` is set. Words in flight in that slice
-       are lost.
+       are lost. A slice clamped this way without a slice reset gives an undefined record stream
+       until its next slice reset.
    * - ``POWER`` change of a slice under test
      - The slice counts as failed.
    * - Slice reset while words of that slice wait in its FIFO
@@ -436,7 +447,8 @@ Where requests meet
    * - Counter beat and enable clear in the same cycle
      - The beat is accepted if ``cnt_ready`` was 1. The stream stops at the end of its window.
    * - Words of several slices ready in one beat
-     - Round robin from the slice after the one served last. The order between slices is free.
+     - Round robin from the slice after the one served last. The order between slices is free, and
+       a receiver or testbench must not depend on it.
 
 Pin order
 ---------
