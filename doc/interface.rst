@@ -54,8 +54,10 @@ A reset of one domain acts as follows.
   counter stream starts, so the slice's net count always matches the stream. Its first window is
   coded against zero. Words already in the slice's record FIFO are kept.
 
-No port accepts a transfer while the logic behind it is in reset. ``cnt_ready``, ``cin_ready`` and
-``reg_ack`` are 0 during a reset and in the first cycle after it.
+No port accepts a transfer while the logic behind it is in reset. ``cnt_ready`` and ``reg_ack`` are 0
+during a reset and in the first cycle after it. ``cin_ready`` is 0 from the first edge of a slice
+reset to the end of the first cycle after it, and the slice ignores ``cin_valid`` in any cycle that
+does not follow a cycle with ``cin_ready`` at 1.
 
 Top-level ports
 ---------------
