@@ -392,7 +392,7 @@ edge. Unmapped addresses read 0 and ignore writes. Bits not listed read 0 and ig
    * - 0x000C
      - ``STATUS``
      - read
-     - 0x0000F001
+     - 0x0000FF01
      - [0] ``idle``. [1] ``running``: the enable is in effect. [2] ``bist_busy``. [7:4] slice
        idle (``rec_idle`` after the clamp). [11:8] queue empty. [15:12] FIFO empty. [31:16] number
        of the window that the next accepted beat belongs to
