@@ -1,0 +1,20 @@
+# Top constraints for the flow
+
+# Find the shared files, also from the copy that ORFS reads in its results folder
+set constraints_dir [file dirname [info script]]
+if {![file exists [file join $constraints_dir tcc_top_clocks.sdc]]} {
+  set constraints_dir [file dirname $::env(SDC_FILE)]
+}
+
+# Time functional clocks with scan_en and test_mode free, so shift paths also get hold repair
+set core_period 889
+set reg_period 10000
+source [file join $constraints_dir tcc_top_clocks.sdc]
+source [file join $constraints_dir tcc_top_ports.sdc]
+source [file join $constraints_dir tcc_top_crossings.sdc]
+source [file join $constraints_dir tcc_top_scan_idle.sdc]
+
+# The test pins change only on the tester's 10 ns cycle, and every sign-off mode holds them by
+# case analysis. Leave their setup untimed so that the flow builds no fast tree for them; hold
+# stays timed.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
