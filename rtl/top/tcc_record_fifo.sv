@@ -1,0 +1,271 @@
+// Record FIFO
+
+module tcc_record_fifo (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         link,
+
+  input  logic         rec_valid,
+  input  logic [127:0] rec_data,
+  input  logic [2:0]   rec_eow_count,
+  input  logic         rec_restart,
+  input  logic         rec_zero_ref,
+  output logic [6:0]   rec_space,
+
+  input  logic         restart_recorded,
+  output logic         restart_written,
+
+  output logic         head_valid,
+  output logic [127:0] head_data,
+  output logic [2:0]   head_eow_count,
+  output logic         head_restart,
+  output logic         head_zero_ref,
+  output logic         head_resync,
+  output logic         second_valid,
+  output logic [127:0] second_data,
+  output logic [2:0]   second_eow_count,
+  output logic         second_restart,
+  input  logic [1:0]   head_take,
+  output logic         empty,
+
+  input  logic         bist_active,
+  input  logic         bist_clear,
+  input  logic         bist_write,
+  input  logic [5:0]   bist_write_address,
+  input  logic [1:0]   bist_write_pattern,
+  input  logic         bist_read,
+  input  logic [5:0]   bist_read_address,
+  input  logic         bist_check,
+  input  logic [1:0]   bist_check_pattern,
+  output logic         bist_fail
+);
+
+  localparam int FLAGS = 6;
+  localparam int SLOTS = 5;
+  localparam int SLOT_BITS = 3;
+  localparam int OCCUPANCY_BITS = 3;
+
+  logic             word_in;
+  logic             valid_q;
+  logic [127:0]     data_q;
+  logic [2:0]       eow_q;
+  logic             restart_q;
+  logic             zero_ref_q;
+  logic             tag;
+  logic [5:0]       write_pointer;
+  logic [5:0]       read_pointer;
+  logic [6:0]       free;
+  logic [6:0]       free_next;
+  logic [6:0]       free_kept;
+  logic [6:0]       free_taken;
+  logic [6:0]       unread;
+  logic             read_start;
+  logic             in_flight;
+  logic [FLAGS-1:0] flag_array [0:63];
+  logic [FLAGS-1:0] flight_flags;
+  logic [FLAGS-1:0] flag_read;
+  logic [OCCUPANCY_BITS-1:0] occupancy;
+  logic [OCCUPANCY_BITS-1:0] occupancy_taken;
+  logic [SLOT_BITS-1:0] head_index;
+  logic [SLOT_BITS-1:0] head_next;
+  logic [SLOT_BITS-1:0] head_after_two;
+  logic [SLOT_BITS-1:0] tail_index;
+  logic [127:0]     slot_data [0:SLOTS-1];
+  logic [FLAGS-1:0] slot_flags [0:SLOTS-1];
+  logic [FLAGS+127:0] head_word;
+  logic [FLAGS+127:0] second_word;
+  logic [127:0]     read_data;
+  logic             ram_read;
+  logic [5:0]       ram_read_address;
+  logic             ram_write;
+  logic [5:0]       ram_write_address;
+  logic [127:0]     ram_write_data;
+  logic [127:0]     expected;
+
+  // Register the clamped slice outputs at the boundary. A word that finds
+  // no free entry is dropped, so that a faulty slice cannot wrap the count.
+  assign word_in = rec_valid && link && (free != 7'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+      data_q <= '0;
+      eow_q <= '0;
+      restart_q <= 1'b0;
+      zero_ref_q <= 1'b0;
+    end else begin
+      valid_q <= word_in;
+      data_q <= rec_data;
+      eow_q <= rec_eow_count;
+      restart_q <= rec_restart;
+      zero_ref_q <= rec_zero_ref;
+    end
+  end
+
+  // Tag the restart word whose window number waits in the distributor
+  assign restart_written = valid_q && restart_q;
+  assign tag = restart_written && restart_recorded;
+
+  // Count free entries, including the word presented in the last cycle.
+  // Both sums come from flops, so the slice's valid only selects one.
+  assign read_start = (unread != 7'd0) && ((occupancy + OCCUPANCY_BITS'(in_flight)) < OCCUPANCY_BITS'(SLOTS)) && !bist_active;
+  assign free_kept = free + {6'd0, read_start};
+  assign free_taken = free_kept - 7'd1;
+  assign free_next = word_in ? free_taken : free_kept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free <= 7'd64;
+      rec_space <= 7'd0;
+    end else begin
+      free <= free_next;
+      rec_space <= link ? free_next : 7'd0;
+    end
+  end
+
+  // Advance the write pointer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else if (valid_q) begin
+      write_pointer <= write_pointer + 6'd1;
+    end
+  end
+
+  for (genvar e = 0; e < 64; e++) begin : g_flag
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        flag_array[e] <= '0;
+      end else if (valid_q && (write_pointer == 6'(e))) begin
+        flag_array[e] <= {tag, zero_ref_q, restart_q, eow_q};
+      end
+    end
+  end
+
+  // Read the flags of the word being read through a one-hot AND-OR tree
+  always_comb begin
+    flag_read = '0;
+    for (int e = 0; e < 64; e++) begin
+      flag_read = flag_read | (flag_array[e] & {FLAGS{read_pointer == 6'(e)}});
+    end
+  end
+
+  // Read ahead into the head slots. A read starts from registered counts
+  // alone, so two slots carry the read latency at one word a cycle. The other
+  // three bridge beats in which the merge served other slices, because the
+  // macro cannot read faster than one word a cycle to win them back.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      unread <= '0;
+      in_flight <= 1'b0;
+      flight_flags <= '0;
+    end else begin
+      if (read_start) begin
+        read_pointer <= read_pointer + 6'd1;
+      end
+      unread <= unread + {6'd0, valid_q} - {6'd0, read_start};
+      in_flight <= read_start;
+      flight_flags <= flag_read;
+    end
+  end
+
+  // Keep the head slots as a ring. The merge takes up to two words a beat,
+  // so that a slice can catch up after a beat in which other slices had the
+  // slots, and a take moves only the head index.
+  assign occupancy_taken = occupancy - OCCUPANCY_BITS'(head_take);
+  assign head_next = (head_index == SLOT_BITS'(SLOTS - 1)) ? '0 : head_index + SLOT_BITS'(1);
+  assign head_after_two = (head_next == SLOT_BITS'(SLOTS - 1)) ? '0 : head_next + SLOT_BITS'(1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupancy <= '0;
+      head_index <= '0;
+      tail_index <= '0;
+    end else begin
+      occupancy <= occupancy_taken + OCCUPANCY_BITS'(in_flight);
+      if (head_take == 2'd1) begin
+        head_index <= head_next;
+      end else if (head_take == 2'd2) begin
+        head_index <= head_after_two;
+      end
+      if (in_flight) begin
+        tail_index <= (tail_index == SLOT_BITS'(SLOTS - 1)) ? '0 : tail_index + SLOT_BITS'(1);
+      end
+    end
+  end
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_data[i] <= '0;
+        slot_flags[i] <= '0;
+      end else if (in_flight && (tail_index == SLOT_BITS'(i))) begin
+        slot_data[i] <= read_data;
+        slot_flags[i] <= flight_flags;
+      end
+    end
+  end
+
+  // Read the head and the word behind it through one-hot AND-OR trees
+  always_comb begin
+    head_word = '0;
+    second_word = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      head_word = head_word | ({slot_flags[i], slot_data[i]} & {(FLAGS+128){head_index == SLOT_BITS'(i)}});
+      second_word = second_word | ({slot_flags[i], slot_data[i]} & {(FLAGS+128){head_next == SLOT_BITS'(i)}});
+    end
+  end
+
+  assign head_valid = (occupancy != '0);
+  assign head_data = head_word[127:0];
+  assign head_eow_count = head_word[130:128];
+  assign head_restart = head_word[131];
+  assign head_zero_ref = head_word[132];
+  assign head_resync = head_word[133];
+  assign second_valid = (occupancy > OCCUPANCY_BITS'(1));
+  assign second_data = second_word[127:0];
+  assign second_eow_count = second_word[130:128];
+  assign second_restart = second_word[131];
+
+  assign empty = !valid_q && (unread == 7'd0) && !in_flight && (occupancy == '0);
+
+  // Hand the macros to the memory test while it runs
+  assign ram_read = bist_active ? bist_read : read_start;
+  assign ram_read_address = bist_active ? bist_read_address : read_pointer;
+  assign ram_write = bist_active ? bist_write : valid_q;
+  assign ram_write_address = bist_active ? bist_write_address : write_pointer;
+  assign ram_write_data = bist_active ? {64{bist_write_pattern}} : data_q;
+
+  tcc_fifo_ram u_ram_low (
+    .clk           (clk),
+    .read_enable   (ram_read),
+    .read_address  (ram_read_address),
+    .read_data     (read_data[63:0]),
+    .write_enable  (ram_write),
+    .write_address (ram_write_address),
+    .write_data    (ram_write_data[63:0])
+  );
+
+  tcc_fifo_ram u_ram_high (
+    .clk           (clk),
+    .read_enable   (ram_read),
+    .read_address  (ram_read_address),
+    .read_data     (read_data[127:64]),
+    .write_enable  (ram_write),
+    .write_address (ram_write_address),
+    .write_data    (ram_write_data[127:64])
+  );
+
+  // Compare read data against the background a cycle after the read
+  assign expected = {64{bist_check_pattern}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_clear) begin
+      bist_fail <= 1'b0;
+    end else if (bist_check && (read_data != expected)) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+endmodule
