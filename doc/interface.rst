@@ -37,6 +37,10 @@ Clocks and resets
      - slice
      - Slice reset, synchronous to ``core_clk``. Driven by the top from a flop.
 
+``core_rst_n`` and ``reg_rst_n`` must each stay low for at least two cycles of their clock, and the
+clock must run during the reset, because the reset synchronizer releases the logic two edges after
+the pin and the queue storage is cleared by the edges that pass while the reset is held.
+
 A reset of one domain acts as follows.
 
 * ``core_rst_n`` resets every register on ``core_clk`` in the top, including the register file, so
