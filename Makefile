@@ -1,0 +1,127 @@
+# Ophicleide-TCC build
+
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR ?= $(CURDIR)/build
+OPENROAD ?= openroad
+
+# Yosys's abc hangs where TMPDIR is long
+export TMPDIR := /tmp
+
+.PHONY: all
+all: slice-place
+
+FORCE:
+
+.DELETE_ON_ERROR:
+
+# ---------------------------------------------------------------------------
+# Slice partition (tcc_slice)
+
+SLICE_DIR := $(BUILD_DIR)/tcc_slice
+SLICE_CONFIG := $(CURDIR)/flow/tcc_slice/config.mk
+SLICE_SETTINGS := $(CURDIR)/flow/tcc_slice/settings.tcl
+SLICE_SDC ?= $(CURDIR)/constraints/tcc_slice_flow.sdc
+SLICE_SDC_FILES := $(sort $(SLICE_SDC) $(wildcard $(CURDIR)/constraints/tcc_slice_*.sdc))
+SLICE_RTL ?= $(sort $(wildcard $(CURDIR)/rtl/common/*.sv)) $(sort $(wildcard $(CURDIR)/rtl/slice/*.sv))
+
+# DFFHQx4 has no scan twin, so synthesis must map to DFFHQN.
+# The platform sets this list with '=', so it is given on make's command line.
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_DIR)/orfs FLOW_VARIANT=base \
+  NUM_CORES=$(NUM_CORES) SLICE_RTL="$(SLICE_RTL)" SDC_FILE=$(SLICE_SDC) \
+  DONT_USE_CELLS="$(SLICE_DONT_USE)"
+SLICE_ORFS_RESULTS := $(SLICE_DIR)/orfs/results/asap7/tcc_slice/base
+SLICE_ORFS_OBJECTS := $(SLICE_DIR)/orfs/objects/asap7/tcc_slice/base
+
+SLICE_ENV = LEVEL_DIR=$(SLICE_DIR) FLOW_VARS=$(SLICE_DIR)/orfs_vars.tcl \
+  LEVEL_SETTINGS=$(SLICE_SETTINGS) FLOW_SDC=$(SLICE_SDC) NUM_CORES=$(NUM_CORES) \
+  DESIGN_NAME=tcc_slice PICTURE=$(CURDIR)/runs/tcc_slice_place.png
+SLICE_RUN = mkdir -p $(SLICE_DIR)/logs $(SLICE_DIR)/reports && \
+  $(SLICE_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES)
+
+# Common scripts; a stage's stamp names those that it sources
+COMMON := $(CURDIR)/flow/common
+COMMON_TCL := $(sort $(wildcard $(COMMON)/*.tcl))
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-check slice-picture
+slice-synth: $(SLICE_DIR)/synth.v
+slice-floorplan: $(SLICE_DIR)/floorplan.odb
+slice-pdn: $(SLICE_DIR)/pdn.odb
+slice-global-place: $(SLICE_DIR)/global_place.odb
+slice-place: $(SLICE_DIR)/placed.odb
+
+# Synthesis through ORFS, then the cell count
+$(SLICE_DIR)/synth.hash: FORCE
+	@flow/scripts/stamp.sh $@ $(SLICE_RTL) $(SLICE_SDC_FILES) $(SLICE_CONFIG) \
+	  flow/scripts/synth.tcl flow/scripts/count_cells.tcl $(COMMON)/libraries.tcl "$(SLICE_DONT_USE)"
+
+$(SLICE_DIR)/synth.v: $(SLICE_DIR)/synth.hash
+	rm -rf $(SLICE_DIR)/orfs
+	$(SLICE_ORFS) synth
+	$(SLICE_ORFS) vars
+	cp $(SLICE_ORFS_OBJECTS)/vars.tcl $(SLICE_DIR)/orfs_vars.tcl
+	cp $(SLICE_ORFS_RESULTS)/1_2_yosys.v $@
+	$(SLICE_RUN) -log $(SLICE_DIR)/logs/count_cells.log flow/scripts/count_cells.tcl
+
+# Floorplan, power grid and placement in the flow's own scripts
+$(SLICE_DIR)/floorplan.hash: $(SLICE_DIR)/synth.v FORCE
+	@flow/scripts/stamp.sh $@ $(SLICE_DIR)/synth.v $(SLICE_DIR)/orfs_vars.tcl $(SLICE_SDC_FILES) \
+	  $(SLICE_SETTINGS) $(addprefix $(COMMON)/,libraries.tcl constraints.tcl scan.tcl pins.tcl) \
+	  flow/tcc_slice/floorplan.tcl
+
+$(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/floorplan.hash
+	$(SLICE_RUN) -log $(SLICE_DIR)/logs/floorplan.log flow/tcc_slice/floorplan.tcl
+
+$(SLICE_DIR)/pdn.hash: $(SLICE_DIR)/floorplan.odb FORCE
+	@flow/scripts/stamp.sh $@ $(SLICE_DIR)/floorplan.odb $(SLICE_SETTINGS) \
+	  $(addprefix $(COMMON)/,libraries.tcl supply.tcl) flow/tcc_slice/pdn.tcl
+
+$(SLICE_DIR)/pdn.odb: $(SLICE_DIR)/pdn.hash
+	$(SLICE_RUN) -log $(SLICE_DIR)/logs/pdn.log flow/tcc_slice/pdn.tcl
+
+$(SLICE_DIR)/global_place.hash: $(SLICE_DIR)/pdn.odb FORCE
+	@flow/scripts/stamp.sh $@ $(SLICE_DIR)/pdn.odb $(SLICE_SDC_FILES) $(SLICE_SETTINGS) \
+	  $(addprefix $(COMMON)/,libraries.tcl constraints.tcl reports.tcl) \
+	  flow/tcc_slice/global_place.tcl
+
+$(SLICE_DIR)/global_place.odb: $(SLICE_DIR)/global_place.hash
+	$(SLICE_RUN) -log $(SLICE_DIR)/logs/global_place.log flow/tcc_slice/global_place.tcl
+
+$(SLICE_DIR)/place.hash: $(SLICE_DIR)/global_place.odb FORCE
+	@flow/scripts/stamp.sh $@ $(SLICE_DIR)/global_place.odb $(SLICE_SDC_FILES) $(SLICE_SETTINGS) \
+	  $(addprefix $(COMMON)/,libraries.tcl constraints.tcl scan.tcl supply.tcl reports.tcl) \
+	  flow/tcc_slice/place.tcl
+
+$(SLICE_DIR)/placed.odb: $(SLICE_DIR)/place.hash
+	$(SLICE_RUN) -log $(SLICE_DIR)/logs/place.log flow/tcc_slice/place.tcl
+
+# Checks of the placed slice: constraints, macros and supply, then the
+# floorplan and scan targets
+.PHONY: slice-check-placed slice-check-floorplan
+slice-check: slice-check-placed slice-check-floorplan
+slice-check-placed: $(SLICE_DIR)/placed.odb
+	$(SLICE_RUN) -log $(SLICE_DIR)/logs/check_placed.log flow/scripts/check_placed.tcl
+slice-check-floorplan: $(SLICE_DIR)/placed.odb
+	$(SLICE_RUN) -log $(SLICE_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# Global-route congestion of the placed slice, without saving the routes
+.PHONY: slice-congestion
+slice-congestion: $(SLICE_DIR)/placed.odb
+	$(SLICE_RUN) -log $(SLICE_DIR)/logs/congestion.log flow/scripts/congestion.tcl
+
+# Layout picture of the placed slice
+slice-picture: $(SLICE_DIR)/placed.odb
+	$(SLICE_RUN) -log $(SLICE_DIR)/logs/picture.log flow/scripts/picture.tcl
+
+# Later stages are not written yet
+.PHONY: slice-cts slice-route slice-final
+slice-cts slice-route slice-final:
+	@echo "$@: this stage has no script yet" >&2
+	@false
+
+.PHONY: clean-slice
+clean-slice:
+	rm -rf $(SLICE_DIR)

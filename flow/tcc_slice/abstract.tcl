@@ -1,0 +1,70 @@
+# Slice views for the top
+
+# Read the settings that ORFS resolved for the slice
+source $::env(FLOW_VARS)
+source $::env(PLATFORM_TCL)
+set_thread_count $::env(NUM_CORES)
+
+# Load one corner only. With several corners in one session the fast view
+# gets the slow corner's clock-to-output, which hides hold misses at the top.
+set corner $::env(VIEW_CORNER)
+set corner_libs [dict create slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES]
+if { ![dict exists $corner_libs $corner] } {
+  utl::error FLW 760 "Unknown view corner $corner, expected slow, typical or fast."
+}
+set source_db $::env(VIEW_SOURCE)
+utl::info FLW 761 "Views: corner $corner from [file tail $source_db]"
+
+read_db $source_db
+foreach lib [concat $::env([dict get $corner_libs $corner]) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $lib
+}
+
+# Read the flow SDC without port drivers, because write_timing_model would
+# count the clock port's driving cell into every arc (about 25 ps).
+# A database from before the clock tree is timed with ideal clocks.
+set stage [file rootname [file tail $source_db]]
+set ::clock_tree_built [expr { $stage ni {floorplan pdn placed} }]
+set ::no_port_drivers 1
+read_sdc $::env(FLOW_SDC)
+source $::env(SET_RC_TCL)
+
+# Write the arcs without OCV derates, because the top's SDC derates the
+# block's arcs as cell delays and would count them twice. The RAMs keep
+# the part of their 10 % derate that the top's 5 % does not cover.
+unset_timing_derate
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macro_masters [[$inst getMaster] getName]
+  }
+}
+foreach master [lsort -unique $macro_masters] {
+  set_timing_derate -early -cell_delay [expr { 0.90 / 0.95 }] [get_lib_cells */$master]
+  set_timing_derate -late -cell_delay [expr { 1.10 / 1.05 }] [get_lib_cells */$master]
+}
+
+# Take wires from the extracted parasitics where the slice flow wrote them
+set spef $::env(LEVEL_DIR)/final_$corner.spef
+if { $::clock_tree_built && [file exists $spef] } {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+
+# Keep the source latency out of the model, the top gives its own
+set_clock_latency -source 0 [all_clocks]
+report_checks -path_delay max -group_path_count 3 -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+
+# Write the timing view of this corner
+set lib_file $::env(LEVEL_DIR)/tcc_slice_$corner.lib
+write_timing_model -library_name tcc_slice_$corner -cell_name tcc_slice $lib_file
+utl::info FLW 762 "Views: wrote $lib_file"
+
+# Write the layout view once, with the slow corner
+if { $corner eq "slow" } {
+  set lef_file $::env(LEVEL_DIR)/tcc_slice.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+  utl::info FLW 763 "Views: wrote $lef_file"
+}

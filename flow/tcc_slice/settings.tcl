@@ -1,0 +1,22 @@
+# Slice settings of the flow's own stages
+
+# Floorplan
+set ::env(CORE_UTILIZATION) 48
+set ::env(CORE_ASPECT_RATIO) 1.4
+set ::env(CORE_MARGIN) 2.16
+set ::env(SLICE_RAM_MASTER) fakeram_256x64
+set ::env(SLICE_RAM_PATTERN) {set[^0-9]*([01]).*bank[^0-9]*([01]).*half[^0-9]*([01])}
+set ::env(MACRO_CHANNEL) 4.32
+set ::env(MACRO_HALO) 2.16
+set ::env(IO_PLACER_V) M5
+
+# Power grid
+set ::env(SUPPLY_NETS) {VDD_SW VSS}
+
+# Placement
+set ::env(PLACE_DENSITY) 0.60
+set ::env(TNS_END_PERCENT) 100
+
+# Routing
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) M6
