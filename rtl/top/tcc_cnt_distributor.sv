@@ -159,17 +159,20 @@ module tcc_cnt_distributor (
     logic [4:0]   count_kept;
     logic [3:0]   read_advanced;
 
-    assign discard = slice_reset[s];
-
-    // Copy the accept bit and its position near the queue
+    // Copy the accept bit, its position and the slice's reset bit near the queue
+    // The reset bit is registered here because the room check of this queue feeds the
+    // ready flop at the center, and the register file sits at the west end of the strip.
+    // The queue then follows a POWER write one cycle late, in step with slice_rst_n.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        discard <= 1'b1;
         accept_local <= 1'b0;
         first_local <= 1'b0;
         last_local <= 1'b0;
         running_local <= 1'b0;
         window_local <= '0;
       end else begin
+        discard <= slice_reset[s];
         accept_local <= accept_q;
         first_local <= first_q;
         last_local <= last_q;
