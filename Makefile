@@ -125,3 +125,6 @@ slice-cts slice-route slice-final:
 .PHONY: clean-slice
 clean-slice:
 	rm -rf $(SLICE_DIR)
+
+# Top level (tcc_top)
+include flow/tcc_top/top.mk

@@ -60,6 +60,36 @@ report_checks -path_delay min -group_path_count 3 -digits 1
 # Write the timing view of this corner
 set lib_file $::env(LEVEL_DIR)/tcc_slice_$corner.lib
 write_timing_model -library_name tcc_slice_$corner -cell_name tcc_slice $lib_file
+
+# Drop the clock tree arcs from a view of a slice without a tree. The model
+# writer takes them from the untreed clock net (over 1 ns), and the top then
+# moves every output arc that much earlier, although the arcs already count
+# from the ideal edge.
+if { !$::clock_tree_built } {
+  set lines [split [read [open $lib_file]] "\n"]
+  set kept {}
+  set group {}
+  set depth 0
+  foreach line $lines {
+    if { $depth == 0 && [string trim $line] eq "timing() \{" } {
+      set group [list $line]
+      set depth 1
+      continue
+    }
+    if { $depth > 0 } {
+      lappend group $line
+      incr depth [expr { [regexp -all {\{} $line] - [regexp -all {\}} $line] }]
+      if { $depth == 0 && ![string match *_clock_tree_path* [join $group]] } {
+        lappend kept {*}$group
+      }
+      continue
+    }
+    lappend kept $line
+  }
+  set channel [open $lib_file w]
+  puts -nonewline $channel [join $kept "\n"]
+  close $channel
+}
 utl::info FLW 762 "Views: wrote $lib_file"
 
 # Write the layout view once, with the slow corner

@@ -1,0 +1,54 @@
+# Top settings of the flow's own stages
+
+# Floorplan
+set ::env(SLICE_MASTER) tcc_slice
+set ::env(FIFO_MASTER) fakeregfile_64x64
+set ::env(SLICE_CHANNEL) 10.08
+set ::env(DIE_EDGE) 4.32
+set ::env(STRIP_HEIGHT) 52.0
+set ::env(CORE_MARGIN) 2.16
+set ::env(MACRO_HALO) 2.16
+set ::env(FIFO_GAP) 1.08
+set ::env(FIFO_CLEARANCE) 8.64
+set ::env(CENTRE_PIN_HALF_WIDTH) 30.0
+set ::env(IO_PLACER_H) M4
+set ::env(IO_PLACER_V) M5
+
+# Power grid
+# The deck wants 45 nm between V6 cuts and the GDS check wider V8 arrays than
+# pdngen's defaults. Two M8 stripes fit each gap between the slices' M6 pin
+# pairs only below 1 um, where the wide-metal spacing does not apply.
+set ::env(SUPPLY_NETS) {VDD VDD_SW VSS}
+set ::env(PDN_CUT_PITCH_M6_M7) 0.078
+set ::env(PDN_CUT_PITCH_M8_M9) 0.114
+set ::env(CHANNEL_OVERLAP) 3.24
+# The strip's M5 pairs stand twice as dense as the slice's, because the top
+# draws its current from the rails of a strip only 52 um tall.
+set ::env(PDN_M5_PITCH) 2.7
+set ::env(PDN_M8_WIDTH) 1.6
+set ::env(PDN_M8_SPACING) 1.0
+set ::env(PDN_BAND_M8_WIDTH) 0.9
+set ::env(PDN_BAND_M8_SPACING) 0.6
+set ::env(PDN_M9_SPACING) 1.0
+set ::env(SUPPLY) 0.63
+
+# Early IR drop
+# The plan's macro power and the top's share of the 2.4 % allowed at peak.
+# M8 and M9 take the extraction rules' resistance (kohm per um).
+set ::env(IR_COUNTER_RAMS) 8
+set ::env(IR_COUNTER_RAM_MW) 1.8
+set ::env(IR_FIFO_MW) 1.2
+set ::env(IR_SLICE_CELLS) 25000
+set ::env(IR_INPUT_ACTIVITY) 0.5
+set ::env(IR_TOP_SHARE_PCT) 2.0
+set ::env(IR_SOURCE_SIZE) 1.6
+set ::env(IR_M8_RESISTANCE) 8.4e-3
+set ::env(IR_M9_RESISTANCE) 8.9e-3
+
+# Placement
+set ::env(PLACE_DENSITY) 0.55
+set ::env(TNS_END_PERCENT) 100
+
+# Routing
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) M7

@@ -1,0 +1,107 @@
+# Top level (tcc_top) and the slice views that it reads
+
+TOP_DIR := $(BUILD_DIR)/tcc_top
+TOP_CONFIG := $(CURDIR)/flow/tcc_top/config.mk
+TOP_SETTINGS := $(CURDIR)/flow/tcc_top/settings.tcl
+TOP_SDC ?= $(CURDIR)/constraints/tcc_top_flow.sdc
+TOP_RTL ?= $(sort $(wildcard $(CURDIR)/rtl/common/*.sv)) $(sort $(wildcard $(CURDIR)/rtl/top/*.sv))
+
+# Views of the slice that the top reads, by default the slice's own build
+TOP_SLICE_VIEWS ?= $(SLICE_DIR)
+TOP_SLICE_VIEW_FILES = $(TOP_SLICE_VIEWS)/tcc_slice.lef $(TOP_SLICE_VIEWS)/tcc_slice_slow.lib
+
+# CPUs for every tool run of the top, such as TOP_CPUS=4-7; empty leaves them free
+TOP_CPUS ?=
+TOP_PIN = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS))
+
+# DFFHQx4 has no scan twin. The platform sets this list with '=', so it is given on make's command line.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_DIR)/orfs FLOW_VARIANT=base \
+  NUM_CORES=$(NUM_CORES) TOP_RTL="$(TOP_RTL)" SDC_FILE=$(TOP_SDC) \
+  SLICE_VIEWS=$(TOP_SLICE_VIEWS) DONT_USE_CELLS="$(TOP_DONT_USE)"
+TOP_ORFS_RESULTS := $(TOP_DIR)/orfs/results/asap7/tcc_top/base
+TOP_ORFS_OBJECTS := $(TOP_DIR)/orfs/objects/asap7/tcc_top/base
+
+TOP_ENV = LEVEL_DIR=$(TOP_DIR) FLOW_VARS=$(TOP_DIR)/orfs_vars.tcl LEVEL_SETTINGS=$(TOP_SETTINGS) \
+  FLOW_SDC=$(TOP_SDC) NUM_CORES=$(NUM_CORES) DESIGN_NAME=tcc_top REPO_DIR=$(CURDIR)
+TOP_RUN = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && \
+  $(TOP_ENV) $(TOP_PIN) $(OPENROAD) -no_init -exit -threads $(NUM_CORES)
+
+.PHONY: top-synth top-floorplan top-pdn top-ir top-place top-paths top-picture
+top-synth: $(TOP_DIR)/synth.v
+top-floorplan: $(TOP_DIR)/floorplan.odb
+top-pdn: $(TOP_DIR)/pdn.odb
+top-ir: $(TOP_DIR)/ir_floorplan.done
+top-place: $(TOP_DIR)/placed.odb
+
+# Synthesis through ORFS against the slice views, then the cell count
+$(TOP_DIR)/synth.hash: FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_RTL) views/fakeregfile_64x64.v $(TOP_SDC) $(TOP_CONFIG) \
+	  $(TOP_SLICE_VIEW_FILES) flow/scripts/synth.tcl flow/scripts/count_cells.tcl "$(TOP_DONT_USE)"
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.hash $(TOP_SLICE_VIEW_FILES)
+	rm -rf $(TOP_DIR)/orfs
+	$(TOP_ORFS) synth
+	$(TOP_ORFS) vars
+	cp $(TOP_ORFS_OBJECTS)/vars.tcl $(TOP_DIR)/orfs_vars.tcl
+	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
+	$(TOP_RUN) -log $(TOP_DIR)/logs/count_cells.log flow/scripts/count_cells.tcl
+
+# Floorplan, power grid, early IR and placement in the flow's own scripts
+$(TOP_DIR)/floorplan.hash: $(TOP_DIR)/synth.v FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/synth.v $(TOP_DIR)/orfs_vars.tcl $(TOP_SDC) \
+	  $(TOP_SETTINGS) $(COMMON_TCL) flow/tcc_top/floorplan.tcl flow/tcc_top/domains.tcl
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.hash
+	$(TOP_RUN) -log $(TOP_DIR)/logs/floorplan.log flow/tcc_top/floorplan.tcl
+
+$(TOP_DIR)/pdn.hash: $(TOP_DIR)/floorplan.odb FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/floorplan.odb $(TOP_SETTINGS) $(COMMON_TCL) \
+	  flow/tcc_top/pdn.tcl flow/tcc_top/domains.tcl scripts/bump_map.py
+
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.hash
+	$(TOP_RUN) -log $(TOP_DIR)/logs/pdn.log flow/tcc_top/pdn.tcl
+
+# The report stays when the drop is over budget; the stamp is written only on a pass
+$(TOP_DIR)/ir_floorplan.done: $(TOP_DIR)/pdn.odb $(TOP_SETTINGS) flow/tcc_top/ir.tcl
+	$(TOP_RUN) -log $(TOP_DIR)/logs/ir_floorplan.log flow/tcc_top/ir.tcl
+	touch $@
+
+$(TOP_DIR)/place.hash: $(TOP_DIR)/pdn.odb FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/pdn.odb $(TOP_SDC) $(TOP_SETTINGS) $(COMMON_TCL) \
+	  flow/tcc_top/place.tcl flow/tcc_top/domains.tcl
+
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/place.hash
+	$(TOP_RUN) -log $(TOP_DIR)/logs/place.log flow/tcc_top/place.tcl
+
+# Boundary paths of each slice and the worst paths by register name
+top-paths: $(TOP_DIR)/reports/place_long_paths.rpt
+
+$(TOP_DIR)/reports/place_long_paths.rpt: $(TOP_DIR)/placed.odb flow/tcc_top/paths.tcl
+	$(TOP_RUN) -log $(TOP_DIR)/logs/paths.log flow/tcc_top/paths.tcl
+
+# Layout picture of the placed top
+top-picture: $(TOP_DIR)/placed.odb
+	$(TOP_ENV) PICTURE=$(CURDIR)/runs/tcc_top_place.png QT_QPA_PLATFORM=offscreen \
+	  $(TOP_PIN) $(OPENROAD) -no_init -exit -gui -log $(TOP_DIR)/logs/picture.log flow/scripts/picture.tcl
+
+.PHONY: clean-top
+clean-top:
+	rm -rf $(TOP_DIR)
+
+# Slice views: LEF and one Liberty file a corner, each corner in its own session
+# The slice is not routed yet, so its views come from the placed database
+SLICE_VIEW_SOURCE ?= $(SLICE_DIR)/placed.odb
+
+.PHONY: slice-views
+slice-views: $(SLICE_DIR)/tcc_slice.lef $(SLICE_DIR)/tcc_slice_typical.lib $(SLICE_DIR)/tcc_slice_fast.lib
+
+$(SLICE_DIR)/tcc_slice_%.lib: $(SLICE_VIEW_SOURCE) flow/tcc_slice/abstract.tcl $(SLICE_SDC)
+	mkdir -p $(SLICE_DIR)/logs
+	$(SLICE_ENV) VIEW_CORNER=$* VIEW_SOURCE=$(SLICE_VIEW_SOURCE) $(TOP_PIN) $(OPENROAD) -no_init -exit \
+	  -threads $(NUM_CORES) -log $(SLICE_DIR)/logs/views_$*.log flow/tcc_slice/abstract.tcl
+
+$(SLICE_DIR)/tcc_slice.lef: $(SLICE_DIR)/tcc_slice_slow.lib
+	@test -f $@
