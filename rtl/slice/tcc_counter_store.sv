@@ -16,7 +16,10 @@ module tcc_counter_store #(
   input  logic                   zero_ref,
 
   output logic [LANES-1:0][31:0] previous,
+  // Unused since the read-ahead covers the window boundary, and kept for the slice's port map
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                   cin_ready,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                   store_ready,
 
   input  logic                   bist_start,
@@ -24,13 +27,6 @@ module tcc_counter_store #(
   output logic                   bist_busy,
   output logic                   bist_fail
 );
-
-  typedef enum logic [1:0] {
-    READ_IDLE,
-    READ_FILL_ROW,
-    READ_FILL_NEXT,
-    READ_RUN
-  } read_state_t;
 
   // A transfer of up to five nets touches at most two adjacent rows, one in each bank, so
   // two rows of four nets (eight slots, indexed by the low three bits of the net index)
@@ -94,30 +90,12 @@ module tcc_counter_store #(
   end
 
   // Read ahead in the previous window's set
-  read_state_t     read_state;
   logic            reading;
   logic            read_set;
-  logic [1:0][7:0] read_address;
   logic [1:0]      row_load;
 
-  always_ff @(posedge core_clk) begin
-    if (!slice_rst_n || bist_busy) begin
-      read_state <= READ_IDLE;
-    end else if (s0_window_end) begin
-      read_state <= READ_FILL_ROW;
-    end else begin
-      case (read_state)
-        READ_FILL_ROW:  read_state <= READ_FILL_NEXT;
-        READ_FILL_NEXT: read_state <= READ_RUN;
-        default:        read_state <= read_state;
-      endcase
-    end
-  end
-
-  // The next window reads the set that the ending window's last row was written to in
-  // the cycle before.
-  assign reading = (read_state == READ_FILL_ROW) || (read_state == READ_FILL_NEXT) ||
-                   (read_state == READ_RUN);
+  // The zero-reference window has no previous set to read
+  assign reading = ~zero_ref;
   assign read_set = ~set_select;
 
   // Keep the row after each active row in the RAM output, reading it every cycle, and
@@ -137,23 +115,71 @@ module tcc_counter_store #(
     end
   end
 
-  always_comb begin
-    for (int bank = 0; bank < 2; bank++) begin
-      if (read_state == READ_FILL_ROW) begin
-        read_address[bank] = 8'd0;
-      end else if (row_retire[bank]) begin
-        read_address[bank] = address_plus_two[bank];
-      end else begin
-        read_address[bank] = address_plus_one[bank];
+  // Read the next window's first rows from the set being written
+  // Rows 0 and 1 replace the window's last rows at the boundary, and row 2 follows row 0
+  // in the window's first cycle, before the RAM output can hold it. The reads start at
+  // net 16, after those rows are written, and use cycles in which the bank has no write.
+  // A bank is written in at most two cycles running, so they end within six cycles.
+  logic            ahead_open;
+  logic [2:0]      ahead_done;
+  logic [1:0]      ahead_want;
+  logic [1:0]      ahead_issue;
+  logic [1:0][7:0] ahead_address;
+  logic [2:0]      ahead_capture;
+
+  assign ahead_open = |net_index[10:4];
+  assign ahead_want[0] = ahead_open && !(ahead_done[0] && ahead_done[2]);
+  assign ahead_want[1] = ahead_open && !ahead_done[1];
+  assign ahead_address[0] = 8'(ahead_done[0]);
+  assign ahead_address[1] = 8'd0;
+
+  // Give the write of the ending window priority
+  assign ahead_issue = ahead_want & ~row_retire;
+
+  always_ff @(posedge core_clk) begin
+    if (!slice_rst_n || bist_busy || s0_window_end) begin
+      ahead_done <= '0;
+    end else begin
+      if (ahead_issue[0]) begin
+        ahead_done[0] <= 1'b1;
+        ahead_done[2] <= ahead_done[0];
+      end
+      if (ahead_issue[1]) begin
+        ahead_done[1] <= 1'b1;
       end
     end
   end
 
-  // Load an active row when its bank retires a row
-  assign row_load[0] = (read_state == READ_FILL_NEXT) ||
-                       ((read_state == READ_RUN) && row_retire[0]);
-  assign row_load[1] = (read_state == READ_FILL_NEXT) ||
-                       ((read_state == READ_RUN) && row_retire[1]);
+  always_ff @(posedge core_clk) begin
+    if (!slice_rst_n || bist_busy) begin
+      ahead_capture <= '0;
+    end else begin
+      ahead_capture[0] <= ahead_issue[0] && !ahead_done[0];
+      ahead_capture[1] <= ahead_issue[1];
+      ahead_capture[2] <= ahead_issue[0] && ahead_done[0];
+    end
+  end
+
+  // Decode the source of each active row a cycle early
+  // A bank whose active row is its last of the window loads the row read ahead, and bank 0
+  // loads row 2 from its buffer in the first cycle of a window.
+  logic [1:0] last_row;
+  logic       window_first;
+
+  always_ff @(posedge core_clk) begin
+    if (!slice_rst_n || bist_busy) begin
+      last_row <= '0;
+      window_first <= 1'b0;
+    end else begin
+      last_row[0] <= &next_row_address[0];
+      last_row[1] <= &next_row_address[1];
+      window_first <= s0_window_end;
+    end
+  end
+
+  // Load an active row when its bank retires a row. The zero-reference window loads only
+  // the rows read ahead for the window after it.
+  assign row_load = row_retire & ({2{reading}} | last_row);
 
   // Memory test
   logic                 bist_enable;
@@ -179,28 +205,39 @@ module tcc_counter_store #(
   // Counter RAMs, index set * 4 + bank * 2 + half
   for (genvar set = 0; set < 2; set++) begin : g_set
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+      logic write_set;
       logic write_here;
       logic write_may;
+      logic read_may;
       logic read_here;
 
-      assign write_here = row_retire[bank] && (set_select == 1'(set));
-      assign write_may = s0_net_valid[0] && (set_select == 1'(set));
-      assign read_here = reading && (read_set == 1'(set));
+      // The set being written takes the read-ahead in cycles without a write
+      assign write_set = (set_select == 1'(set));
+      assign write_here = row_retire[bank] && write_set;
+      assign write_may = s0_net_valid[0] && write_set;
+      assign read_may = write_set ? ahead_want[bank] : reading;
+      assign read_here = write_set ? ahead_issue[bank] : reading;
 
       for (genvar half = 0; half < 2; half++) begin : g_half
         logic        clock_enable;
         logic        chip_enable;
         logic        write_enable;
+        logic [7:0]  retire_address;
+        logic [7:0]  hold_address;
         logic [7:0]  address;
         logic [63:0] write_data;
 
         // Give the memory test priority over the functional ports. The clock runs on every
         // S0 transfer, which keeps the retire decision off the clock gate enable.
-        assign clock_enable = bist_busy ? bist_enable : (write_may | read_here);
+        assign clock_enable = bist_busy ? bist_enable : (write_may | read_may);
         assign chip_enable = bist_busy ? bist_enable : (write_here | read_here);
         assign write_enable = bist_busy ? bist_write : write_here;
+
+        // Select the address by set first, so that the retire decision drives one mux
+        assign retire_address = write_set ? row_address[bank] : address_plus_two[bank];
+        assign hold_address = write_set ? ahead_address[bank] : address_plus_one[bank];
         assign address = bist_busy ? bist_address :
-                         (write_here ? row_address[bank] : read_address[bank]);
+                         (row_retire[bank] ? retire_address : hold_address);
         assign write_data = bist_busy ? bist_write_data :
                             {row_data[4*bank + 2*half + 1], row_data[4*bank + 2*half]};
 
@@ -218,11 +255,57 @@ module tcc_counter_store #(
     end
   end
 
+  // Hold the rows read ahead
+  logic [1:0][127:0] write_set_row;
+  logic [2:0][127:0] ahead_row;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_write_set_row
+    assign write_set_row[bank] = set_select ?
+                                 {ram_read_data[4 + 2*bank + 1], ram_read_data[4 + 2*bank]} :
+                                 {ram_read_data[2*bank + 1], ram_read_data[2*bank]};
+  end
+
+  for (genvar row = 0; row < 3; row++) begin : g_ahead
+    logic         ahead_clk;
+    logic [127:0] counters;
+
+    tcc_clock_gate u_ahead_gate (
+      .clk       (core_clk),
+      .enable    (ahead_capture[row]),
+      .scan_en   (scan_en),
+      .gated_clk (ahead_clk)
+    );
+
+    always_ff @(posedge ahead_clk) begin
+      counters <= write_set_row[row % 2];
+    end
+
+    assign ahead_row[row] = counters;
+  end
+
   // Hold the active row of each bank
-  logic [7:0][31:0] active;
+  logic [7:0][31:0]  active;
+  logic [1:0][3:0]   row_source;
+  logic [1:0][127:0] second_row;
+
+  assign second_row[0] = ahead_row[2];
+  assign second_row[1] = '0;
+
+  // Form one-hot sources from flops: RAM set 0, RAM set 1, first row read ahead, row 2
+  assign row_source[0] = {window_first,
+                          last_row[0],
+                          read_set && !last_row[0] && !window_first,
+                          !read_set && !last_row[0] && !window_first};
+  assign row_source[1] = {1'b0,
+                          last_row[1],
+                          read_set && !last_row[1],
+                          !read_set && !last_row[1]};
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_active
     logic             bank_clk;
+    logic [127:0]     set0_row;
+    logic [127:0]     set1_row;
+    logic [127:0]     loaded;
     logic [3:0][31:0] row;
 
     tcc_clock_gate u_row_gate (
@@ -232,12 +315,15 @@ module tcc_counter_store #(
       .gated_clk (bank_clk)
     );
 
+    assign set0_row = {ram_read_data[2*bank + 1], ram_read_data[2*bank]};
+    assign set1_row = {ram_read_data[4 + 2*bank + 1], ram_read_data[4 + 2*bank]};
+    assign loaded = (set0_row & {128{row_source[bank][0]}}) |
+                    (set1_row & {128{row_source[bank][1]}}) |
+                    (ahead_row[bank] & {128{row_source[bank][2]}}) |
+                    (second_row[bank] & {128{row_source[bank][3]}});
+
     always_ff @(posedge bank_clk) begin
-      if (read_set) begin
-        row <= {ram_read_data[4 + 2*bank + 1], ram_read_data[4 + 2*bank]};
-      end else begin
-        row <= {ram_read_data[2*bank + 1], ram_read_data[2*bank]};
-      end
+      row <= loaded;
     end
 
     assign active[4*bank +: 4] = row;
@@ -272,33 +358,13 @@ module tcc_counter_store #(
                             masked[4] | masked[5] | masked[6] | masked[7];
   end
 
-  // Permit a transfer only if it cannot be the first of a window whose rows are not
-  // read yet. A permit given now reaches S0 four cycles later, and the next window's
-  // rows are ready three cycles after the window end reaches S0. The window must
-  // therefore not be able to end with the second or third of the permitted transfers
-  // still ahead of S0, counted at five nets each.
-  logic        ready_delay;
-  logic [11:0] remaining;
-  logic [3:0]  reach_second;
-  logic [3:0]  reach_third;
-  logic        second_ends;
-  logic        third_ends;
-  logic        ready_next;
-
-  assign remaining = 12'd2048 - 12'(net_next);
-  assign reach_second = 4'd5 * (4'(ready_delay) + 4'(cin_ready));
-  assign reach_third = reach_second + 4'd5 * 4'(store_ready);
-  assign second_ends = cin_ready && (remaining <= 12'(reach_second));
-  assign third_ends = store_ready && (remaining <= 12'(reach_third));
-  assign ready_next = s0_window_end || !(second_ends || third_ends);
-
+  // Permit transfers at any time outside the memory test, because the rows of the next
+  // window are read ahead before the window ends
   always_ff @(posedge core_clk) begin
     if (!slice_rst_n) begin
       store_ready <= 1'b0;
-      ready_delay <= 1'b0;
     end else begin
-      store_ready <= ready_next & ~bist_busy;
-      ready_delay <= cin_ready;
+      store_ready <= ~bist_busy;
     end
   end
 

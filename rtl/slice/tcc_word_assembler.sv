@@ -109,8 +109,12 @@ module tcc_word_assembler (
       .gated_clk (slot_clk)
     );
 
+    // Clear the slot outright in reset. The write enable comes from the S5 valid flop, which
+    // still holds its old value at the first reset edge.
     always_ff @(posedge slot_clk) begin
-      if (!slice_rst_n || clear_word) begin
+      if (!slice_rst_n) begin
+        content <= '0;
+      end else if (clear_word) begin
         content <= incoming & {128{write_word}};
       end else begin
         content <= content | (incoming & {128{write_word}});

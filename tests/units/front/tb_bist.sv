@@ -117,11 +117,12 @@ module tb_bist;
     end
   end
 
-  // Every RAM must see the same operation while no fault is forced
+  // Every RAM must see the same operation while no fault is forced. Outside the test the
+  // functional ports drive the RAMs, and their idle addresses differ by set.
   bit faults_off;
 
   always @(posedge core_clk) begin
-    if (tracing && faults_off) begin
+    if (tracing && faults_off && bist_busy) begin
       for (int set = 0; set < 2; set++) begin
         for (int bank = 0; bank < 2; bank++) begin
           for (int half = 0; half < 2; half++) begin

@@ -363,8 +363,10 @@ module tb_front;
           window_mode = schedule_mode[started];
           admit_percent = schedule_admit[started];
           send_percent = schedule_send[started];
-          if (full_rate && !mixed_sizes && schedule_fast[started] && !schedule_mixed[started] &&
-              window_start_cycle > 0) begin
+          // Time full-rate windows that follow one, because the ready model takes a cycle
+          // to follow a change of rate
+          if (previous_fast && full_rate && !mixed_sizes && schedule_fast[started] &&
+              !schedule_mixed[started] && window_start_cycle > 0) begin
             if (best_window_cycles == 0 || cycle - window_start_cycle < best_window_cycles) begin
               best_window_cycles = cycle - window_start_cycle;
             end
@@ -372,6 +374,7 @@ module tb_front;
               worst_window_cycles = cycle - window_start_cycle;
             end
           end
+          previous_fast = full_rate && !mixed_sizes;
           full_rate = schedule_fast[started];
           mixed_sizes = schedule_mixed[started];
           window_start_cycle = cycle;
@@ -471,13 +474,26 @@ module tb_front;
     end
   end
 
-  // Catch a transfer that reaches S0 before its window's rows
+  // Catch a store_ready drop outside a memory test, and a window that ends before the
+  // next window's first rows are read ahead
+  logic reset_before = 1'b0;
+  logic bist_before = 1'b0;
+  int   ready_low_cycles;
+
   always @(posedge core_clk) begin
-    if (slice_rst_n && in_valid && !in_flush && !zero_ref &&
-        u_store.read_state != u_store.READ_RUN) begin
+    if (slice_rst_n && reset_before && !bist_before && !store_ready) begin
       errors++;
-      $display("ERROR transfer at S0 while the read-ahead is in state %0d", u_store.read_state);
+      ready_low_cycles++;
+      $display("ERROR store_ready low outside a memory test at cycle %0d", cycle);
     end
+    if (slice_rst_n && s0_window_end &&
+        (u_store.ahead_done !== 3'b111 || u_store.ahead_capture !== 3'b000)) begin
+      errors++;
+      $display("ERROR window ends with read-ahead rows %b captured %b", u_store.ahead_done,
+               u_store.ahead_capture);
+    end
+    reset_before <= slice_rst_n;
+    bist_before <= bist_busy;
   end
 
   // Never read and write one RAM in a cycle, and never access a RAM without its clock
@@ -513,6 +529,7 @@ module tb_front;
     s2_pointer = 0;
     full_rate = 1'b0;
     mixed_sizes = 1'b0;
+    previous_fast = 1'b0;
     window_start_cycle = 0;
   endtask
 
@@ -568,6 +585,7 @@ module tb_front;
     end
     void'($urandom(seed));
     errors = 0;
+    ready_low_cycles = 0;
     transfers_checked = 0;
     windows_done = 0;
     scheduled = 0;
@@ -669,7 +687,8 @@ module tb_front;
 
     $display("FIGURE front_window_cycles best %0d worst %0d", best_window_cycles,
              worst_window_cycles);
-    if (worst_window_cycles > 420 || best_window_cycles == 0) begin
+    $display("FIGURE front_ready_low_cycles %0d", ready_low_cycles);
+    if (worst_window_cycles > 410 || best_window_cycles == 0) begin
       errors++;
       $display("ERROR full-rate windows took up to %0d cycles", worst_window_cycles);
     end
