@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements alone, by reviewers who had no part in it, for
+faults that they could show with a concrete case. The first review gave DR-1 to DR-12 and the second
+SR-1 to SR-6. Each row gives the failing case, its severity, the fix now in the specification (or the
+reason for none), and the testbench run or flow run that covers it. Runs are named as the testbench
+names them (``slice:`` for ``tcc_slice_tb``, ``top:`` for ``tcc_top_tb``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Lengths known three stages after the port register, each unknown beat counted at its worst
+       case against a two-word margin with no credit for drain. Four 64-bit beats bring 788 bits
+       where 512 leave, so the fourth beat is always refused and the block runs at 12 nets a cycle.
+     - high
+     - Lengths one stage after the port register (the previous counters are read ahead), drain
+       credited while transfers travel, and the rule with a 64-bit case in the plan.
+     - ``slice:test=rate16``, top ``nets_per_cycle``
+   * - DR-2
+     - With the same rule a beat accepted at E4 reaches the crossbar at E11, and its last bit waits
+       for the next beat's records, so latency is 12 or more.
+     - high
+     - Eight stages, and an admission margin that includes the wait for the following transfer.
+     - ``slice:test=workload`` (``latency_cycles``)
+   * - DR-3
+     - Flops on both sides of the slice boundary pop the top's queue on a stale ``cin_ready``, so
+       beats are taken twice or lost. A flopped ``pk_ready`` loses and repeats words.
+     - high
+     - Ready latency one on ``cin_``, ``rec_space`` credit on ``rec_``, ``pk_ready`` on the output
+       register's enable, ``cnt_data`` captured every cycle with a registered accept bit.
+     - ``slice:test=random``, ``top:test=backpressure``
+   * - DR-4
+     - Four lanes take exactly the stream's four nets a cycle, so a burst of incompressible beats
+       leaves a slice behind for good and the block runs at 15.88 nets a cycle.
+     - high
+     - Five lanes taking up to five nets a cycle from a queue of about twelve beats.
+     - ``top:test=workload``
+   * - DR-5
+     - One slice at 40 bits a net with the others at 6 bits: its FIFO takes one word a cycle, so
+       the stream runs at 12.8 nets a cycle.
+     - high
+     - No fix fits two 64x64 macros a FIFO. The plan states the bound of 32 bits a net in any slice.
+     - ``top:test=heavy_slice``
+   * - DR-6
+     - At exactly 16 bits a net, headers and padding need 1,030 slots of 1,024, and a short run
+       hides the shortfall.
+     - high
+     - Continuous bit stream across windows, measurement over at least 64 windows, a second run at
+       exactly 16 bits with its own figure.
+     - ``top:test=workload``, ``top:test=exact16``
+   * - DR-7
+     - Two 64-bit macros hold exactly one 128-bit word, so the end-of-window mark has no storage.
+     - medium
+     - A 64-entry flag array in flops beside each FIFO.
+     - ``top:test=zero_windows``
+   * - DR-8
+     - About 1,050 bits are in flight when the FIFO fills, and the accumulator holds 256.
+     - high
+     - ``rec_space`` from the top and admission that covers the words in flight.
+     - ``top:test=long_stall``, ``slice:test=random``
+   * - DR-9
+     - ``cnt_ready`` high for the first edge of a reset, queues filling while slices are held, and a
+       slice taking its queue's head beat again and again between clearing ``slice_reset`` and
+       ``iso_en``.
+     - medium
+     - ``cnt_ready`` gated by the synchronized reset, low while disabled, held or clamped, and every
+       slice link gated on the always-on side.
+     - ``top:test=resets``, ``top:test=power``
+   * - DR-10
+     - After a power cycle a window is coded against zero while the receiver decodes it against the
+       one before, BIST on clamped slices never ends, BIST during traffic sends test patterns.
+     - medium
+     - A zero-reference flag in the restart header, BIST only when idle, clamped slices not tested.
+     - ``top:test=bist``, ``slice:test=stop_bist``
+   * - DR-11
+     - One bump site in three per net on a 50 um pitch gives a slice about 3.2% of drop against a
+       share of 1.8%.
+     - high
+     - Sites assigned by current, a split of 2.0% top and 0.4% slice, sources as pad footprints on
+       M9, IR checked on the floorplan grid.
+     - signoff ``ir`` at both levels
+   * - DR-12
+     - A clamp enable from ``iso_en`` alone would block the slices' scan outputs in shift.
+     - not a fault
+     - The enable is ``iso_en`` and not ``test_mode``, so nothing changed.
+     - scan shift simulation with ``iso_en`` at both values
+   * - SR-1
+     - A window of unchanged nets codes as 21 bits, so one word can end up to seven windows, but a
+       single ``rec_last`` bit gives one header and one window step.
+     - high
+     - ``rec_eow_count`` (0 to 7) in the flag array, ``eow_count`` in the header, and the window
+       number defined at bit 0 of the next word.
+     - ``slice:test=zero_windows``, ``top:test=zero_windows``
+   * - SR-2
+     - After a stop the flush padding is read as fields, and a window coded against zero after BIST
+       has a header that says otherwise.
+     - high
+     - A restart header before the first word after every flush, slice reset or BIST, with the
+       zero-reference flag. The receiver discards bits after the last end-of-window code.
+     - ``slice:test=stop_bist``, ``top:test=bist``
+   * - SR-3
+     - BIST or power-down can start while a window is open or nets are still in the slices, and the
+       enable can be set while BIST runs.
+     - high
+     - ``STATUS.idle`` covers the window end, the flushes, the slice pipelines, queues, FIFOs and
+       output registers. BIST needs it, power changes without it set a sticky error, and
+       ``cnt_ready`` is low while BIST runs.
+     - ``top:test=bist``, ``top:test=power``
+   * - SR-4
+     - A slice reset in mid-window restarts the slice's net count while the top keeps its queue and
+       window position, so every later net has the wrong index.
+     - high
+     - The top discards the slice's queued beats and sends it nothing until the next window starts,
+       and the restart header carries that window's number.
+     - ``top:test=resets``
+   * - SR-5
+     - A record word can hold the header marker, so a receiver cannot tell headers from records.
+     - high
+     - ``pk_header``, one bit a slot.
+     - ``top:test=workload`` (decoder uses ``pk_header``)
+   * - SR-6
+     - An empty packer releases nothing, yet the rule credits 128 bits a cycle of travel, so a burst
+       after idle overflows the accumulator.
+     - high
+     - The fill is predicted arrival by arrival, crediting a word only in a cycle in which a full
+       word is present.
+     - ``slice:test=burst``
