@@ -56,7 +56,10 @@ A reset of one domain acts as follows.
 * ``slice_rst_n`` (through ``POWER.slice_reset``) resets one slice. The top discards that slice's
   queued beats, and after the release it sends the slice nothing until the next window of the
   counter stream starts, so the slice's net count always matches the stream. Its first window is
-  coded against zero. Words already in the slice's record FIFO are kept.
+  coded against zero. Words already in the slice's record FIFO are kept. If the slice is reset again
+  before the restart header of its previous reset has left the output, delivery restarts with the
+  first window that starts after that header has left. The skipped windows are not delivered, and the
+  next restart header gives the window at which delivery resumed.
 
 No port accepts a transfer while the logic behind it is in reset. ``cnt_ready`` and ``reg_ack`` are 0
 during a reset and in the first cycle after it. ``cin_ready`` is 0 from the first edge of a slice

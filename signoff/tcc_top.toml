@@ -85,6 +85,22 @@ names = ["reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wd
   "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register implements these write-data bits, which the interface defines as ignored on writes"
 
+# Coverage
+[[coverage.exclude]]
+module = "tcc_record_fifo"
+text = ["end else if (bist_check && (read_data != expected)) begin"]
+reason = "only a faulty FIFO macro returns data other than the background the memory test wrote, and no input can make the macro fail"
+
+[[coverage.exclude]]
+module = "tcc_slice_bist"
+text = ["end else if (check && mismatch) begin"]
+reason = "only a faulty counter RAM returns data other than the background the memory test wrote, and no input can make the macro fail"
+
+[[coverage.exclude]]
+module = "tcc_top_bist"
+text = ["end else if (phase == PHASE_SLICES) begin"]
+reason = "a test starts only while every released and unclamped slice shows rec_idle, so each such slice takes bist_start and raises bist_busy within a few cycles. Only a slice that ignores the start reaches this branch"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -72,6 +72,21 @@ module tcc_reg_host (
     end
   endtask
 
+  // Raise a request and wait for its acknowledge, keeping the request up
+  task automatic raise_until_ack(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                 output logic [31:0] rdata);
+    int waited;
+    raise(write, address, data);
+    waited = 0;
+    while (!reg_ack) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > ack_limit)
+        fail($sformatf("no acknowledge within %0d cycles (addr 0x%04h)", ack_limit, reg_addr));
+    end
+    rdata = reg_rdata;
+  endtask
+
   // Drop the request without waiting, for a port reset in mid-access
   task automatic drop();
     reg_req = 1'b0;

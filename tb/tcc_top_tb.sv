@@ -580,7 +580,7 @@ module tcc_top_tb;
       if (!power_pending && (status[7:4] & live) != live)
         fail($sformatf("STATUS shows idle but slice idle is %01h with slices %01h live", status[7:4], live));
     end
-    if (!power_pending && (status[7:4] & power_model[3:0]) != 4'h0)
+    if (!power_pending && !test_mode && (status[7:4] & power_model[3:0]) != 4'h0)
       fail($sformatf("STATUS slice idle is %01h for clamped slices %01h", status[7:4], power_model[3:0]));
   endfunction
 
@@ -912,7 +912,7 @@ module tcc_top_tb;
 
   task automatic test_zero_windows();
     int zero_windows;
-    cycle_limit = 60000;
+    cycle_limit = 200000;
     zero_windows = 8;
     set_profile_all(P_ZERO);
     power_up();
@@ -937,6 +937,39 @@ module tcc_top_tb;
     note($sformatf("%0d headers, largest eow_count %0d", out_headers, max_eow_in_header));
     if (max_eow_in_header < 5)
       fail("no header counted five or more window ends");
+    restart_sweep();
+  endtask
+
+  // Put a restart word into every entry of every record FIFO, first after a
+  // flush and then after a slice reset. An all-zero window that ends in a
+  // flush is exactly one word, so each window moves the write pointer by one.
+  task automatic restart_sweep();
+    int window;
+    set_profile_all(P_ZERO);
+    ready_mode = R_HIGH;
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 0)
+        note($sformatf("%0d single-word windows, each restarted after a flush", FIFO_WORDS));
+      else
+        note($sformatf("%0d single-word windows, each restarted after a slice reset", FIFO_WORDS));
+      for (int i = 0; i < FIFO_WORDS; i++) begin
+        window = src_window;
+        reg_write(A_CONTROL, 32'h1);
+        wait_beat(window, 1, 4000);
+        reg_write(A_CONTROL, 32'h0);
+        wait_beat(window + 1, 0, 4000);
+        if (pass == 1) begin
+          wait_idle("restart sweep");
+          reg_write(A_POWER, 32'h00000F00);
+          reg_write(A_POWER, 32'h00000000);
+        end
+      end
+    end
+    wait_idle("restart sweep");
+    check_drained();
+    reg_expect(A_ERROR, 32'h0, 32'hFFFFFFFF, "ERROR after the restart sweep");
+    note($sformatf("restart sweep done after window %0d, windows decoded %0d/%0d/%0d/%0d", src_window - 1,
+                   dec_windows[0], dec_windows[1], dec_windows[2], dec_windows[3]));
   endtask
 
   task automatic test_heavy_slice();
@@ -1005,7 +1038,7 @@ module tcc_top_tb;
 
     // Register port reset alone, once in a read and once in a write
     for (int i = 0; i < 2; i++) begin
-      note($sformatf("reg_rst_n in mid-%s", i == 0 ? "read" : "write"));
+      note(i == 0 ? "reg_rst_n in mid-read" : "reg_rst_n in mid-write");
       host.raise(i == 1, i == 0 ? A_ID : A_CONTROL, 32'h1);
       wait_phase = random_between(5, 40);
       #(wait_phase * 1.0);
@@ -1019,6 +1052,22 @@ module tcc_top_tb;
       reg_expect(A_CONTROL, 32'h1, 32'hFFFFFFFF, "CONTROL after reg_rst_n");
       reg_expect(A_POWER, 32'h0, 32'hFFFFFFFF, "POWER after reg_rst_n");
       reg_expect(A_ERROR, 32'h0, 32'hFFFFFFFF, "ERROR after reg_rst_n");
+    end
+
+    // Register port reset while reg_ack is up, after a read and after a write
+    for (int i = 0; i < 2; i++) begin
+      note(i == 0 ? "reg_rst_n with reg_ack up after a read" : "reg_rst_n with reg_ack up after a write");
+      host.raise_until_ack(i == 1, i == 0 ? A_ID : A_CONTROL, 32'h1, data);
+      if (i == 0 && data != ID_VALUE)
+        fail($sformatf("read of ID returns %08h", data));
+      #(real'(random_between(1, 4)) + 0.3);
+      reg_rst_n = 1'b0;
+      #(24.0);
+      host.drop();
+      #(17.7);
+      reg_rst_n = 1'b1;
+      reg_expect(A_CONTROL, 32'h1, 32'hFFFFFFFF, "CONTROL after reg_rst_n with reg_ack up");
+      reg_expect(A_ID, ID_VALUE, 32'hFFFFFFFF, "ID after reg_rst_n with reg_ack up");
     end
     wait_beat(src_window + 1, 10, 6000);
 
@@ -1037,6 +1086,18 @@ module tcc_top_tb;
       fail("STATUS.running is 0 after the slice reset");
     host.write(A_ERROR, 32'h2);
     reg_expect(A_ERROR, 32'h0, 32'hFFFFFFFF, "ERROR after write 1 to clear");
+    wait_beat(src_window + 2, 1, 8000);
+
+    // Reset the slice again while its restarted window, all zero, is still inside it
+    note($sformatf("slice %0d reset twice, the second time before its restarted window leaves it", victim));
+    next_profile[victim] = P_ZERO;
+    reg_write(A_POWER, 32'h1 << (8 + victim));
+    reg_write(A_POWER, 32'h0);
+    wait_beat(src_window + 1, 40, 8000);
+    reg_write(A_POWER, 32'h1 << (8 + victim));
+    reg_write(A_POWER, 32'h0);
+    next_profile[victim] = victim == 1 ? P_CLUSTER : P_MIXED;
+    host.write(A_ERROR, 32'h2);
     wait_beat(src_window + 2, 1, 8000);
     stop_and_drain("slice reset");
 
@@ -1182,6 +1243,18 @@ module tcc_top_tb;
     reg_write(A_CONTROL, 32'h0);
     wait_idle("registers");
     reg_expect(A_STATUS, 32'h0, 32'h2, "STATUS.running after the enable is cleared");
+
+    // Check that test_mode opens the clamps of released slices
+    note("test_mode with every slice released and clamped");
+    reg_write(A_POWER, 32'h0000000F);
+    wait_cycles(20);
+    reg_expect(A_STATUS, 32'h00000001, 32'h000000F1, "STATUS with the clamps engaged");
+    test_mode = 1'b1;
+    wait_cycles(20);
+    reg_expect(A_STATUS, 32'h000000F1, 32'h000000F1, "STATUS with the clamps opened by test_mode");
+    test_mode = 1'b0;
+    wait_cycles(20);
+    reg_expect(A_STATUS, 32'h00000001, 32'h000000F1, "STATUS after test_mode falls");
     reg_write(A_POWER, 32'hF0F0F0F0);
     reg_expect(A_POWER, 32'h0, 32'hFFFFFFFF, "POWER after writing unused bits");
     reg_expect(A_ERROR, 32'h0, 32'hFFFFFFFF, "ERROR after releasing every slice");
@@ -1254,18 +1327,20 @@ module tcc_top_tb;
     reg_write(A_CONTROL, 32'h1);
     wait_beat(src_window + 1, 100, 6000);
 
-    // A clamp during the test fails that slice
-    note("memory test with slice 2 clamped during it");
+    // A clamp or a slice reset during the test fails that slice
+    note("memory test with slice 2 clamped and slice 1 held in reset during it");
     reg_write(A_CONTROL, 32'h0);
     wait_idle("before the second memory test");
     bist_start(1'b0);
     wait_cycles(200);
-    reg_write(A_POWER, 32'h00000004);
+    reg_write(A_POWER, 32'h00000204);
     bist_wait(status);
-    if (status[2] != 1'b0 || status[11:8] != 4'h4 || status[15:12] != 4'h0 || status[1] != 1'b1)
-      fail($sformatf("BIST_STATUS after clamping slice 2 during its test reads %08h", status));
+    if (status[2] != 1'b0 || status[7:4] != 4'hF || status[11:8] != 4'h6 || status[15:12] != 4'h0
+        || status[1] != 1'b1)
+      fail($sformatf("BIST_STATUS after clamping slice 2 and resetting slice 1 during their test reads %08h",
+                     status));
     host.write(A_ERROR, 32'h3);
-    reg_write(A_POWER, 32'h00000404);
+    reg_write(A_POWER, 32'h00000604);
     reg_write(A_POWER, 32'h00000004);
     reg_write(A_POWER, 32'h00000000);
     reg_write(A_CONTROL, 32'h1);
