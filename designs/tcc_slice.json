@@ -41,7 +41,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=rate16",
+      "+test=rates",
       "+test=random +seed=1",
       "+test=random_full +seed=2",
       "+test=backpressure",

@@ -23,7 +23,7 @@ names them (``slice:`` for ``tcc_slice_tb``, ``top:`` for ``tcc_top_tb``).
      - high
      - Lengths one stage after the port register (the previous counters are read ahead), drain
        credited while transfers travel, and the rule with a 64-bit case in the plan.
-     - ``slice:test=rate16``, top ``nets_per_cycle``
+     - ``slice:test=rates``, top ``nets_per_cycle``
    * - DR-2
      - With the same rule a beat accepted at E4 reaches the crossbar at E11, and its last bit waits
        for the next beat's records, so latency is 12 or more.
@@ -79,7 +79,7 @@ names them (``slice:`` for ``tcc_slice_tb``, ``top:`` for ``tcc_top_tb``).
        one before, BIST on clamped slices never ends, BIST during traffic sends test patterns.
      - medium
      - A zero-reference flag in the restart header, BIST only when idle, clamped slices not tested.
-     - ``top:test=bist``, ``slice:test=stop_bist``
+     - ``top:test=bist``, ``slice:test=flush_bist``
    * - DR-11
      - One bump site in three per net on a 50 um pitch gives a slice about 3.2% of drop against a
        share of 1.8%.
@@ -105,7 +105,7 @@ names them (``slice:`` for ``tcc_slice_tb``, ``top:`` for ``tcc_top_tb``).
      - high
      - A restart header before the first word after every flush, slice reset or BIST, with the
        zero-reference flag. The receiver discards bits after the last end-of-window code.
-     - ``slice:test=stop_bist``, ``top:test=bist``
+     - ``slice:test=flush_bist``, ``top:test=bist``
    * - SR-3
      - BIST or power-down can start while a window is open or nets are still in the slices, and the
        enable can be set while BIST runs.

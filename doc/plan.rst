@@ -187,8 +187,10 @@ the predicted content after the ninth arrival is the largest of these terms:
 
 * busy: G + a0 + ... + a8 - 9 x 128, where G = F + 128 if F < 128, else F, so that an empty packer
   earns no credit for a release it cannot make (SR-6)
-* dry after arrival i (i = 0 to 7): a(i+1) + ... + a8 + 127 - (7 - i) x 128, with the partial word
-  left when the packer runs out of whole words counted at its largest
+* dry after arrival i (i = 0 to 7): P(i) + a(i+1) + ... + a8 - (7 - i) x 128, where P(i) is the
+  partial word left when the packer runs out of whole words after arrival i. For i = 0 to 3 it is
+  exact, from the running offset and the known arrivals, and otherwise it is counted at its largest,
+  127 bits
 
 The slice admits while every term is at most the latency margin M = 640 bits (five words). The terms
 for i = 4 to 7 hold for any arrivals, so the logic checks the busy term and i = 0 to 3.

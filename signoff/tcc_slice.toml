@@ -47,6 +47,7 @@ output_ns = [0.0, 5.0]
 # Macros
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
 
 # Structure
 [[allow]]

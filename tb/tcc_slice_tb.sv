@@ -12,6 +12,15 @@ module tcc_slice_tb;
   localparam int STALL_LIMIT = 20000;
   localparam int RATE_GUARD = 64;
 
+  // Admission rule: latency margin, unknown and worst transfers, and the nets before a window end
+  // in which the counter store may hold cin_ready low for its read-ahead
+  localparam int MARGIN_BITS = 640;
+  localparam int UNKNOWN_BITS = 220;
+  localparam int WORST_BITS = 241;
+  localparam int PAD_BITS = 127;
+  localparam int STORE_GUARD = 15;
+  localparam int HISTORY = 16;
+
   // March C- makes ten accesses to each of the 256 words for each of its two backgrounds, and a
   // single-port macro takes one access a cycle.
   localparam int BIST_MIN_CYCLES = 2 * 10 * 256;
@@ -158,6 +167,25 @@ module tcc_slice_tb;
   bit after_reset;
   record_parser parser;
 
+  // Admission model state, one entry for each edge
+  int edge_bits [HISTORY];
+  int edge_bound [HISTORY];
+  bit edge_flush [HISTORY];
+  longint edge_offset [HISTORY];
+  bit edge_ready [HISTORY];
+  bit edge_busy [HISTORY];
+  int edge_space [HISTORY];
+  int edge_remaining [HISTORY];
+  longint stream_offset;
+  longint words_since_reset;
+  int last_reset_edge;
+  bit ready_predicted;
+  bit ready_expected;
+  string refusal;
+  int ready_checks;
+  int ready_ones_checked;
+  int refusals [string];
+
   // Failure
   function automatic void fail(string text);
     if (!failed) begin
@@ -286,10 +314,167 @@ module tcc_slice_tb;
     end
   endfunction
 
+  // Admission rule model
+  // The rule counts the transfers in S5 to S1 (a0 to a4) at their exact bits, the one in S0 (a5)
+  // at 44 bits a net, and the three that the last, this and the next ready permit (a6 to a8) at
+  // 220 bits. A flush counts 127 bits. Every term of the predicted fill must stay within the margin.
+  function automatic int edge_slot(int edge_number);
+    return ((edge_number % HISTORY) + HISTORY) % HISTORY;
+  endfunction
+
+  function automatic void note_edge_transfer(int bits, int bound, bit flush);
+    int slot;
+    slot = edge_slot(cycle);
+    edge_bits[slot] = bits;
+    edge_bound[slot] = bound;
+    edge_flush[slot] = flush;
+    if (flush) begin
+      stream_offset = (stream_offset + WORD_BITS - 1) / WORD_BITS * WORD_BITS;
+    end else begin
+      stream_offset += bits;
+    end
+    edge_offset[slot] = stream_offset;
+  endfunction
+
+  function automatic void clear_admission_model();
+    for (int i = 0; i < HISTORY; i++) begin
+      edge_bits[i] = 0;
+      edge_bound[i] = 0;
+      edge_flush[i] = 1'b0;
+      edge_offset[i] = 0;
+      edge_ready[i] = 1'b0;
+      edge_busy[i] = 1'b0;
+      edge_space[i] = 0;
+      edge_remaining[i] = NETS;
+    end
+    stream_offset = 0;
+    words_since_reset = 0;
+    ready_predicted = 1'b0;
+  endfunction
+
+  // Start the entry of this edge before the transfer taken at it is noted
+  function automatic void open_edge();
+    int slot;
+    slot = edge_slot(cycle);
+    edge_bits[slot] = 0;
+    edge_bound[slot] = 0;
+    edge_flush[slot] = 1'b0;
+    edge_offset[slot] = stream_offset;
+  endfunction
+
+  // Close the entry with the outputs of this cycle and the inputs driven for it
+  function automatic void close_edge();
+    int slot;
+    slot = edge_slot(cycle);
+    edge_ready[slot] = cin_ready === 1'b1;
+    edge_busy[slot] = bist_busy === 1'b1;
+    edge_space[slot] = int'(rec_space);
+    edge_remaining[slot] = window_open ? NETS - open_window.nets_captured : NETS;
+  endfunction
+
+  // Predict cin_ready of the next cycle from this cycle's state
+  function automatic void predict_ready();
+    int t;
+    int arrival [9];
+    int partial [8];
+    longint fill;
+    longint busy;
+    longint words_needed;
+    int term;
+    bit flush_near;
+    bit store_free;
+    t = cycle;
+    ready_predicted = 1'b0;
+    refusal = "";
+    if (!reset_seen || slice_rst_n !== 1'b1 || t < last_reset_edge + 1) begin
+      return;
+    end
+
+    // Skip cycles with a flush in the pipeline, whose padding is counted at 127 bits but is
+    // shorter, so that the partial words differ from the bounds
+    flush_near = 1'b0;
+    for (int k = 0; k <= 5; k++) begin
+      flush_near |= edge_flush[edge_slot(t - k)];
+    end
+    if (flush_near) begin
+      return;
+    end
+    for (int i = 0; i <= 4; i++) begin
+      arrival[i] = edge_bits[edge_slot(t - 5 + i)];
+    end
+    arrival[5] = edge_bound[edge_slot(t)];
+    arrival[6] = edge_ready[edge_slot(t - 1)] ? UNKNOWN_BITS : 0;
+    arrival[7] = edge_ready[edge_slot(t)] ? UNKNOWN_BITS : 0;
+    arrival[8] = UNKNOWN_BITS;
+    for (int i = 0; i <= 3; i++) begin
+      partial[i] = int'(edge_offset[edge_slot(t - 5 + i)] % WORD_BITS);
+    end
+    for (int i = 4; i <= 7; i++) begin
+      partial[i] = WORD_BITS - 1;
+    end
+    fill = edge_offset[edge_slot(t - 6)] - WORD_BITS * words_since_reset;
+
+    // Busy term, crediting the first release only when a whole word is there
+    busy = fill < WORD_BITS ? fill + WORD_BITS : fill;
+    foreach (arrival[i]) begin
+      busy += arrival[i];
+    end
+    busy -= 9 * WORD_BITS;
+    if (busy > MARGIN_BITS) begin
+      refusal = "busy";
+    end
+
+    // Dry terms
+    for (int i = 0; i <= 7 && refusal == ""; i++) begin
+      term = partial[i] - (7 - i) * WORD_BITS;
+      for (int j = i + 1; j <= 8; j++) begin
+        term += arrival[j];
+      end
+      if (term > MARGIN_BITS) begin
+        refusal = $sformatf("dry after a%0d", i);
+      end
+    end
+
+    // FIFO credit for every word the admitted transfers can still make
+    words_needed = (fill + arrival[0] + arrival[1] + arrival[2] + 6 * WORST_BITS + WORD_BITS - 1) / WORD_BITS + 2;
+    if (refusal == "" && words_needed > edge_space[edge_slot(t - 1)]) begin
+      refusal = "fifo";
+    end
+    if (refusal == "" && (edge_busy[edge_slot(t)] || edge_busy[edge_slot(t - 1)])) begin
+      refusal = "memory test";
+    end
+
+    // The counter store may hold the ready low in the last nets of a window
+    store_free = edge_remaining[edge_slot(t - 1)] > STORE_GUARD;
+    if (refusal == "" && !store_free) begin
+      return;
+    end
+    ready_predicted = 1'b1;
+    ready_expected = refusal == "";
+  endfunction
+
+  function automatic void check_ready_prediction();
+    if (!ready_predicted) begin
+      return;
+    end
+    ready_checks++;
+    if (ready_expected) begin
+      ready_ones_checked++;
+    end else if (refusals.exists(refusal)) begin
+      refusals[refusal]++;
+    end else begin
+      refusals[refusal] = 1;
+    end
+    if (cin_ready !== ready_expected) begin
+      fail($sformatf("cin_ready is %0d, the admission rule gives %0d%s", cin_ready, ready_expected, ready_expected ? "" : {" (", refusal, ")"}));
+    end
+  endfunction
+
   // Transfer taken at this edge
   function automatic void account_capture(planned_transfer transfer);
     sent_window window;
     int remaining;
+    int bits;
     captures++;
     last_progress_cycle = cycle;
     if (rate_check && !transfer.flush && transfer.first >= RATE_GUARD && transfer.first + transfer.count <= NETS - RATE_GUARD) begin
@@ -302,6 +487,7 @@ module tcc_slice_tb;
       remaining = (bits_outstanding + WORD_BITS - 1) / WORD_BITS;
       bits_outstanding = remaining * WORD_BITS;
       expect_restart(words + remaining, 1'b1);
+      note_edge_transfer(PAD_BITS, PAD_BITS, 1'b1);
       return;
     end
     window = transfer.window;
@@ -311,7 +497,9 @@ module tcc_slice_tb;
     for (int i = 0; i < transfer.count; i++) begin
       window.capture_edge[transfer.first + i] = cycle;
     end
-    bits_outstanding += transfer_bits(transfer, open_run);
+    bits = transfer_bits(transfer, open_run);
+    bits_outstanding += bits;
+    note_edge_transfer(bits, 44 * transfer.count, 1'b0);
     window.nets_captured += transfer.count;
     window_open = window.nets_captured != NETS;
     open_window = window;
@@ -386,6 +574,8 @@ module tcc_slice_tb;
     bist_running = 1'b0;
     quiet_cycles = 0;
     after_reset = 1'b1;
+    clear_admission_model();
+    last_reset_edge = cycle;
   endfunction
 
   // Memory test
@@ -575,6 +765,7 @@ module tcc_slice_tb;
       end
 
       // Inputs taken at this edge
+      open_edge();
       if (reset_edge) begin
         reset_seen = 1'b1;
         account_reset();
@@ -601,8 +792,12 @@ module tcc_slice_tb;
           if (int'(rec_space) - int'(valid_last) < 1) begin
             fail($sformatf("word presented with rec_space %0d in the cycle before and %0d word presented since", rec_space, valid_last));
           end else begin
+            words_since_reset++;
             take_word();
           end
+        end
+        if (!failed) begin
+          check_ready_prediction();
         end
         if (!reset_edge && !failed) begin
           check_bist();
@@ -626,6 +821,10 @@ module tcc_slice_tb;
       end
       if (!failed && reset_seen && !reset_edge && slice_rst_n && cin_ready === 1'b1) begin
         check_admission(space_before, valid_last);
+      end
+      if (!failed) begin
+        close_edge();
+        predict_ready();
       end
       ready_last = cin_ready === 1'b1 && reset_seen;
       valid_last = rec_valid === 1'b1 && reset_seen && !reset_edge;
@@ -773,6 +972,16 @@ module tcc_slice_tb;
     end
   endtask
 
+  // Window of nets whose records have random lengths from shortest to 44 bits
+  function automatic counter_window make_mixed_window(counter_window previous, int shortest);
+    counter_window result;
+    result = new();
+    foreach (result.net[i]) begin
+      result.net[i] = make_net_near(previous.net[i], random_between(shortest, 44));
+    end
+    return result;
+  endfunction
+
   // Nets a cycle from the first transfer of one window to the last of another
   function automatic real nets_per_cycle(int first, int last);
     int cycles;
@@ -811,24 +1020,36 @@ module tcc_slice_tb;
     $display("FIGURE workload_words_per_cycle %.3f", words_per_cycle(all_windows[1].first_capture, all_windows[3].last_capture));
 
     // Keep the output busy, because one word a cycle is what a slice must sustain at 32 bits a net
-    if (nets_per_cycle(1, 3) * 44.0 < 0.97 * WORD_BITS) begin
-      fail($sformatf("incompressible nets taken at %.3f a cycle, under 97%% of one word a cycle", nets_per_cycle(1, 3)));
+    if (nets_per_cycle(1, 3) * 44.0 < 0.99 * WORD_BITS) begin
+      fail($sformatf("incompressible nets taken at %.3f a cycle, under 99%% of one word a cycle", nets_per_cycle(1, 3)));
     end
     if (max_latency > LATENCY_LIMIT) begin
       fail($sformatf("latency %0d cycles, the limit is %0d", max_latency, LATENCY_LIMIT));
     end
   endtask
 
-  task automatic run_rate16();
+  task automatic run_rates();
     rate_check = 1'b1;
     for (int w = 0; w < 5; w++) begin
       send_window(make_exact_window(reference_window(), 16), w < 3 ? 5 : 4);
     end
     finish_stream();
+    rate_check = 1'b0;
     $display("FIGURE rate16_nets_per_cycle %.3f", nets_per_cycle(1, 2));
     $display("FIGURE rate16_four_nets_per_cycle %.3f", nets_per_cycle(3, 4));
     if (nets_per_cycle(1, 2) < 4.0) begin
       fail("slice takes fewer than four nets a cycle at 16-bit records");
+    end
+
+    // One word a cycle at 32 bits a net, fed as the top's queue would
+    stream_rate = 4;
+    for (int w = 5; w < 9; w++) begin
+      send_window(make_exact_window(reference_window(), 32), -1);
+    end
+    finish_stream();
+    $display("FIGURE rate32_nets_per_cycle %.4f", nets_per_cycle(6, 8));
+    if (nets_per_cycle(6, 8) < 3.99) begin
+      fail($sformatf("slice takes %.4f nets a cycle at 32-bit records, one word a cycle gives 4.0", nets_per_cycle(6, 8)));
     end
   endtask
 
@@ -921,6 +1142,21 @@ module tcc_slice_tb;
     send_window(make_incompressible_window(reference_window()), 5);
     wait_plan(0);
     drain_percent = 100;
+
+    // Short bursts after short pauses, on records of random length, so that the packer runs out
+    // of whole words while transfers are in flight and the dry terms of the admission rule decide
+    for (int w = 0; w < 8; w++) begin
+      drain_percent = w < 4 ? 100 : 70;
+      send_window(make_mixed_window(reference_window(), 11 + 4 * w), w % 2 == 0 ? 5 : 0);
+      while (plan.size() != 0) begin
+        gap_percent = 0;
+        wait_cycles(random_between(1, 8));
+        gap_percent = 100;
+        wait_cycles(random_between(1, 10));
+      end
+    end
+    gap_percent = 0;
+    drain_percent = 100;
     finish_stream();
   endtask
 
@@ -970,6 +1206,14 @@ module tcc_slice_tb;
     end
     send_window(counters, 5);
     queue_flush();
+    finish_stream();
+
+    // Flush after each of eight zero windows of one word, so that the stream restarts in every
+    // word of the accumulator
+    for (int w = 0; w < 8; w++) begin
+      send_window(make_zero_window(reference_window()), 5);
+      queue_flush();
+    end
     finish_stream();
 
     // Memory test between windows
@@ -1164,6 +1408,10 @@ module tcc_slice_tb;
     windows_queued = 0;
     transfer_permitted = 1'b0;
     transfer_driven = null;
+    clear_admission_model();
+    last_reset_edge = 0;
+    ready_checks = 0;
+    ready_ones_checked = 0;
 
     // Inputs in reset
     slice_rst_n = 1'b0;
@@ -1182,7 +1430,7 @@ module tcc_slice_tb;
     wait_cycles(8);
     case (test_name)
       "workload": run_workload();
-      "rate16": run_rate16();
+      "rates": run_rates();
       "random": run_random(1'b0);
       "random_full": run_random(1'b1);
       "backpressure": run_backpressure();
@@ -1201,6 +1449,10 @@ module tcc_slice_tb;
       fail($sformatf("%0d bits after the last end code are not zero padding", parser.pending_bits()));
     end
     if (!failed) begin
+      $display("progress: cin_ready checked against the admission rule in %0d cycles, %0d of them at 1", ready_checks, ready_ones_checked);
+      foreach (refusals[reason]) begin
+        $display("progress: refused by %s in %0d cycles", reason, refusals[reason]);
+      end
       $display("progress: %0d windows decoded, %0d dropped by resets, %0d words, %0d transfers, %0d memory tests, %0d cycles", windows_done, windows_dropped, words, captures, bist_runs, cycle);
       $display("BENCH PASS");
       $finish;
