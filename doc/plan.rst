@@ -464,10 +464,10 @@ view, so these budgets decide only how the period is shared between the levels.
 Sizes
 -----
 
-The requirements estimate about 25,000 cells a slice and 12,000 in the top's own logic. The first
-synthesis of the slice (ORFS, hierarchical, WC corner, scan-ready flops, commit 06e2535) gives 35,944
-standard cells and eight RAMs, so the slice estimate is corrected to 36,000 cells. The lanes are not
-what moves the size most. The packer is.
+The requirements estimate about 25,000 cells a slice and 12,000 in the top's own logic. Synthesis of
+the slice (ORFS, hierarchical, WC corner, scan-ready flops, commit 856054f) gives 37,902 standard
+cells and eight RAMs, so the slice estimate is corrected to 38,000 cells. The lanes are not what moves
+the size most. The packer is.
 
 .. list-table::
    :header-rows: 1
@@ -479,11 +479,11 @@ what moves the size most. The packer is.
      - 10,682
      - 640
    * - ``tcc_word_assembler``
-     - 8,955
+     - 9,336
      - 1,220
    * - ``tcc_counter_store``
-     - 5,146
-     - 598
+     - 6,723
+     - 988
    * - ``tcc_slice_input``
      - 3,858
      - 301
@@ -494,7 +494,7 @@ what moves the size most. The packer is.
      - 971
      - 375
    * - ``tcc_run_tracker``, ``tcc_slice_ctrl``, glue
-     - about 800
+     - 622
      - 45
 
 The crossbar shifts up to 241 bits to any of 128 positions in two stages, and the accumulator holds
@@ -607,3 +607,37 @@ authors, and decode every word back to counters with their own parser (``tb/tcc_
 
 ``signoff`` runs both benches on the RTL and on the netlists, with coverage and mutants. The units
 also have short benches of their own under ``tests/units/``.
+
+The top's own logic synthesizes to 62,212 cells with 15,418 flops (commit 856054f), five times the
+estimate and over the 36,000 cells that the size check allows for the planned 24,000, so the estimate
+for the top is corrected to 62,000 cells and the size check is listed as open. The storage that the
+architecture asks for explains most of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - ``tcc_cnt_distributor``
+     - 32,624
+     - 9,638
+   * - ``tcc_record_fifo`` (each of four)
+     - about 5,680
+     - 1,238
+   * - ``tcc_merge``
+     - 4,984
+     - 604
+   * - ``tcc_reg_port``, ``tcc_regfile``, ``tcc_top_bist``, reset synchronizers
+     - 1,276
+     - 220
+   * - ``tcc_isolation`` (568 clamps)
+     - 577
+     - 0
+
+The four queues of 16 beats of 128 bits hold 8,192 flops, the FIFOs' head slots 2,560, the flag
+arrays 1,536, and the pin, transfer, boundary, output and skid registers about 2,200. The 12,000-cell
+estimate left the queue storage out. A depth of 12 would save 2,048 flops. It lost cycles on the
+sustained workload while the counter store still stalled at window boundaries, and it has not been
+tried since that stall was removed. The queues cannot move into RAM, because every RAM of the plan is
+taken.
