@@ -128,3 +128,6 @@ clean-slice:
 
 # Top level (tcc_top)
 include flow/tcc_top/top.mk
+
+# Static IR of the placed slice
+include flow/tcc_slice/ir.mk

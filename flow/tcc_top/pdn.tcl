@@ -18,15 +18,20 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD_SW -inst_pattern $slice_pattern -pin_pattern {^VDD_SW$} -power
 global_connect
 
-# Write the bump map of this die
+# Write the bump map and the M9 mesh of this die
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
 set strip_top [ord::dbu_to_microns [[[lindex $slices 0] getBBox] yMin]]
+set centres {}
+foreach slice $slices {
+  set box [$slice getBBox]
+  lappend centres [format %.3f [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]]
+}
 set bump_toml $::env(LEVEL_DIR)/bumps.toml
 set bump_tcl $::env(LEVEL_DIR)/bumps.tcl
 puts [exec python3 $::env(REPO_DIR)/scripts/bump_map.py --die $die_width $die_height \
-  --strip-top $strip_top --toml $bump_toml --tcl $bump_tcl]
+  --strip-top $strip_top --slice-centres {*}$centres --toml $bump_toml --tcl $bump_tcl]
 source $bump_tcl
 
 # Compare the feed points with the committed list that sign-off reads
@@ -41,44 +46,23 @@ proc feed_points { path } {
 }
 if { [feed_points $bump_toml] ne [feed_points $::env(REPO_DIR)/signoff/tcc_top_bumps.toml] } {
   utl::warn FLW 830 "Bump feed points of this die differ from signoff/tcc_top_bumps.toml.\
-Run scripts/bump_map.py --die $die_width $die_height --strip-top $strip_top."
+Run scripts/bump_map.py --die $die_width $die_height --strip-top $strip_top --slice-centres $centres."
 }
 
 # Put the channels between the slices and the edges beside them in domains
 # of their own, one region each, for the meshes on M8 and M9 there. The core
 # domain keeps the strip and the slices, whose macro grids carry the meshes
-# above them. Each channel box reaches into the slices beside it, so that its
-# stripes overlap the slices' and join them. Where a bump column's three
-# straps cross a slice edge, the box reaches over all three, because a strap
-# set must lie in one grid.
+# above them. Each channel box reaches CHANNEL_OVERLAP into the slices beside
+# it, so that its M8 stripes overlap the slices' and join them.
 set core [$block getCoreArea]
 set band_ylo [$block micronsToDbu $strip_top]
-set group_half [expr { 6.4 + 1.5 * $bump_strap_width }]
-set bump_columns {}
-foreach site $bump_sites {
-  lappend bump_columns [lindex $site 2]
-}
-proc reach_over_straps { edge overlap direction } {
-  global bump_columns group_half
-  set reach $overlap
-  foreach x [lsort -real -unique $bump_columns] {
-    set lo [expr { $x - $group_half }]
-    set hi [expr { $x + $group_half }]
-    if { $direction < 0 && $lo < $edge && $hi > $edge - $reach } {
-      set reach [expr { max($reach, $edge - $lo + 0.5) }]
-    }
-    if { $direction > 0 && $hi > $edge && $lo < $edge + $reach } {
-      set reach [expr { max($reach, $hi - $edge + 0.5) }]
-    }
-  }
-  return $reach
-}
+set overlap $::env(CHANNEL_OVERLAP)
 set edges [list [$core xMin]]
 foreach slice $slices {
   set west [ord::dbu_to_microns [[$slice getBBox] xMin]]
   set east [ord::dbu_to_microns [[$slice getBBox] xMax]]
-  lappend edges [$block micronsToDbu [expr { $west + [reach_over_straps $west $::env(CHANNEL_OVERLAP) 1] }]]
-  lappend edges [$block micronsToDbu [expr { $east - [reach_over_straps $east $::env(CHANNEL_OVERLAP) -1] }]]
+  lappend edges [$block micronsToDbu [expr { $west + $overlap }]]
+  lappend edges [$block micronsToDbu [expr { $east - $overlap }]]
 }
 lappend edges [$core xMax]
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
@@ -91,115 +75,60 @@ foreach { xlo xhi } $edges {
   lappend channel_domains $name
 }
 
-# Fill the space between the bump columns with M9 mesh stripes
-# Each bump column carries three straps of its bump's net, and the mesh
-# stripes between columns have the strap width and alternate the band's power
-# net and VSS. The VSS stripes stand at the same x in the strip and the slice
-# band, so they can be joined across. Every mesh stripe is {x role gap}, with
-# role power or ground and gap the index of the bump column to its west.
-set core_xlo [ord::dbu_to_microns [$core xMin]]
-set core_xhi [ord::dbu_to_microns [$core xMax]]
-set columns {}
-foreach site $bump_sites {
-  lappend columns [lindex $site 2]
-}
-set columns [lsort -real -unique $columns]
-set bump_pitch [expr { [lindex $columns 1] - [lindex $columns 0] }]
-set strap_pitch 6.4
-set mesh_spacing $::env(PDN_M9_SPACING)
-set mesh_pitch [expr { ceil(($bump_strap_width + $mesh_spacing) / 0.08 - 1e-6) * 0.08 }]
-set group_half [expr { $strap_pitch + $bump_strap_width / 2 }]
-set mesh {}
-set gap 0
-foreach column [concat [expr { [lindex $columns 0] - $bump_pitch }] $columns] {
-  set first [expr { $column + $group_half + $mesh_spacing + $bump_strap_width / 2 }]
-  set last [expr { $column + $bump_pitch - $group_half - $mesh_spacing - $bump_strap_width / 2 }]
-  set count [expr { int(floor(($last - $first) / $mesh_pitch)) + 1 }]
-  set start [expr { round(($first + $last - ($count - 1) * $mesh_pitch) / 2 / 0.08) * 0.08 }]
-  for { set finger 0 } { $finger < $count } { incr finger } {
-    set x [expr { $start + $finger * $mesh_pitch }]
-    if { $x - $bump_strap_width >= $core_xlo && $x + $bump_strap_width <= $core_xhi } {
-      lappend mesh [list $x [expr { $finger % 2 ? "ground" : "power" }] $gap]
+# Add the M9 mesh stripes that fit a grid spanning xlo to xhi (um), and
+# return how many. The mesh has one set of x positions over the whole die,
+# with VSS on even and the grid's power net on odd indices, so the VSS
+# stripes of the strip and of the slice band line up and can be joined, and
+# every bump lands on stripes of its own net whatever its column. A stripe
+# fits when a whole stripe width lies on either side of its centre, which is
+# how pdngen checks an offset against the grid's width. pdngen moves a single
+# stripe that stands next to one of another net, so the mesh goes in as
+# pairs, and an odd count leaves out its last stripe.
+proc add_m9_mesh { grid xlo xhi power } {
+  global mesh_first mesh_pitch mesh_count mesh_width
+  set first -1
+  set last -1
+  for { set index 0 } { $index < $mesh_count } { incr index } {
+    set x [expr { $mesh_first + $index * $mesh_pitch }]
+    if { $x - $mesh_width >= $xlo && $x + $mesh_width <= $xhi } {
+      if { $first < 0 } {
+        set first $index
+      }
+      set last $index
     }
   }
-  incr gap
-}
-
-# Find the net of each bump column in the strip and in the slice band
-set strip_columns [dict create]
-set band_columns [dict create]
-foreach site $bump_sites {
-  lassign $site name net x y
-  if { $y < $strip_top } {
-    dict set strip_columns $x $net
-  } else {
-    dict set band_columns $x $net
+  if { $first < 0 } {
+    return 0
   }
-}
-utl::info FLW 837 [format "Mesh: %d bump columns, %d M9 mesh stripes between them" \
-  [llength $columns] [llength $mesh]]
-
-# A stripe fits a grid when a whole strap width lies on either side of its
-# centre, which is how pdngen checks an offset against the grid's width
-proc inside { x xlo xhi } {
-  global bump_strap_width
-  return [expr { $x - $bump_strap_width >= $xlo && $x + $bump_strap_width <= $xhi }]
-}
-
-# Add the M9 stripes that fit a grid spanning xlo to xhi (um), with power the
-# grid's power net, and return how many straps and mesh stripes it took.
-# pdngen moves a single stripe that stands next to one of another net, so the
-# bump straps go in as one set of three and the mesh in pairs, and a mesh run
-# with an odd count leaves out its last stripe.
-proc add_m9_stripes { grid xlo xhi power bump_columns } {
-  global bump_strap_width strap_pitch mesh_pitch mesh
-  set straps 0
-  dict for {x net} $bump_columns {
-    set west [expr { $x - $strap_pitch }]
-    if { [inside $west $xlo $xhi] && [inside [expr { $x + $strap_pitch }] $xlo $xhi] } {
-      add_pdn_stripe -grid $grid -layer M9 -width $bump_strap_width \
-        -pitch $strap_pitch -offset [expr { $west - $xlo }] -number_of_straps 3 -nets $net
-      incr straps 3
-    }
+  set pairs [expr { ($last - $first + 1) / 2 }]
+  if { $pairs == 0 } {
+    return 0
   }
-  set runs [dict create]
-  foreach stripe $mesh {
-    lassign $stripe x role gap
-    if { [inside $x $xlo $xhi] } {
-      dict lappend runs $gap [list $x $role]
-    }
-  }
-  set mesh_stripes 0
-  dict for {gap run} $runs {
-    set pairs [expr { [llength $run] / 2 }]
-    if { $pairs == 0 } {
-      continue
-    }
-    lassign [lindex $run 0] x role
-    set nets [expr { $role eq "power" ? [list $power VSS] : [list VSS $power] }]
-    add_pdn_stripe -grid $grid -layer M9 -width $bump_strap_width \
-      -spacing [expr { $mesh_pitch - $bump_strap_width }] -pitch [expr { 2 * $mesh_pitch }] \
-      -offset [expr { $x - $xlo }] -number_of_straps $pairs -nets $nets
-    incr mesh_stripes [expr { 2 * $pairs }]
-  }
-  return [list $straps $mesh_stripes]
+  set nets [expr { $first % 2 ? [list $power VSS] : [list VSS $power] }]
+  set x [expr { $mesh_first + $first * $mesh_pitch }]
+  add_pdn_stripe -grid $grid -layer M9 -width $mesh_width -spacing [expr { $mesh_pitch - $mesh_width }] \
+    -pitch [expr { 2 * $mesh_pitch }] -offset [expr { $x - $xlo }] -number_of_straps $pairs -nets $nets
+  return [expr { 2 * $pairs }]
 }
 
 # Build the strip's grid: rails on M1 and M2, straps on M5, meshes on M8 and M9
 # M6 and M7 carry no straps here, only the landings of the M5 to M8 vias, so
-# the M8 stripes can lie anywhere across the M5 straps.
+# the M8 stripes can lie anywhere across the M5 straps. The M5 pairs stand
+# every 1.35 um, because a clock buffer or a FIFO macro draws its current
+# along the rails to the nearest strap. Each net's current runs along the
+# strip to its bumps on M8 alone, so the M8 stripes stay below 0.5 um, where
+# the minimum spacing applies, and cover nine tenths of the layer. Their via
+# landings leave few M6 tracks across the strip, so the strip's horizontal
+# wires route on M2 and M4.
+set core_xlo [ord::dbu_to_microns [$core xMin]]
+set core_xhi [ord::dbu_to_microns [$core xMax]]
 define_pdn_grid -name strip -voltage_domains CORE -pins M9
 add_pdn_stripe -grid strip -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid strip -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid strip -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) \
-  -offset 0.3 -nets {VDD VSS}
-add_pdn_stripe -grid strip -layer M8 -width $::env(PDN_M8_WIDTH) -spacing $::env(PDN_M8_SPACING) \
-  -pitch [expr { 2 * ($::env(PDN_M8_WIDTH) + $::env(PDN_M8_SPACING)) }] -offset 2.0 -nets {VDD VSS}
-lassign [add_m9_stripes strip $core_xlo $core_xhi VDD $strip_columns] straps mesh_stripes
-utl::info FLW 838 "Strip: $straps bump straps and $mesh_stripes mesh stripes on M9."
-if { $straps != 3 * [dict size $strip_columns] } {
-  utl::error FLW 839 "A bump strap of the strip does not fit the core."
-}
+add_pdn_stripe -grid strip -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid strip -layer M8 -width 0.48 -spacing 0.06 -pitch 1.08 -offset 2.0 -nets {VDD VSS}
+set strip_stripes [add_m9_mesh strip $core_xlo $core_xhi VDD]
+utl::info FLW 838 "Strip: $strip_stripes M9 mesh stripes."
 add_pdn_connect -grid strip -layers {M1 M2}
 add_pdn_connect -grid strip -layers {M2 M5}
 add_pdn_connect -grid strip -layers {M5 M8} -cut_pitch $::env(PDN_CUT_PITCH_M6_M7)
@@ -210,10 +139,7 @@ define_pdn_grid -name fifos -macro -cells $::env(FIFO_MASTER) -voltage_domains C
   -halo [lrepeat 4 $::env(MACRO_HALO)]
 add_pdn_connect -grid fifos -layers {M4 M5}
 
-# Build the slice band's meshes on M8 and M9
-# A VSS and a VDD_SW stripe on M8 lie in each gap between the slices' M6 pin
-# pairs, so that the via stacks from the M9 straps down to the pins find no
-# other net on M8.
+# Find the gaps between the slices' M6 pin pairs
 set pin_bars {}
 foreach mterm [[[lindex $slices 0] getMaster] getMTerms] {
   if { [$mterm getSigType] ni {POWER GROUND} } {
@@ -232,33 +158,46 @@ set gaps {}
 foreach lower [lrange $pin_bars 0 end-1] upper [lrange $pin_bars 1 end] {
   set width [expr { [lindex $upper 0] - [lindex $lower 1] }]
   if { $width > 2.0 } {
-    lappend gaps [list [expr { ([lindex $lower 1] + [lindex $upper 0]) / 2 }] $width]
+    lappend gaps [list [lindex $lower 1] [lindex $upper 0]]
   }
 }
 if { [llength $gaps] < 2 } {
   utl::error FLW 831 "The slice's M6 supply pins leave no gaps for the M8 mesh."
 }
-set m8_width $::env(PDN_BAND_M8_WIDTH)
-set m8_spacing $::env(PDN_BAND_M8_SPACING)
-if { [lindex $gaps 0 1] < 2 * $m8_width + $m8_spacing + 0.2 } {
-  utl::error FLW 832 "The gaps between the slice's M6 pin pairs are too narrow for two M8 stripes."
-}
 set bar_pitch [expr { [lindex $gaps 1 0] - [lindex $gaps 0 0] }]
-set band_m8_offset [expr { [lindex $gaps 0 0] - ($m8_width + $m8_spacing) / 2 }]
-utl::info FLW 833 [format "Slice band: M6 pin pairs every %.3f um, M8 stripes from %.3f um" \
-  $bar_pitch [expr { $strip_top + $band_m8_offset }]]
+
+# Fill each gap with narrow M8 stripes, VSS and VDD_SW in turn
+# Below 0.5 um the stripes need only the minimum spacing, where wider ones
+# need 0.5 um or more, so narrow stripes put the most metal into a gap. Each
+# pair repeats at the pitch of the pin pairs. The stripes keep clear of the
+# M8 landings that the via stacks down to the pins leave over the bars.
+set m8_width 0.48
+set m8_spacing 0.06
+set m8_margin 0.06
+lassign [lindex $gaps 0] gap_lo gap_hi
+set m8_stripes [expr { int(floor(($gap_hi - $gap_lo - 2 * $m8_margin + $m8_spacing) \
+  / ($m8_width + $m8_spacing))) }]
+set m8_pairs [expr { $m8_stripes / 2 }]
+set m8_offsets {}
+for { set pair 0 } { $pair < $m8_pairs } { incr pair } {
+  lappend m8_offsets [expr { $gap_lo + $m8_margin + $m8_width / 2 + 2 * $pair * ($m8_width + $m8_spacing) }]
+}
+utl::info FLW 833 [format "Slice band: M6 pin pairs every %.3f um, %d M8 stripe pairs in each gap" \
+  $bar_pitch $m8_pairs]
+proc add_band_m8 { grid } {
+  global m8_width m8_spacing bar_pitch m8_offsets
+  foreach offset $m8_offsets {
+    add_pdn_stripe -grid $grid -layer M8 -width $m8_width -spacing $m8_spacing -pitch $bar_pitch \
+      -offset $offset -nets {VSS VDD_SW}
+  }
+}
 
 # Mesh the channels and edges in their own domains
-set band_straps 0
-set band_mesh 0
+set band_stripes 0
 foreach domain $channel_domains { xlo xhi } $edges {
   define_pdn_grid -name $domain -voltage_domains $domain -pins M9
-  add_pdn_stripe -grid $domain -layer M8 -width $m8_width -spacing $m8_spacing \
-    -pitch $bar_pitch -offset $band_m8_offset -nets {VSS VDD_SW}
-  lassign [add_m9_stripes $domain [ord::dbu_to_microns $xlo] [ord::dbu_to_microns $xhi] \
-    VDD_SW $band_columns] straps mesh_stripes
-  incr band_straps $straps
-  incr band_mesh $mesh_stripes
+  add_band_m8 $domain
+  incr band_stripes [add_m9_mesh $domain [ord::dbu_to_microns $xlo] [ord::dbu_to_microns $xhi] VDD_SW]
   add_pdn_connect -grid $domain -layers {M8 M9} -cut_pitch $::env(PDN_CUT_PITCH_M8_M9)
 }
 
@@ -268,22 +207,16 @@ foreach slice $slices {
   set box [$slice getBBox]
   set grid [$slice getName]
   define_pdn_grid -name $grid -macro -instances $grid -voltage_domains CORE
-  add_pdn_stripe -grid $grid -layer M8 -width $m8_width -spacing $m8_spacing \
-    -pitch $bar_pitch -offset $band_m8_offset -nets {VSS VDD_SW}
-  lassign [add_m9_stripes $grid [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
-    VDD_SW $band_columns] straps mesh_stripes
-  incr band_straps $straps
-  incr band_mesh $mesh_stripes
+  add_band_m8 $grid
+  incr band_stripes [add_m9_mesh $grid [ord::dbu_to_microns [$box xMin]] \
+    [ord::dbu_to_microns [$box xMax]] VDD_SW]
   add_pdn_connect -grid $grid -layers {M6 M9} -cut_pitch $::env(PDN_CUT_PITCH_M8_M9)
   add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch $::env(PDN_CUT_PITCH_M8_M9)
 }
-utl::info FLW 834 "Slice band: $band_straps bump straps and $band_mesh mesh stripes on M9."
-if { $band_straps != 3 * [dict size $band_columns] } {
-  utl::error FLW 835 "A bump column of the slice band straddles a slice edge."
-}
+utl::info FLW 834 "Slice band: $band_stripes M9 mesh stripes."
 
 # Build the grids untrimmed. The slices' M8 stripes reach the M6 pins only
-# through the M9 straps, and pdngen's trimming would remove them.
+# through the M9 stripes, and pdngen's trimming would remove them.
 pdngen -skip_trim
 
 # Bridge the gaps that pdngen leaves between grids
