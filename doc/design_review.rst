@@ -86,7 +86,8 @@ names them (``slice:`` for ``tcc_slice_tb``, ``top:`` for ``tcc_top_tb``).
      - high
      - Sites assigned by current, a split of 2.0% top and 0.4% slice, sources as pad footprints on
        M9, IR checked on the floorplan grid.
-     - signoff ``ir`` at both levels
+     - early IR on the floorplan grid (``make top-ir``, ``make slice-ir``), later signoff ``ir`` at
+       both levels
    * - DR-12
      - A clamp enable from ``iso_en`` alone would block the slices' scan outputs in shift.
      - not a fault

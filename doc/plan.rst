@@ -530,7 +530,7 @@ mirrored so that every slice's record pins face the merge at the center. Below t
 of the die holds each slice's queue and clamps under that slice, its FIFO's two macros below its
 record pins, and the merge at the center beside the ``pk_`` pins. Each slice's ``cnt_data`` bits sit on
 the south edge under that slice, in the order of :doc:`interface`. The register port, clocks and test
-pins are on the west edge within the strip's height. With slices of 178 x 127 um the die is 753 x 180
+pins are on the west edge within the strip's height. With slices of 178 x 127 um the die is 760 x 181
 um and the strip 52.8 um tall (``make top-floorplan``). The top routes on M1 to M7, and over the slices
 only on M7.
 
