@@ -52,7 +52,8 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.hash $(TOP_SLICE_VIEW_FILES)
 # Floorplan, power grid, early IR and placement in the flow's own scripts
 $(TOP_DIR)/floorplan.hash: $(TOP_DIR)/synth.v FORCE
 	@flow/scripts/stamp.sh $@ $(TOP_DIR)/synth.v $(TOP_DIR)/orfs_vars.tcl $(TOP_SDC) \
-	  $(TOP_SETTINGS) $(COMMON_TCL) flow/tcc_top/floorplan.tcl flow/tcc_top/domains.tcl
+	  $(TOP_SETTINGS) $(COMMON_TCL) flow/tcc_top/floorplan.tcl flow/tcc_top/domains.tcl \
+	  $(TOP_SLICE_VIEW_FILES)
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/floorplan.log flow/tcc_top/floorplan.tcl
