@@ -52,8 +52,8 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   file's `queue_empty_q[3]`, a status bit that crosses the die), within the placement target but not
   met. Both levels are timed with ideal clocks.
 - Static IR: the figures are OpenROAD estimates on the floorplan grid (top) and the placed grid
-  (slice), with power estimated from the workload's activity; `signoff`'s `ir` has not run. The top's
-  floorplan stamp does not hash the slice's LEF, so a changed slice outline needs `make clean-top`.
+  (slice), with power estimated from the workload's activity; `signoff`'s `ir` has not run. The macros
+  are counted at the plan's power (the FIFO macro's Liberty view gives more).
 - Size: the top's own logic is 62,212 cells, over the 36,000 that `signoff`'s size check allows for the
   planned 24,000 (`signoff/pending`). The slice is 37,902 against a planned 50,000 in the limit file.
 - Not yet done: clock trees, routing, GDS, hand-off views, gate-level simulation, equivalence, the
@@ -62,7 +62,8 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
 - Weaknesses found: the slice bench's admission model repeats the rule's constants; a BIST failure of
   a FIFO macro cannot be reached from the top bench; a second slice reset before the previous restart
   header has left the output skips windows (specified, not yet in the bench); the RAM and register
-  file views are typical only, so every figure through them is an estimate.
+  file views are typical only, so every figure through them is an estimate;
+  `flow/tcc_top/settings.tcl` still holds grid and IR settings that no script reads.
 
 ## Using the repository
 
