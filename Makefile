@@ -38,7 +38,8 @@ SLICE_ORFS_OBJECTS := $(SLICE_DIR)/orfs/objects/asap7/tcc_slice/base
 
 SLICE_ENV = LEVEL_DIR=$(SLICE_DIR) FLOW_VARS=$(SLICE_DIR)/orfs_vars.tcl \
   LEVEL_SETTINGS=$(SLICE_SETTINGS) FLOW_SDC=$(SLICE_SDC) NUM_CORES=$(NUM_CORES) \
-  DESIGN_NAME=tcc_slice PICTURE=$(CURDIR)/runs/tcc_slice_place.png
+  DESIGN_NAME=tcc_slice PICTURE=$(CURDIR)/runs/tcc_slice_place.png \
+  LEVEL_HOOKS=$(CURDIR)/flow/tcc_slice/hooks.tcl
 SLICE_RUN = mkdir -p $(SLICE_DIR)/logs $(SLICE_DIR)/reports && \
   $(SLICE_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_CORES)
 
@@ -116,11 +117,50 @@ slice-congestion: $(SLICE_DIR)/placed.odb
 slice-picture: $(SLICE_DIR)/placed.odb
 	$(SLICE_RUN) -log $(SLICE_DIR)/logs/picture.log flow/scripts/picture.tcl
 
-# Later stages are not written yet
-.PHONY: slice-cts slice-route slice-final
-slice-cts slice-route slice-final:
-	@echo "$@: this stage has no script yet" >&2
-	@false
+# Clock tree, global route, detailed route and the final database in the
+# common stage scripts, then the GDS streamed by the flow's KLayout step
+SLICE_STAGE_COMMON = $(SLICE_SDC_FILES) $(SLICE_SETTINGS) flow/tcc_slice/hooks.tcl \
+  $(addprefix $(COMMON)/,corners.tcl constraints.tcl reports.tcl supply.tcl)
+
+.PHONY: slice-cts slice-grt slice-route slice-final slice-gds
+slice-cts: $(SLICE_DIR)/cts.odb
+slice-grt: $(SLICE_DIR)/grt.odb
+slice-route: $(SLICE_DIR)/routed.odb
+slice-final: $(SLICE_DIR)/final.odb
+slice-gds: $(SLICE_DIR)/final.gds
+
+$(SLICE_DIR)/cts.hash: $(SLICE_DIR)/placed.odb FORCE
+	@flow/scripts/stamp.sh $@ $(SLICE_DIR)/placed.odb $(SLICE_STAGE_COMMON) $(COMMON)/cts.tcl
+
+$(SLICE_DIR)/cts.odb: $(SLICE_DIR)/cts.hash
+	$(SLICE_RUN) -log $(SLICE_DIR)/logs/cts.log $(COMMON)/cts.tcl
+
+$(SLICE_DIR)/grt.hash: $(SLICE_DIR)/cts.odb FORCE
+	@flow/scripts/stamp.sh $@ $(SLICE_DIR)/cts.odb $(SLICE_STAGE_COMMON) $(COMMON)/global_route.tcl
+
+$(SLICE_DIR)/grt.odb: $(SLICE_DIR)/grt.hash
+	$(SLICE_RUN) -log $(SLICE_DIR)/logs/global_route.log $(COMMON)/global_route.tcl
+
+$(SLICE_DIR)/route.hash: $(SLICE_DIR)/grt.odb FORCE
+	@flow/scripts/stamp.sh $@ $(SLICE_DIR)/grt.odb $(SLICE_STAGE_COMMON) $(COMMON)/detail_route.tcl
+
+$(SLICE_DIR)/routed.odb: $(SLICE_DIR)/route.hash
+	$(SLICE_RUN) -log $(SLICE_DIR)/logs/detail_route.log $(COMMON)/detail_route.tcl
+
+$(SLICE_DIR)/final.hash: $(SLICE_DIR)/routed.odb FORCE
+	@flow/scripts/stamp.sh $@ $(SLICE_DIR)/routed.odb $(SLICE_STAGE_COMMON) $(COMMON)/final.tcl
+
+$(SLICE_DIR)/final.odb: $(SLICE_DIR)/final.hash
+	$(SLICE_RUN) -log $(SLICE_DIR)/logs/final.log $(COMMON)/final.tcl
+
+# The flow's KLayout step streams the DEF from its own results folder,
+# where the technology file finds the LEFs. The platform's fakeram has no
+# layout, so the merge must accept it empty.
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.odb
+	mkdir -p $(SLICE_ORFS_RESULTS)
+	cp $(SLICE_DIR)/final.def $(SLICE_ORFS_RESULTS)/6_final.def
+	$(SLICE_ORFS) GDS_ALLOW_EMPTY="fake.*" do-gds
+	cp $(SLICE_ORFS_RESULTS)/6_final.gds $@
 
 .PHONY: clean-slice
 clean-slice:

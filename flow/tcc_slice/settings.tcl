@@ -20,3 +20,18 @@ set ::env(TNS_END_PERCENT) 100
 # Routing
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M6
+set ::env(MIN_CLOCK_ROUTING_LAYER) M3
+
+# Clock tree
+# The counter RAMs' clock pins join the register tree after it is built.
+# The tree is of large LVT buffers, the flops' own Vt.
+set ::env(TREE_MACROS) {}
+set ::env(MACRO_CLOCK_PINS) {clk}
+set ::env(CTS_BUFFERS) {BUFx12f_ASAP7_75t_L}
+set ::env(CTS_ROOT_BUFFER) BUFx12f_ASAP7_75t_L
+set ::env(CTS_CLUSTER_SIZE) 20
+set ::env(CTS_CLUSTER_DIAMETER) 30
+
+# Hold margin at the fast corner, in ps: flat timing across the hierarchy
+# reads hold inside a block a few ps worse than the block alone
+set ::env(HOLD_MARGIN_PS) 10

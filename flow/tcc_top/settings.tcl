@@ -52,3 +52,18 @@ set ::env(TNS_END_PERCENT) 100
 # Routing
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M7
+set ::env(MIN_CLOCK_ROUTING_LAYER) M3
+
+# Clock tree
+# The slices stay on the tree, which balances them by the insertion delay
+# of their views. The FIFO macros' clock pins join the register tree after
+# it is built.
+set ::env(TREE_MACROS) {tcc_slice}
+set ::env(MACRO_CLOCK_PINS) {wclk rclk}
+set ::env(CTS_BUFFERS) {BUFx12f_ASAP7_75t_L}
+set ::env(CTS_ROOT_BUFFER) BUFx12f_ASAP7_75t_L
+set ::env(CTS_CLUSTER_SIZE) 20
+set ::env(CTS_CLUSTER_DIAMETER) 30
+
+# Hold margin at the fast corner, in ps
+set ::env(HOLD_MARGIN_PS) 10

@@ -25,7 +25,8 @@ TOP_ORFS_RESULTS := $(TOP_DIR)/orfs/results/asap7/tcc_top/base
 TOP_ORFS_OBJECTS := $(TOP_DIR)/orfs/objects/asap7/tcc_top/base
 
 TOP_ENV = LEVEL_DIR=$(TOP_DIR) FLOW_VARS=$(TOP_DIR)/orfs_vars.tcl LEVEL_SETTINGS=$(TOP_SETTINGS) \
-  FLOW_SDC=$(TOP_SDC) NUM_CORES=$(NUM_CORES) DESIGN_NAME=tcc_top REPO_DIR=$(CURDIR)
+  FLOW_SDC=$(TOP_SDC) NUM_CORES=$(NUM_CORES) DESIGN_NAME=tcc_top REPO_DIR=$(CURDIR) \
+  LEVEL_HOOKS=$(CURDIR)/flow/tcc_top/hooks.tcl
 TOP_RUN = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && \
   $(TOP_ENV) $(TOP_PIN) $(OPENROAD) -no_init -exit -threads $(NUM_CORES)
 
@@ -77,6 +78,50 @@ $(TOP_DIR)/place.hash: $(TOP_DIR)/pdn.odb FORCE
 $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/place.log flow/tcc_top/place.tcl
 
+# Clock tree, global route, detailed route and the final database in the
+# common stage scripts, then the GDS streamed by the flow's KLayout step
+TOP_STAGE_COMMON = $(TOP_SDC) $(wildcard constraints/tcc_top_*.sdc) $(TOP_SETTINGS) \
+  flow/tcc_top/hooks.tcl flow/tcc_top/domains.tcl $(TOP_SLICE_VIEWS)/tcc_slice_fast.lib \
+  $(addprefix $(COMMON)/,corners.tcl constraints.tcl reports.tcl supply.tcl)
+
+.PHONY: top-cts top-grt top-route top-final top-gds
+top-cts: $(TOP_DIR)/cts.odb
+top-grt: $(TOP_DIR)/grt.odb
+top-route: $(TOP_DIR)/routed.odb
+top-final: $(TOP_DIR)/final.odb
+top-gds: $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/cts.hash: $(TOP_DIR)/placed.odb FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/placed.odb $(TOP_STAGE_COMMON) $(COMMON)/cts.tcl
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.hash
+	$(TOP_RUN) -log $(TOP_DIR)/logs/cts.log $(COMMON)/cts.tcl
+
+$(TOP_DIR)/grt.hash: $(TOP_DIR)/cts.odb FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/cts.odb $(TOP_STAGE_COMMON) $(COMMON)/global_route.tcl
+
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.hash
+	$(TOP_RUN) -log $(TOP_DIR)/logs/global_route.log $(COMMON)/global_route.tcl
+
+$(TOP_DIR)/route.hash: $(TOP_DIR)/grt.odb FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/grt.odb $(TOP_STAGE_COMMON) $(COMMON)/detail_route.tcl
+
+$(TOP_DIR)/routed.odb: $(TOP_DIR)/route.hash
+	$(TOP_RUN) -log $(TOP_DIR)/logs/detail_route.log $(COMMON)/detail_route.tcl
+
+$(TOP_DIR)/final.hash: $(TOP_DIR)/routed.odb FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/routed.odb $(TOP_STAGE_COMMON) $(COMMON)/final.tcl
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.hash
+	$(TOP_RUN) -log $(TOP_DIR)/logs/final.log $(COMMON)/final.tcl
+
+# The slices' GDS is merged in; the platform's fakeregfile has no layout
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_SLICE_VIEWS)/final.gds
+	mkdir -p $(TOP_ORFS_RESULTS)
+	cp $(TOP_DIR)/final.def $(TOP_ORFS_RESULTS)/6_final.def
+	$(TOP_ORFS) do-gds
+	cp $(TOP_ORFS_RESULTS)/6_final.gds $@
+
 # Boundary paths of each slice and the worst paths by register name
 top-paths: $(TOP_DIR)/reports/place_long_paths.rpt
 
@@ -93,8 +138,8 @@ clean-top:
 	rm -rf $(TOP_DIR)
 
 # Slice views: LEF and one Liberty file a corner, each corner in its own session
-# The slice is not routed yet, so its views come from the placed database
-SLICE_VIEW_SOURCE ?= $(SLICE_DIR)/placed.odb
+# The views come from the final database, with its extracted parasitics
+SLICE_VIEW_SOURCE ?= $(SLICE_DIR)/final.odb
 
 .PHONY: slice-views
 slice-views: $(SLICE_DIR)/tcc_slice.lef $(SLICE_DIR)/tcc_slice_typical.lib $(SLICE_DIR)/tcc_slice_fast.lib

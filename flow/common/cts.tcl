@@ -1,0 +1,171 @@
+# Clock tree, then setup and hold repair on the propagated clocks
+#
+# The macros' ungated clock pins leave the clock net before the tree is
+# built and join the register tree's nearest leaf afterwards, because the tree builder
+# puts them on a macro tree of their own that arrives well before the
+# registers. Hardened blocks stay on the tree, which balances them by the
+# insertion delay of their timing view.
+
+set flow_dir [file normalize [file dirname [info script]]/..]
+source $flow_dir/common/corners.tcl
+source $flow_dir/common/reports.tcl
+source $flow_dir/common/supply.tcl
+source $::env(LEVEL_HOOKS)
+read_db $::env(LEVEL_DIR)/placed.odb
+source $flow_dir/common/constraints.tcl
+source $::env(FASTROUTE_TCL)
+set block [ord::get_db_block]
+
+# Clock wires are estimated on M5, whose resistance is a third of the
+# platform's default estimate
+set_wire_rc -clock -layer M5
+
+# Take the memory macros' clock pins off the clock nets. A pin behind a
+# clock gate stays, since the tree builder treats the gate as a sink and
+# builds the gated net's own tree.
+proc gated_net { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set hung {}
+set gated {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] || [lsearch -exact $::env(TREE_MACROS) [$master getName]] >= 0 } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [lsearch -exact $::env(MACRO_CLOCK_PINS) [[$iterm getMTerm] getName]] < 0 } {
+      continue
+    }
+    if { [gated_net $net] } {
+      lappend gated $net
+      continue
+    }
+    lappend hung $iterm $net
+    $iterm disconnect
+  }
+}
+utl::info FLW 770 "Clock tree: [expr { [llength $hung] / 2 }] macro clock pins taken off the tree."
+
+# Upsize the gates that drive a macro's clock pin alone. The x1 gate that
+# synthesis gives them reached 440 ps of slew over the 30 to 55 um to the
+# pin of the outer macro in each pair.
+foreach net [lsort -unique $gated] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] && [[$inst getMaster] getName] ne $::env(MACRO_GATE_CELL) } {
+      $inst swapMaster [[ord::get_db] findMaster $::env(MACRO_GATE_CELL)]
+    }
+  }
+}
+utl::info FLW 772 "Clock tree: [llength [lsort -unique $gated]] macro clock gates sized to $::env(MACRO_GATE_CELL)."
+
+# Build the tree
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+
+# Hang each macro clock pin on the nearest leaf buffer of its own clock.
+# A leaf buffer drives register clock pins; the nearest is taken by the
+# distance from the buffer to the macro's pin.
+proc leaf_buffers_of { root_net } {
+  set leaves {}
+  set pending [list $root_net]
+  set seen {}
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if { [string match BUF* $master_name] || [string match INV* $master_name] } {
+        set out [$inst findITerm Y]
+        if { [$out getNet] ne "NULL" } {
+          lappend pending [$out getNet]
+        }
+      } elseif { [$iterm isClocked] || [string match ICG* $master_name] } {
+        set drives_register 1
+      }
+    }
+    if { $drives_register } {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+set leaf_cache [dict create]
+foreach { iterm root_net } $hung {
+  set root_name [$root_net getName]
+  if { ![dict exists $leaf_cache $root_name] } {
+    dict set leaf_cache $root_name [leaf_buffers_of $root_net]
+  }
+  lassign [$iterm getAvgXY] - px py
+  set best "NULL"
+  set best_distance -1
+  foreach net [dict get $leaf_cache $root_name] {
+    foreach driver [$net getITerms] {
+      if { ![$driver isOutputSignal] } {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] bx by
+      set distance [expr { abs($bx - $px) + abs($by - $py) }]
+      if { $best_distance < 0 || $distance < $best_distance } {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if { $best eq "NULL" } {
+    set best $root_net
+  }
+  $iterm connect $best
+  utl::info FLW 771 "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName],\
+[format %.1f [expr { $best_distance / 1000.0 }]] um from its buffer."
+}
+
+# Time the built tree: read the SDC again with the tree's latency
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+reports::stage cts_built
+
+# Repair setup, then hold at the fast corner with a margin for flat timing
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+repair_design -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+level::check_supplies
+estimate_parasitics -placement
+reports::stage cts
+report_clock_skew >> $::env(LEVEL_DIR)/reports/cts.rpt
+report_clock_latency >> $::env(LEVEL_DIR)/reports/cts.rpt
+write_db $::env(LEVEL_DIR)/cts.odb

@@ -1,0 +1,36 @@
+# Fill, the final database, netlist and DEF, then extraction and the final report
+
+set flow_dir [file normalize [file dirname [info script]]/..]
+source $flow_dir/common/corners.tcl
+source $flow_dir/common/reports.tcl
+source $flow_dir/common/supply.tcl
+source $::env(LEVEL_HOOKS)
+read_db $::env(LEVEL_DIR)/routed.odb
+set ::clock_tree_built 1
+source $flow_dir/common/constraints.tcl
+set_propagated_clock [all_clocks]
+
+# Fill the rows' gaps, connect the fill's supply pins and count them all
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+level::check_supplies
+
+# Write the database and the DEF before extraction, which drops the
+# router's patches
+write_db $::env(LEVEL_DIR)/final.odb
+write_def $::env(LEVEL_DIR)/final.def
+write_verilog $::env(LEVEL_DIR)/final.v
+
+# Extract with the platform's rules; the one model serves both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(LEVEL_DIR)/final.spef
+foreach corner {slow fast} {
+  file copy -force $::env(LEVEL_DIR)/final.spef $::env(LEVEL_DIR)/final_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(LEVEL_DIR)/final.spef
+}
+reports::stage final
+report_clock_skew >> $::env(LEVEL_DIR)/reports/final.rpt

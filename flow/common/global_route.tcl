@@ -1,0 +1,47 @@
+# Global route, then timing repair on its parasitics
+#
+# The stage fails on any overflow: detailed routing starts only from a
+# global route without it.
+
+set flow_dir [file normalize [file dirname [info script]]/..]
+source $flow_dir/common/corners.tcl
+source $flow_dir/common/reports.tcl
+source $flow_dir/common/supply.tcl
+source $::env(LEVEL_HOOKS)
+read_db $::env(LEVEL_DIR)/cts.odb
+set ::clock_tree_built 1
+source $flow_dir/common/constraints.tcl
+set_propagated_clock [all_clocks]
+source $::env(FASTROUTE_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set report_dir $::env(LEVEL_DIR)/reports
+set block [ord::get_db_block]
+
+pin_access
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $report_dir/global_route_congestion.rpt
+estimate_parasitics -global_routing
+reports::stage global_route
+
+# Repair on global-route parasitics, then legalize and route the changed
+# nets again
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/global_route_design_congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/global_route_timing_congestion.rpt
+check_placement -verbose
+
+global_connect
+level::check_supplies
+estimate_parasitics -global_routing
+reports::stage global_route_repaired
+write_guides $::env(LEVEL_DIR)/route.guide
+write_db $::env(LEVEL_DIR)/grt.odb
