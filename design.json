@@ -19,6 +19,7 @@
     "rtl/slice/tcc_word_assembler.sv",
     "rtl/top/tcc_cnt_distributor.sv",
     "rtl/top/tcc_isolation.sv",
+    "rtl/top/tcc_local_copy.sv",
     "rtl/top/tcc_merge.sv",
     "rtl/top/tcc_record_fifo.sv",
     "rtl/top/tcc_reg_port.sv",

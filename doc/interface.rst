@@ -425,6 +425,10 @@ edge. Unmapped addresses read 0 and ignore writes. Bits not listed read 0 and ig
 top-to-slice transfer and record FIFO is empty, every slice that is released and unclamped shows
 ``rec_idle``, and the output register and skid register are empty.
 
+The fields of ``STATUS`` other than ``bist_busy`` show the block as it was up to three ``core_clk``
+cycles before the read. ``idle`` is 0 from the cycle after the enable is set, or after a test ends
+with the enable set, so the delay never lets it read 1 while anything is in flight.
+
 A memory test runs March C- with a solid background (all zeros) and a checkerboard background
 (0x5555... at even addresses and 0xAAAA... at odd ones) on the eight counter RAMs of every slice that
 is released and unclamped, and on both FIFO macros of every slice. Slices that are held or clamped are
@@ -441,7 +445,7 @@ Where requests meet
      - Outcome
    * - A write of 1 to an ``ERROR`` bit in the cycle in which the hardware sets it
      - The bit stays set.
-   * - ``BIST_CONTROL.start`` while not idle or while a test runs
+   * - ``BIST_CONTROL.start`` while not idle, while a test runs, or in the cycle after a test ends
      - The test does not start, and ``ERROR.bist_refused`` is set.
    * - ``CONTROL.enable`` set while a test runs
      - The bit is written. The stream starts after the test ends.

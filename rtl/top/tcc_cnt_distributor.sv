@@ -47,6 +47,7 @@ module tcc_cnt_distributor (
   logic [8:0]   beat;
   logic         stop_now;
   logic         stop_at_boundary;
+  logic         stream_running;
   logic         running_next;
   logic [3:0]   room;
   logic [3:0]   link;
@@ -84,14 +85,14 @@ module tcc_cnt_distributor (
 
   // Start at a window boundary, and stop at the next one once the enable is
   // clear: after beat 511, or at once if no beat of the window has come
-  assign running_next = running ? !(stop_now || stop_at_boundary) : (enable && !bist_busy);
+  assign running_next = stream_running ? !(stop_now || stop_at_boundary) : (enable && !bist_busy);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      running <= 1'b0;
+      stream_running <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      running <= running_next;
+      stream_running <= running_next;
       ready_q <= running_next && (&link) && !bist_busy && (&room);
     end
   end
@@ -113,6 +114,7 @@ module tcc_cnt_distributor (
   logic [3:0] accept_local_any;
 
   for (genvar s = 0; s < 4; s++) begin : g_queue
+    logic         queue_rst_n;
     logic         accept_local;
     logic         first_local;
     logic         last_local;
@@ -159,25 +161,36 @@ module tcc_cnt_distributor (
     logic [4:0]   count_kept;
     logic [3:0]   read_advanced;
 
-    // Copy the accept bit, its position and the slice's reset bit near the queue
-    // The reset bit is registered here because the room check of this queue feeds the
-    // ready flop at the center, and the register file sits at the west end of the strip.
-    // The queue then follows a POWER write one cycle late, in step with slice_rst_n.
+    // Copy the synchronized reset near the queue. Its fanout spans the strip
+    // and ends at the entries' clock gates, whose clocks arrive early.
+    tcc_local_copy #(
+      .WIDTH       (1),
+      .RESET_VALUE (1'b0)
+    ) u_reset_copy (
+      .clk      (clk),
+      .rst_n    (1'b1),
+      .data_in  (rst_n),
+      .data_out (queue_rst_n)
+    );
+
+    // Copy the accept bit, its position and the stream state near the queue.
+    // Each queue has its own instance, so synthesis keeps one copy a queue.
+    tcc_local_copy #(
+      .WIDTH (20)
+    ) u_stream_copy (
+      .clk      (clk),
+      .rst_n    (queue_rst_n),
+      .data_in  ({accept_q, first_q, last_q, stream_running, window}),
+      .data_out ({accept_local, first_local, last_local, running_local, window_local})
+    );
+
+    // The reset bit, itself a copy beside the slice, is registered once more here,
+    // so that the queue discards its beats in the same cycle as slice_rst_n resets the slice.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!queue_rst_n) begin
         discard <= 1'b1;
-        accept_local <= 1'b0;
-        first_local <= 1'b0;
-        last_local <= 1'b0;
-        running_local <= 1'b0;
-        window_local <= '0;
       end else begin
         discard <= slice_reset[s];
-        accept_local <= accept_q;
-        first_local <= first_q;
-        last_local <= last_q;
-        running_local <= running;
-        window_local <= window;
       end
     end
 
@@ -203,7 +216,7 @@ module tcc_cnt_distributor (
       // Open the gate during reset as well. The pin register is cleared at
       // the first edge of the reset, so the entries load zeros from it and
       // need no reset term of their own on 128 bits.
-      assign entry_enable = (write_enable && (write_address == 4'(e))) || !rst_n;
+      assign entry_enable = (write_enable && (write_address == 4'(e))) || !queue_rst_n;
 
       tcc_clock_gate u_entry_gate (
         .clk       (clk),
@@ -221,7 +234,7 @@ module tcc_cnt_distributor (
 
     // Mark window ends as the beat is committed
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!queue_rst_n) begin
         entry_last <= '0;
       end else if (keep) begin
         entry_last[write_pointer] <= last_local;
@@ -301,7 +314,7 @@ module tcc_cnt_distributor (
     assign read_advanced = read_pointer + {2'd0, consume};
 
     always_ff @(posedge clk) begin
-      if (!rst_n || discard) begin
+      if (!queue_rst_n || discard) begin
         write_pointer <= '0;
         read_pointer <= '0;
         count <= '0;
@@ -324,7 +337,7 @@ module tcc_cnt_distributor (
 
     // Drop beats after a slice reset until delivery restarts
     always_ff @(posedge clk) begin
-      if (!rst_n || discard) begin
+      if (!queue_rst_n || discard) begin
         dropping <= 1'b1;
       end else if (restart_delivery) begin
         dropping <= 1'b0;
@@ -333,7 +346,7 @@ module tcc_cnt_distributor (
 
     // Hold the restart window until the merge has used it
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!queue_rst_n) begin
         slot_state <= SLOT_EMPTY;
         slot_window <= '0;
       end else begin
@@ -373,7 +386,7 @@ module tcc_cnt_distributor (
 
     // Register the transfer towards the slice
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!queue_rst_n) begin
         cin_valid[s] <= 1'b0;
         cin_flush[s] <= 1'b0;
         cin_count[3*s +: 3] <= '0;
@@ -392,16 +405,35 @@ module tcc_cnt_distributor (
 
     // Remember recent transfers until the slice's idle flag reflects them
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!queue_rst_n) begin
         sent_history <= '0;
       end else begin
         sent_history <= {sent_history[1:0], cin_valid[s]};
       end
     end
 
-    assign queue_empty[s] = (count == 5'd0) && !accept_local && !flush_due && !cin_valid[s] && (sent_history == 3'd0);
+    // Report the queue empty once no beat, window end or transfer of it is
+    // left. A window end counts as pending from its last transfer until the
+    // flush, even while the stream runs, because the flush falls due only a
+    // cycle after the stream stops and the flag must not rise in between.
+    always_ff @(posedge clk) begin
+      if (!queue_rst_n) begin
+        queue_empty[s] <= 1'b1;
+      end else begin
+        queue_empty[s] <= (count == 5'd0) && !accept_local && !window_ended && !cin_valid[s] && (sent_history == 3'd0);
+      end
+    end
   end
 
-  assign accept_pending = accept_q || (|accept_local_any);
+  // Register the status flags at their source for the register file
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      accept_pending <= 1'b0;
+    end else begin
+      running <= stream_running;
+      accept_pending <= accept_q || (|accept_local_any);
+    end
+  end
 
 endmodule

@@ -176,6 +176,14 @@ module tcc_merge (
   assign pk_slice = out_beat[261:258];
   assign pk_header = out_beat[257:256];
   assign pk_data = out_beat[255:0];
-  assign output_empty = !out_valid && !skid_valid;
+
+  // Register the empty flag at its source for the register file
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_empty <= 1'b1;
+    end else begin
+      output_empty <= !out_valid && !skid_valid;
+    end
+  end
 
 endmodule

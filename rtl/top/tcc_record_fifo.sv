@@ -80,6 +80,8 @@ module tcc_record_fifo (
   logic             ram_write;
   logic [5:0]       ram_write_address;
   logic [127:0]     ram_write_data;
+  logic             bist_active_q;
+  logic [1:0]       check_pattern_q;
   logic [127:0]     expected;
 
   // Register the clamped slice outputs at the boundary. A word that finds
@@ -108,7 +110,10 @@ module tcc_record_fifo (
 
   // Count free entries, including the word presented in the last cycle.
   // Both sums come from flops, so the slice's valid only selects one.
-  assign read_start = (unread != 7'd0) && ((occupancy + OCCUPANCY_BITS'(in_flight)) < OCCUPANCY_BITS'(SLOTS)) && !bist_active;
+  // Reads stop on a local copy of the test's flag, which keeps the wire from
+  // the sequencer out of the free count. A test starts only while the FIFO is
+  // empty, so the copy's extra cycle lets no read through.
+  assign read_start = (unread != 7'd0) && ((occupancy + OCCUPANCY_BITS'(in_flight)) < OCCUPANCY_BITS'(SLOTS)) && !bist_active_q;
   assign free_kept = free + {6'd0, read_start};
   assign free_taken = free_kept - 7'd1;
   assign free_next = word_in ? free_taken : free_kept;
@@ -228,7 +233,14 @@ module tcc_record_fifo (
   assign second_eow_count = second_word[130:128];
   assign second_restart = second_word[131];
 
-  assign empty = !valid_q && (unread == 7'd0) && !in_flight && (occupancy == '0);
+  // Register the empty flag at its source for the register file
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      empty <= 1'b1;
+    end else begin
+      empty <= !valid_q && (unread == 7'd0) && !in_flight && (occupancy == '0);
+    end
+  end
 
   // Hand the macros to the memory test while it runs
   assign ram_read = bist_active ? bist_read : read_start;
@@ -257,8 +269,19 @@ module tcc_record_fifo (
     .write_data    (ram_write_data[127:64])
   );
 
+  // Copy the test's flag and the background of each read beside the macros
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_active_q <= 1'b0;
+      check_pattern_q <= 2'd0;
+    end else begin
+      bist_active_q <= bist_active;
+      check_pattern_q <= bist_check_pattern;
+    end
+  end
+
   // Compare read data against the background a cycle after the read
-  assign expected = {64{bist_check_pattern}};
+  assign expected = {64{check_pattern_q}};
 
   always_ff @(posedge clk) begin
     if (!rst_n || bist_clear) begin

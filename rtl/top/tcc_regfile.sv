@@ -42,6 +42,9 @@ module tcc_regfile (
   localparam logic [15:0] ADDRESS_ERROR = 16'h0018;
   localparam logic [31:0] IDENTIFIER = 32'h54434301;
 
+  logic        control_enable;
+  logic [3:0]  power_iso_en;
+  logic [3:0]  power_slice_reset;
   logic        write_control;
   logic        write_power;
   logic        write_bist;
@@ -55,6 +58,9 @@ module tcc_regfile (
   logic [3:0]  fifo_empty_q;
   logic        accept_pending_q;
   logic        output_empty_q;
+  logic        running_q;
+  logic [15:0] window_q;
+  logic        starting;
   logic        idle_now;
   logic [31:0] status;
   logic [31:0] bist_status;
@@ -67,17 +73,34 @@ module tcc_regfile (
   // Control and power registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      control_enable <= 1'b0;
+      power_iso_en <= 4'hF;
+      power_slice_reset <= 4'hF;
+    end else begin
+      if (write_control) begin
+        control_enable <= access_write_data[0];
+      end
+      if (write_power) begin
+        power_iso_en <= access_write_data[3:0];
+        power_slice_reset <= access_write_data[11:8];
+      end
+    end
+  end
+
+  // Copy the control bits for their users across the strip. Each copy is
+  // placed beside its users (the enable at the center, the POWER bits of a
+  // slice under that slice), which leaves the long wire between two flops.
+  // Every user outside this file takes the copy, so the stream, queues,
+  // clamps, FIFOs, slice resets and memory test follow a write one cycle late.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       enable <= 1'b0;
       iso_en <= 4'hF;
       slice_reset <= 4'hF;
     end else begin
-      if (write_control) begin
-        enable <= access_write_data[0];
-      end
-      if (write_power) begin
-        iso_en <= access_write_data[3:0];
-        slice_reset <= access_write_data[11:8];
-      end
+      enable <= control_enable;
+      iso_en <= power_iso_en;
+      slice_reset <= power_slice_reset;
     end
   end
 
@@ -91,8 +114,8 @@ module tcc_regfile (
   end
 
   // Sticky errors, where a hardware set wins over a clear
-  assign power_set = |(access_write_data[3:0] & ~iso_en) || |(access_write_data[11:8] & ~slice_reset);
-  assign error_set = {write_power && power_set && !idle, bist_refused};
+  assign power_set = |(access_write_data[3:0] & ~power_iso_en) || |(access_write_data[11:8] & ~power_slice_reset);
+  assign error_set = {write_power && power_set && (!idle || starting), bist_refused};
   assign error_clear = write_error ? access_write_data[1:0] : 2'b00;
 
   always_ff @(posedge clk) begin
@@ -103,9 +126,13 @@ module tcc_regfile (
     end
   end
 
-  // Register the status inputs, which come from across the strip
+  // Register the status inputs, which come from across the strip. Each one
+  // is registered at its source as well, so all of them arrive equally late
+  // and no handover from one flag to the next leaves a gap.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      running_q <= 1'b0;
+      window_q <= '0;
       slice_idle <= 4'h0;
       queue_empty_q <= 4'hF;
       fifo_empty_q <= 4'hF;
@@ -113,6 +140,8 @@ module tcc_regfile (
       output_empty_q <= 1'b1;
       idle <= 1'b1;
     end else begin
+      running_q <= running;
+      window_q <= window;
       slice_idle <= rec_idle;
       queue_empty_q <= queue_empty;
       fifo_empty_q <= fifo_empty;
@@ -122,18 +151,24 @@ module tcc_regfile (
     end
   end
 
-  // Slices that are held or clamped do not count against idle
-  assign idle_now = !running && !accept_pending_q && (&queue_empty_q) && (&fifo_empty_q) && output_empty_q && (&(slice_idle | iso_en | slice_reset));
+  // Count an enable that is about to take effect as activity. When a memory
+  // test ends with the enable set, the stream starts by itself, and the
+  // status flags show it only a few cycles later. The sequencer refuses a
+  // start in the cycle after a test for the same reason.
+  assign starting = control_enable && !bist_busy;
 
-  assign status = {window, fifo_empty_q, queue_empty_q, slice_idle, 1'b0, bist_busy, running, idle};
+  // Slices that are held or clamped do not count against idle
+  assign idle_now = !running_q && !starting && !accept_pending_q && (&queue_empty_q) && (&fifo_empty_q) && output_empty_q && (&(slice_idle | power_iso_en | power_slice_reset));
+
+  assign status = {window_q, fifo_empty_q, queue_empty_q, slice_idle, 1'b0, bist_busy, running_q, idle};
   assign bist_status = {16'd0, bist_fifo_failed, bist_slice_failed, bist_slice_tested, 1'b0, bist_pass, bist_done, bist_busy};
 
   // Read the register as it was before the access edge
   always_comb begin
     case (access_address)
       ADDRESS_ID: access_read_data = IDENTIFIER;
-      ADDRESS_CONTROL: access_read_data = {31'd0, enable};
-      ADDRESS_POWER: access_read_data = {20'd0, slice_reset, 4'd0, iso_en};
+      ADDRESS_CONTROL: access_read_data = {31'd0, control_enable};
+      ADDRESS_POWER: access_read_data = {20'd0, power_slice_reset, 4'd0, power_iso_en};
       ADDRESS_STATUS: access_read_data = status;
       ADDRESS_BIST_STATUS: access_read_data = bist_status;
       ADDRESS_ERROR: access_read_data = {30'd0, error};

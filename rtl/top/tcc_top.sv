@@ -31,6 +31,7 @@ module tcc_top (
 );
 
   logic         core_rst_sync_n;
+  logic [3:0]   fifo_rst_n;
   logic         reg_rst_sync_n;
 
   logic         access_valid;
@@ -80,6 +81,9 @@ module tcc_top (
   logic [3:0]   rec_idle;
   logic [3:0]   bist_busy;
   logic [3:0]   bist_fail;
+
+  logic [3:0]   rec_idle_status;
+  logic         center_bist_busy;
 
   logic [3:0]   restart_recorded;
   logic [63:0]  restart_window;
@@ -169,7 +173,7 @@ module tcc_top (
     .queue_empty        (queue_empty),
     .fifo_empty         (fifo_empty),
     .output_empty       (output_empty),
-    .rec_idle           (rec_idle),
+    .rec_idle           (rec_idle_status),
     .bist_busy          (test_busy),
     .bist_done          (test_done),
     .bist_pass          (test_pass),
@@ -179,6 +183,8 @@ module tcc_top (
     .bist_refused       (test_refused)
   );
 
+  // The POWER bits arrive from copies beside each slice. The reset follows
+  // a cycle after the link falls, as the queue's discard does.
   assign link = ~(iso_en | slice_reset);
 
   // Drive each slice reset from a flop
@@ -187,6 +193,15 @@ module tcc_top (
       slice_rst_n <= 4'd0;
     end else begin
       slice_rst_n <= ~slice_reset;
+    end
+  end
+
+  // Copy the test's busy flag at the center for the ready flop
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      center_bist_busy <= 1'b0;
+    end else begin
+      center_bist_busy <= test_busy;
     end
   end
 
@@ -201,7 +216,7 @@ module tcc_top (
     .enable           (enable),
     .iso_en           (iso_en),
     .slice_reset      (slice_reset),
-    .bist_busy        (test_busy),
+    .bist_busy        (center_bist_busy),
     .cin_ready        (cin_ready),
     .cin_valid        (cin_valid),
     .cin_count        (cin_count),
@@ -340,10 +355,33 @@ module tcc_top (
     .scan_out            (scan_out[15:0])
   );
 
+  // Register the clamped idle flags beside the slices for the register file
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      rec_idle_status <= 4'h0;
+    end else begin
+      rec_idle_status <= rec_idle;
+    end
+  end
+
+  // Copy the synchronized reset beside each FIFO, whose flag array's clock
+  // gates take it as an enable and see their clocks early
+  for (genvar s = 0; s < 4; s++) begin : g_fifo_reset
+    tcc_local_copy #(
+      .WIDTH       (1),
+      .RESET_VALUE (1'b0)
+    ) u_reset_copy (
+      .clk      (core_clk),
+      .rst_n    (1'b1),
+      .data_in  (core_rst_sync_n),
+      .data_out (fifo_rst_n[s])
+    );
+  end
+
   // Record FIFOs below the slices
   tcc_record_fifo u_fifo0 (
     .clk                (core_clk),
-    .rst_n              (core_rst_sync_n),
+    .rst_n              (fifo_rst_n[0]),
     .link               (link[0]),
     .rec_valid          (rec_valid[0]),
     .rec_data           (rec_data[127:0]),
@@ -379,7 +417,7 @@ module tcc_top (
 
   tcc_record_fifo u_fifo1 (
     .clk                (core_clk),
-    .rst_n              (core_rst_sync_n),
+    .rst_n              (fifo_rst_n[1]),
     .link               (link[1]),
     .rec_valid          (rec_valid[1]),
     .rec_data           (rec_data[255:128]),
@@ -415,7 +453,7 @@ module tcc_top (
 
   tcc_record_fifo u_fifo2 (
     .clk                (core_clk),
-    .rst_n              (core_rst_sync_n),
+    .rst_n              (fifo_rst_n[2]),
     .link               (link[2]),
     .rec_valid          (rec_valid[2]),
     .rec_data           (rec_data[383:256]),
@@ -451,7 +489,7 @@ module tcc_top (
 
   tcc_record_fifo u_fifo3 (
     .clk                (core_clk),
-    .rst_n              (core_rst_sync_n),
+    .rst_n              (fifo_rst_n[3]),
     .link               (link[3]),
     .rec_valid          (rec_valid[3]),
     .rec_data           (rec_data[511:384]),

@@ -45,6 +45,7 @@ module tcc_top_bist (
   logic       second_op;
   logic [1:0] drain_count;
   logic       start;
+  logic       busy_q;
   logic [3:0] link;
   logic [3:0] busy_seen;
   logic [3:0] slice_done;
@@ -58,12 +59,22 @@ module tcc_top_bist (
   logic       element_end;
   logic [1:0] read_pattern;
   logic [1:0] write_pattern;
-  logic [1:0] check_pattern_stage;
 
   assign link = ~(iso_en | slice_reset);
   assign busy = (phase != PHASE_IDLE);
-  assign start = start_request && !busy && idle;
-  assign refused = start_request && (busy || !idle);
+
+  // Refuse a start in the cycle after a test as well. A stream that the
+  // enable starts then is not yet in the idle flag.
+  assign start = start_request && !busy && !busy_q && idle;
+  assign refused = start_request && (busy || busy_q || !idle);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+    end else begin
+      busy_q <= busy;
+    end
+  end
 
   // Run March C- as listed in "Functional RAM Testing", section "Test
   // algorithms for RAM": E0 w0, E1 up r0 w1, E2 up r1 w0, E3 down r0 w1,
@@ -138,7 +149,9 @@ module tcc_top_bist (
     end
   end
 
-  // Drive the macros from flops, and check a cycle after each read
+  // Drive the macros from flops, and check a cycle after each read. The
+  // background of a read goes out with the read, and each FIFO holds it for
+  // its check beside the macros.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_active <= 1'b0;
@@ -148,7 +161,6 @@ module tcc_top_bist (
       mem_write_pattern <= 2'd0;
       mem_read <= 1'b0;
       mem_read_address <= 6'd0;
-      check_pattern_stage <= 2'd0;
       mem_check <= 1'b0;
       mem_check_pattern <= 2'd0;
     end else begin
@@ -159,9 +171,8 @@ module tcc_top_bist (
       mem_write_pattern <= write_pattern;
       mem_read <= (phase == PHASE_MARCH) && is_read;
       mem_read_address <= address;
-      check_pattern_stage <= read_pattern;
       mem_check <= mem_read;
-      mem_check_pattern <= check_pattern_stage;
+      mem_check_pattern <= read_pattern;
     end
   end
 

@@ -65,7 +65,7 @@ for test in $wanted; do
     lint)
       lint tcc_reg_port "$top/tcc_reg_port.sv"
       lint tcc_regfile "$top/tcc_regfile.sv"
-      lint tcc_cnt_distributor "$top/tcc_cnt_distributor.sv"
+      lint tcc_cnt_distributor "$top/tcc_local_copy.sv" "$top/tcc_cnt_distributor.sv"
       lint tcc_record_fifo "$top/tcc_record_fifo.sv"
       lint tcc_merge "$top/tcc_merge.sv"
       lint tcc_top_bist "$top/tcc_top_bist.sv"
@@ -81,7 +81,7 @@ for test in $wanted; do
       bench merge "" "$top/tcc_merge.sv" "$here/tb_merge.sv"
       ;;
     distributor)
-      bench distributor "" $cells $common "$top/tcc_cnt_distributor.sv" "$here/tb_distributor.sv"
+      bench distributor "" $cells $common "$top/tcc_local_copy.sv" "$top/tcc_cnt_distributor.sv" "$here/tb_distributor.sv"
       ;;
     bist)
       bench bist "" $cells "$macro" $common "$top/tcc_record_fifo.sv" "$top/tcc_top_bist.sv" "$here/tb_bist.sv"
