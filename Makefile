@@ -1,6 +1,6 @@
 # Ophicleide-TCC build
 
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= $(CURDIR)/build
 OPENROAD ?= openroad

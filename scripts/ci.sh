@@ -58,10 +58,11 @@ need_tools() {
     return $missing
 }
 
-# Build the placed slice, its views and the top's netlist
+# Build the placed slice, early views from it and the top's netlist. The
+# clock tree and routing take longer than a CI run, so `make signoff` builds them.
 physical() {
     NUM_CORES=$threads bash .ci/flow_slice.sh || return 1
-    make slice-views NUM_CORES=$threads || return 1
+    make slice-views NUM_CORES=$threads SLICE_VIEW_SOURCE="$PWD/build/tcc_slice/placed.odb" || return 1
     make top-synth NUM_CORES=$threads
 }
 

@@ -80,6 +80,11 @@ set ram_height [ord::dbu_to_microns [$ram_master getHeight]]
 set channel $::env(MACRO_CHANNEL)
 set m4_pitch 0.048
 
+# Leave a gap between the banks. The first read data pin sits 48 nm above
+# the macro's bottom edge, and its M4 access broke the spacing rule to the
+# abutting macro below on every routed try.
+set bank_gap [expr { round($::env(MACRO_BANK_GAP) / $m4_pitch) * $m4_pitch }]
+
 # Keep the macro pins on M4 tracks by snapping y down to the track pitch
 set north_y [expr { floor(($core_yhi - $ram_height) / $m4_pitch + 1e-6) * $m4_pitch }]
 
@@ -89,7 +94,7 @@ foreach ram $rams {
     utl::error FLW 732 "Counter RAM $name does not match the set, bank and half pattern."
   }
   set column_offset [expr { $half == 0 ? $ram_width + $channel : 0 }]
-  set y [expr { $north_y - $bank * $ram_height }]
+  set y [expr { $north_y - $bank * ($ram_height + $bank_gap) }]
   if { $set_index == 0 } {
     set x [expr { $core_xlo + $column_offset }]
     set orientation MY

@@ -7,6 +7,7 @@ set ::env(CORE_MARGIN) 2.16
 set ::env(SLICE_RAM_MASTER) fakeram_256x64
 set ::env(SLICE_RAM_PATTERN) {set[^0-9]*([01]).*bank[^0-9]*([01]).*half[^0-9]*([01])}
 set ::env(MACRO_CHANNEL) 4.32
+set ::env(MACRO_BANK_GAP) 0.96
 set ::env(MACRO_HALO) 2.16
 set ::env(IO_PLACER_V) M5
 

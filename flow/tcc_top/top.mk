@@ -6,9 +6,13 @@ TOP_SETTINGS := $(CURDIR)/flow/tcc_top/settings.tcl
 TOP_SDC ?= $(CURDIR)/constraints/tcc_top_flow.sdc
 TOP_RTL ?= $(sort $(wildcard $(CURDIR)/rtl/common/*.sv)) $(sort $(wildcard $(CURDIR)/rtl/top/*.sv))
 
-# Views of the slice that the top reads, by default the slice's own build
+# Views of the slice that the top reads, by default the slice's own build.
+# Synthesis, floorplan and placement depend on the layout view alone, so
+# they can run on early timing views. The clock tree and every later stage
+# depend on the timing views too, and run again once the final ones land.
 TOP_SLICE_VIEWS ?= $(SLICE_DIR)
-TOP_SLICE_VIEW_FILES = $(TOP_SLICE_VIEWS)/tcc_slice.lef $(TOP_SLICE_VIEWS)/tcc_slice_slow.lib
+TOP_SLICE_LAYOUT_VIEW = $(TOP_SLICE_VIEWS)/tcc_slice.lef
+TOP_SLICE_TIMING_VIEWS = $(TOP_SLICE_VIEWS)/tcc_slice_slow.lib $(TOP_SLICE_VIEWS)/tcc_slice_fast.lib
 
 # CPUs for every tool run of the top, such as TOP_CPUS=4-7; empty leaves them free
 TOP_CPUS ?=
@@ -40,9 +44,9 @@ top-place: $(TOP_DIR)/placed.odb
 # Synthesis through ORFS against the slice views, then the cell count
 $(TOP_DIR)/synth.hash: FORCE
 	@flow/scripts/stamp.sh $@ $(TOP_RTL) views/fakeregfile_64x64.v $(TOP_SDC) $(TOP_CONFIG) \
-	  $(TOP_SLICE_VIEW_FILES) flow/scripts/synth.tcl flow/scripts/count_cells.tcl "$(TOP_DONT_USE)"
+	  $(TOP_SLICE_LAYOUT_VIEW) flow/scripts/synth.tcl flow/scripts/count_cells.tcl "$(TOP_DONT_USE)"
 
-$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.hash $(TOP_SLICE_VIEW_FILES)
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.hash
 	rm -rf $(TOP_DIR)/orfs
 	$(TOP_ORFS) synth
 	$(TOP_ORFS) vars
@@ -54,7 +58,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.hash $(TOP_SLICE_VIEW_FILES)
 $(TOP_DIR)/floorplan.hash: $(TOP_DIR)/synth.v FORCE
 	@flow/scripts/stamp.sh $@ $(TOP_DIR)/synth.v $(TOP_DIR)/orfs_vars.tcl $(TOP_SDC) \
 	  $(TOP_SETTINGS) $(COMMON_TCL) flow/tcc_top/floorplan.tcl flow/tcc_top/domains.tcl \
-	  $(TOP_SLICE_VIEW_FILES)
+	  $(TOP_SLICE_LAYOUT_VIEW)
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/floorplan.log flow/tcc_top/floorplan.tcl
@@ -81,7 +85,7 @@ $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.hash
 # Clock tree, global route, detailed route and the final database in the
 # common stage scripts, then the GDS streamed by the flow's KLayout step
 TOP_STAGE_COMMON = $(TOP_SDC) $(wildcard constraints/tcc_top_*.sdc) $(TOP_SETTINGS) \
-  flow/tcc_top/hooks.tcl flow/tcc_top/domains.tcl $(TOP_SLICE_VIEWS)/tcc_slice_fast.lib \
+  flow/tcc_top/hooks.tcl flow/tcc_top/domains.tcl $(TOP_SLICE_TIMING_VIEWS) \
   $(addprefix $(COMMON)/,corners.tcl constraints.tcl reports.tcl supply.tcl)
 
 .PHONY: top-cts top-grt top-route top-final top-gds
