@@ -171,3 +171,64 @@ include flow/tcc_top/top.mk
 
 # Static IR of the placed slice
 include flow/tcc_slice/ir.mk
+
+# ---------------------------------------------------------------------------
+# Sign-off of both levels, then the project's own checks
+#
+# `make signoff` builds every level from the committed files to GDS, runs the
+# whole of signoff on tcc_slice and then tcc_top with --record, then the own
+# checks below. Every step runs even when an earlier one fails, and the
+# target fails at the end if any did. The own checks name no prerequisites,
+# so that a missing final file makes them fail rather than start a rebuild.
+
+SIGNOFF_JOBS ?= $(NUM_CORES)
+PYTHON_EXE ?= python3
+GATE_DIR := $(BUILD_DIR)/gate
+OWN_CHECKS := scan-shift xprop flat-timing vt-share slice-geometry ir-maps
+
+.PHONY: signoff signoff-build signoff-slice signoff-top $(OWN_CHECKS)
+signoff: signoff-build
+	@failed=""; \
+	for target in signoff-slice signoff-top $(OWN_CHECKS); do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-build: $(SLICE_DIR)/final.gds slice-views $(TOP_DIR)/final.gds
+
+signoff-slice:
+	signoff run signoff/tcc_slice.toml --record -j $(SIGNOFF_JOBS)
+
+signoff-top:
+	signoff run signoff/tcc_top.toml --record -j $(SIGNOFF_JOBS)
+
+# Scan shift through every chain of both netlists, then the same check on broken copies
+scan-shift:
+	python3 scripts/scan_shift.py --slice $(SLICE_DIR)/final.v --top $(TOP_DIR)/final.v \
+	  --work $(GATE_DIR)/scan_shift
+	python3 scripts/scan_shift.py --self-test --slice $(SLICE_DIR)/final.v \
+	  --work $(GATE_DIR)/scan_shift_self_test
+
+# Four-state simulations of the top, with the clamps-open case that must fail
+xprop:
+	python3 scripts/xprop.py --self-test --slice $(SLICE_DIR)/final.v --top $(TOP_DIR)/final.v \
+	  --work $(GATE_DIR)/xprop
+
+# Flat timing across the hierarchy, every mode at the slow and the fast corner
+flat-timing:
+	scripts/flat_timing.sh --threads $(NUM_CORES) $(BUILD_DIR)/flat_timing
+
+# SLVT share of each level
+vt-share:
+	BUILD_DIR=$(BUILD_DIR) $(PYTHON_EXE) scripts/vt_share.py
+
+# Utilization, outline, channels and pins of the final slice
+slice-geometry:
+	SLICE_GEOMETRY_DB=$(SLICE_DIR)/final.odb $(OPENROAD) -no_init -exit -threads 1 scripts/slice_geometry.tcl
+
+# Maps of each supply net's drop, from signoff's ir output
+ir-maps:
+	BUILD_DIR=$(BUILD_DIR) $(PYTHON_EXE) scripts/ir_maps.py --level tcc_top $(BUILD_DIR)/ir_maps/tcc_top
+	BUILD_DIR=$(BUILD_DIR) $(PYTHON_EXE) scripts/ir_maps.py --level tcc_slice $(BUILD_DIR)/ir_maps/tcc_slice
