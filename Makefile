@@ -122,10 +122,11 @@ slice-picture: $(SLICE_DIR)/placed.odb
 SLICE_STAGE_COMMON = $(SLICE_SDC_FILES) $(SLICE_SETTINGS) flow/tcc_slice/hooks.tcl \
   $(addprefix $(COMMON)/,corners.tcl constraints.tcl reports.tcl supply.tcl)
 
-.PHONY: slice-cts slice-grt slice-route slice-final slice-gds
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-final slice-gds
 slice-cts: $(SLICE_DIR)/cts.odb
 slice-grt: $(SLICE_DIR)/grt.odb
 slice-route: $(SLICE_DIR)/routed.odb
+slice-eco: $(SLICE_DIR)/eco.odb
 slice-final: $(SLICE_DIR)/final.odb
 slice-gds: $(SLICE_DIR)/final.gds
 
@@ -147,8 +148,15 @@ $(SLICE_DIR)/route.hash: $(SLICE_DIR)/grt.odb FORCE
 $(SLICE_DIR)/routed.odb: $(SLICE_DIR)/route.hash
 	$(SLICE_RUN) -log $(SLICE_DIR)/logs/detail_route.log $(COMMON)/detail_route.tcl
 
-$(SLICE_DIR)/final.hash: $(SLICE_DIR)/routed.odb FORCE
-	@flow/scripts/stamp.sh $@ $(SLICE_DIR)/routed.odb $(SLICE_STAGE_COMMON) $(COMMON)/final.tcl
+# ECO on the routed database: repair on extracted parasitics, routed again
+$(SLICE_DIR)/eco.hash: $(SLICE_DIR)/routed.odb FORCE
+	@flow/scripts/stamp.sh $@ $(SLICE_DIR)/routed.odb $(SLICE_STAGE_COMMON) $(COMMON)/eco.tcl
+
+$(SLICE_DIR)/eco.odb: $(SLICE_DIR)/eco.hash
+	$(SLICE_RUN) -log $(SLICE_DIR)/logs/eco.log $(COMMON)/eco.tcl
+
+$(SLICE_DIR)/final.hash: $(SLICE_DIR)/eco.odb FORCE
+	@flow/scripts/stamp.sh $@ $(SLICE_DIR)/eco.odb $(SLICE_STAGE_COMMON) $(COMMON)/final.tcl
 
 $(SLICE_DIR)/final.odb: $(SLICE_DIR)/final.hash
 	$(SLICE_RUN) -log $(SLICE_DIR)/logs/final.log $(COMMON)/final.tcl

@@ -88,10 +88,11 @@ TOP_STAGE_COMMON = $(TOP_SDC) $(wildcard constraints/tcc_top_*.sdc) $(TOP_SETTIN
   flow/tcc_top/hooks.tcl flow/tcc_top/domains.tcl $(TOP_SLICE_TIMING_VIEWS) \
   $(addprefix $(COMMON)/,corners.tcl constraints.tcl reports.tcl supply.tcl)
 
-.PHONY: top-cts top-grt top-route top-final top-gds
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds
 top-cts: $(TOP_DIR)/cts.odb
 top-grt: $(TOP_DIR)/grt.odb
 top-route: $(TOP_DIR)/routed.odb
+top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 
@@ -113,8 +114,15 @@ $(TOP_DIR)/route.hash: $(TOP_DIR)/grt.odb FORCE
 $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/detail_route.log $(COMMON)/detail_route.tcl
 
-$(TOP_DIR)/final.hash: $(TOP_DIR)/routed.odb FORCE
-	@flow/scripts/stamp.sh $@ $(TOP_DIR)/routed.odb $(TOP_STAGE_COMMON) $(COMMON)/final.tcl
+# ECO on the routed database: repair on extracted parasitics, routed again
+$(TOP_DIR)/eco.hash: $(TOP_DIR)/routed.odb FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/routed.odb $(TOP_STAGE_COMMON) $(COMMON)/eco.tcl
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.hash
+	$(TOP_RUN) -log $(TOP_DIR)/logs/eco.log $(COMMON)/eco.tcl
+
+$(TOP_DIR)/final.hash: $(TOP_DIR)/eco.odb FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/eco.odb $(TOP_STAGE_COMMON) $(COMMON)/final.tcl
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/final.log $(COMMON)/final.tcl
