@@ -6,3 +6,11 @@ tcc_slice_place_grid,tcc_slice,place,32a8ad2,0.0,0.0,-9.9,0,,10345.2,grid script
 tcc_slice_ir,tcc_slice,ir,32a8ad2,,,,,,,estimate 34.7 mW; VDD_SW 0.19 % and VSS 0.16 % against the 0.4 % share; the earlier grid read 0.50 % and 0.47 %
 tcc_top_ir_floorplan,tcc_top,ir_floorplan,32a8ad2,,,,,,,estimate 194.5 mW; VDD 1.13 % VDD_SW 0.28 % VSS 1.49 % against the 2.0 % share; the committed grid read 2.44 % 2.06 % 4.19 %
 tcc_top_place_grid,tcc_top,place,32a8ad2,-39.2,-39.2,-3.1,,,12130.8,new grid and slice views; die 760 x 181 um; one endpoint fails (queue_empty_q[3] from the east queue); area is cells taps and FIFO macros
+tcc_slice_cts,tcc_slice,cts,94aa4ca,1.9,0.0,8.4,,,5110.4,flow report after the tree and its repair; area is standard cells
+tcc_slice_grt,tcc_slice,global_route,94aa4ca,-2.0,-4.1,9.3,0,,5167.5,after repair on global-route parasitics
+tcc_slice_route,tcc_slice,detail_route,94aa4ca,,,,,0,,detailed route left 0 violations
+tcc_slice_final,tcc_slice,final,94aa4ca,-15.5,-257.6,1.0,,0,5167.5,flow report on extracted parasitics; 62 pins over the 320 ps slew limit; worst path from slice_rst_n
+tcc_slice_signoff_1,tcc_slice,signoff,94aa4ca,-12.7,,-3.6,,,5114.2,whole signoff run on final.odb before the ECO stage; SIGNOFF FAIL with slack and electrical failing and 26 checks passed; power 56.6 mW
+tcc_top_place_early,tcc_top,place,94aa4ca,-0.4,-0.4,-2.6,,,10343.4,on early slice views from the placed slice; 62444 cells at 77.7 % utilization
+tcc_top_cts_early,tcc_top,cts,94aa4ca,-36.0,-2547.7,-357.1,,,13054.8,on early slice views; slice clock pins 430 ps after the top's flops at the fast corner
+tcc_top_grt_early,tcc_top,global_route,94aa4ca,,,,36,,,GRT-0116: 36 overflows (M4 16 and M6 18) after 30 congestion iterations; the stage stopped

@@ -11,8 +11,8 @@ It is built in ASAP7 for 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
 ![tcc_top after placement: four slices in a row over the always-on strip](runs/tcc_top_place.png)
 
-The picture is the first placement of the top (runs/tcc_top_place.rst). The later placement with the
-redesigned grid keeps the same arrangement.
+The picture is the first placement of the top (runs/tcc_top_place.rst). The later placements keep
+the same arrangement.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and formats are in
 [doc/interface.rst](doc/interface.rst), and the design review is in
@@ -20,50 +20,75 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and form
 
 ## Status
 
-The design is not signed off. Both levels are synthesized and placed with ideal clocks; the clock
-trees, routing, GDS and a whole `signoff` run have not been done yet. Figures come from commit 7e43c71
-and the runs named with them (`runs/runs.csv` gives each run's commit).
+The design is not signed off. The slice has been taken to GDS and through a whole `signoff` run,
+which failed on slack and electrical checks; the top is placed but not routed. Figures come from
+commit 94aa4ca (RTL of 433fec6) and the runs named with them; `runs/runs.csv` gives each run's
+commit, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
+
+RTL freeze: commit 433fec6, whose change registered every path between the register file and the
+strip (the top's timing after placement, `tcc_top_place_grid` in runs/runs.csv, missed on such a
+path). Later RTL changes need a reason from a report, a review or a failing test.
+
+Outlines: `tcc_top` die 760 x 181 um, with the four slices in a row at y = 52.21 um (the two east
+copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, slice | 889 ps at SS, placed within 45 ps | +0.1 ps (WNS 0, TNS 0) | `tcc_slice_place_grid` in runs/runs.csv |
-| Clock, top | 889 ps at SS, placed within 45 ps | -39.2 ps on one endpoint | runs/tcc_top_ir_floorplan.rst |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed, slack and electrical failed | runs/tcc_slice_signoff_1.rst |
+| Clock, slice | 889 ps at SS, every mode | setup -12.7 ps (func SS), -10.9 ps (bist SS); hold -3.6 ps (FF, one input path) | runs/tcc_slice_signoff_1.rst |
+| Slew, slice | 0.32 ns | 35 pins over at SS, 58 at FF (worst 0.370 ns, crossbar select nets); scan_out ports unbuffered | runs/tcc_slice_signoff_1.rst |
+| Slice flow, final | | setup -15.5 ps, hold +1.0 ps, 0 routing violations, 40,776 cells | `tcc_slice_final` in runs/runs.csv |
+| Static IR, slice | 0.4 % share | VDD_SW 0.13 %, VSS 0.15 % (signoff's ir, drawn by scripts/ir_maps.py) | runs/tcc_slice_signoff_1.rst |
+| Power, slice | | 56.6 mW over the workload's steady windows (signoff's power) | runs/tcc_slice_signoff_1.rst |
+| Clock, top | 889 ps at SS | placed -0.4 ps; after the tree -36.0 ps setup, -357.1 ps hold | `tcc_top_place_early`, `tcc_top_cts_early` |
+| Routing, top | no overflow | 36 overflows at global route (M4 16, M6 18); not routed | `tcc_top_grt_early` |
 | Throughput | 16 nets a cycle at records of 16 bits or less | 16.000000 at 15.08 bits a net over 64 windows | top bench `workload` |
 | Throughput at exactly 16 bits | bound 15.9377 (headers) | 15.9377 | top bench `exact16` |
 | One slice at 40 bits a net | bound 12.8 | 12.77 | top bench `heavy_slice` |
-| Latency, incompressible | 11 cycles | 11 cycles | slice bench `workload` |
-| Cells, slice | 25,000 planned (limit file 50,000) | 37,902 | `make slice-synth` |
-| Cells, top's own logic | 12,000 planned (limit file 24,000) | 62,212, over the 36,000 that the size check allows (open) | `make top-synth` |
-| SLVT share | 32% of cells at most | slice 30.1%, top 14.7% after placement | placement reports |
-| Slice utilization | 48% at the start | 47.99% at the floorplan, 47.8% placed | runs/tcc_slice_place.rst |
-| Static IR drop | 3% at 1.25 times peak (top 2.0%, slice 0.4% at peak) | estimates: top floorplan grid VDD 1.13%, VDD_SW 0.28%, VSS 1.49%; placed slice VDD_SW 0.19%, VSS 0.16% | runs/tcc_top_ir_floorplan.rst |
-| Mutants, coverage | 26 of 30, 14 of 20, 90% | slice 30 of 30, 18 of 20, 99.6% of lines; top 28 of 30, 16 of 20, 99.7% of lines | CI `function_slice`, `function_top` |
-| Sign-off | SIGNOFF PASS at both levels | not run | |
+| Latency, incompressible | 11 cycles | 11 cycles | slice bench `workload`, signoff `bench_latency_cycles` |
+| Cells, slice | 25,000 planned (limit file 50,000) | 37,902 synthesized, 40,776 routed | `make slice-synth`, `tcc_slice_final` |
+| Cells, top's own logic | 12,000 planned (limit file 24,000) | 63,114 synthesized (RTL of 433fec6), over the 36,000 that the size check allows (open) | `make top-synth` |
+| SLVT share | 32 % of cells at most | slice 27.1 % routed; top 21.3 % placed | flow reports |
+| Mutants, coverage | 26 of 30, 14 of 20, 90 % | slice 30 of 30, 18 of 20, 99.6 % of lines; top 28 of 30, 16 of 20, 99.7 % of lines | CI `function_slice`, `function_top` |
+
+The top's runs used early slice views, written from the placed slice without a routed tree; the slice
+views have since been written from the routed slice, and the top's clock tree and later stages must
+run again on them.
 
 ## Closed and open
 
-Closed: the specification and interface, the reference model, the RTL of both levels, the self-checking
-benches (passing at both levels, with mutants and coverage in CI), constraints for every mode, the
-signoff configurations, and both levels placed on designed floorplans with their power grids.
+Closed: the specification and interface, the reference model, the RTL of both levels (frozen at
+433fec6), the self-checking benches (passing at both levels, with mutants and coverage in CI),
+constraints for every mode, the signoff configurations, both levels placed on designed floorplans with
+their power grids, and the slice's clock tree, routing, GDS and first whole `signoff` run.
 
 Open, each listed in `signoff/pending` with its figure where signoff judges it:
 
-- Top timing after placement: -39.2 ps on one endpoint (`g_queue[3].running_local` to the register
-  file's `queue_empty_q[3]`, a status bit that crosses the die), within the placement target but not
-  met. Both levels are timed with ideal clocks.
-- Static IR: the figures are OpenROAD estimates on the floorplan grid (top) and the placed grid
-  (slice), with power estimated from the workload's activity; `signoff`'s `ir` has not run. The macros
-  are counted at the plan's power (the FIFO macro's Liberty view gives more).
-- Size: the top's own logic is 62,212 cells, over the 36,000 that `signoff`'s size check allows for the
-  planned 24,000 (`signoff/pending`). The slice is 37,902 against a planned 50,000 in the limit file.
-- Not yet done: clock trees, routing, GDS, hand-off views, gate-level simulation, equivalence, the
-  scan shift simulation, flat timing, the four-state simulations and a whole `signoff` run at either
-  level. `make signoff` does not exist yet.
-- Weaknesses found: the slice bench's admission model repeats the rule's constants; a BIST failure of
-  a FIFO macro cannot be reached from the top bench; a second slice reset before the previous restart
-  header has left the output skips windows (specified, not yet in the bench); the RAM and register
-  file views are typical only, so every figure through them is an estimate;
-  `flow/tcc_top/settings.tcl` still holds grid and IR settings that no script reads.
+- Slice slack and slew (`tcc_slice:slack`, `tcc_slice:electrical`). The first whole run was made
+  before the ECO stage existed. `flow/common/eco.tcl`, now between detailed routing and the final
+  stage at both levels, buffers output ports that a flop drives directly and repairs slew, setup and
+  hold on extracted parasitics; its first run on the slice had not finished when these figures were
+  written, so its effect is not measured.
+- The top has no routed database, GDS or whole `signoff` run. Its global route on the early views
+  ended with 36 overflows at 78.5 % utilization, and its clock tree put the slices' clock pins
+  430 ps after the top's flops at the fast corner (hold -357 ps into `u_slice1/cin_data`), which the
+  tree stage's balancing to the slices' insertion delay was meant to prevent. Both need a cause found
+  before the top's tree is built again on the final views.
+- Size: the top's own logic is 63,114 cells, over the 36,000 that `signoff`'s size check allows for the
+  planned 24,000 (`tcc_top:size`).
+- The own checks of `make signoff` (scan shift through every chain with `iso_en` at both values, the
+  four-state simulations, flat timing, SLVT share, slice geometry, IR maps) have run only on interim
+  netlists of an earlier session, not on this pass's final netlists; only the slice's IR maps were
+  drawn from this pass. `make signoff` has not been run end to end.
+- Weaknesses found: the fast-corner Liberty files of the cells (a later release than the slow ones)
+  have arcs that the slow ones lack (STA-1111 warnings); one set of RC rules serves both corners;
+  signoff's IR analysis is at 0.70 V, not the SS corner's 0.63 V; the flat timing script guesses the
+  names of signoff's parasitics files, is pessimistic in bist mode and repeats the RAM's 10 % derate;
+  the slice bench's admission model repeats the rule's constants; a BIST failure of a FIFO macro cannot
+  be reached from the top bench; a second slice reset before the previous restart header has left the
+  output skips windows (specified, not yet in the bench); the RAM and register file views are typical
+  only, so every figure through them is an estimate; `flow/tcc_top/settings.tcl` still holds grid and
+  IR settings that no script reads.
 
 ## Using the repository
 
@@ -80,13 +105,16 @@ levels, and ends with a line of passed and failed steps.
 | Command | Result |
 |---|---|
 | `make slice-place` | slice synthesized, floorplanned, gridded and placed in `build/tcc_slice/` |
-| `make slice-views` | the slice's LEF and Liberty views for the top |
+| `make slice-gds` | the slice through clock tree, global route, detailed route, ECO, final database and GDS |
+| `make slice-views` | the slice's LEF and Liberty views for the top, one corner a session, from `final.odb` |
 | `make top-place` | the top through placement in `build/tcc_top/` |
 | `make top-ir` | static IR of the top's floorplan grid |
+| `make top-gds` | the top from its clock tree to GDS, with the slices' GDS merged |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on `tcc_slice` then `tcc_top`, then the own checks: scan shift, four-state simulations, flat timing, SLVT share, slice geometry, IR maps |
 | `python3 -m unittest discover -s model` | the reference model's tests |
 | `python3 model/tcc_model.py bounds` | the throughput bounds |
 
-`build/` may be a link to a folder elsewhere. Thread counts are set by `NUM_CORES` (4 by default).
+`build/` may be a link to a folder elsewhere. Thread counts are set by `NUM_CORES` (8 by default); runs repeat exactly only at a fixed count.
 
 ## Layout of the repository
 
