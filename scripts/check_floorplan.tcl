@@ -91,6 +91,9 @@ set core_xlo [$core xMin]
 set core_xhi [$core xMax]
 set core_yhi [$core yMax]
 set m4_pitch [ord::microns_to_dbu 0.048]
+# The floorplan leaves this gap between the banks, rounded to M4 tracks
+set bank_gap [expr { [info exists ::env(MACRO_BANK_GAP)] ?
+  round([ord::microns_to_dbu $::env(MACRO_BANK_GAP)] / double($m4_pitch)) * $m4_pitch : 0 }]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { ![$master isBlock] } {
@@ -119,7 +122,7 @@ foreach inst [$block getInsts] {
   if { $orientation ni {R0 MY} } {
     lappend misplaced "$name: orientation $orientation"
   }
-  if { [$box yMax] > $core_yhi || $core_yhi - [$box yMax] - $bank * [$box getDY] >= $m4_pitch } {
+  if { [$box yMax] > $core_yhi || $core_yhi - [$box yMax] - $bank * ([$box getDY] + $bank_gap) >= $m4_pitch } {
     lappend misplaced "$name: bank $bank not in its row below the north core edge"
   }
   if { $set_index == 0 } {
