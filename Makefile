@@ -148,15 +148,17 @@ $(SLICE_DIR)/route.hash: $(SLICE_DIR)/grt.odb FORCE
 $(SLICE_DIR)/routed.odb: $(SLICE_DIR)/route.hash
 	$(SLICE_RUN) -log $(SLICE_DIR)/logs/detail_route.log $(COMMON)/detail_route.tcl
 
-# ECO on the routed database: repair on extracted parasitics, routed again
+# ECO on the routed database: repair on extracted parasitics, routed again.
+# Not yet in the chain to the final stage: its first run on the slice
+# stalled in the detailed router and was stopped.
 $(SLICE_DIR)/eco.hash: $(SLICE_DIR)/routed.odb FORCE
 	@flow/scripts/stamp.sh $@ $(SLICE_DIR)/routed.odb $(SLICE_STAGE_COMMON) $(COMMON)/eco.tcl
 
 $(SLICE_DIR)/eco.odb: $(SLICE_DIR)/eco.hash
 	$(SLICE_RUN) -log $(SLICE_DIR)/logs/eco.log $(COMMON)/eco.tcl
 
-$(SLICE_DIR)/final.hash: $(SLICE_DIR)/eco.odb FORCE
-	@flow/scripts/stamp.sh $@ $(SLICE_DIR)/eco.odb $(SLICE_STAGE_COMMON) $(COMMON)/final.tcl
+$(SLICE_DIR)/final.hash: $(SLICE_DIR)/routed.odb FORCE
+	@flow/scripts/stamp.sh $@ $(SLICE_DIR)/routed.odb $(SLICE_STAGE_COMMON) $(COMMON)/final.tcl
 
 $(SLICE_DIR)/final.odb: $(SLICE_DIR)/final.hash
 	$(SLICE_RUN) -log $(SLICE_DIR)/logs/final.log $(COMMON)/final.tcl

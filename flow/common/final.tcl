@@ -5,7 +5,7 @@ source $flow_dir/common/corners.tcl
 source $flow_dir/common/reports.tcl
 source $flow_dir/common/supply.tcl
 source $::env(LEVEL_HOOKS)
-read_db $::env(LEVEL_DIR)/eco.odb
+read_db $::env(LEVEL_DIR)/routed.odb
 set ::clock_tree_built 1
 source $flow_dir/common/constraints.tcl
 set_propagated_clock [all_clocks]

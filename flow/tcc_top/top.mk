@@ -114,15 +114,17 @@ $(TOP_DIR)/route.hash: $(TOP_DIR)/grt.odb FORCE
 $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/detail_route.log $(COMMON)/detail_route.tcl
 
-# ECO on the routed database: repair on extracted parasitics, routed again
+# ECO on the routed database: repair on extracted parasitics, routed again.
+# Not yet in the chain to the final stage: its first run on the slice
+# stalled in the detailed router and was stopped.
 $(TOP_DIR)/eco.hash: $(TOP_DIR)/routed.odb FORCE
 	@flow/scripts/stamp.sh $@ $(TOP_DIR)/routed.odb $(TOP_STAGE_COMMON) $(COMMON)/eco.tcl
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/eco.log $(COMMON)/eco.tcl
 
-$(TOP_DIR)/final.hash: $(TOP_DIR)/eco.odb FORCE
-	@flow/scripts/stamp.sh $@ $(TOP_DIR)/eco.odb $(TOP_STAGE_COMMON) $(COMMON)/final.tcl
+$(TOP_DIR)/final.hash: $(TOP_DIR)/routed.odb FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/routed.odb $(TOP_STAGE_COMMON) $(COMMON)/final.tcl
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/final.log $(COMMON)/final.tcl

@@ -64,11 +64,12 @@ their power grids, and the slice's clock tree, routing, GDS and first whole `sig
 
 Open, each listed in `signoff/pending` with its figure where signoff judges it:
 
-- Slice slack and slew (`tcc_slice:slack`, `tcc_slice:electrical`). The first whole run was made
-  before the ECO stage existed. `flow/common/eco.tcl`, now between detailed routing and the final
-  stage at both levels, buffers output ports that a flop drives directly and repairs slew, setup and
-  hold on extracted parasitics; its first run on the slice had not finished when these figures were
-  written, so its effect is not measured.
+- Slice slack and slew (`tcc_slice:slack`, `tcc_slice:electrical`). `flow/common/eco.tcl`
+  (`make slice-eco`, `make top-eco`) buffers output ports that a flop drives directly, repairs slew,
+  setup and hold on extracted parasitics and routes the changed nets again. Its first run on the
+  slice buffered 4 ports and changed 167 cells and 363 nets, then wrote nothing more to its log for
+  55 minutes after reading the route guides and was stopped. It is therefore not in the chain to the
+  final stage, and its effect is not measured.
 - The top has no routed database, GDS or whole `signoff` run. Its global route on the early views
   ended with 36 overflows at 78.5 % utilization, and its clock tree put the slices' clock pins
   430 ps after the top's flops at the fast corner (hold -357 ps into `u_slice1/cin_data`), which the
