@@ -397,7 +397,9 @@ port. ``reg_clk`` (10 ns) is asynchronous to it. In shift mode both clock pins a
 
 ``core_clk`` enters at the west edge of the top. The top's tree runs along the strip to the four slice
 clock pins, the top's registers and the FIFO macros, and is balanced to the insertion delay in the
-slices' timing views. Each slice builds its own tree from its south-edge pin. The counter RAMs' clock
+slices' timing views. The slices' clock pins leave the tree while it is built, and each is then driven
+by a buffer on the tap whose arrival, plus the insertion delay in the slice's slow view, meets the mean
+arrival of the top's registers under that slice. Each slice builds its own tree from its south-edge pin. The counter RAMs' clock
 pins are hung on the register tree after clock tree synthesis, because the tree builder otherwise
 puts them on a separate macro tree that arrives well before the flops. Explicit clock gates
 (``tcc_clock_gate`` on the kit's ICG cell) serve the wide register groups and the RAM clocks, with

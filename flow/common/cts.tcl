@@ -57,6 +57,21 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 770 "Clock tree: [expr { [llength $hung] / 2 }] macro clock pins taken off the tree."
 
+# Take the hardened blocks' clock pins off the tree as well. Each is driven
+# after the tree is built from a tap whose arrival, plus the block's own
+# insertion delay from its view, meets the registers next to it.
+set balanced {}
+foreach inst [$block getInsts] {
+  foreach { master_name pin_name } $::env(BALANCED_MACROS) {
+    if { [[$inst getMaster] getName] eq $master_name } {
+      set iterm [$inst findITerm $pin_name]
+      lappend balanced $iterm [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+}
+utl::info FLW 773 "Clock tree: [expr { [llength $balanced] / 2 }] block clock pins taken off the tree."
+
 # Upsize the gates that drive a macro's clock pin alone. The x1 gate that
 # synthesis gives them reached 440 ps of slew over the 30 to 55 um to the
 # pin of the outer macro in each pair.
@@ -149,15 +164,158 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
+
+# Rising-edge clock arrival at a pin, in ps, at the slow (max) or fast (min) corner
+proc rise_arrival { pin min_max } {
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise $min_max]
+  if { $path eq "NULL" || $path eq "" } {
+    return ""
+  }
+  return [expr { [$path arrival] * 1e12 }]
+}
+
+proc sta_pin { iterm } {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Largest max_clock_tree_path value of a block's slow view, in ps
+proc insertion_delay { master_name } {
+  foreach lib $::env(ADDITIONAL_LIBS) {
+    if { ![string match *${master_name}_slow.lib $lib] } {
+      continue
+    }
+    set text [read [open $lib]]
+    set scale [expr { [regexp {time_unit\s*:\s*"1ns"} $text] ? 1000.0 : 1.0 }]
+    set delay -1
+    foreach { - segment } [regexp -all -inline {max_clock_tree_path\s*;(.*?)\}\s*\}} $text] {
+      foreach { - values } [regexp -all -inline {values\s*\(\s*"([^)]*)"\s*\)} $segment] {
+        foreach value [split [string map {"\"" "" "," " " "\\" " "} $values]] {
+          if { [string is double -strict $value] && $value * $scale > $delay } {
+            set delay [expr { $value * $scale }]
+          }
+        }
+      }
+    }
+    if { $delay < 0 } {
+      utl::error FLW 774 "No max_clock_tree_path in $lib."
+    }
+    return $delay
+  }
+  utl::error FLW 775 "No slow view of $master_name among the libraries."
+}
+
+# Nets of an ungated clock tree below a root net, each with its driving buffer
+proc tree_taps { root_net } {
+  set taps {}
+  set pending [list $root_net]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if { [$iterm isOutputSignal] && [string match BUF* $master_name] } {
+        lappend taps $net $iterm
+      }
+      if { [$iterm isInputSignal] && [string match BUF* $master_name] } {
+        set out [[$iterm getInst] findITerm Y]
+        if { [$out getNet] ne "NULL" } {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+  return $taps
+}
+
+# Drive each block's clock pin from a new buffer on the tap that best meets
+# the mean arrival of the registers under the block, less its insertion delay
+if { [llength $balanced] > 0 } {
+  set buffer_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+  set register_pins [all_registers -clock [get_clocks $::env(BALANCED_CLOCK)] -clock_pins]
+  set tap_cache [dict create]
+  set balance_index 0
+  foreach { iterm root_net } $balanced {
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    set insertion [insertion_delay $master_name]
+    set box [$inst getBBox]
+    set total 0.0
+    set count 0
+    foreach pin $register_pins {
+      set register [sta::sta_to_db_inst [$pin instance]]
+      if { [[$register getMaster] isBlock] } {
+        continue
+      }
+      set x [lindex [$register getLocation] 0]
+      set arrival [rise_arrival $pin max]
+      if { $x >= [$box xMin] && $x <= [$box xMax] && $arrival ne "" } {
+        set total [expr { $total + $arrival }]
+        incr count
+      }
+    }
+    if { $count == 0 } {
+      utl::error FLW 776 "No registers under [$inst getName]."
+    }
+    set register_arrival [expr { $total / $count }]
+    set target [expr { $register_arrival - $insertion }]
+
+    if { ![dict exists $tap_cache [$root_net getName]] } {
+      dict set tap_cache [$root_net getName] [tree_taps $root_net]
+    }
+    lassign [$iterm getAvgXY] - px py
+    set best "NULL"
+    set best_cost -1
+    foreach { net driver } [dict get $tap_cache [$root_net getName]] {
+      lassign [[$driver getInst] getLocation] bx by
+      set distance [expr { (abs($bx - $px) + abs($by - $py)) / 1000.0 }]
+      set arrival [rise_arrival [sta_pin $driver] max]
+      if { $arrival eq "" } {
+        continue
+      }
+      set cost [expr { abs($arrival + $::env(BALANCE_BUFFER_PS) - $target) + $distance * $::env(BALANCE_PS_PER_UM) }]
+      if { $best_cost < 0 || $cost < $best_cost } {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    if { $best eq "NULL" } {
+      utl::error FLW 777 "No clock tree tap for [$inst getName]."
+    }
+
+    set name balance_buffer_$balance_index
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block balance_net_$balance_index]
+    $net setSigType CLOCK
+    $buffer setLocation $px [expr { $py - [$block micronsToDbu $::env(BALANCE_BUFFER_OFFSET)] }]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    incr balance_index
+    utl::info FLW 778 "Clock tree: [$inst getName]/[[$iterm getMTerm] getName] on [$best getName] through $name;\
+  registers under it at [format %.1f $register_arrival] ps, insertion [format %.1f $insertion] ps, target [format %.1f $target] ps."
+  }
+  global_connect
+  estimate_parasitics -placement
+
+  # Report the balance at both corners
+  foreach { iterm root_net } $balanced {
+    set pin [sta_pin $iterm]
+    utl::info FLW 779 "Clock tree: [[$iterm getInst] getName] clock pin at [format %.1f [rise_arrival $pin max]] ps slow,\
+  [format %.1f [rise_arrival $pin min]] ps fast."
+  }
+}
+
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 reports::stage cts_built
 
 # Repair setup, then hold at the fast corner with a margin for flat timing
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(TNS_END_PERCENT) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

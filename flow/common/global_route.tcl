@@ -26,13 +26,13 @@ reports::stage global_route
 
 # Repair on global-route parasitics, then legalize and route the changed
 # nets again
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_design_congestion.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(TNS_END_PERCENT) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 global_route -start_incremental
 detailed_placement

@@ -260,3 +260,44 @@ proc scan::drive_port { port_name net } {
     scan::remove_unloaded_ties [list $source_net]
   }
 }
+
+# Buffer every output port that a cell other than a buffer drives, such as
+# a stitched chain's last flop. The buffer is kept out of later repairs,
+# which would otherwise remove it again.
+proc scan::buffer_output_ports { buffer_cell } {
+  set block [ord::get_db_block]
+  set count 0
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        set buffered 1
+      }
+    }
+    if { $buffered } {
+      continue
+    }
+    regsub -all {[\[\]]} [$bterm getName] _ safe
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
+      -buffer_name port_buffer_$safe -net_name port_net_$safe
+    foreach iterm [[$bterm getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend buffers [$iterm getInst]
+        utl::info FLW 709 "Ports: [$bterm getName] buffered by [[$iterm getInst] getName]."
+      }
+    }
+    incr count
+  }
+
+  # Connect the supplies first, since global_connect passes over a cell kept from repair
+  global_connect
+  foreach buffer $buffers {
+    $buffer setDoNotTouch 1
+  }
+  utl::info FLW 708 "Ports: $count output ports buffered."
+}

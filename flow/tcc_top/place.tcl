@@ -81,9 +81,11 @@ foreach flop $reg_flops {
 stitch_chains $core_flops 16 7
 stitch_chains $reg_scan 23 1
 estimate_parasitics -placement
+scan::buffer_output_ports $::env(PORT_BUFFER_CELL)
+estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -verbose
 repair_tie_fanout [get_lib_pins */[lindex $::env(TIELO_CELL_AND_PORT) 0]/[lindex $::env(TIELO_CELL_AND_PORT) 1]]
 repair_tie_fanout [get_lib_pins */[lindex $::env(TIEHI_CELL_AND_PORT) 0]/[lindex $::env(TIEHI_CELL_AND_PORT) 1]]
 
@@ -97,8 +99,8 @@ reports::stage resized
 # Hold waits for the clock tree. The buffers that timing repair spreads along
 # the strip's long wires can leave slews over the limit, so slews are
 # repaired once more.
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
-repair_design -verbose
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(TNS_END_PERCENT) -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -55,10 +55,18 @@ set ::env(MAX_ROUTING_LAYER) M7
 set ::env(MIN_CLOCK_ROUTING_LAYER) M3
 
 # Clock tree
-# The slices stay on the tree, which balances them by the insertion delay
-# of their views. The FIFO macros' clock pins join the register tree after
-# it is built.
-set ::env(TREE_MACROS) {tcc_slice}
+# The FIFO macros' clock pins join the register tree after it is built. The
+# slices' clock pins leave the tree as well, because the tree builder put them
+# 430 ps after the top's registers. Each is then driven by a buffer on the tap
+# whose arrival, plus the slice's insertion delay from its slow view, meets
+# the mean arrival of the registers under that slice. A tap's distance from
+# the pin counts against it at the given rate.
+set ::env(TREE_MACROS) {}
+set ::env(BALANCED_MACROS) {tcc_slice core_clk}
+set ::env(BALANCED_CLOCK) core_clk
+set ::env(BALANCE_BUFFER_PS) 20
+set ::env(BALANCE_PS_PER_UM) 0.2
+set ::env(BALANCE_BUFFER_OFFSET) 3.0
 set ::env(MACRO_CLOCK_PINS) {wclk rclk}
 set ::env(CTS_BUFFERS) {BUFx12f_ASAP7_75t_L}
 set ::env(CTS_ROOT_BUFFER) BUFx12f_ASAP7_75t_L
@@ -67,3 +75,12 @@ set ::env(CTS_CLUSTER_DIAMETER) 30
 
 # Hold margin at the fast corner, in ps
 set ::env(HOLD_MARGIN_PS) 10
+
+# Repair margins
+# Setup read 13 to 17 ps worse on extracted parasitics than at global route,
+# and slews grew past the limit on the routed wires of the slice's crossbar.
+set ::env(SETUP_MARGIN_PS) 20
+set ::env(SLEW_MARGIN_PCT) 20
+
+# Output port buffers
+set ::env(PORT_BUFFER_CELL) BUFx4_ASAP7_75t_R
