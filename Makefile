@@ -172,6 +172,11 @@ $(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.odb
 	$(SLICE_ORFS) GDS_ALLOW_EMPTY="fake.*" do-gds
 	cp $(SLICE_ORFS_RESULTS)/6_final.gds $@
 
+# Layout picture of the slice's GDS, routing layers up to M6
+.PHONY: slice-gds-picture
+slice-gds-picture: $(SLICE_DIR)/final.gds
+	$(PYTHON_EXE) flow/scripts/gds_picture.py $< runs/tcc_slice_final.png M6
+
 .PHONY: clean-slice
 clean-slice:
 	rm -rf $(SLICE_DIR)

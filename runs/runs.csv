@@ -14,3 +14,9 @@ tcc_slice_signoff_1,tcc_slice,signoff,94aa4ca,-12.7,,-3.6,,,5114.2,whole signoff
 tcc_top_place_early,tcc_top,place,94aa4ca,-0.4,-0.4,-2.6,,,10343.4,on early slice views from the placed slice; 62444 cells at 77.7 % utilization
 tcc_top_cts_early,tcc_top,cts,94aa4ca,-36.0,-2547.7,-357.1,,,13054.8,on early slice views; slice clock pins 430 ps after the top's flops at the fast corner
 tcc_top_grt_early,tcc_top,global_route,94aa4ca,,,,36,,,GRT-0116: 36 overflows (M4 16 and M6 18) after 30 congestion iterations; the stage stopped
+tcc_slice_place_2,tcc_slice,place,80d331a,20.8,0.0,-10.1,,,4733.4,repair to a 20 ps setup margin; scan_out ports buffered; ideal clocks
+tcc_slice_cts_2,tcc_slice,cts,80d331a,2.6,0.0,18.1,,,5363.3,hold margin 20 ps at the fast corner; area is standard cells
+tcc_slice_grt_2,tcc_slice,global_route,80d331a,4.3,0.0,19.9,0,,5403.0,after repair on global-route parasitics
+tcc_slice_route_2,tcc_slice,detail_route,80d331a,,,,,0,,0 violations after 7 iterations in 98 minutes
+tcc_slice_final_2,tcc_slice,final,80d331a,-9.3,-20.2,13.8,,0,5403.0,flow report on extracted parasitics; 43978 cells; SLVT 25.2 %
+tcc_slice_signoff_2,tcc_slice,signoff,80d331a,-9.3,-20.3,11.8,,,5349.7,whole signoff run; SIGNOFF OPEN with slack and electrical open and 26 checks passed; slew 43 pins over at FF on one net; power 57.0 mW

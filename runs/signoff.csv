@@ -10,15 +10,15 @@ tcc_slice,bench_steady_from_ns,630.7
 tcc_slice,bench_steady_to_ns,2507.4
 tcc_slice,bench_workload_nets_per_cycle,2.909
 tcc_slice,bench_workload_words_per_cycle,1
-tcc_slice,cell_area_um2,5114.24
+tcc_slice,cell_area_um2,5349.66
 tcc_slice,core_area_um2,21656.3
 tcc_slice,die_area_um2,23186.8
 tcc_slice,excepted_endpoints,16
 tcc_slice,exceptions,9
-tcc_slice,hold_slack_ns,-0.003628
+tcc_slice,hold_slack_ns,0.011845
 tcc_slice,period_ns,0.889
-tcc_slice,power_mw,56.5729
-tcc_slice,setup_slack_ns,-0.0127
+tcc_slice,power_mw,57.0479
+tcc_slice,setup_slack_ns,-0.009324
 tcc_slice,synth_cells,37902
 tcc_slice,timed_endpoints,26986
-tcc_slice,wire_length_um,302094
+tcc_slice,wire_length_um,304467

@@ -188,8 +188,16 @@ proc insertion_delay { master_name } {
     set text [read [open $lib]]
     set scale [expr { [regexp {time_unit\s*:\s*"1ns"} $text] ? 1000.0 : 1.0 }]
     set delay -1
-    foreach { - segment } [regexp -all -inline {max_clock_tree_path\s*;(.*?)\}\s*\}} $text] {
-      foreach { - values } [regexp -all -inline {values\s*\(\s*"([^)]*)"\s*\)} $segment] {
+    set start 0
+    while { [set start [string first max_clock_tree_path $text $start]] >= 0 } {
+      set end [string first "timing()" $text $start]
+      set pin_end [string first "pin(" $text $start]
+      if { $end < 0 || ($pin_end >= 0 && $pin_end < $end) } {
+        set end $pin_end
+      }
+      set segment [string range $text $start [expr { $end < 0 ? "end" : $end }]]
+      incr start
+      foreach { - values } [regexp -all -inline {values\(\s*"([^)]*)"\s*\)} $segment] {
         foreach value [split [string map {"\"" "" "," " " "\\" " "} $values]] {
           if { [string is double -strict $value] && $value * $scale > $delay } {
             set delay [expr { $value * $scale }]
@@ -236,6 +244,7 @@ if { [llength $balanced] > 0 } {
   set tap_cache [dict create]
   set balance_index 0
   foreach { iterm root_net } $balanced {
+    sta::find_timing_cmd 1
     set inst [$iterm getInst]
     set master_name [[$inst getMaster] getName]
     set insertion [insertion_delay $master_name]
@@ -300,6 +309,7 @@ if { [llength $balanced] > 0 } {
   estimate_parasitics -placement
 
   # Report the balance at both corners
+  sta::find_timing_cmd 1
   foreach { iterm root_net } $balanced {
     set pin [sta_pin $iterm]
     utl::info FLW 779 "Clock tree: [[$iterm getInst] getName] clock pin at [format %.1f [rise_arrival $pin max]] ps slow,\

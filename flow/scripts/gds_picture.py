@@ -21,7 +21,7 @@ METALS = [
 gds_file, picture, top_layer = sys.argv[1:4]
 layout = db.Layout()
 layout.read(gds_file)
-print(f"gds_picture: read {gds_file}, top cell {layout.top_cell().name}")
+print(f"gds_picture: read {gds_file}, top cell {layout.top_cells()[0].name}")
 
 # Show the metals up to the given one, the higher ones fainter
 view = lay.LayoutView()

@@ -147,6 +147,11 @@ top-picture: $(TOP_DIR)/placed.odb
 	$(TOP_ENV) PICTURE=$(CURDIR)/runs/tcc_top_place.png QT_QPA_PLATFORM=offscreen \
 	  $(TOP_PIN) $(OPENROAD) -no_init -exit -gui -log $(TOP_DIR)/logs/picture.log flow/scripts/picture.tcl
 
+# Layout picture of the top's GDS, routing layers up to M7
+.PHONY: top-gds-picture
+top-gds-picture: $(TOP_DIR)/final.gds
+	$(PYTHON_EXE) flow/scripts/gds_picture.py $< runs/tcc_top_final.png M7
+
 .PHONY: clean-top
 clean-top:
 	rm -rf $(TOP_DIR)
