@@ -93,3 +93,20 @@ Both items stay in ``signoff/pending`` with these figures. The fixes are a fanou
 flow's repair, so that nets of over 100 pins are split before routing, and an ECO on the routed
 database. Neither ran in this pass. The ECO stage's detailed route would reroute the whole block,
 since its first iteration alone took 22 minutes here.
+
+Own checks on this netlist
+--------------------------
+
+The scan shift simulation of the slice alone (``scripts/scan_shift.py --level slice`` on
+``final.v``) passed through all four chains; the top's chains and the runs with ``iso_en`` at both
+values need the top's netlist and did not run::
+
+  slice chain  0: length  1032,  1067 bits checked, PASS
+  slice chain  1: length  1032,  1067 bits checked, PASS
+  slice chain  2: length  1032,  1067 bits checked, PASS
+  slice chain  3: length  1033,  1066 bits checked, PASS
+  scan shift: PASS, 0 failures (35 s)
+
+The slice geometry check (``make slice-geometry`` on ``final.odb``) passed 6 of 6: cells and RAMs
+fill 50.64 % of the core against the 48 % start, the die is 180.04 x 128.79 um (1.398:1), the widest
+channel between RAMs is 4.32 um, and all 323 signal pins lie on the south edge.

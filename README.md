@@ -20,9 +20,10 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and form
 
 ## Status
 
-The design is not signed off. The slice has been taken to GDS and through a whole `signoff` run,
-which failed on slack and electrical checks; the top is placed but not routed. Figures come from
-commit 94aa4ca (RTL of 433fec6) and the runs named with them; `runs/runs.csv` gives each run's
+The design is not signed off. The slice has been taken to GDS twice and through two whole `signoff`
+runs; the second left setup and slew open. The top has been placed and its clock tree rebuilt on the
+final slice views, but it has no routed database, GDS or `signoff` run yet. Figures come from
+commits 80d331a (slice) and 02b0749 (top), on the RTL of 433fec6, and the runs named with them; `runs/runs.csv` gives each run's
 commit, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
 RTL freeze: commit 433fec6, whose change registered every path between the register file and the
@@ -34,56 +35,64 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed, slack and electrical failed | runs/tcc_slice_signoff_1.rst |
-| Clock, slice | 889 ps at SS, every mode | setup -12.7 ps (func SS), -10.9 ps (bist SS); hold -3.6 ps (FF, one input path) | runs/tcc_slice_signoff_1.rst |
-| Slew, slice | 0.32 ns | 35 pins over at SS, 58 at FF (worst 0.370 ns, crossbar select nets); scan_out ports unbuffered | runs/tcc_slice_signoff_1.rst |
-| Slice flow, final | | setup -15.5 ps, hold +1.0 ps, 0 routing violations, 40,776 cells | `tcc_slice_final` in runs/runs.csv |
-| Static IR, slice | 0.4 % share | VDD_SW 0.13 %, VSS 0.15 % (signoff's ir, drawn by scripts/ir_maps.py) | runs/tcc_slice_signoff_1.rst |
-| Power, slice | | 56.6 mW over the workload's steady windows (signoff's power) | runs/tcc_slice_signoff_1.rst |
-| Clock, top | 889 ps at SS | placed -0.4 ps; after the tree -36.0 ps setup, -357.1 ps hold | `tcc_top_place_early`, `tcc_top_cts_early` |
-| Routing, top | no overflow | 36 overflows at global route (M4 16, M6 18); not routed | `tcc_top_grt_early` |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed, slack and electrical open | runs/tcc_slice_signoff_2.rst |
+| Clock, slice | 889 ps at SS, every mode | setup -9.3 ps (func SS, 3 endpoints), bist and shift met; hold +11.8 ps | runs/tcc_slice_signoff_2.rst |
+| Slew, slice | 0.32 ns | 21 pins over at SS, 43 at FF (worst 0.339 ns), all on one 122-pin net; port buffers pass | runs/tcc_slice_signoff_2.rst |
+| Slice flow, final | | setup -9.3 ps, hold +13.8 ps, 0 routing violations, 43,978 cells | `tcc_slice_final_2` in runs/runs.csv |
+| BIST, slice | passes in gate simulation | passed (signoff's gatesim on the final netlist) | runs/tcc_slice_signoff_2.rst |
+| Static IR, slice | 0.4 % share | VDD_SW 0.14 %, VSS 0.14 % (signoff's ir, drawn by scripts/ir_maps.py) | runs/tcc_slice_signoff_2.rst |
+| Power, slice | | 57.0 mW over the workload's steady windows (signoff's power) | runs/tcc_slice_signoff_2.rst |
+| Scan, slice | every chain shifts | 4 chains of 1,032 or 1,033 flops, all pass | runs/tcc_slice_signoff_2.rst |
+| Clock, top | 889 ps at SS | placed +21.3 ps; after the tree and its repair -9.4 ps setup, -63.1 ps hold (flow, fast corner) | `tcc_top_place_2`, `tcc_top_cts_2`, runs/tcc_top_cts_2.rst |
+| Clock balance, top | slices' flops with the top's | slice clock pins 359 to 416 ps against targets of 328 to 343 ps at SS (registers at 602 to 616 ps, slice insertion 273.4 ps) | runs/tcc_top_cts_2.rst |
+| Routing, top | no overflow before detailed route | not measured: global route on the new tree had not ended | runs/tcc_top_cts_2.rst |
 | Throughput | 16 nets a cycle at records of 16 bits or less | 16.000000 at 15.08 bits a net over 64 windows | top bench `workload` |
 | Throughput at exactly 16 bits | bound 15.9377 (headers) | 15.9377 | top bench `exact16` |
 | One slice at 40 bits a net | bound 12.8 | 12.77 | top bench `heavy_slice` |
 | Latency, incompressible | 11 cycles | 11 cycles | slice bench `workload`, signoff `bench_latency_cycles` |
-| Cells, slice | 25,000 planned (limit file 50,000) | 37,902 synthesized, 40,776 routed | `make slice-synth`, `tcc_slice_final` |
+| Cells, slice | 25,000 planned (limit file 50,000) | 37,902 synthesized, 43,978 routed | `make slice-synth`, `tcc_slice_final_2` |
 | Cells, top's own logic | 12,000 planned (limit file 24,000) | 63,114 synthesized (RTL of 433fec6), over the 36,000 that the size check allows (open) | `make top-synth` |
-| SLVT share | 32 % of cells at most | slice 27.1 % routed; top 21.3 % placed | flow reports |
+| SLVT share | 32 % of cells at most | slice 25.2 % routed; top 21.4 % placed | flow reports |
 | Mutants, coverage | 26 of 30, 14 of 20, 90 % | slice 30 of 30, 18 of 20, 99.6 % of lines; top 28 of 30, 16 of 20, 99.7 % of lines | CI `function_slice`, `function_top` |
 
-The top's runs used early slice views, written from the placed slice without a routed tree; the slice
-views have since been written from the routed slice, and the top's clock tree and later stages must
-run again on them.
+![tcc_slice after detailed routing, M1 to M6](runs/tcc_slice_final.png)
 
 ## Closed and open
 
 Closed: the specification and interface, the reference model, the RTL of both levels (frozen at
 433fec6), the self-checking benches (passing at both levels, with mutants and coverage in CI),
 constraints for every mode, the signoff configurations, both levels placed on designed floorplans with
-their power grids, and the slice's clock tree, routing, GDS and first whole `signoff` run.
+their power grids, the slice's clock tree, routing and GDS with two whole `signoff` runs, and the
+top's clock balance to the slices' insertion delay.
 
 Open, each listed in `signoff/pending` with its figure where signoff judges it:
 
-- Slice slack and slew (`tcc_slice:slack`, `tcc_slice:electrical`). `flow/common/eco.tcl`
-  (`make slice-eco`, `make top-eco`) buffers output ports that a flop drives directly, repairs slew,
-  setup and hold on extracted parasitics and routes the changed nets again. Its first run on the
-  slice buffered 4 ports and changed 167 cells and 363 nets, then wrote nothing more to its log for
-  55 minutes after reading the route guides and was stopped. It is therefore not in the chain to the
-  final stage, and its effect is not measured.
-- The top has no routed database, GDS or whole `signoff` run. Its global route on the early views
-  ended with 36 overflows at 78.5 % utilization, and its clock tree put the slices' clock pins
-  430 ps after the top's flops at the fast corner (hold -357 ps into `u_slice1/cin_data`), which the
-  tree stage's balancing to the slices' insertion delay was meant to prevent. Both need a cause found
-  before the top's tree is built again on the final views.
+- Slice setup and slew (`tcc_slice:slack`, `tcc_slice:electrical`): -9.3 ps on three func endpoints
+  at SS, and 43 pins over the slew limit at FF, every one a load of `u_store/net6656`, a 122-pin net
+  that repair left whole because its slew was within the margin on global-route parasitics. The
+  fixes are a fanout limit for the flow's repair and an ECO on the routed database.
+  `flow/common/eco.tcl` (`make slice-eco`, `make top-eco`) is not in the chain to the final stage: its
+  one run on the slice stopped writing to its log for 55 minutes in the detailed router and was
+  stopped, and this pass's detailed route of the whole slice took 98 minutes, which the ECO's
+  router is likely to repeat. Its effect is not measured.
+- The top has no routed database, GDS or whole `signoff` run, so BIST has not run in a gate
+  simulation of the top. Its tree now balances the slices' clock pins to their views' insertion
+  delay (runs/tcc_top_cts_2.rst), where the first tree put them 430 ps late. Hold repair after the
+  tree still needed 13,975 buffers and left -63.1 ps, nearly all on scan inputs that cross between
+  the trees of different clock gates, which run up to 100 ps apart. Stitching each gate's flops
+  together and balancing the gated branches are the next changes, before global route.
 - Size: the top's own logic is 63,114 cells, over the 36,000 that `signoff`'s size check allows for the
   planned 24,000 (`tcc_top:size`).
-- The own checks of `make signoff` (scan shift through every chain with `iso_en` at both values, the
-  four-state simulations, flat timing, SLVT share, slice geometry, IR maps) have run only on interim
-  netlists of an earlier session, not on this pass's final netlists; only the slice's IR maps were
-  drawn from this pass. `make signoff` has not been run end to end.
+- The own checks of `make signoff` have run on this pass's slice netlist only: the slice's scan shift
+  (four chains, all pass), its geometry (6 of 6) and its IR maps. The top's scan chains, the runs with
+  `iso_en` at both values, the four-state simulations, flat timing and the SLVT share of the final
+  netlists need the routed top and did not run. `make signoff` has not been run end to end.
 - Weaknesses found: the fast-corner Liberty files of the cells (a later release than the slow ones)
   have arcs that the slow ones lack (STA-1111 warnings); one set of RC rules serves both corners;
-  signoff's IR analysis is at 0.70 V, not the SS corner's 0.63 V; the flat timing script guesses the
+  signoff's IR analysis is at 0.70 V, not the SS corner's 0.63 V; the slice's typical view is timed on
+  placement parasitics, since the final stage writes SPEF for the slow and fast corners only; the
+  top's floorplan, grid and placement stamps list every common script, so an edit to the tree stage
+  places the top again; the flat timing script guesses the
   names of signoff's parasitics files, is pessimistic in bist mode and repeats the RAM's 10 % derate;
   the slice bench's admission model repeats the rule's constants; a BIST failure of a FIFO macro cannot
   be reached from the top bench; a second slice reset before the previous restart header has left the
@@ -106,7 +115,8 @@ levels, and ends with a line of passed and failed steps.
 | Command | Result |
 |---|---|
 | `make slice-place` | slice synthesized, floorplanned, gridded and placed in `build/tcc_slice/` |
-| `make slice-gds` | the slice through clock tree, global route, detailed route, ECO, final database and GDS |
+| `make slice-gds` | the slice through clock tree, global route, detailed route, final database and GDS |
+| `make slice-gds-picture`, `make top-gds-picture` | layout pictures of each level's GDS in runs/ |
 | `make slice-views` | the slice's LEF and Liberty views for the top, one corner a session, from `final.odb` |
 | `make top-place` | the top through placement in `build/tcc_top/` |
 | `make top-ir` | static IR of the top's floorplan grid |
