@@ -90,4 +90,5 @@ up to 100 ps apart at the fast corner::
 The fixes that follow from this are to stitch each clock gate's flops next to each other in the
 chain, so that a chain crosses between branches only once per group, and to balance the gated
 branches against the free register tree. Neither has been made yet. Global route of this tree
-started at 21:30 and had not ended when the session's runs stopped.
+ran for 40 minutes (8 threads) without reaching its first report, the congestion iterations
+included, and was stopped so that the work could land. Whether it overflows is not known.

@@ -45,7 +45,7 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Scan, slice | every chain shifts | 4 chains of 1,032 or 1,033 flops, all pass | runs/tcc_slice_signoff_2.rst |
 | Clock, top | 889 ps at SS | placed +21.3 ps; after the tree and its repair -9.4 ps setup, -63.1 ps hold (flow, fast corner) | `tcc_top_place_2`, `tcc_top_cts_2`, runs/tcc_top_cts_2.rst |
 | Clock balance, top | slices' flops with the top's | slice clock pins 359 to 416 ps against targets of 328 to 343 ps at SS (registers at 602 to 616 ps, slice insertion 273.4 ps) | runs/tcc_top_cts_2.rst |
-| Routing, top | no overflow before detailed route | not measured: global route on the new tree had not ended | runs/tcc_top_cts_2.rst |
+| Routing, top | no overflow before detailed route | not measured: global route on the new tree ran 40 minutes without a result and was stopped | runs/tcc_top_cts_2.rst |
 | Throughput | 16 nets a cycle at records of 16 bits or less | 16.000000 at 15.08 bits a net over 64 windows | top bench `workload` |
 | Throughput at exactly 16 bits | bound 15.9377 (headers) | 15.9377 | top bench `exact16` |
 | One slice at 40 bits a net | bound 12.8 | 12.77 | top bench `heavy_slice` |
