@@ -45,7 +45,6 @@ SLICE_RUN = mkdir -p $(SLICE_DIR)/logs $(SLICE_DIR)/reports && \
 
 # Common scripts; a stage's stamp names those that it sources
 COMMON := $(CURDIR)/flow/common
-COMMON_TCL := $(sort $(wildcard $(COMMON)/*.tcl))
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-global-place slice-place slice-check slice-picture
 slice-synth: $(SLICE_DIR)/synth.v
@@ -157,8 +156,17 @@ $(SLICE_DIR)/eco.hash: $(SLICE_DIR)/routed.odb FORCE
 $(SLICE_DIR)/eco.odb: $(SLICE_DIR)/eco.hash
 	$(SLICE_RUN) -log $(SLICE_DIR)/logs/eco.log $(COMMON)/eco.tcl
 
-$(SLICE_DIR)/final.hash: $(SLICE_DIR)/routed.odb FORCE
-	@flow/scripts/stamp.sh $@ $(SLICE_DIR)/routed.odb $(SLICE_STAGE_COMMON) $(COMMON)/final.tcl
+# Threshold-voltage ECO: swaps to SLVT on the routed wires' parasitics,
+# written as a script that the final stage applies
+$(SLICE_DIR)/vt_eco.hash: $(SLICE_DIR)/routed.odb FORCE
+	@flow/scripts/stamp.sh $@ $(SLICE_DIR)/routed.odb $(SLICE_STAGE_COMMON) $(COMMON)/vt_eco.tcl
+
+$(SLICE_DIR)/vt_eco_swaps.tcl: $(SLICE_DIR)/vt_eco.hash
+	$(SLICE_RUN) -log $(SLICE_DIR)/logs/vt_eco.log $(COMMON)/vt_eco.tcl
+
+$(SLICE_DIR)/final.hash: $(SLICE_DIR)/routed.odb $(SLICE_DIR)/vt_eco_swaps.tcl FORCE
+	@flow/scripts/stamp.sh $@ $(SLICE_DIR)/routed.odb $(SLICE_DIR)/vt_eco_swaps.tcl $(SLICE_STAGE_COMMON) \
+	  $(COMMON)/final.tcl
 
 $(SLICE_DIR)/final.odb: $(SLICE_DIR)/final.hash
 	$(SLICE_RUN) -log $(SLICE_DIR)/logs/final.log $(COMMON)/final.tcl

@@ -12,6 +12,13 @@ read_db $::env(LEVEL_DIR)/routed.odb
 set ::clock_tree_built 1
 source $flow_dir/common/constraints.tcl
 set_propagated_clock [all_clocks]
+# Neither Liberty nor the SDC limits fanout, and repair left a net of 122
+# loads whole in the slice, whose slews then broke the limit at FF in
+# signoff while the flow's estimate at SS stayed under it. The limit makes
+# the ECO's repair split such nets. Nets of 70 to 104 loads are common in
+# the slice and met the slew limit; a limit of 40 split 259 nets there and
+# cost 96 ps of setup.
+set_max_fanout 110 [current_design]
 source $::env(FASTROUTE_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -78,7 +85,9 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 790 "ECO: $port_buffers output ports buffered."
 
 repair_design -slew_margin 10 -verbose
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+# Extracted slack here equalled signoff's on the slice (-9.3 ps); 5 ps of margin
+# covers the new wires' parasitics, which repair sees only as estimates.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 
 # Cells that kept their master and place stay where they are

@@ -10,6 +10,18 @@ set ::clock_tree_built 1
 source $flow_dir/common/constraints.tcl
 set_propagated_clock [all_clocks]
 
+# The threshold-voltage ECO's swaps, each to a master of the same outline
+proc level::swap_master { inst_name master_name } {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  set master [[ord::get_db] findMaster $master_name]
+  if { $inst eq "NULL" || $master eq "NULL" } {
+    utl::error FLW 884 "VT ECO: no instance $inst_name or master $master_name."
+  }
+  $inst swapMaster $master
+}
+source $::env(LEVEL_DIR)/vt_eco_swaps.tcl
+utl::info FLW 885 "VT ECO: swaps applied."
+
 # Fill the rows' gaps, connect the fill's supply pins and count them all
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

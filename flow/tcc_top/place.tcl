@@ -24,25 +24,62 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -force_center_ini
 estimate_parasitics -placement
 reports::stage global_place
 
-# Stitch the top's scan chains by location, one clock a chain
-# Bits 16 to 22 of the scan ports serve core_clk and bit 23 reg_clk. A chain
-# must not end on a synchronizer's first stage, whose input comes from the
-# other clock, so such a flop trades places with the one before it.
+# Stitch the top's scan chains by clock branch and location, one clock a chain
+# Bits 16 to 22 of the scan ports serve core_clk and bit 23 reg_clk. The
+# flops that share a clock net (one clock gate's output, or the free
+# register tree) follow each other in a chain, so that shift paths cross
+# between the tree's branches only once a group: stitched by location
+# alone, nearly every shift path stepped between two clock gates' subtrees
+# up to 100 ps apart, and hold repair added 13,975 buffers. Groups larger
+# than scan_max_group flops (the free register tree) are cut by x into pieces
+# of that size. The groups follow each other by the x of their centre, each ordered
+# as a U, and the sequence is cut into chains of equal length. A chain must
+# not end on a synchronizer's first stage, whose input comes from the other
+# clock, so such a flop trades places with the one before it.
+set ::scan_max_group 200
+proc clock_groups { flops } {
+  set by_net {}
+  foreach flop $flops {
+    set net [[$flop findITerm CLK] getNet]
+    set key [expr { $net eq "NULL" ? "" : [$net getName] }]
+    dict lappend by_net $key $flop
+  }
+  set groups {}
+  dict for {key members} $by_net {
+    set by_x {}
+    foreach flop $members {
+      lappend by_x [list [lindex [$flop getLocation] 0] $flop]
+    }
+    set by_x [lsort -integer -index 0 $by_x]
+    set count [llength $by_x]
+    set pieces [expr { ($count + $::scan_max_group - 1) / $::scan_max_group }]
+    for { set piece 0 } { $piece < $pieces } { incr piece } {
+      set part [lrange $by_x [expr { $piece * $count / $pieces }] \
+        [expr { ($piece + 1) * $count / $pieces - 1 }]]
+      set sum 0
+      set group {}
+      foreach entry $part {
+        incr sum [lindex $entry 0]
+        lappend group [lindex $entry 1]
+      }
+      lappend groups [list [expr { $sum / [llength $part] }] $group]
+    }
+  }
+  return [lsort -integer -index 0 $groups]
+}
+
 proc stitch_chains { flops first_bit chain_count } {
   set band_height [[ord::get_db_block] micronsToDbu 5.4]
-  set by_x {}
-  foreach flop $flops {
-    lappend by_x [list [lindex [$flop getLocation] 0] $flop]
+  set sequence {}
+  set groups [clock_groups $flops]
+  foreach group $groups {
+    lappend sequence {*}[scan::order_u [lindex $group 1] $band_height]
   }
-  set by_x [lsort -integer -index 0 $by_x]
-  set total [llength $by_x]
+  utl::info FLW 851 "Scan: [llength $flops] flops in [llength $groups] clock groups from bit $first_bit."
+  set total [llength $sequence]
   for { set chain 0 } { $chain < $chain_count } { incr chain } {
-    set members {}
-    foreach entry [lrange $by_x [expr { $chain * $total / $chain_count }] \
-      [expr { ($chain + 1) * $total / $chain_count - 1 }]] {
-      lappend members [lindex $entry 1]
-    }
-    set ordered [scan::order_u $members $band_height]
+    set ordered [lrange $sequence [expr { $chain * $total / $chain_count }] \
+      [expr { ($chain + 1) * $total / $chain_count - 1 }]]
     set last [expr { [llength $ordered] - 1 }]
     while { $last > 0 && [regexp {sync/stage0} [[lindex $ordered $last] getName]] } {
       set ordered [lreplace $ordered $last-1 $last [lindex $ordered $last] [lindex $ordered $last-1]]
@@ -51,14 +88,21 @@ proc stitch_chains { flops first_bit chain_count } {
 
     set bit [expr { $first_bit + $chain }]
     set previous_net [scan::port_net "scan_in\[$bit\]"]
+    set crossings 0
+    set previous_clock ""
     foreach flop $ordered {
       set si [$flop findITerm SI]
       $si disconnect
       $si connect $previous_net
       set previous_net [[$flop findITerm QN] getNet]
+      set clock [[$flop findITerm CLK] getNet]
+      if { $previous_clock ne "" && $clock ne $previous_clock } {
+        incr crossings
+      }
+      set previous_clock $clock
     }
     scan::drive_port "scan_out\[$bit\]" $previous_net
-    utl::info FLW 850 "Scan: chain $bit has [llength $ordered] flops."
+    utl::info FLW 850 "Scan: chain $bit has [llength $ordered] flops and steps between clock nets $crossings times."
   }
 }
 

@@ -57,14 +57,14 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.hash
 # Floorplan, power grid, early IR and placement in the flow's own scripts
 $(TOP_DIR)/floorplan.hash: $(TOP_DIR)/synth.v FORCE
 	@flow/scripts/stamp.sh $@ $(TOP_DIR)/synth.v $(TOP_DIR)/orfs_vars.tcl $(TOP_SDC) \
-	  $(TOP_SETTINGS) $(COMMON_TCL) flow/tcc_top/floorplan.tcl flow/tcc_top/domains.tcl \
-	  $(TOP_SLICE_LAYOUT_VIEW)
+	  $(TOP_SETTINGS) $(addprefix $(COMMON)/,libraries.tcl scan.tcl pins.tcl constraints.tcl) \
+	  flow/tcc_top/floorplan.tcl flow/tcc_top/domains.tcl $(TOP_SLICE_LAYOUT_VIEW)
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/floorplan.log flow/tcc_top/floorplan.tcl
 
 $(TOP_DIR)/pdn.hash: $(TOP_DIR)/floorplan.odb FORCE
-	@flow/scripts/stamp.sh $@ $(TOP_DIR)/floorplan.odb $(TOP_SETTINGS) $(COMMON_TCL) \
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/floorplan.odb $(TOP_SETTINGS) $(COMMON)/libraries.tcl \
 	  flow/tcc_top/pdn.tcl flow/tcc_top/domains.tcl scripts/bump_map.py
 
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.hash
@@ -76,8 +76,8 @@ $(TOP_DIR)/ir_floorplan.done: $(TOP_DIR)/pdn.odb $(TOP_SETTINGS) flow/tcc_top/ir
 	touch $@
 
 $(TOP_DIR)/place.hash: $(TOP_DIR)/pdn.odb FORCE
-	@flow/scripts/stamp.sh $@ $(TOP_DIR)/pdn.odb $(TOP_SDC) $(TOP_SETTINGS) $(COMMON_TCL) \
-	  flow/tcc_top/place.tcl flow/tcc_top/domains.tcl
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/pdn.odb $(TOP_SDC) $(TOP_SETTINGS) \
+	  $(addprefix $(COMMON)/,libraries.tcl scan.tcl reports.tcl constraints.tcl) flow/tcc_top/place.tcl flow/tcc_top/domains.tcl
 
 $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/place.log flow/tcc_top/place.tcl
@@ -123,8 +123,17 @@ $(TOP_DIR)/eco.hash: $(TOP_DIR)/routed.odb FORCE
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/eco.log $(COMMON)/eco.tcl
 
-$(TOP_DIR)/final.hash: $(TOP_DIR)/routed.odb FORCE
-	@flow/scripts/stamp.sh $@ $(TOP_DIR)/routed.odb $(TOP_STAGE_COMMON) $(COMMON)/final.tcl
+# Threshold-voltage ECO: swaps to SLVT on the routed wires' parasitics,
+# written as a script that the final stage applies
+$(TOP_DIR)/vt_eco.hash: $(TOP_DIR)/routed.odb FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/routed.odb $(TOP_STAGE_COMMON) $(COMMON)/vt_eco.tcl
+
+$(TOP_DIR)/vt_eco_swaps.tcl: $(TOP_DIR)/vt_eco.hash
+	$(TOP_RUN) -log $(TOP_DIR)/logs/vt_eco.log $(COMMON)/vt_eco.tcl
+
+$(TOP_DIR)/final.hash: $(TOP_DIR)/routed.odb $(TOP_DIR)/vt_eco_swaps.tcl FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/routed.odb $(TOP_DIR)/vt_eco_swaps.tcl $(TOP_STAGE_COMMON) \
+	  $(COMMON)/final.tcl
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/final.log $(COMMON)/final.tcl
