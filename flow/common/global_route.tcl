@@ -13,6 +13,13 @@ set ::clock_tree_built 1
 source $flow_dir/common/constraints.tcl
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
+# A level may set its own capacity adjustment, a list of layer ranges and
+# fractions, in place of the platform's 0.25 on every layer
+if { [info exists ::env(GRT_LAYER_ADJUSTMENTS)] } {
+  foreach { layers adjustment } $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set report_dir $::env(LEVEL_DIR)/reports

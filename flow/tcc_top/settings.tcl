@@ -53,6 +53,13 @@ set ::env(TNS_END_PERCENT) 100
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M7
 set ::env(MIN_CLOCK_ROUTING_LAYER) M3
+# Global route's capacity adjustment. With the platform's 0.25 on every
+# layer, the strip's centre, where the four queues' words cross to the
+# merge and the FIFOs, overflowed on the horizontal layers after the tree
+# (411 gcells after two rounds, 271 of them on M6 and 117 on M4, all
+# between x = 320 and 440 um). With 0.2 on M2 and M3 and 0.1 above, two
+# rounds left 92. M5 to M7 carry under 11 % of the demand.
+set ::env(GRT_LAYER_ADJUSTMENTS) {M2-M3 0.20 M4-M7 0.10}
 
 # Clock tree
 # The FIFO macros' clock pins join the register tree after it is built. The
