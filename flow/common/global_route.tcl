@@ -25,9 +25,40 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set report_dir $::env(LEVEL_DIR)/reports
 set block [ord::get_db_block]
 
+# A level that allows overflow (GRT_ALLOWED_OVERFLOW, in gcells) routes
+# through it; the count is taken from the congestion report and the stage
+# fails above it
+set allowed_overflow [expr { [info exists ::env(GRT_ALLOWED_OVERFLOW)] ? $::env(GRT_ALLOWED_OVERFLOW) : 0 }]
+set allow [expr { $allowed_overflow > 0 ? "-allow_congestion" : "" }]
+set iterations [expr { [info exists ::env(GRT_CONGESTION_ITERATIONS)] ? $::env(GRT_CONGESTION_ITERATIONS) : 30 }]
+proc overflow_gcells { report } {
+  if { ![file exists $report] } {
+    return 0
+  }
+  set total 0
+  set in [open $report]
+  while { [gets $in line] >= 0 } {
+    if { [regexp {overflow:(\d+)} $line -> count] } {
+      incr total $count
+    }
+  }
+  close $in
+  return $total
+}
+
 pin_access
-global_route -congestion_iterations 30 -verbose \
-  -congestion_report_file $report_dir/global_route_congestion.rpt
+if { $allowed_overflow > 0 } {
+  global_route -congestion_iterations $iterations -verbose {*}$allow \
+    -congestion_report_file $report_dir/global_route_congestion.rpt
+  set overflow [overflow_gcells $report_dir/global_route_congestion.rpt]
+  utl::info FLW 860 "Global route: overflow $overflow, allowed $allowed_overflow."
+  if { $overflow > $allowed_overflow } {
+    utl::error FLW 861 "Global route: overflow $overflow over the allowed $allowed_overflow."
+  }
+} else {
+  global_route -congestion_iterations $iterations -verbose \
+    -congestion_report_file $report_dir/global_route_congestion.rpt
+}
 estimate_parasitics -global_routing
 reports::stage global_route
 
@@ -36,14 +67,14 @@ reports::stage global_route
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/global_route_design_congestion.rpt
+global_route -end_incremental {*}$allow -congestion_report_file $report_dir/global_route_design_congestion.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(TNS_END_PERCENT) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/global_route_timing_congestion.rpt
+global_route -end_incremental {*}$allow -congestion_report_file $report_dir/global_route_timing_congestion.rpt
 check_placement -verbose
 
 global_connect

@@ -60,6 +60,15 @@ set ::env(MIN_CLOCK_ROUTING_LAYER) M3
 # between x = 320 and 440 um). With 0.2 on M2 and M3 and 0.1 above, two
 # rounds left 92. M5 to M7 carry under 11 % of the demand.
 set ::env(GRT_LAYER_ADJUSTMENTS) {M2-M3 0.20 M4-M7 0.10}
+# The rest sits at the two FIFO pairs of the centre (x = 320 to 340 and
+# 410 to 440 um), in gcells of capacity 0 or 1 on M6 and M4 beside and over
+# the macros, whose obstructions and M4 pins leave only M6 for the words
+# that cross them. The global router did not clear it in 30 rounds and 30
+# more without the clock's wide rules, so the top routes through up to 100
+# gcells of overflow for the detailed router to resolve; the detailed
+# route's violations count is the check.
+set ::env(GRT_ALLOWED_OVERFLOW) 100
+set ::env(GRT_CONGESTION_ITERATIONS) 10
 
 # Clock tree
 # The FIFO macros' clock pins join the register tree after it is built. The
