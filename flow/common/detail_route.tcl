@@ -12,7 +12,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set report_dir $::env(LEVEL_DIR)/reports
 
-detailed_route -output_drc $report_dir/detail_route_drc.rpt \
+# A level may stop the router's rounds early (DROUTE_END_ITER); the
+# violations left are reported and the database is written
+set end_iteration [expr { [info exists ::env(DROUTE_END_ITER)] ? [list -droute_end_iter $::env(DROUTE_END_ITER)] : {} }]
+detailed_route {*}$end_iteration -output_drc $report_dir/detail_route_drc.rpt \
   -output_maze $::env(LEVEL_DIR)/logs/maze.log \
   -save_guide_updates -drc_report_iter_step 5 -verbose 1
 

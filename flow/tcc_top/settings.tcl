@@ -69,6 +69,8 @@ set ::env(GRT_LAYER_ADJUSTMENTS) {M2-M3 0.20 M4-M7 0.10}
 # route's violations count is the check.
 set ::env(GRT_ALLOWED_OVERFLOW) 100
 set ::env(GRT_CONGESTION_ITERATIONS) 10
+# The detailed router stops after 20 rounds; the slice needed 7
+set ::env(DROUTE_END_ITER) 20
 
 # Clock tree
 # The FIFO macros' clock pins join the register tree after it is built. The
