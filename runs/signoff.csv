@@ -17,8 +17,8 @@ tcc_slice,excepted_endpoints,16
 tcc_slice,exceptions,9
 tcc_slice,hold_slack_ns,0.011845
 tcc_slice,period_ns,0.889
-tcc_slice,power_mw,57.0479
-tcc_slice,setup_slack_ns,-0.009324
+tcc_slice,power_mw,57.0493
+tcc_slice,setup_slack_ns,0.00726
 tcc_slice,synth_cells,37902
 tcc_slice,timed_endpoints,26986
 tcc_slice,wire_length_um,304467
