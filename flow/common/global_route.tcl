@@ -70,7 +70,11 @@ detailed_placement
 global_route -end_incremental {*}$allow -congestion_report_file $report_dir/global_route_design_congestion.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(TNS_END_PERCENT) -verbose
+if { ![info exists ::env(GRT_REPAIR_SETUP)] || $::env(GRT_REPAIR_SETUP) } {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(TNS_END_PERCENT) -verbose
+} else {
+  utl::info FLW 862 "Global route: setup repair skipped by the level's settings."
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 global_route -start_incremental
 detailed_placement

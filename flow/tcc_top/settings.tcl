@@ -69,6 +69,13 @@ set ::env(GRT_LAYER_ADJUSTMENTS) {M2-M3 0.20 M4-M7 0.10}
 # route's violations count is the check.
 set ::env(GRT_ALLOWED_OVERFLOW) 100
 set ::env(GRT_CONGESTION_ITERATIONS) 10
+# Setup repair on the global route's parasitics is skipped at the top. On
+# them the reset tree from the core reset synchronizer at the strip's west
+# end to the queues' synchronously reset flops read -152 ps (and -412 ps
+# through the synchronizer's test bypass, which only the flow's SDC leaves
+# open), and an output port -346 ps; repair stayed at -346 ps for 130
+# rounds over 1,579 endpoints. Hold repair still runs.
+set ::env(GRT_REPAIR_SETUP) 0
 # The detailed router stops after 20 rounds; the slice needed 7
 set ::env(DROUTE_END_ITER) 20
 
