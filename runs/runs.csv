@@ -24,3 +24,5 @@ tcc_top_place_2,tcc_top,place,02b0749,21.3,0.0,-2.5,,,10353.7,placed again for t
 tcc_top_cts_2a,tcc_top,cts,80d331a,-106.0,-18946.8,-239.1,,,11252.1,stopped after the tree; the tree stage of 80d331a with the timing update of 02b0749 and its parser before the fix misread the slice insertion as 667.6 ps; slice pins at 161 to 738 ps
 tcc_top_cts_2,tcc_top,cts,02b0749,-9.4,-241.7,-63.1,,,12283.4,slice pins 359 to 416 ps slow against targets of 328 to 343; 13975 hold buffers mostly on scan inputs; 80459 cells
 tcc_top_grt_2,tcc_top,global_route,02b0749,,,,,,,stopped after 40 minutes on 8 threads before its first report; no overflow figure
+tcc_slice_vt_eco_3,tcc_slice,vt_eco,2ca77eb,7.3,0.0,13.8,,0,5403.0,threshold-voltage ECO on the routed slice of 80d331a; 17 cells to SLVT; views byte-equal to the second pass
+tcc_slice_signoff_3,tcc_slice,signoff,03aed7e,7.3,0.0,11.8,,0,5349.7,whole signoff run after the ECO; SIGNOFF OPEN with electrical open and 27 passed; slew unchanged (43 pins at FF on one net); the run before it failed only on the stale slack row
