@@ -75,7 +75,11 @@ if { ![info exists ::env(GRT_REPAIR_SETUP)] || $::env(GRT_REPAIR_SETUP) } {
 } else {
   utl::info FLW 862 "Global route: setup repair skipped by the level's settings."
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+if { ![info exists ::env(GRT_REPAIR_HOLD)] || $::env(GRT_REPAIR_HOLD) } {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+} else {
+  utl::info FLW 863 "Global route: hold repair skipped by the level's settings."
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$allow -congestion_report_file $report_dir/global_route_timing_congestion.rpt

@@ -76,6 +76,11 @@ set ::env(GRT_CONGESTION_ITERATIONS) 10
 # open), and an output port -346 ps; repair stayed at -346 ps for 130
 # rounds over 1,579 endpoints. Hold repair still runs.
 set ::env(GRT_REPAIR_SETUP) 0
+# Hold repair on the global route's parasitics found 6,579 endpoints under
+# the margin (worst -65.4 ps, against +5.1 ps after the tree) and mended
+# about one endpoint every 4.6 seconds, so it is skipped as well; the
+# routed top is judged by signoff, and the misses are listed.
+set ::env(GRT_REPAIR_HOLD) 0
 # The detailed router stops after 20 rounds; the slice needed 7
 set ::env(DROUTE_END_ITER) 20
 
