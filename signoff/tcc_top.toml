@@ -2,6 +2,9 @@
 
 include = ["signoff/tcc_top.limits.toml", "signoff/tcc_top_bumps.toml"]
 design = "design.json"
+# The top holds about 76,000 cells of its own and streams the four slices' layouts with
+# its own, so every tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/tcc_top/synth.v"
