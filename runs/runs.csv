@@ -26,3 +26,6 @@ tcc_top_cts_2,tcc_top,cts,02b0749,-9.4,-241.7,-63.1,,,12283.4,slice pins 359 to 
 tcc_top_grt_2,tcc_top,global_route,02b0749,,,,,,,stopped after 40 minutes on 8 threads before its first report; no overflow figure
 tcc_slice_vt_eco_3,tcc_slice,vt_eco,2ca77eb,7.3,0.0,13.8,,0,5403.0,threshold-voltage ECO on the routed slice of 80d331a; 17 cells to SLVT; views byte-equal to the second pass
 tcc_slice_signoff_3,tcc_slice,signoff,03aed7e,7.3,0.0,11.8,,0,5349.7,whole signoff run after the ECO; SIGNOFF OPEN with electrical open and 27 passed; slew unchanged (43 pins at FF on one net); the run before it failed only on the stale slack row
+tcc_top_place_3,tcc_top,place,2ca77eb,21.3,0.0,-2.5,,,10351.8,scan chains stitched by clock branch: 15473 flops in 360 groups
+tcc_top_cts_3,tcc_top,cts,2ca77eb,0.7,0.0,5.1,,,11730.4,3389 hold buffers (13975 in the second pass); slice pins 358 to 417 ps slow against targets of 319 to 332; 72867 cells
+tcc_top_grt_3,tcc_top,global_route,592f791,-414.7,-291664.6,-66.4,15,,11742.0,adjustment 0.2 on M2-M3 and 0.1 above; overflow 15 (M4 7 and M6 8) at the centre's FIFO pairs passed on; setup and hold repair skipped; misses on the core reset tree
