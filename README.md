@@ -20,11 +20,14 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and form
 
 ## Status
 
-The design is not signed off. The slice has been taken to GDS twice and through two whole `signoff`
-runs; the second left setup and slew open. The top has been placed and its clock tree rebuilt on the
-final slice views, but it has no routed database, GDS or `signoff` run yet. Figures come from
-commits 80d331a (slice) and 02b0749 (top), on the RTL of 433fec6, and the runs named with them; `runs/runs.csv` gives each run's
-commit, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
+The design is not signed off. The slice has been taken to GDS twice, its routed database of the
+second pass then got a threshold-voltage ECO, and its last whole `signoff` run left only slew open.
+The top has been placed a third time with its scan chains stitched by clock branch, its tree built
+on the final slice views, and routed globally with 15 gcells of overflow passed on; its detailed
+route, GDS and `signoff` run are under way and not yet recorded. Figures come from commits 80d331a
+with the swaps of 2ca77eb (slice) and 2ca77eb and 592f791 (top), on the RTL of 433fec6, and the runs
+named with them; `runs/runs.csv` gives each run's commit, and `runs/signoff.csv` holds the figures
+that `signoff run --record` wrote.
 
 RTL freeze: commit 433fec6, whose change registered every path between the register file and the
 strip (the top's timing after placement, `tcc_top_place_grid` in runs/runs.csv, missed on such a
@@ -35,17 +38,18 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed, slack and electrical open | runs/tcc_slice_signoff_2.rst |
-| Clock, slice | 889 ps at SS, every mode | setup -9.3 ps (func SS, 3 endpoints), bist and shift met; hold +11.8 ps | runs/tcc_slice_signoff_2.rst |
-| Slew, slice | 0.32 ns | 21 pins over at SS, 43 at FF (worst 0.339 ns), all on one 122-pin net; port buffers pass | runs/tcc_slice_signoff_2.rst |
-| Slice flow, final | | setup -9.3 ps, hold +13.8 ps, 0 routing violations, 43,978 cells | `tcc_slice_final_2` in runs/runs.csv |
-| BIST, slice | passes in gate simulation | passed (signoff's gatesim on the final netlist) | runs/tcc_slice_signoff_2.rst |
-| Static IR, slice | 0.4 % share | VDD_SW 0.14 %, VSS 0.14 % (signoff's ir, drawn by scripts/ir_maps.py) | runs/tcc_slice_signoff_2.rst |
-| Power, slice | | 57.0 mW over the workload's steady windows (signoff's power) | runs/tcc_slice_signoff_2.rst |
-| Scan, slice | every chain shifts | 4 chains of 1,032 or 1,033 flops, all pass | runs/tcc_slice_signoff_2.rst |
-| Clock, top | 889 ps at SS | placed +21.3 ps; after the tree and its repair -9.4 ps setup, -63.1 ps hold (flow, fast corner) | `tcc_top_place_2`, `tcc_top_cts_2`, runs/tcc_top_cts_2.rst |
-| Clock balance, top | slices' flops with the top's | slice clock pins 359 to 416 ps against targets of 328 to 343 ps at SS (registers at 602 to 616 ps, slice insertion 273.4 ps) | runs/tcc_top_cts_2.rst |
-| Routing, top | no overflow before detailed route | not measured: global route on the new tree ran 40 minutes without a result and was stopped | runs/tcc_top_cts_2.rst |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, electrical open | runs/tcc_slice_signoff_3.rst |
+| Clock, slice | 889 ps at SS, every mode | setup +7.3 ps (func and bist SS), hold +11.8 ps (FF) | runs/tcc_slice_signoff_3.rst |
+| Slew, slice | 0.32 ns | 21 pins over at SS, 43 at FF (worst 0.339 ns), all on one 122-pin net; port buffers pass | runs/tcc_slice_signoff_3.rst |
+| Slice flow, final | | setup +7.3 ps, hold +13.8 ps, 0 routing violations, 43,978 cells (17 swapped to SLVT by the ECO) | `tcc_slice_vt_eco_3` in runs/runs.csv |
+| BIST, slice | passes in gate simulation | passed (signoff's gatesim on the final netlist, 24 of 24) | runs/tcc_slice_signoff_3.rst |
+| Static IR, slice | 0.4 % share | 0.14 % (0.98 mV; signoff's ir, drawn by scripts/ir_maps.py) | runs/tcc_slice_signoff_3.rst |
+| Power, slice | | 57.0 mW over the workload's steady windows (signoff's power) | runs/tcc_slice_signoff_3.rst |
+| Scan, slice | every chain shifts | 4 chains of 1,032 or 1,033 flops, all pass (netlist of the second pass; the ECO swaps no flop) | runs/tcc_slice_signoff_2.rst |
+| Clock, top | 889 ps at SS | placed +21.3 ps; after the tree +0.7 ps setup, +5.1 ps hold; on global-route parasitics -414.7 ps setup (core reset tree), -66.4 ps hold, repair skipped | `tcc_top_place_3`, `tcc_top_cts_3`, `tcc_top_grt_3`, runs/tcc_top_route_3.rst |
+| Clock balance, top | slices' flops with the top's | slice clock pins 358 to 417 ps against targets of 319 to 332 ps at SS (registers at 593 to 605 ps, slice insertion 273.4 ps) | runs/tcc_top_route_3.rst |
+| Scan hold, top | | 3,389 hold buffers after the tree with chains by clock branch (13,975 by location alone) | `tcc_top_cts_3` |
+| Routing, top | no overflow before detailed route | 15 gcells (M4 7, M6 8) at the centre's FIFO pairs, passed on to the detailed router | `tcc_top_grt_3`, runs/tcc_top_route_3.rst |
 | Throughput | 16 nets a cycle at records of 16 bits or less | 16.000000 at 15.08 bits a net over 64 windows | top bench `workload` |
 | Throughput at exactly 16 bits | bound 15.9377 (headers) | 15.9377 | top bench `exact16` |
 | One slice at 40 bits a net | bound 12.8 | 12.77 | top bench `heavy_slice` |
