@@ -66,28 +66,34 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 Closed: the specification and interface, the reference model, the RTL of both levels (frozen at
 433fec6), the self-checking benches (passing at both levels, with mutants and coverage in CI),
 constraints for every mode, the signoff configurations, both levels placed on designed floorplans with
-their power grids, the slice's clock tree, routing and GDS with two whole `signoff` runs, and the
-top's clock balance to the slices' insertion delay.
+their power grids, the slice's clock tree, routing, ECO and GDS with three whole `signoff` runs, the
+top's clock balance to the slices' insertion delay, and the top's scan chains by clock branch.
 
 Open, each listed in `signoff/pending` with its figure where signoff judges it:
 
-- Slice setup and slew (`tcc_slice:slack`, `tcc_slice:electrical`): -9.3 ps on three func endpoints
-  at SS, and 43 pins over the slew limit at FF, every one a load of `u_store/net6656`, a 122-pin net
-  that repair left whole because its slew was within the margin on global-route parasitics. The
-  fixes are a fanout limit for the flow's repair and an ECO on the routed database.
-  `flow/common/eco.tcl` (`make slice-eco`, `make top-eco`) is not in the chain to the final stage: its
-  one run on the slice stopped writing to its log for 55 minutes in the detailed router and was
-  stopped, and this pass's detailed route of the whole slice took 98 minutes, which the ECO's
-  router is likely to repeat. Its effect is not measured.
-- The top has no routed database, GDS or whole `signoff` run, so BIST has not run in a gate
-  simulation of the top. Its tree now balances the slices' clock pins to their views' insertion
-  delay (runs/tcc_top_cts_2.rst), where the first tree put them 430 ps late. Hold repair after the
-  tree still needed 13,975 buffers and left -63.1 ps, nearly all on scan inputs that cross between
-  the trees of different clock gates, which run up to 100 ps apart. Stitching each gate's flops
-  together and balancing the gated branches are the next changes, before global route.
+- Slice slew (`tcc_slice:electrical`): 43 pins over the slew limit at FF, every one a load of
+  `u_store/net6656`, a 122-pin net that repair left whole because its slew was within the margin on
+  global-route parasitics. The SLVT twin of its driver gains 3 ps. Splitting it needs a re-route:
+  `flow/common/eco.tcl` (buffers, resizing, re-route of the changed nets; not in the chain to the
+  final stage) made the detailed router route the whole slice again (649,087 violations at 30 % of
+  its first round) and was stopped. A fanout limit in the flow's own repair needs a new pass.
+- Top: no routed database, GDS or whole `signoff` run yet, so BIST has not run in a gate simulation
+  of the top. The detailed route of the third pass (14 threads) ended its first round after 64
+  minutes with 79,131 violations, where the slice's had 21,581, and was still running when this
+  README was written (runs/tcc_top_route_3.rst). Its causes, read from the global route: the two
+  FIFO pairs of the strip's centre, whose obstructions and M4 pins leave only M6 for the words that
+  cross them (global route passed 15 gcells of overflow on, and needed a capacity adjustment of 0.1
+  above M3 to get there), and the core reset tree, which runs from the synchronizer at the strip's
+  west end to the queues' synchronously reset flops across 700 um (-152 ps on global-route
+  parasitics, -412 ps through the test bypass that only the flow's SDC leaves open). Setup and hold
+  repair at global route were skipped at the top, since neither converged (runs/tcc_top_route_3.rst).
+  The next changes: FIFO pairs moved off the strip's centre line or turned so their pins face the
+  merge, with channels for the crossing words; the reset synchronizer placed by the queues or the
+  reset pipelined (an RTL change, with this report as its reason); the slices' clock pins, which land
+  26 to 89 ps after their targets, driven from earlier taps.
 - Size: the top's own logic is 63,114 cells, over the 36,000 that `signoff`'s size check allows for the
   planned 24,000 (`tcc_top:size`).
-- The own checks of `make signoff` have run on this pass's slice netlist only: the slice's scan shift
+- The own checks of `make signoff` have run on the slice netlist of the second pass only: the slice's scan shift
   (four chains, all pass), its geometry (6 of 6) and its IR maps. The top's scan chains, the runs with
   `iso_en` at both values, the four-state simulations, flat timing and the SLVT share of the final
   netlists need the routed top and did not run. `make signoff` has not been run end to end.
@@ -95,8 +101,8 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   have arcs that the slow ones lack (STA-1111 warnings); one set of RC rules serves both corners;
   signoff's IR analysis is at 0.70 V, not the SS corner's 0.63 V; the slice's typical view is timed on
   placement parasitics, since the final stage writes SPEF for the slow and fast corners only; the
-  top's floorplan, grid and placement stamps list every common script, so an edit to the tree stage
-  places the top again; the flat timing script guesses the
+  global-route stage counts overflow from its congestion report, which read 2 where the router's
+  table gave 15, so its check of the allowed overflow is weak; the flat timing script guesses the
   names of signoff's parasitics files, is pessimistic in bist mode and repeats the RAM's 10 % derate;
   the slice bench's admission model repeats the rule's constants; a BIST failure of a FIFO macro cannot
   be reached from the top bench; a second slice reset before the previous restart header has left the
