@@ -99,3 +99,19 @@ the port ``cnt_ready`` for 130 rounds over 1,579 endpoints and was stopped; hold
 6,579 endpoints and mended about one every 4.6 seconds, and was stopped. Both are skipped at the
 top (``GRT_REPAIR_SETUP``, ``GRT_REPAIR_HOLD``), so the routed top carries these misses to signoff.
 The reset tree needs the synchronizer near the queues, or a pipelined reset, which is an RTL change.
+
+Detailed route
+--------------
+
+The detailed route (``make top-route NUM_CORES=14``, flow of 592f791, at most 20 rounds) started
+from this global route at 01:21 UTC. Its log::
+
+  [INFO DRT-0199]   Number of violations = 79131.
+  [INFO DRT-0267] cpu time = 12:48:36, elapsed time = 01:04:01, memory = 24791.19 (MB), peak = 29454.86 (MB)
+  [INFO DRT-0195] Start 1st optimization iteration.
+      Completing 10% with 79131 violations.
+      elapsed time = 00:06:36, memory = 28006.88 (MB).
+
+The slice's first round, at 44,000 cells, ended with 21,581. The second round was still running
+when this record was written; no routed database, GDS or signoff run of the top came from this
+session up to then.
