@@ -29,4 +29,5 @@ tcc_slice_signoff_3,tcc_slice,signoff,03aed7e,7.3,0.0,11.8,,0,5349.7,whole signo
 tcc_top_place_3,tcc_top,place,2ca77eb,21.3,0.0,-2.5,,,10351.8,scan chains stitched by clock branch: 15473 flops in 360 groups
 tcc_top_cts_3,tcc_top,cts,2ca77eb,0.7,0.0,5.1,,,11730.4,3389 hold buffers (13975 in the second pass); slice pins 358 to 417 ps slow against targets of 319 to 332; 72867 cells
 tcc_top_grt_3,tcc_top,global_route,592f791,-414.7,-291664.6,-66.4,15,,11742.0,adjustment 0.2 on M2-M3 and 0.1 above; overflow 15 (M4 7 and M6 8) at the centre's FIFO pairs passed on; setup and hold repair skipped; misses on the core reset tree
-tcc_top_route_3,tcc_top,detail_route,592f791,,,,,79131,,first round of the detailed route (64 minutes on 14 threads) left 79131 violations; the run was still going when recorded
+tcc_top_route_3,tcc_top,detail_route,592f791,,,,,79131,,first round (64 minutes on 14 threads) left 79131 violations; stopped 20% into the second round (72068); no routed database
+tcc_top_scan_grt_3,tcc_top,scan_shift,592f791,,,,,,,24 chains shift with iso_en at 0000 and 1111 on the global-route netlist (48 runs pass in 572 s)

@@ -1,10 +1,10 @@
-tcc_top: third pass, from placement to GDS
-==========================================
+tcc_top: third pass, from placement to detailed route
+=====================================================
 
 This pass placed the top again on the final slice views (synthesis, floorplan and grid unchanged
-from 02b0749), built its tree, routed it and streamed it, on 8 threads except where said. The
-flow is that of 2ca77eb for placement and the tree and of 592f791 from global route to GDS. The
-detailed route ran on 14 threads.
+from 02b0749), built its tree and routed it globally, on 8 threads except where said. The
+flow is that of 2ca77eb for placement and the tree and of 592f791 for global and detailed route. The
+detailed route ran on 14 threads and was stopped in its second round.
 
 Scan chains by clock branch
 ---------------------------
@@ -112,6 +112,30 @@ from this global route at 01:21 UTC. Its log::
       Completing 10% with 79131 violations.
       elapsed time = 00:06:36, memory = 28006.88 (MB).
 
-The slice's first round, at 44,000 cells, ended with 21,581. The second round was still running
-when this record was written; no routed database, GDS or signoff run of the top came from this
-session up to then.
+      Completing 20% with 72068 violations.
+
+The slice's first round, at 44,000 cells, ended with 21,581. The second round ran at about 10
+minutes for each tenth, so the 20 rounds could not end, and a GDS and a whole signoff run follow,
+within the session; the run was stopped at 02:52 UTC, 20 % into the second round. No routed
+database, GDS or signoff run of the top came from this pass.
+
+Scan shift on the global-route netlist
+--------------------------------------
+
+The netlist written from the global-route database (``write_verilog`` in a scratch session, with the
+final slice netlist in each copy) went through the project's scan shift simulation::
+
+  python3 scripts/scan_shift.py --slice build/tcc_slice/final.v --top top_grt.v --level both
+
+Every one of the 24 chains shifted with ``iso_en`` at 4'b0000 and at 4'b1111 (48 runs), after the
+slice's four chains alone::
+
+  iso_en_0000 chain  0: length  1032,  3423 bits checked, PASS
+  iso_en_0000 chain 16: length  2210,  2245 bits checked, PASS
+  iso_en_0000 chain 23: length    62,  4393 bits checked, PASS
+  iso_en_1111 chain 16: length  2210,  2245 bits checked, PASS
+  scan shift: PASS, 0 failures (572 s)
+
+Chains 16 to 22 hold 2,210 or 2,211 of the top's core_clk flops and chain 23 its 62 reg_clk flops;
+chains 0 to 15 run through the slices (1,032 or 1,033 flops each) and their output clamps. The
+routed netlist will differ from this one only by the router's repairs, which this pass skipped.

@@ -24,7 +24,8 @@ The design is not signed off. The slice has been taken to GDS twice, its routed 
 second pass then got a threshold-voltage ECO, and its last whole `signoff` run left only slew open.
 The top has been placed a third time with its scan chains stitched by clock branch, its tree built
 on the final slice views, and routed globally with 15 gcells of overflow passed on; its detailed
-route, GDS and `signoff` run are under way and not yet recorded. Figures come from commits 80d331a
+route left 79,131 violations after its first round and was stopped in its second, so the top has no
+routed database, GDS or whole `signoff` run. Figures come from commits 80d331a
 with the swaps of 2ca77eb (slice) and 2ca77eb and 592f791 (top), on the RTL of 433fec6, and the runs
 named with them; `runs/runs.csv` gives each run's commit, and `runs/signoff.csv` holds the figures
 that `signoff run --record` wrote.
@@ -49,7 +50,8 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Clock, top | 889 ps at SS | placed +21.3 ps; after the tree +0.7 ps setup, +5.1 ps hold; on global-route parasitics -414.7 ps setup (core reset tree), -66.4 ps hold, repair skipped | `tcc_top_place_3`, `tcc_top_cts_3`, `tcc_top_grt_3`, runs/tcc_top_route_3.rst |
 | Clock balance, top | slices' flops with the top's | slice clock pins 358 to 417 ps against targets of 319 to 332 ps at SS (registers at 593 to 605 ps, slice insertion 273.4 ps) | runs/tcc_top_route_3.rst |
 | Scan hold, top | | 3,389 hold buffers after the tree with chains by clock branch (13,975 by location alone) | `tcc_top_cts_3` |
-| Routing, top | no overflow before detailed route | 15 gcells (M4 7, M6 8) at the centre's FIFO pairs, passed on to the detailed router | `tcc_top_grt_3`, runs/tcc_top_route_3.rst |
+| Routing, top | no overflow before detailed route | 15 gcells (M4 7, M6 8) at the centre's FIFO pairs, passed on; detailed route 79,131 violations after its first round, stopped | `tcc_top_grt_3`, `tcc_top_route_3`, runs/tcc_top_route_3.rst |
+| Scan, top | every chain shifts, `iso_en` at both values | 24 chains (slices' 1,032 or 1,033, top's 2,210 or 2,211 and 62 flops) pass at 4'b0000 and 4'b1111, on the global-route netlist | `tcc_top_scan_grt_3`, runs/tcc_top_route_3.rst |
 | Throughput | 16 nets a cycle at records of 16 bits or less | 16.000000 at 15.08 bits a net over 64 windows | top bench `workload` |
 | Throughput at exactly 16 bits | bound 15.9377 (headers) | 15.9377 | top bench `exact16` |
 | One slice at 40 bits a net | bound 12.8 | 12.77 | top bench `heavy_slice` |
@@ -77,10 +79,10 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   `flow/common/eco.tcl` (buffers, resizing, re-route of the changed nets; not in the chain to the
   final stage) made the detailed router route the whole slice again (649,087 violations at 30 % of
   its first round) and was stopped. A fanout limit in the flow's own repair needs a new pass.
-- Top: no routed database, GDS or whole `signoff` run yet, so BIST has not run in a gate simulation
+- Top: no routed database, GDS or whole `signoff` run, so BIST has not run in a gate simulation
   of the top. The detailed route of the third pass (14 threads) ended its first round after 64
-  minutes with 79,131 violations, where the slice's had 21,581, and was still running when this
-  README was written (runs/tcc_top_route_3.rst). Its causes, read from the global route: the two
+  minutes with 79,131 violations, where the slice's had 21,581, and was stopped 20 % into its second
+  round, which ran at 10 minutes for each tenth (runs/tcc_top_route_3.rst). Its causes, read from the global route: the two
   FIFO pairs of the strip's centre, whose obstructions and M4 pins leave only M6 for the words that
   cross them (global route passed 15 gcells of overflow on, and needed a capacity adjustment of 0.1
   above M3 to get there), and the core reset tree, which runs from the synchronizer at the strip's
@@ -94,9 +96,10 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
 - Size: the top's own logic is 63,114 cells, over the 36,000 that `signoff`'s size check allows for the
   planned 24,000 (`tcc_top:size`).
 - The own checks of `make signoff` have run on the slice netlist of the second pass only: the slice's scan shift
-  (four chains, all pass), its geometry (6 of 6) and its IR maps. The top's scan chains, the runs with
-  `iso_en` at both values, the four-state simulations, flat timing and the SLVT share of the final
-  netlists need the routed top and did not run. `make signoff` has not been run end to end.
+  (four chains, all pass), its geometry (6 of 6) and its IR maps. The top's scan shift, with `iso_en` at
+  both values, ran on its global-route netlist (all 24 chains pass), not on a routed one. The
+  four-state simulations, flat timing and the SLVT share of the final netlists need the routed top
+  and did not run. `make signoff` has not been run end to end.
 - Weaknesses found: the fast-corner Liberty files of the cells (a later release than the slow ones)
   have arcs that the slow ones lack (STA-1111 warnings); one set of RC rules serves both corners;
   signoff's IR analysis is at 0.70 V, not the SS corner's 0.63 V; the slice's typical view is timed on
