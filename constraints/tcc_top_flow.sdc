@@ -18,3 +18,9 @@ source [file join $constraints_dir tcc_top_scan_idle.sdc]
 # case analysis. Leave their setup untimed so that the flow builds no fast tree for them; hold
 # stays timed.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+# The core reset's test bypass carries core_rst_n only while test_mode is 1. The functional
+# modes hold test_mode at 0 and shift mode holds core_rst_n at 1, so no timed mode sees the
+# port's transition through the bypass; left timed here, it bound the whole reset tree to the
+# port's input delay. The port's route to the synchronizer stays timed.
+set_false_path -setup -from [get_ports core_rst_n] -through [get_pins u_core_reset/_4_/A1]

@@ -236,6 +236,42 @@ proc tree_taps { root_net } {
   return $taps
 }
 
+# Tap (net and driver) within max_distance (um) of the pin at x, y whose
+# arrival, with a buffer and the wire to the pin, comes closest to the goal
+# (ps). The wire's delay counts at BALANCE_PS_PER_UM.
+proc best_tap { taps x y goal max_distance } {
+  set best {}
+  set best_cost -1
+  foreach { net driver } $taps {
+    lassign [[$driver getInst] getLocation] bx by
+    set distance [expr { (abs($bx - $x) + abs($by - $y)) / 1000.0 }]
+    set arrival [rise_arrival [sta_pin $driver] max]
+    if { $arrival eq "" || $distance > $max_distance } {
+      continue
+    }
+    set cost [expr { abs($arrival + $::env(BALANCE_BUFFER_PS) + $distance * $::env(BALANCE_PS_PER_UM) - $goal) }]
+    if { $best_cost < 0 || $cost < $best_cost } {
+      set best [list $net $driver]
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# Put a balance buffer on a tap, next to the tap's driver, so that the tap
+# carries one more input and the buffer drives the wire to the block's pin
+proc move_balance_buffer { buffer tap } {
+  lassign $tap net driver
+  set input [$buffer findITerm A]
+  if { [$input getNet] ne "NULL" } {
+    $input disconnect
+  }
+  $input connect $net
+  lassign [[$driver getInst] getLocation] bx by
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
+}
+
 # Drive each block's clock pin from a new buffer on the tap that best meets
 # the mean arrival of the registers under the block, less its insertion delay
 if { [llength $balanced] > 0 } {
@@ -273,35 +309,55 @@ if { [llength $balanced] > 0 } {
       dict set tap_cache [$root_net getName] [tree_taps $root_net]
     }
     lassign [$iterm getAvgXY] - px py
-    set best "NULL"
-    set best_cost -1
-    foreach { net driver } [dict get $tap_cache [$root_net getName]] {
-      lassign [[$driver getInst] getLocation] bx by
-      set distance [expr { (abs($bx - $px) + abs($by - $py)) / 1000.0 }]
-      set arrival [rise_arrival [sta_pin $driver] max]
-      if { $arrival eq "" } {
-        continue
-      }
-      set cost [expr { abs($arrival + $::env(BALANCE_BUFFER_PS) - $target) + $distance * $::env(BALANCE_PS_PER_UM) }]
-      if { $best_cost < 0 || $cost < $best_cost } {
-        set best $net
-        set best_cost $cost
-      }
-    }
-    if { $best eq "NULL" } {
-      utl::error FLW 777 "No clock tree tap for [$inst getName]."
+    set taps [dict get $tap_cache [$root_net getName]]
+    set tap [best_tap $taps $px $py $target $::env(BALANCE_MAX_UM)]
+    if { $tap eq "" } {
+      utl::error FLW 777 "No clock tree tap within $::env(BALANCE_MAX_UM) um of [$inst getName]."
     }
 
     set name balance_buffer_$balance_index
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set net [odb::dbNet_create $block balance_net_$balance_index]
     $net setSigType CLOCK
-    $buffer setLocation $px [expr { $py - [$block micronsToDbu $::env(BALANCE_BUFFER_OFFSET)] }]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $best
+    move_balance_buffer $buffer $tap
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     incr balance_index
+
+    # Move the buffer to an earlier or later tap while the pin misses its
+    # target, and keep the tap that came closest. The estimate of the wire's
+    # delay alone left the pins of the outer slices up to 89 ps late.
+    set goal $target
+    set errors [dict create]
+    for { set round 0 } { $round <= $::env(BALANCE_ROUNDS) } { incr round } {
+      estimate_parasitics -placement
+      sta::find_timing_cmd 1
+      set error [expr { [rise_arrival [sta_pin $iterm] max] - $target }]
+      dict set errors $tap $error
+      if { abs($error) <= $::env(BALANCE_TOLERANCE_PS) || $round == $::env(BALANCE_ROUNDS) } {
+        break
+      }
+      set goal [expr { $goal - $error }]
+      set next [best_tap $taps $px $py $goal $::env(BALANCE_MAX_UM)]
+      if { [dict exists $errors $next] } {
+        break
+      }
+      utl::info FLW 782 "Clock tree: [$inst getName] pin [format %+.1f $error] ps from its target,\
+  moved to [[lindex $next 0] getName]."
+      set tap $next
+      move_balance_buffer $buffer $tap
+    }
+    set closest $tap
+    dict for { candidate error } $errors {
+      if { abs($error) < abs([dict get $errors $closest]) } {
+        set closest $candidate
+      }
+    }
+    if { $closest ne $tap } {
+      set tap $closest
+      move_balance_buffer $buffer $tap
+    }
+    set best [lindex $tap 0]
     utl::info FLW 778 "Clock tree: [$inst getName]/[[$iterm getMTerm] getName] on [$best getName] through $name;\
   registers under it at [format %.1f $register_arrival] ps, insertion [format %.1f $insertion] ps, target [format %.1f $target] ps."
   }

@@ -113,20 +113,20 @@ proc add_m9_mesh { grid xlo xhi power } {
 
 # Build the strip's grid: rails on M1 and M2, straps on M5, meshes on M8 and M9
 # M6 and M7 carry no straps here, only the landings of the M5 to M8 vias, so
-# the M8 stripes can lie anywhere across the M5 straps. The M5 pairs stand
-# every 1.35 um, because a clock buffer or a FIFO macro draws its current
-# along the rails to the nearest strap. Each net's current runs along the
-# strip to its bumps on M8 alone, so the M8 stripes stay below 0.5 um, where
-# the minimum spacing applies, and cover nine tenths of the layer. Their via
-# landings leave few M6 tracks across the strip, so the strip's horizontal
-# wires route on M2 and M4.
+# the M8 stripes can lie anywhere across the M5 straps. Each net's current
+# runs along the strip to its bumps on M8 alone, so the M8 stripes stay below
+# 0.5 um, where the minimum spacing applies, and cover nine tenths of the
+# layer. Their via landings leave few M6 tracks across the strip, so the
+# strip's horizontal wires route on M2 and M4.
 set core_xlo [ord::dbu_to_microns [$core xMin]]
 set core_xhi [ord::dbu_to_microns [$core xMax]]
 define_pdn_grid -name strip -voltage_domains CORE -pins M9
 add_pdn_stripe -grid strip -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid strip -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid strip -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 0.3 -nets {VDD VSS}
-add_pdn_stripe -grid strip -layer M8 -width 0.48 -spacing 0.06 -pitch 1.08 -offset 2.0 -nets {VDD VSS}
+add_pdn_stripe -grid strip -layer M5 -width 0.216 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 0.3 \
+  -nets {VDD VSS}
+add_pdn_stripe -grid strip -layer M8 -width $::env(PDN_M8_WIDTH) -spacing $::env(PDN_M8_SPACING) \
+  -pitch [expr { 2 * ($::env(PDN_M8_WIDTH) + $::env(PDN_M8_SPACING)) }] -offset 2.0 -nets {VDD VSS}
 set strip_stripes [add_m9_mesh strip $core_xlo $core_xhi VDD]
 utl::info FLW 838 "Strip: $strip_stripes M9 mesh stripes."
 add_pdn_connect -grid strip -layers {M1 M2}

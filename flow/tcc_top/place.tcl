@@ -19,6 +19,65 @@ check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
 remove_buffers
 buffer_ports
 
+# Fix the core reset synchronizer at the centre of the strip
+# Its output resets the top's core_clk registers along the whole strip and
+# gates cnt_ready at the centre pins. Placed by the placer next to its pin at
+# the west end, its tree spanned the strip and missed setup by 152 ps on the
+# global route's parasitics, and cnt_ready by 346 ps.
+proc place_in_row { names x y } {
+  set block [ord::get_db_block]
+  set target_x [$block micronsToDbu $x]
+  set target_y [$block micronsToDbu $y]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box xMin] > $target_x || [$box xMax] < $target_x + [$block micronsToDbu 5.0] } {
+      continue
+    }
+    set row_y [lindex [$row getOrigin] 1]
+    if { $best eq "" || abs($row_y - $target_y) < abs([lindex [$best getOrigin] 1] - $target_y) } {
+      set best $row
+    }
+  }
+  set site_width [[$best getSite] getWidth]
+  set row_x [lindex [$best getOrigin] 0]
+  set row_y [lindex [$best getOrigin] 1]
+  set cursor [expr { $row_x + (($target_x - $row_x) / $site_width) * $site_width }]
+  set blockers {}
+  foreach inst [$block getInsts] {
+    if { [$inst isPlaced] && [[$inst getBBox] yMin] == $row_y } {
+      lappend blockers [$inst getBBox]
+    }
+  }
+  foreach name $names {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      utl::error FLW 852 "No instance $name to place."
+    }
+    set width [[$inst getMaster] getWidth]
+    set clear 0
+    while { !$clear } {
+      set clear 1
+      foreach box $blockers {
+        if { $cursor < [$box xMax] && $cursor + $width > [$box xMin] } {
+          set cursor [expr { $row_x + (([$box xMax] - $row_x + $site_width - 1) / $site_width) * $site_width }]
+          set clear 0
+        }
+      }
+    }
+    $inst setOrient [$best getOrient]
+    $inst setLocation $cursor $row_y
+    $inst setPlacementStatus FIRM
+    lappend blockers [$inst getBBox]
+    utl::info FLW 853 [format "Placed %s at (%.3f, %.3f)." $name \
+      [ord::dbu_to_microns $cursor] [ord::dbu_to_microns $row_y]]
+    set cursor [expr { $cursor + $width }]
+  }
+}
+set die_centre [expr { [ord::dbu_to_microns [[$block getDieArea] xMax]] / 2 }]
+place_in_row {u_core_reset/u_stage0 u_core_reset/u_stage1 u_core_reset/_3_ u_core_reset/_4_} \
+  $die_centre $::env(RESET_SYNC_Y)
+
 # Place globally, timing driven, against the slices' timing views
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -force_center_initial_place
 estimate_parasitics -placement

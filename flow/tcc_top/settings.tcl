@@ -22,14 +22,13 @@ set ::env(SUPPLY_NETS) {VDD VDD_SW VSS}
 set ::env(PDN_CUT_PITCH_M6_M7) 0.078
 set ::env(PDN_CUT_PITCH_M8_M9) 0.114
 set ::env(CHANNEL_OVERLAP) 3.24
-# The strip's M5 pairs stand twice as dense as the slice's, because the top
-# draws its current from the rails of a strip only 52 um tall.
+# The strip's M5 pairs stand every 2.7 um, as in the slice. At 1.35 um their
+# via stacks from the M2 rails stood every 0.675 um along the strip on M3 and
+# M4, and the detailed router's first round left 79,131 violations and took
+# 64 minutes on 14 threads, where the slice's took 22 on 8 at 44,000 cells.
 set ::env(PDN_M5_PITCH) 2.7
-set ::env(PDN_M8_WIDTH) 1.6
-set ::env(PDN_M8_SPACING) 1.0
-set ::env(PDN_BAND_M8_WIDTH) 0.9
-set ::env(PDN_BAND_M8_SPACING) 0.6
-set ::env(PDN_M9_SPACING) 1.0
+set ::env(PDN_M8_WIDTH) 0.48
+set ::env(PDN_M8_SPACING) 0.06
 set ::env(SUPPLY) 0.63
 
 # Early IR drop
@@ -46,8 +45,13 @@ set ::env(IR_M8_RESISTANCE) 8.4e-3
 set ::env(IR_M9_RESISTANCE) 8.9e-3
 
 # Placement
-set ::env(PLACE_DENSITY) 0.55
+# The strip's rows are about 30 % filled, and at a target density of 0.55 the
+# four counter queues packed into blocks at that density, where the detailed
+# router left most of its violations. A lower target spreads them.
+set ::env(PLACE_DENSITY) 0.45
 set ::env(TNS_END_PERCENT) 100
+# Height (um) of the row at the strip's centre that takes the core reset synchronizer
+set ::env(RESET_SYNC_Y) 10.0
 
 # Routing
 set ::env(MIN_ROUTING_LAYER) M2
@@ -58,8 +62,12 @@ set ::env(MIN_CLOCK_ROUTING_LAYER) M3
 # merge and the FIFOs, overflowed on the horizontal layers after the tree
 # (411 gcells after two rounds, 271 of them on M6 and 117 on M4, all
 # between x = 320 and 440 um). With 0.2 on M2 and M3 and 0.1 above, two
-# rounds left 92. M5 to M7 carry under 11 % of the demand.
-set ::env(GRT_LAYER_ADJUSTMENTS) {M2-M3 0.20 M4-M7 0.10}
+# rounds left 92. M5 to M7 carry under 11 % of the demand. Most of the
+# detailed router's violations sit on M2 and M3, so these take less: on a
+# 50 um window of the strip, 0.45 on M2 and 0.35 on M3 left 13 % fewer
+# violations after the router's first round than 0.2 on both, and 28 %
+# fewer after its second.
+set ::env(GRT_LAYER_ADJUSTMENTS) {M2 0.45 M3 0.35 M4-M7 0.10}
 # The rest sits at the two FIFO pairs of the centre (x = 320 to 340 and
 # 410 to 440 um), in gcells of capacity 0 or 1 on M6 and M4 beside and over
 # the macros, whose obstructions and M4 pins leave only M6 for the words
@@ -87,16 +95,22 @@ set ::env(DROUTE_END_ITER) 20
 # Clock tree
 # The FIFO macros' clock pins join the register tree after it is built. The
 # slices' clock pins leave the tree as well, because the tree builder put them
-# 430 ps after the top's registers. Each is then driven by a buffer on the tap
-# whose arrival, plus the slice's insertion delay from its slow view, meets
-# the mean arrival of the registers under that slice. A tap's distance from
-# the pin counts against it at the given rate.
+# 430 ps after the top's registers. Each is then driven by a buffer beside a
+# tap of the tree within BALANCE_MAX_UM of the pin, whose arrival, plus the
+# buffer, the wire at the given rate and the slice's insertion delay from its
+# slow view, meets the mean arrival of the registers under that slice. The
+# pin's arrival is then measured, and the buffer moves to another tap while
+# it misses its target by more than the tolerance. A buffer at the pin
+# loaded its tap with the whole wire: one on the root slowed every register
+# by 140 ps.
 set ::env(TREE_MACROS) {}
 set ::env(BALANCED_MACROS) {tcc_slice core_clk}
 set ::env(BALANCED_CLOCK) core_clk
 set ::env(BALANCE_BUFFER_PS) 20
 set ::env(BALANCE_PS_PER_UM) 0.2
-set ::env(BALANCE_BUFFER_OFFSET) 3.0
+set ::env(BALANCE_MAX_UM) 150
+set ::env(BALANCE_ROUNDS) 4
+set ::env(BALANCE_TOLERANCE_PS) 10
 set ::env(MACRO_CLOCK_PINS) {wclk rclk}
 set ::env(CTS_BUFFERS) {BUFx12f_ASAP7_75t_L}
 set ::env(CTS_ROOT_BUFFER) BUFx12f_ASAP7_75t_L
