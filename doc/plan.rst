@@ -398,8 +398,10 @@ port. ``reg_clk`` (10 ns) is asynchronous to it. In shift mode both clock pins a
 ``core_clk`` enters at the west edge of the top. The top's tree runs along the strip to the four slice
 clock pins, the top's registers and the FIFO macros, and is balanced to the insertion delay in the
 slices' timing views. The slices' clock pins leave the tree while it is built, and each is then driven
-by a buffer on the tap whose arrival, plus the insertion delay in the slice's slow view, meets the mean
-arrival of the top's registers under that slice. Each slice builds its own tree from its south-edge pin. The counter RAMs' clock
+by a buffer beside a tap within 150 um whose arrival, plus the buffer, the wire and the insertion
+delay in the slice's slow view, meets the mean arrival of the top's registers under that slice. The
+pin's arrival is measured after each choice, and the buffer moves to an earlier or later tap while it
+misses by more than 10 ps. Each slice builds its own tree from its south-edge pin. The counter RAMs' clock
 pins are hung on the register tree after clock tree synthesis, because the tree builder otherwise
 puts them on a separate macro tree that arrives well before the flops. Explicit clock gates
 (``tcc_clock_gate`` on the kit's ICG cell) serve the wide register groups and the RAM clocks, with
@@ -530,7 +532,10 @@ Top
 The top places the four slices in a row along its north edge, 10.08 um apart, slices 2 and 3
 mirrored so that every slice's record pins face the merge at the center. Below them a strip the width
 of the die holds each slice's queue and clamps under that slice, its FIFO's two macros below its
-record pins, and the merge at the center beside the ``pk_`` pins. Each slice's ``cnt_data`` bits sit on
+record pins, and the merge at the center beside the ``pk_`` pins. Both macros of a FIFO face the
+merge with their pins, with an 8.64 um channel between them for the pins of the farther one, so that
+no read word crosses a macro. The core reset synchronizer is fixed at the center of the strip, since
+its output resets registers along the whole strip and gates ``cnt_ready`` at the center pins. Each slice's ``cnt_data`` bits sit on
 the south edge under that slice, in the order of :doc:`interface`. The register port, clocks and test
 pins are on the west edge within the strip's height. With slices of 178 x 127 um the die is 760 x 181
 um and the strip 52.8 um tall (``make top-floorplan``). The top routes on M1 to M7, and over the slices

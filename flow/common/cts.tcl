@@ -379,7 +379,17 @@ estimate_parasitics -placement
 reports::stage cts_built
 
 # Repair setup, then hold at the fast corner with a margin for flat timing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(TNS_END_PERCENT) -verbose
+# A level may bound setup repair's rounds (CTS_SETUP_MAX_ITERATIONS)
+set setup_rounds [expr { [info exists ::env(CTS_SETUP_MAX_ITERATIONS)] ? [list -max_iterations $::env(CTS_SETUP_MAX_ITERATIONS)] : {} }]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(TNS_END_PERCENT) \
+  {*}$setup_rounds -verbose
+
+# A level may repair hold on the platform's clock wire estimate in place of M5's
+if { [info exists ::env(CTS_HOLD_PLATFORM_CLOCK_RC)] && $::env(CTS_HOLD_PLATFORM_CLOCK_RC) } {
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -placement
+  reports::stage cts_platform_rc
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -verbose
 detailed_placement

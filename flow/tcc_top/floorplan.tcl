@@ -119,21 +119,26 @@ foreach slice $slices {
 }
 
 # Place each slice's FIFO below its record pins
-# The two macros of a FIFO stand side by side with their pins facing out,
-# the low half west and unmirrored, the high half east and mirrored (MY).
-# Their tops keep a clearance below the slice for the clamps and the input
-# register, which sit between the record pins and the macros.
+# The two macros of a FIFO stand side by side with their pins facing the
+# merge, mirrored (MY) west of the centre and unmirrored east of it, with a
+# channel between them for the pins of the macro further from the merge.
+# With the pins facing out, the read words of one macro of each pair at the
+# centre crossed both macros on M6 to the merge, and global routing
+# overflowed over them. Their tops keep a clearance below the slice for the
+# clamps and the input register, which sit between the record pins and the
+# macros.
 set clearance $::env(FIFO_CLEARANCE)
 foreach slice $slices pair $fifo_pairs {
   lassign [top::pin_span $slice rec_data*] rec_xlo rec_xhi
-  set pair_width [expr { 2 * $fifo_width + $::env(FIFO_GAP) }]
+  set pair_width [expr { 2 * $fifo_width + $::env(FIFO_CHANNEL) }]
   set x [expr { ($rec_xlo + $rec_xhi - $pair_width) / 2 }]
   set y [expr { $strip_top - $clearance - $fifo_height }]
-  foreach macro $pair orientation {R0 MY} {
+  set orientation [expr { $x < $die_width / 2 ? "MY" : "R0" }]
+  foreach macro $pair {
     lassign [place_on_track $macro $x $y $orientation] x_snapped y_snapped
     utl::info FLW 814 [format "FIFO of %s at (%.3f, %.3f) %s: %s" [$slice getName] \
       $x_snapped $y_snapped $orientation [$macro getName]]
-    set x [expr { $x + $fifo_width + $::env(FIFO_GAP) }]
+    set x [expr { $x + $fifo_width + $::env(FIFO_CHANNEL) }]
   }
 }
 

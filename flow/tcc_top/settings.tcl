@@ -8,7 +8,9 @@ set ::env(DIE_EDGE) 4.32
 set ::env(STRIP_HEIGHT) 52.0
 set ::env(CORE_MARGIN) 2.16
 set ::env(MACRO_HALO) 2.16
-set ::env(FIFO_GAP) 1.08
+# The rows in the channel between a FIFO's macros, 4.32 um wide between the
+# halos, cross M5 straps of both nets (every 2.7 um); at 2.16 um some missed VDD
+set ::env(FIFO_CHANNEL) 8.64
 set ::env(FIFO_CLEARANCE) 8.64
 set ::env(CENTRE_PIN_HALF_WIDTH) 30.0
 set ::env(IO_PLACER_H) M4
@@ -89,8 +91,10 @@ set ::env(GRT_REPAIR_SETUP) 0
 # about one endpoint every 4.6 seconds, so it is skipped as well; the
 # routed top is judged by signoff, and the misses are listed.
 set ::env(GRT_REPAIR_HOLD) 0
-# The detailed router stops after 20 rounds; the slice needed 7
-set ::env(DROUTE_END_ITER) 20
+# The detailed router stops after eight rounds (its count starts at 0), so
+# that a database is written within the session; the slice needed seven,
+# and the violations left are listed
+set ::env(DROUTE_END_ITER) 7
 
 # Clock tree
 # The FIFO macros' clock pins join the register tree after it is built. The
@@ -116,6 +120,18 @@ set ::env(CTS_BUFFERS) {BUFx12f_ASAP7_75t_L}
 set ::env(CTS_ROOT_BUFFER) BUFx12f_ASAP7_75t_L
 set ::env(CTS_CLUSTER_SIZE) 20
 set ::env(CTS_CLUSTER_DIAMETER) 30
+# The tree is built and repaired for setup on the M5 estimate of clock
+# wires, and repaired for hold on the platform's. On the third pass's tree,
+# the M5 estimate read hold +3.1 ps with no endpoint under zero, the
+# platform's -62.7 ps with 4,382, and the global route -66.4 ps with 6,579.
+# Setup repair on the platform's estimate, from -149 ps, ran at 2.5 s a
+# round and was stopped.
+set ::env(CTS_HOLD_PLATFORM_CLOCK_RC) 1
+# Setup repair after the tree reached -40 ps in 440 rounds and stayed there
+# for 1,500 more (at about 1.5 s a round), on the paths from one FIFO through
+# the merge's round robin to another FIFO's occupancy and to the output
+# register, so it stops after 400
+set ::env(CTS_SETUP_MAX_ITERATIONS) 400
 
 # Hold margin at the fast corner, in ps
 set ::env(HOLD_MARGIN_PS) 10

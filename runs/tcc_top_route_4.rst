@@ -1,0 +1,97 @@
+tcc_top: fourth pass, grid, FIFO pairs, reset synchronizer and clock estimate
+===============================================================================
+
+The third pass's detailed route took 64 minutes on 14 threads for its first round and left 79,131
+violations, where the slice's took 22 minutes on 8 threads at 44,000 cells. This pass found the
+causes on a window of the strip, changed the grid, the FIFO pairs, the reset synchronizer's place and
+the clock estimate of the tree's repairs, and built the top again from its floorplan on 12 threads
+(flow of the commit named in each section).
+
+Detailed route of a window of the strip
+---------------------------------------
+
+A scratch session read the third pass's tree (``cts.odb``), removed every cell whose centre lies
+outside x = 210 to 260 um (6,988 cells remain, under slice 1, where the placer had packed its
+counter queue), routed it globally and ran two rounds of the detailed router on 8 threads (6 for the
+second case). Only the layer adjustment differed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustment
+     - After round 1
+     - After round 2
+     - Of them touching VDD or VSS
+   * - 0.2 on M2 and M3, 0.1 above (third pass)
+     - 6,296
+     - 1,826
+     - 856
+   * - 0.45 on M2, 0.35 on M3, 0.1 above
+     - 5,501
+     - 1,308
+     - 606
+
+In the first case 627 of the 723 spacing violations were on M3, beside the landings of the grid's
+via stacks from the M2 rails to the M5 straps::
+
+  violation type: Metal Spacing
+  	srcs: net:net12527 net:VSS
+  	bbox = (215.9640, 25.3490) - (215.9820, 25.3630) on Layer M3
+
+The strip's M5 pairs stood every 1.35 um, so a stack stood every 0.675 um along each rail, twice
+as dense as in the slice. They now stand every 2.7 um as in the slice (baccb1d). The top's early IR
+on the new floorplan grid (``make top-ir``) reads VDD 1.30 % and VSS 1.65 % at peak, against 1.13 %
+and 1.49 % before, within the top's 2.0 %. The second adjustment is now the top's.
+
+FIFO pairs
+----------
+
+The first build of this pass (placement density 0.45, the new grid and adjustment, FIFO pairs as
+before) overflowed 133 gcells in global route (M4 25, M6 108), all over the two FIFO pairs at the
+centre (x = 329 to 340 and 421 to 431 um, y = 16 to 50 um)::
+
+  Horizontal congestion
+  	srcs: net:head_data\[358\] net:u_merge/net9963
+  	comment: capacity:1 usage:2 overflow:1
+  	bbox = (431.4900, 15.9600) - (432.0600, 16.5300) on Layer -
+
+and the stage stopped at its limit of 100. The two macros of a pair stood with their pins facing
+out, so the read words of one macro of each centre pair crossed both macros on M6, the only layer
+left over them, to reach the merge. Both macros of every pair now face the merge (mirrored west of
+the centre), 8.64 um apart, so that the farther one's pins have a channel. With 6.48 um the rows in
+the channel, 2.16 um wide, missed the M5 straps of VDD and the grid check failed (PSM-0069).
+
+Reset synchronizer and the test bypass
+--------------------------------------
+
+The core reset synchronizer is fixed at the centre of the strip (380, 10 um) before global
+placement, since its output resets registers along the whole strip and gates ``cnt_ready`` at the
+centre pins. The flow SDC no longer times ``core_rst_n`` through the synchronizer's test bypass,
+which no sign-off mode opens (functional modes hold ``test_mode`` at 0 and shift holds
+``core_rst_n`` at 1). Placement after both: setup +20.2 ps, hold -2.8 ps, 62,573 cells.
+
+Clock estimate of the tree's repairs
+------------------------------------
+
+On the third pass's tree, in a scratch session, the clock wires' estimate decided hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock wire estimate
+     - Worst hold
+     - Hold endpoints under 0
+   * - M5 (the tree stage's)
+     - +3.1 ps
+     - 0
+   * - The platform's (51 ohm per um)
+     - -62.7 ps
+     - 4,382
+   * - Global route of the third pass
+     - -66.4 ps
+     - 6,579
+
+The tree is still built and repaired for setup on the M5 estimate, but its hold repair now runs on
+the platform's (``CTS_HOLD_PLATFORM_CLOCK_RC``), so that hold is repaired where the global route
+will find it. A first try also repaired setup on the platform's estimate: from -149.0 ps (TNS
+-35.0 ns) it ran at 2.5 s a round, reached -68 ps after 243 rounds in 10 minutes, and was stopped.
