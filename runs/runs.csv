@@ -31,3 +31,6 @@ tcc_top_cts_3,tcc_top,cts,2ca77eb,0.7,0.0,5.1,,,11730.4,3389 hold buffers (13975
 tcc_top_grt_3,tcc_top,global_route,592f791,-414.7,-291664.6,-66.4,15,,11742.0,adjustment 0.2 on M2-M3 and 0.1 above; overflow 15 (M4 7 and M6 8) at the centre's FIFO pairs passed on; setup and hold repair skipped; misses on the core reset tree
 tcc_top_route_3,tcc_top,detail_route,592f791,,,,,79131,,first round (64 minutes on 14 threads) left 79131 violations; stopped 20% into the second round (72068); no routed database
 tcc_top_scan_grt_3,tcc_top,scan_shift,592f791,,,,,,,24 chains shift with iso_en at 0000 and 1111 on the global-route netlist (48 runs pass in 572 s)
+tcc_top_place_4,tcc_top,place,a63a5bc,20.2,0.0,-2.8,,,10394.0,grid M5 every 2.7 um; FIFO macros facing the merge; reset synchronizer at the centre; density 0.45; 62573 cells
+tcc_top_grt_4a,tcc_top,global_route,baccb1d,,,,133,,,first build of this pass with the FIFO pairs as before; overflow 133 (M4 25 and M6 108) over the centre's FIFO pairs; stage stopped at its limit of 100
+tcc_top_cts_4,tcc_top,cts,a63a5bc,-64.3,-8942.1,-79.1,,,12283.4,hold repaired on the platform's clock estimate (2786 buffers; stopped at -82.1 ps); outer slices' clock pins 130 ps late; 80127 cells

@@ -95,3 +95,53 @@ The tree is still built and repaired for setup on the M5 estimate, but its hold 
 the platform's (``CTS_HOLD_PLATFORM_CLOCK_RC``), so that hold is repaired where the global route
 will find it. A first try also repaired setup on the platform's estimate: from -149.0 ps (TNS
 -35.0 ns) it ran at 2.5 s a round, reached -68 ps after 243 rounds in 10 minutes, and was stopped.
+
+Placement and clock tree
+------------------------
+
+The top was built again from its floorplan (``make top-grt NUM_CORES=12``, flow of a63a5bc, with the
+FIFO pairs facing the merge and the synthesized netlist of the third pass). Placement met setup
+(+20.2 ps, hold -2.8 ps, 62,573 cells). The slices' clock buffers now stand beside their taps, and the
+measured arrival moved them. The inner slices land within 14 ps of their targets, the outer ones no
+closer than 130 ps after them, since no tap within 150 um of their pins arrives early enough::
+
+  [INFO FLW-0782] Clock tree: u_slice1 pin +52.5 ps from its target, moved to delaynet_84_core_clk.
+  [INFO FLW-0782] Clock tree: u_slice1 pin -39.4 ps from its target, moved to delaynet_86_core_clk.
+  [INFO FLW-0782] Clock tree: u_slice1 pin +22.2 ps from its target, moved to delaynet_85_core_clk.
+  [INFO FLW-0779] Clock tree: u_slice0 clock pin at 462.3 ps slow, 303.5 ps fast.
+  [INFO FLW-0779] Clock tree: u_slice1 clock pin at 317.9 ps slow, 199.5 ps fast.
+  [INFO FLW-0779] Clock tree: u_slice2 clock pin at 310.9 ps slow, 207.3 ps fast.
+  [INFO FLW-0779] Clock tree: u_slice3 clock pin at 452.0 ps slow, 294.6 ps fast.
+
+against targets of 327.3, 327.1, 325.2 and 321.7 ps. The first try of this pass put each buffer at
+the slice's pin, where its tap carried the whole wire; on the root it delayed every register by
+about 140 ps (slice 3 at 709.8 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (estimate)
+     - Setup
+     - Hold
+     - Cells
+   * - Tree built (M5)
+     - -107.6 ps
+     - -108.8 ps
+     - 66,459
+   * - Setup repaired (M5, 1,018 rounds)
+     - -39.1 ps
+     -
+     -
+   * - Same, on the platform's estimate
+     - -68.3 ps
+     - -156.0 ps, 9,748 endpoints
+     - 66,516
+   * - Hold repaired (platform), stage end
+     - -64.3 ps
+     - -79.1 ps
+     - 80,127
+
+Hold repair inserted 2,786 buffers and stopped with RSZ-0064 at -82.1 ps on a scan input of the
+distributor's pin registers. Setup is bound by the paths from one FIFO's head through the merge's
+round robin to another FIFO's occupancy and to the output register. Both misses go on to the routed
+top.

@@ -46,6 +46,20 @@ proc overflow_gcells { report } {
   return $total
 }
 
+# A level may take the tree's non-default rules off its clock nets
+# (GRT_CLOCK_NDR 0). With overflow left, the global router drops one net's
+# rule at a time and routes again, about five minutes a round at the top.
+if { [info exists ::env(GRT_CLOCK_NDR)] && !$::env(GRT_CLOCK_NDR) } {
+  set cleared 0
+  foreach net [$block getNets] {
+    if { [$net getNonDefaultRule] ne "NULL" } {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  utl::info FLW 864 "Global route: non-default rules taken off $cleared nets."
+}
+
 pin_access
 if { $allowed_overflow > 0 } {
   global_route -congestion_iterations $iterations -verbose {*}$allow \

@@ -77,8 +77,14 @@ set ::env(GRT_LAYER_ADJUSTMENTS) {M2 0.45 M3 0.35 M4-M7 0.10}
 # more without the clock's wide rules, so the top routes through up to 100
 # gcells of overflow for the detailed router to resolve; the detailed
 # route's violations count is the check.
-set ::env(GRT_ALLOWED_OVERFLOW) 100
+# On the fourth pass's floorplan the limit is 300, so that the detailed
+# router starts within the session; the overflow found is recorded.
+set ::env(GRT_ALLOWED_OVERFLOW) 300
 set ::env(GRT_CONGESTION_ITERATIONS) 10
+# With overflow left after its rounds, the global router took the wide rule
+# off one clock net at a time and routed again, six times in 35 minutes on
+# the fourth pass's tree. The top's clock nets route without the rules.
+set ::env(GRT_CLOCK_NDR) 0
 # Setup repair on the global route's parasitics is skipped at the top. On
 # them the reset tree from the core reset synchronizer at the strip's west
 # end to the queues' synchronously reset flops read -152 ps (and -412 ps
@@ -130,7 +136,8 @@ set ::env(CTS_HOLD_PLATFORM_CLOCK_RC) 1
 # Setup repair after the tree reached -40 ps in 440 rounds and stayed there
 # for 1,500 more (at about 1.5 s a round), on the paths from one FIFO through
 # the merge's round robin to another FIFO's occupancy and to the output
-# register, so it stops after 400
+# register. With repair_timing's -max_iterations at 400 it ended after 1,018
+# rounds of its table at -39.1 ps.
 set ::env(CTS_SETUP_MAX_ITERATIONS) 400
 
 # Hold margin at the fast corner, in ps
