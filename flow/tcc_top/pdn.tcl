@@ -217,7 +217,27 @@ utl::info FLW 834 "Slice band: $band_stripes M9 mesh stripes."
 
 # Build the grids untrimmed. The slices' M8 stripes reach the M6 pins only
 # through the M9 stripes, and pdngen's trimming would remove them.
+# Keep the grid's via stacks from M5 to M8 off the FIFO macros
+# Over a macro only M5 to M7 carry signals, and the stacks' landings on M6
+# left the words that cross the macros almost no M6 track, where global
+# routing overflowed. M6 and M7 are obstructed over each macro while the
+# grid is built, so that pdngen puts no stack there.
+set fifo_obstructions {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne $::env(FIFO_MASTER) } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer_name {M6 M7} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    lappend fifo_obstructions [odb::dbObstruction_create $block $layer \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 pdngen -skip_trim
+foreach obstruction $fifo_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Bridge the gaps that pdngen leaves between grids
 # pdngen keeps each grid's shapes apart from its neighbours', which would leave
