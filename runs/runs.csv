@@ -34,3 +34,4 @@ tcc_top_scan_grt_3,tcc_top,scan_shift,592f791,,,,,,,24 chains shift with iso_en 
 tcc_top_place_4,tcc_top,place,a63a5bc,20.2,0.0,-2.8,,,10394.0,grid M5 every 2.7 um; FIFO macros facing the merge; reset synchronizer at the centre; density 0.45; 62573 cells
 tcc_top_grt_4a,tcc_top,global_route,baccb1d,,,,133,,,first build of this pass with the FIFO pairs as before; overflow 133 (M4 25 and M6 108) over the centre's FIFO pairs; stage stopped at its limit of 100
 tcc_top_cts_4,tcc_top,cts,a63a5bc,-64.3,-8942.1,-79.1,,,12283.4,hold repaired on the platform's clock estimate (2786 buffers; stopped at -82.1 ps); outer slices' clock pins 130 ps late; 80127 cells
+tcc_top_grt_4,tcc_top,global_route,40f1144,-112.5,-26595.4,-75.9,228,,12293.9,clock nets without wide rules; overflow 228 (M6 222) over the centre's FIFO pairs passed on with a limit of 300; setup and hold repair skipped

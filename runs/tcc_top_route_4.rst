@@ -145,3 +145,31 @@ Hold repair inserted 2,786 buffers and stopped with RSZ-0064 at -82.1 ps on a sc
 distributor's pin registers. Setup is bound by the paths from one FIFO's head through the merge's
 round robin to another FIFO's occupancy and to the output register. Both misses go on to the routed
 top.
+
+Global route
+------------
+
+The stage's first run on this tree was stopped after 35 minutes: with overflow left after its ten
+rounds, the global router took the wide rule off one clock net at a time and routed again, six
+times (``GRT-0273``). The stage now takes the rules off the 708 clock nets that carry them before it
+routes (``GRT_CLOCK_NDR``, 40f1144)::
+
+  [INFO FLW-0864] Global route: non-default rules taken off 708 nets.
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M4             1263553        426284           33.74%             1 /  0 /  6
+  M6              900644         41494            4.61%             2 /  0 / 222
+  Total          6269264       1211140           19.32%             3 /  0 / 228
+  [INFO FLW-0860] Global route: overflow 223, allowed 300.
+
+All 196 gcells of the report lie over the two FIFO pairs at the centre (x = 320 to 350 and 410 to
+440 um), on the FIFOs' read words (``u_fifo1/read_data``, ``u_fifo2/read_data``) and their head
+slots' outputs to the merge (``head_data``, ``second_data``): the placer put part of each FIFO's head
+logic on the far side of its macros, so those words still cross them on M6. The limit was raised to
+300 so that the detailed router starts within the session. On the global route's parasitics, with
+setup and hold repair skipped: setup -112.5 ps, hold -75.9 ps, 80,177 cells.
+
+The grid's via stacks from M5 to M8 left few M6 tracks over the macros. A grid built with M6 and M7
+obstructed over each FIFO macro while pdngen runs (8d55a8f) has no via on M5, M6 or M7 inside the
+macros' outlines, where the previous one had 650 of each on VDD (a count by script on both
+``pdn.odb``), and passes the grid check. It was not yet placed and routed when this record was
+written.

@@ -12,7 +12,7 @@ It is built in ASAP7 for 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 ![tcc_top after placement: four slices in a row over the always-on strip](runs/tcc_top_place.png)
 
 The picture is the first placement of the top (runs/tcc_top_place.rst). The later placements keep
-the same arrangement.
+the same arrangement, except that since the fourth pass both macros of each FIFO face the merge.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and formats are in
 [doc/interface.rst](doc/interface.rst), and the design review is in
@@ -22,13 +22,14 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and form
 
 The design is not signed off. The slice has been taken to GDS twice, its routed database of the
 second pass then got a threshold-voltage ECO, and its last whole `signoff` run left only slew open.
-The top has been placed a third time with its scan chains stitched by clock branch, its tree built
-on the final slice views, and routed globally with 15 gcells of overflow passed on; its detailed
-route left 79,131 violations after its first round and was stopped in its second, so the top has no
-routed database, GDS or whole `signoff` run. Figures come from commits 80d331a
-with the swaps of 2ca77eb (slice) and 2ca77eb and 592f791 (top), on the RTL of 433fec6, and the runs
-named with them; `runs/runs.csv` gives each run's commit, and `runs/signoff.csv` holds the figures
-that `signoff run --record` wrote.
+The top has been built a fourth time from its floorplan, with the strip's grid thinned, the FIFO
+macros facing the merge, the core reset synchronizer at the strip's centre and hold repaired on the
+platform's clock estimate. Its global route passed 228 gcells of overflow over the two FIFO pairs at
+the centre on to the detailed router, whose run had not ended when this README was written, so the
+top has no routed database, GDS or whole `signoff` run. Figures come from commits 80d331a with the
+swaps of 2ca77eb (slice) and a63a5bc and 40f1144 (top), on the RTL of 433fec6, and the runs named
+with them; `runs/runs.csv` gives each run's commit, and `runs/signoff.csv` holds the figures that
+`signoff run --record` wrote.
 
 RTL freeze: commit 433fec6, whose change registered every path between the register file and the
 strip (the top's timing after placement, `tcc_top_place_grid` in runs/runs.csv, missed on such a
@@ -47,10 +48,11 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Static IR, slice | 0.4 % share | 0.14 % (0.98 mV; signoff's ir, drawn by scripts/ir_maps.py) | runs/tcc_slice_signoff_3.rst |
 | Power, slice | | 57.0 mW over the workload's steady windows (signoff's power) | runs/tcc_slice_signoff_3.rst |
 | Scan, slice | every chain shifts | 4 chains of 1,032 or 1,033 flops, all pass (netlist of the second pass; the ECO swaps no flop) | runs/tcc_slice_signoff_2.rst |
-| Clock, top | 889 ps at SS | placed +21.3 ps; after the tree +0.7 ps setup, +5.1 ps hold; on global-route parasitics -414.7 ps setup (core reset tree), -66.4 ps hold, repair skipped | `tcc_top_place_3`, `tcc_top_cts_3`, `tcc_top_grt_3`, runs/tcc_top_route_3.rst |
-| Clock balance, top | slices' flops with the top's | slice clock pins 358 to 417 ps against targets of 319 to 332 ps at SS (registers at 593 to 605 ps, slice insertion 273.4 ps) | runs/tcc_top_route_3.rst |
-| Scan hold, top | | 3,389 hold buffers after the tree with chains by clock branch (13,975 by location alone) | `tcc_top_cts_3` |
-| Routing, top | no overflow before detailed route | 15 gcells (M4 7, M6 8) at the centre's FIFO pairs, passed on; detailed route 79,131 violations after its first round, stopped | `tcc_top_grt_3`, `tcc_top_route_3`, runs/tcc_top_route_3.rst |
+| Clock, top | 889 ps at SS | placed +20.2 ps; after the tree -64.3 ps setup, -79.1 ps hold (repaired for hold on the platform's clock estimate); on global-route parasitics -112.5 ps setup, -75.9 ps hold, repair skipped | `tcc_top_place_4`, `tcc_top_cts_4`, `tcc_top_grt_4`, runs/tcc_top_route_4.rst |
+| Clock balance, top | slices' flops with the top's | slice clock pins at 462.3, 317.9, 310.9 and 452.0 ps against targets of 327.3, 327.1, 325.2 and 321.7 ps at SS (registers at 595 to 601 ps, slice insertion 273.4 ps) | runs/tcc_top_route_4.rst |
+| Scan hold, top | | 2,786 hold buffers after the tree, repair stopped at -82.1 ps (RSZ-0064) | `tcc_top_cts_4` |
+| Routing, top | no overflow before detailed route | 228 gcells (M4 6, M6 222) over the centre's FIFO pairs, passed on; detailed route running | `tcc_top_grt_4`, runs/tcc_top_route_4.rst |
+| Static IR, top (floorplan grid, early) | 2.0 % share | VDD 1.30 %, VDD_SW 0.28 %, VSS 1.65 % at peak (`make top-ir`) | runs/tcc_top_route_4.rst |
 | Scan, top | every chain shifts, `iso_en` at both values | 24 chains (slices' 1,032 or 1,033, top's 2,210 or 2,211 and 62 flops) pass at 4'b0000 and 4'b1111, on the global-route netlist | `tcc_top_scan_grt_3`, runs/tcc_top_route_3.rst |
 | Throughput | 16 nets a cycle at records of 16 bits or less | 16.000000 at 15.08 bits a net over 64 windows | top bench `workload` |
 | Throughput at exactly 16 bits | bound 15.9377 (headers) | 15.9377 | top bench `exact16` |
@@ -68,8 +70,8 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 Closed: the specification and interface, the reference model, the RTL of both levels (frozen at
 433fec6), the self-checking benches (passing at both levels, with mutants and coverage in CI),
 constraints for every mode, the signoff configurations, both levels placed on designed floorplans with
-their power grids, the slice's clock tree, routing, ECO and GDS with three whole `signoff` runs, the
-top's clock balance to the slices' insertion delay, and the top's scan chains by clock branch.
+their power grids, the slice's clock tree, routing, ECO and GDS with three whole `signoff` runs, and
+the top's scan chains by clock branch.
 
 Open, each listed in `signoff/pending` with its figure where signoff judges it:
 
@@ -80,19 +82,17 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   final stage) made the detailed router route the whole slice again (649,087 violations at 30 % of
   its first round) and was stopped. A fanout limit in the flow's own repair needs a new pass.
 - Top: no routed database, GDS or whole `signoff` run, so BIST has not run in a gate simulation
-  of the top. The detailed route of the third pass (14 threads) ended its first round after 64
-  minutes with 79,131 violations, where the slice's had 21,581, and was stopped 20 % into its second
-  round, which ran at 10 minutes for each tenth (runs/tcc_top_route_3.rst). Its causes, read from the global route: the two
-  FIFO pairs of the strip's centre, whose obstructions and M4 pins leave only M6 for the words that
-  cross them (global route passed 15 gcells of overflow on, and needed a capacity adjustment of 0.1
-  above M3 to get there), and the core reset tree, which runs from the synchronizer at the strip's
-  west end to the queues' synchronously reset flops across 700 um (-152 ps on global-route
-  parasitics, -412 ps through the test bypass that only the flow's SDC leaves open). Setup and hold
-  repair at global route were skipped at the top, since neither converged (runs/tcc_top_route_3.rst).
-  The next changes: FIFO pairs moved off the strip's centre line or turned so their pins face the
-  merge, with channels for the crossing words; the reset synchronizer placed by the queues or the
-  reset pipelined (an RTL change, with this report as its reason); the slices' clock pins, which land
-  26 to 89 ps after their targets, driven from earlier taps.
+  of the top. The fourth pass (runs/tcc_top_route_4.rst) found the third pass's slow detailed route
+  on a 50 um window of the strip: 47 % of the violations left after two rounds touched the grid's
+  via stacks from the M2 rails to the M5 straps, then every 0.675 um along each rail; they now stand
+  every 2.7 um. Its global route still overflowed over the two FIFO pairs at the centre, where part
+  of each FIFO's head logic sits beyond its macros and the words cross them on M6, whose tracks
+  there the grid's via stacks from M5 to M8 took. A grid without those stacks over the FIFO macros
+  (8d55a8f) is built and checked, not yet placed and routed. Setup after the tree is bound by the
+  paths from one FIFO's head through the merge's round robin to another FIFO's occupancy and the
+  output register (-64.3 ps), hold repair stopped at -82.1 ps on scan inputs, and the outer slices'
+  clock pins land 130 ps after their targets, because no tap within 150 um of their pins arrives
+  early enough.
 - Size: the top's own logic is 63,114 cells, over the 36,000 that `signoff`'s size check allows for the
   planned 24,000 (`tcc_top:size`).
 - The own checks of `make signoff` have run on the slice netlist of the second pass only: the slice's scan shift
@@ -110,8 +110,9 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   the slice bench's admission model repeats the rule's constants; a BIST failure of a FIFO macro cannot
   be reached from the top bench; a second slice reset before the previous restart header has left the
   output skips windows (specified, not yet in the bench); the RAM and register file views are typical
-  only, so every figure through them is an estimate; `flow/tcc_top/settings.tcl` still holds grid and
-  IR settings that no script reads.
+  only, so every figure through them is an estimate; the top's global route passes up to 300 gcells
+  of overflow on to the detailed router; `repair_timing -max_iterations 400` after the top's tree did
+  not stop its rounds at 400 (they ended at 1,018).
 
 ## Using the repository
 
