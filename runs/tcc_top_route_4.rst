@@ -173,3 +173,15 @@ obstructed over each FIFO macro while pdngen runs (8d55a8f) has no via on M5, M6
 macros' outlines, where the previous one had 650 of each on VDD (a count by script on both
 ``pdn.odb``), and passes the grid check. It was not yet placed and routed when this record was
 written.
+
+Detailed route
+--------------
+
+The detailed route (``make top-route NUM_CORES=14``, flow of 40f1144, at most eight rounds) started
+from this global route at 08:05 UTC, beside a CI run and the placement of the new grid in another
+build folder. Its first round::
+
+  [INFO DRT-0199]   Number of violations = 44914.
+  [INFO DRT-0267] cpu time = 05:59:34, elapsed time = 00:37:42, memory = 19967.90 (MB), peak = 23642.44 (MB)
+
+against 79,131 violations in 64 minutes in the third pass.
