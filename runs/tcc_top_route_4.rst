@@ -184,4 +184,8 @@ build folder. Its first round::
   [INFO DRT-0199]   Number of violations = 44914.
   [INFO DRT-0267] cpu time = 05:59:34, elapsed time = 00:37:42, memory = 19967.90 (MB), peak = 23642.44 (MB)
 
-against 79,131 violations in 64 minutes in the third pass.
+against 79,131 violations in 64 minutes in the third pass. Its second round left 11,997 in 26
+minutes (the slice's second left 5,055 of 21,581)::
+
+  [INFO DRT-0199]   Number of violations = 11997.
+  [INFO DRT-0267] cpu time = 04:53:03, elapsed time = 00:25:49, memory = 20557.32 (MB), peak = 24675.58 (MB)

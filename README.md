@@ -51,7 +51,7 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Clock, top | 889 ps at SS | placed +20.2 ps; after the tree -64.3 ps setup, -79.1 ps hold (repaired for hold on the platform's clock estimate); on global-route parasitics -112.5 ps setup, -75.9 ps hold, repair skipped | `tcc_top_place_4`, `tcc_top_cts_4`, `tcc_top_grt_4`, runs/tcc_top_route_4.rst |
 | Clock balance, top | slices' flops with the top's | slice clock pins at 462.3, 317.9, 310.9 and 452.0 ps against targets of 327.3, 327.1, 325.2 and 321.7 ps at SS (registers at 595 to 601 ps, slice insertion 273.4 ps) | runs/tcc_top_route_4.rst |
 | Scan hold, top | | 2,786 hold buffers after the tree, repair stopped at -82.1 ps (RSZ-0064) | `tcc_top_cts_4` |
-| Routing, top | no overflow before detailed route | 228 gcells (M4 6, M6 222) over the centre's FIFO pairs, passed on; detailed route 44,914 violations after its first round (38 minutes, 79,131 in 64 in the third pass), still running | `tcc_top_grt_4`, runs/tcc_top_route_4.rst |
+| Routing, top | no overflow before detailed route | 228 gcells (M4 6, M6 222) over the centre's FIFO pairs, passed on; detailed route 44,914 violations after its first round (38 minutes, 79,131 in 64 in the third pass) and 11,997 after its second, still running | `tcc_top_grt_4`, runs/tcc_top_route_4.rst |
 | Static IR, top (floorplan grid, early) | 2.0 % share | VDD 1.30 %, VDD_SW 0.28 %, VSS 1.65 % at peak (`make top-ir`) | runs/tcc_top_route_4.rst |
 | Scan, top | every chain shifts, `iso_en` at both values | 24 chains (slices' 1,032 or 1,033, top's 2,210 or 2,211 and 62 flops) pass at 4'b0000 and 4'b1111, on the global-route netlist | `tcc_top_scan_grt_3`, runs/tcc_top_route_3.rst |
 | Throughput | 16 nets a cycle at records of 16 bits or less | 16.000000 at 15.08 bits a net over 64 windows | top bench `workload` |
