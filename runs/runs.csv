@@ -35,3 +35,7 @@ tcc_top_place_4,tcc_top,place,a63a5bc,20.2,0.0,-2.8,,,10394.0,grid M5 every 2.7 
 tcc_top_grt_4a,tcc_top,global_route,baccb1d,,,,133,,,first build of this pass with the FIFO pairs as before; overflow 133 (M4 25 and M6 108) over the centre's FIFO pairs; stage stopped at its limit of 100
 tcc_top_cts_4,tcc_top,cts,a63a5bc,-64.3,-8942.1,-79.1,,,12283.4,hold repaired on the platform's clock estimate (2786 buffers; stopped at -82.1 ps); outer slices' clock pins 130 ps late; 80127 cells
 tcc_top_grt_4,tcc_top,global_route,40f1144,-112.5,-26595.4,-75.9,228,,12293.9,clock nets without wide rules; overflow 228 (M6 222) over the centre's FIFO pairs passed on with a limit of 300; setup and hold repair skipped
+tcc_top_route_4a,tcc_top,detail_route,40f1144,,,,,10485,,previous grid; 44914 violations after round 1 (38 min on 14 threads) 11997 after round 2 and 10485 after round 3; stopped in round 4 for the grid of 8d55a8f
+tcc_top_place_4b,tcc_top,place,8d55a8f,19.9,0.0,-2.1,,,10408.1,no M5-to-M8 via stacks over the FIFO macros; 62706 cells
+tcc_top_cts_4b,tcc_top,cts,8d55a8f,-84.8,-7182.0,-88.2,,,12216.6,6287 hold buffers on the platform's clock estimate (stopped with RSZ-0064); 79153 cells
+tcc_top_grt_4b,tcc_top,global_route,8d55a8f,-119.1,-14719.8,-60.1,0,,12221.7,no overflow; clock nets without wide rules; setup and hold repair skipped

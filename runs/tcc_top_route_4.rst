@@ -189,3 +189,25 @@ minutes (the slice's second left 5,055 of 21,581)::
 
   [INFO DRT-0199]   Number of violations = 11997.
   [INFO DRT-0267] cpu time = 04:53:03, elapsed time = 00:25:49, memory = 20557.32 (MB), peak = 24675.58 (MB)
+
+The third round left 10,485, and the run was stopped at 09:38 UTC in its fourth, since the grid
+below had cleared the global route's overflow and is the one to route.
+
+Grid without stacks over the FIFO macros
+----------------------------------------
+
+The top was built again from its floorplan in another build folder on 4 threads (flow of 8d55a8f,
+``make BUILD_DIR=... TOP_SLICE_VIEWS=build/tcc_slice top-grt NUM_CORES=4``), beside the detailed
+route above, and that folder then became the top's build folder::
+
+  [INFO FLW-0750] place: setup slack 19.9 ps, tns 0.0 ps, hold slack -2.1 ps, cells 62706, ...
+  [INFO FLW-0750] cts: setup slack -84.8 ps, tns -7182.0 ps, hold slack -88.2 ps, cells 79153, ...
+  [INFO FLW-0864] Global route: non-default rules taken off 708 nets.
+  M6              910447         51942            5.71%             0 /  0 /  0
+  Total          6283313       1174657           18.69%             0 /  0 /  0
+  [INFO FLW-0860] Global route: overflow 0, allowed 300.
+  [INFO FLW-0750] global_route_repaired: setup slack -119.1 ps, tns -14719.8 ps, hold slack -60.1 ps, cells 79171, ...
+
+Global route has no overflow. The tree and its balance came out as before (slice pins at 463.0,
+322.2, 311.1 and 452.1 ps), and hold repair inserted 6,287 buffers before it stopped (RSZ-0064).
+The detailed route of this database (14 threads, at most eight rounds) started at 09:42 UTC.

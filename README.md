@@ -22,14 +22,13 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and form
 
 The design is not signed off. The slice has been taken to GDS twice, its routed database of the
 second pass then got a threshold-voltage ECO, and its last whole `signoff` run left only slew open.
-The top has been built a fourth time from its floorplan, with the strip's grid thinned, the FIFO
-macros facing the merge, the core reset synchronizer at the strip's centre and hold repaired on the
-platform's clock estimate. Its global route passed 228 gcells of overflow over the two FIFO pairs at
-the centre on to the detailed router, whose run had not ended when this README was written, so the
-top has no routed database, GDS or whole `signoff` run. Figures come from commits 80d331a with the
-swaps of 2ca77eb (slice) and a63a5bc and 40f1144 (top), on the RTL of 433fec6, and the runs named
-with them; `runs/runs.csv` gives each run's commit, and `runs/signoff.csv` holds the figures that
-`signoff run --record` wrote.
+The top has been built a fourth time from its floorplan, with the strip's grid thinned and kept off
+the FIFO macros, the FIFO macros facing the merge, the core reset synchronizer at the strip's centre
+and hold repaired on the platform's clock estimate. Its global route has no overflow. Its detailed
+route had not ended when this README was written, so the top has no routed database, GDS or whole
+`signoff` run. Figures come from commits 80d331a with the swaps of 2ca77eb (slice) and 8d55a8f
+(top), on the RTL of 433fec6, and the runs named with them; `runs/runs.csv` gives each run's commit,
+and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
 RTL freeze: commit 433fec6, whose change registered every path between the register file and the
 strip (the top's timing after placement, `tcc_top_place_grid` in runs/runs.csv, missed on such a
@@ -48,10 +47,10 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Static IR, slice | 0.4 % share | 0.14 % (0.98 mV; signoff's ir, drawn by scripts/ir_maps.py) | runs/tcc_slice_signoff_3.rst |
 | Power, slice | | 57.0 mW over the workload's steady windows (signoff's power) | runs/tcc_slice_signoff_3.rst |
 | Scan, slice | every chain shifts | 4 chains of 1,032 or 1,033 flops, all pass (netlist of the second pass; the ECO swaps no flop) | runs/tcc_slice_signoff_2.rst |
-| Clock, top | 889 ps at SS | placed +20.2 ps; after the tree -64.3 ps setup, -79.1 ps hold (repaired for hold on the platform's clock estimate); on global-route parasitics -112.5 ps setup, -75.9 ps hold, repair skipped | `tcc_top_place_4`, `tcc_top_cts_4`, `tcc_top_grt_4`, runs/tcc_top_route_4.rst |
-| Clock balance, top | slices' flops with the top's | slice clock pins at 462.3, 317.9, 310.9 and 452.0 ps against targets of 327.3, 327.1, 325.2 and 321.7 ps at SS (registers at 595 to 601 ps, slice insertion 273.4 ps) | runs/tcc_top_route_4.rst |
-| Scan hold, top | | 2,786 hold buffers after the tree, repair stopped at -82.1 ps (RSZ-0064) | `tcc_top_cts_4` |
-| Routing, top | no overflow before detailed route | 228 gcells (M4 6, M6 222) over the centre's FIFO pairs, passed on; detailed route 44,914 violations after its first round (38 minutes, 79,131 in 64 in the third pass) and 11,997 after its second, still running | `tcc_top_grt_4`, runs/tcc_top_route_4.rst |
+| Clock, top | 889 ps at SS | placed +19.9 ps; after the tree -84.8 ps setup, -88.2 ps hold (repaired for hold on the platform's clock estimate); on global-route parasitics -119.1 ps setup, -60.1 ps hold, repair skipped | `tcc_top_place_4b`, `tcc_top_cts_4b`, `tcc_top_grt_4b`, runs/tcc_top_route_4.rst |
+| Clock balance, top | slices' flops with the top's | slice clock pins at 463.0, 322.2, 311.1 and 452.1 ps against targets of about 322 to 327 ps at SS (registers at 595 to 601 ps, slice insertion 273.4 ps) | runs/tcc_top_route_4.rst |
+| Scan hold, top | | 6,287 hold buffers after the tree, repair stopped short (RSZ-0064) | `tcc_top_cts_4b` |
+| Routing, top | no overflow before detailed route | none; detailed route running (on the previous grid, 44,914 violations after its first round, in 38 minutes, against 79,131 in 64 in the third pass) | `tcc_top_grt_4b`, `tcc_top_route_4a`, runs/tcc_top_route_4.rst |
 | Static IR, top (floorplan grid, early) | 2.0 % share | VDD 1.30 %, VDD_SW 0.28 %, VSS 1.65 % at peak (`make top-ir`) | runs/tcc_top_route_4.rst |
 | Scan, top | every chain shifts, `iso_en` at both values | 24 chains (slices' 1,032 or 1,033, top's 2,210 or 2,211 and 62 flops) pass at 4'b0000 and 4'b1111, on the global-route netlist | `tcc_top_scan_grt_3`, runs/tcc_top_route_3.rst |
 | Throughput | 16 nets a cycle at records of 16 bits or less | 16.000000 at 15.08 bits a net over 64 windows | top bench `workload` |
@@ -85,14 +84,12 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   of the top. The fourth pass (runs/tcc_top_route_4.rst) found the third pass's slow detailed route
   on a 50 um window of the strip: 47 % of the violations left after two rounds touched the grid's
   via stacks from the M2 rails to the M5 straps, then every 0.675 um along each rail; they now stand
-  every 2.7 um. Its global route still overflowed over the two FIFO pairs at the centre, where part
-  of each FIFO's head logic sits beyond its macros and the words cross them on M6, whose tracks
-  there the grid's via stacks from M5 to M8 took. A grid without those stacks over the FIFO macros
-  (8d55a8f) is built and checked, not yet placed and routed. Setup after the tree is bound by the
-  paths from one FIFO's head through the merge's round robin to another FIFO's occupancy and the
-  output register (-64.3 ps), hold repair stopped at -82.1 ps on scan inputs, and the outer slices'
-  clock pins land 130 ps after their targets, because no tap within 150 um of their pins arrives
-  early enough.
+  every 2.7 um. The overflow over the two FIFO pairs at the centre went once the grid's via stacks
+  from M5 to M8 were kept off the FIFO macros, whose M6 tracks their landings had taken. The detailed
+  route of that database started at 09:42 UTC. Setup after the tree is bound by the paths from one
+  FIFO's head through the merge's round robin to another FIFO's occupancy and the output register
+  (-84.8 ps), hold repair stopped short on scan inputs (-88.2 ps), and the outer slices' clock pins
+  land 130 ps after their targets, because no tap within 150 um of their pins arrives early enough.
 - Size: the top's own logic is 63,114 cells, over the 36,000 that `signoff`'s size check allows for the
   planned 24,000 (`tcc_top:size`).
 - The own checks of `make signoff` have run on the slice netlist of the second pass only: the slice's scan shift
@@ -110,7 +107,7 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   the slice bench's admission model repeats the rule's constants; a BIST failure of a FIFO macro cannot
   be reached from the top bench; a second slice reset before the previous restart header has left the
   output skips windows (specified, not yet in the bench); the RAM and register file views are typical
-  only, so every figure through them is an estimate; the top's global route passes up to 300 gcells
+  only, so every figure through them is an estimate; the top's global route would pass up to 300 gcells
   of overflow on to the detailed router; `repair_timing -max_iterations 400` after the top's tree did
   not stop its rounds at 400 (they ended at 1,018).
 
