@@ -211,3 +211,51 @@ route above, and that folder then became the top's build folder::
 Global route has no overflow. The tree and its balance came out as before (slice pins at 463.0,
 322.2, 311.1 and 452.1 ps), and hold repair inserted 6,287 buffers before it stopped (RSZ-0064).
 The detailed route of this database (14 threads, at most eight rounds) started at 09:42 UTC.
+
+Its first round left 39,379 violations in 19 minutes, with the machine to itself.
+
+IR drop of the grid without stacks over the FIFO macros
+-------------------------------------------------------
+
+The early IR of that grid (``make top-ir``, one thread, after the global route) fails::
+
+  net       sources   worst (mV) average (mV)  worst (%)   at 1.25x (%)
+  VDD            66        25.75         3.50       4.09           5.11
+  VSS           186        25.32         3.46       4.02           5.02
+  [ERROR FLW-0843] IR: drop on VDD, VSS exceeds the top's share of 2.0 % at peak power.
+
+The worst nodes are the eight FIFO macros, whose current (counted at each macro's centre) now runs
+up to 14 um along the M5 straps to the nearest stack. Stacks kept in a band across the middle of
+each macro (``FIFO_STACK_BAND``, grids built and analysed in a scratch folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - VDD
+     - VSS
+     - M6 over a macro left to signals
+   * - whole macro (a63a5bc)
+     - 1.30 %
+     - 1.65 %
+     - little
+   * - none (8d55a8f)
+     - 4.09 %
+     - 4.02 %
+     - all
+   * - 3.24 um
+     - 2.38 %
+     - not read
+     - 88 %
+   * - 8.64 um
+     - 1.83 %
+     - 2.05 %
+     - 69 %
+   * - 12.96 um
+     - 1.66 %
+     - 1.86 %
+     - 54 %
+
+The band is now 12.96 um (the grid of the next build). The detailed route above runs on the grid
+without stacks, so its database carries the 4 % drop at the FIFO macros; whether the words that
+cross the macros fit the 54 % of M6 that the band leaves was not yet seen in a global route.

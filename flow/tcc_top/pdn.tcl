@@ -217,21 +217,27 @@ utl::info FLW 834 "Slice band: $band_stripes M9 mesh stripes."
 
 # Build the grids untrimmed. The slices' M8 stripes reach the M6 pins only
 # through the M9 stripes, and pdngen's trimming would remove them.
-# Keep the grid's via stacks from M5 to M8 off the FIFO macros
+# Keep the grid's via stacks from M5 to M8 to a band across each FIFO macro
 # Over a macro only M5 to M7 carry signals, and the stacks' landings on M6
 # left the words that cross the macros almost no M6 track, where global
-# routing overflowed. M6 and M7 are obstructed over each macro while the
-# grid is built, so that pdngen puts no stack there.
+# routing overflowed. M6 and M7 are obstructed over each macro, except a band
+# of FIFO_STACK_BAND um across its middle, while the grid is built, so that
+# pdngen puts stacks only in the band. Without any stack over the macros
+# their current ran 14 um along the M5 straps, and the early IR read 4.1 %.
 set fifo_obstructions {}
+set band [$block micronsToDbu [expr { $::env(FIFO_STACK_BAND) / 2.0 }]]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne $::env(FIFO_MASTER) } {
     continue
   }
   set box [$inst getBBox]
+  set middle [expr { ([$box yMin] + [$box yMax]) / 2 }]
   foreach layer_name {M6 M7} {
     set layer [[ord::get_db_tech] findLayer $layer_name]
     lappend fifo_obstructions [odb::dbObstruction_create $block $layer \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      [$box xMin] [$box yMin] [$box xMax] [expr { $middle - $band }]]
+    lappend fifo_obstructions [odb::dbObstruction_create $block $layer \
+      [$box xMin] [expr { $middle + $band }] [$box xMax] [$box yMax]]
   }
 }
 pdngen -skip_trim

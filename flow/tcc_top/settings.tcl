@@ -31,6 +31,10 @@ set ::env(CHANNEL_OVERLAP) 3.24
 set ::env(PDN_M5_PITCH) 2.7
 set ::env(PDN_M8_WIDTH) 0.48
 set ::env(PDN_M8_SPACING) 0.06
+# Height (um) of the band across each FIFO macro that keeps the grid's M5 to
+# M8 via stacks; the rest of the macro leaves M6 to the words that cross it.
+# Early IR at peak: VSS 2.05 % with 8.64 um, 1.86 % with 12.96 um.
+set ::env(FIFO_STACK_BAND) 12.96
 set ::env(SUPPLY) 0.63
 
 # Early IR drop

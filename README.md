@@ -27,7 +27,7 @@ the FIFO macros, the FIFO macros facing the merge, the core reset synchronizer a
 and hold repaired on the platform's clock estimate. Its global route has no overflow. Its detailed
 route had not ended when this README was written, so the top has no routed database, GDS or whole
 `signoff` run. Figures come from commits 80d331a with the swaps of 2ca77eb (slice) and 8d55a8f
-(top), on the RTL of 433fec6, and the runs named with them; `runs/runs.csv` gives each run's commit,
+(top, whose grid the next commit changed over the FIFO macros), on the RTL of 433fec6, and the runs named with them; `runs/runs.csv` gives each run's commit,
 and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
 RTL freeze: commit 433fec6, whose change registered every path between the register file and the
@@ -51,7 +51,7 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Clock balance, top | slices' flops with the top's | slice clock pins at 463.0, 322.2, 311.1 and 452.1 ps against targets of about 322 to 327 ps at SS (registers at 595 to 601 ps, slice insertion 273.4 ps) | runs/tcc_top_route_4.rst |
 | Scan hold, top | | 6,287 hold buffers after the tree, repair stopped short (RSZ-0064) | `tcc_top_cts_4b` |
 | Routing, top | no overflow before detailed route | none; detailed route running (on the previous grid, 44,914 violations after its first round, in 38 minutes, against 79,131 in 64 in the third pass) | `tcc_top_grt_4b`, `tcc_top_route_4a`, runs/tcc_top_route_4.rst |
-| Static IR, top (floorplan grid, early) | 2.0 % share | VDD 1.30 %, VDD_SW 0.28 %, VSS 1.65 % at peak (`make top-ir`) | runs/tcc_top_route_4.rst |
+| Static IR, top (floorplan grid, early) | 2.0 % share | VDD 1.66 %, VDD_SW 0.28 %, VSS 1.86 % at peak on the grid of the FIFO band (`flow/tcc_top/ir.tcl` on a scratch build of that grid); the database being routed, without stacks over the FIFO macros, reads 4.09 % and 4.02 % | runs/tcc_top_route_4.rst |
 | Scan, top | every chain shifts, `iso_en` at both values | 24 chains (slices' 1,032 or 1,033, top's 2,210 or 2,211 and 62 flops) pass at 4'b0000 and 4'b1111, on the global-route netlist | `tcc_top_scan_grt_3`, runs/tcc_top_route_3.rst |
 | Throughput | 16 nets a cycle at records of 16 bits or less | 16.000000 at 15.08 bits a net over 64 windows | top bench `workload` |
 | Throughput at exactly 16 bits | bound 15.9377 (headers) | 15.9377 | top bench `exact16` |
@@ -85,8 +85,11 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   on a 50 um window of the strip: 47 % of the violations left after two rounds touched the grid's
   via stacks from the M2 rails to the M5 straps, then every 0.675 um along each rail; they now stand
   every 2.7 um. The overflow over the two FIFO pairs at the centre went once the grid's via stacks
-  from M5 to M8 were kept off the FIFO macros, whose M6 tracks their landings had taken. The detailed
-  route of that database started at 09:42 UTC. Setup after the tree is bound by the paths from one
+  from M5 to M8 were kept off the FIFO macros, whose M6 tracks their landings had taken, and the
+  detailed route of that database started at 09:42 UTC. That grid fails the early IR at the FIFO
+  macros (VDD 4.09 %, VSS 4.02 % against 2.0 %). The grid now keeps the stacks in a 12.96 um band
+  across each macro (VDD 1.66 %, VSS 1.86 %), which leaves 54 % of M6 over the macros to the
+  crossing words; that grid has not been placed and routed. Setup after the tree is bound by the paths from one
   FIFO's head through the merge's round robin to another FIFO's occupancy and the output register
   (-84.8 ps), hold repair stopped short on scan inputs (-88.2 ps), and the outer slices' clock pins
   land 130 ps after their targets, because no tap within 150 um of their pins arrives early enough.
