@@ -39,3 +39,4 @@ tcc_top_route_4a,tcc_top,detail_route,40f1144,,,,,10485,,previous grid; 44914 vi
 tcc_top_place_4b,tcc_top,place,8d55a8f,19.9,0.0,-2.1,,,10408.1,no M5-to-M8 via stacks over the FIFO macros; 62706 cells
 tcc_top_cts_4b,tcc_top,cts,8d55a8f,-84.8,-7182.0,-88.2,,,12216.6,6287 hold buffers on the platform's clock estimate (stopped with RSZ-0064); 79153 cells
 tcc_top_grt_4b,tcc_top,global_route,8d55a8f,-119.1,-14719.8,-60.1,0,,12221.7,no overflow; clock nets without wide rules; setup and hold repair skipped
+tcc_top_route_4b,tcc_top,detail_route,8d55a8f,-157.5,-16656.8,-51.6,0,987,,eight rounds in 78 min on 14 threads; 987 violations left; final stage ran; GDS merge stopped with an error; grid without stacks over the FIFO macros (early IR 4.09 %)

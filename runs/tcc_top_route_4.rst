@@ -259,3 +259,13 @@ each macro (``FIFO_STACK_BAND``, grids built and analysed in a scratch folder):
 The band is now 12.96 um (the grid of the next build). The detailed route above runs on the grid
 without stacks, so its database carries the 4 % drop at the FIFO macros; whether the words that
 cross the macros fit the 54 % of M6 that the band leaves was not yet seen in a global route.
+
+Detailed route and final database (grid without stacks over the FIFO macros)
+---------------------------------------------------------------------------
+
+The detailed route of the database of 8d55a8f ended its eight rounds at 11:00 UTC (78 minutes on
+14 threads) with 987 violations left: 39,379, 7,450, 5,926, 1,312, 1,108, 1,015, 998 and 987 after
+each round. The threshold-voltage ECO and the final stage ran (final setup -157.5 ps, hold -51.6 ps
+on the flow's report, 79,171 cells). The GDS merge (the flow's KLayout step) then stopped with an
+error after 32 seconds, after its check for orphan cells passed; its cause was not read, so there is
+no GDS and no signoff run of this database. It also carries the 4 % IR drop at the FIFO macros above.

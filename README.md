@@ -24,9 +24,9 @@ The design is not signed off. The slice has been taken to GDS twice, its routed 
 second pass then got a threshold-voltage ECO, and its last whole `signoff` run left only slew open.
 The top has been built a fourth time from its floorplan, with the strip's grid thinned and kept off
 the FIFO macros, the FIFO macros facing the merge, the core reset synchronizer at the strip's centre
-and hold repaired on the platform's clock estimate. Its global route has no overflow. Its detailed
-route had not ended when this README was written, so the top has no routed database, GDS or whole
-`signoff` run. Figures come from commits 80d331a with the swaps of 2ca77eb (slice) and 8d55a8f
+and hold repaired on the platform's clock estimate. Its global route has no overflow, and its detailed
+route left 987 violations after eight rounds, but the GDS merge stopped with an error, so the top has
+no GDS or whole `signoff` run. Figures come from commits 80d331a with the swaps of 2ca77eb (slice) and 8d55a8f
 (top, whose grid the next commit changed over the FIFO macros), on the RTL of 433fec6, and the runs named with them; `runs/runs.csv` gives each run's commit,
 and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
@@ -50,7 +50,7 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Clock, top | 889 ps at SS | placed +19.9 ps; after the tree -84.8 ps setup, -88.2 ps hold (repaired for hold on the platform's clock estimate); on global-route parasitics -119.1 ps setup, -60.1 ps hold, repair skipped | `tcc_top_place_4b`, `tcc_top_cts_4b`, `tcc_top_grt_4b`, runs/tcc_top_route_4.rst |
 | Clock balance, top | slices' flops with the top's | slice clock pins at 463.0, 322.2, 311.1 and 452.1 ps against targets of about 322 to 327 ps at SS (registers at 595 to 601 ps, slice insertion 273.4 ps) | runs/tcc_top_route_4.rst |
 | Scan hold, top | | 6,287 hold buffers after the tree, repair stopped short (RSZ-0064) | `tcc_top_cts_4b` |
-| Routing, top | no overflow before detailed route | none; detailed route running (on the previous grid, 44,914 violations after its first round, in 38 minutes, against 79,131 in 64 in the third pass) | `tcc_top_grt_4b`, `tcc_top_route_4a`, runs/tcc_top_route_4.rst |
+| Routing, top | no overflow before detailed route | none; detailed route 987 violations after eight rounds (78 minutes), GDS merge stopped with an error (on the previous grid, 44,914 violations after its first round, in 38 minutes, against 79,131 in 64 in the third pass) | `tcc_top_grt_4b`, `tcc_top_route_4a`, runs/tcc_top_route_4.rst |
 | Static IR, top (floorplan grid, early) | 2.0 % share | VDD 1.66 %, VDD_SW 0.28 %, VSS 1.86 % at peak on the grid of the FIFO band (`flow/tcc_top/ir.tcl` on a scratch build of that grid); the database being routed, without stacks over the FIFO macros, reads 4.09 % and 4.02 % | runs/tcc_top_route_4.rst |
 | Scan, top | every chain shifts, `iso_en` at both values | 24 chains (slices' 1,032 or 1,033, top's 2,210 or 2,211 and 62 flops) pass at 4'b0000 and 4'b1111, on the global-route netlist | `tcc_top_scan_grt_3`, runs/tcc_top_route_3.rst |
 | Throughput | 16 nets a cycle at records of 16 bits or less | 16.000000 at 15.08 bits a net over 64 windows | top bench `workload` |
