@@ -175,7 +175,7 @@ $(SLICE_DIR)/final.odb: $(SLICE_DIR)/final.hash
 # where the technology file finds the LEFs. The platform's fakeram has no
 # layout, so the merge must accept it empty.
 $(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.odb
-	mkdir -p $(SLICE_ORFS_RESULTS)
+	mkdir -p $(SLICE_ORFS_RESULTS) $(SLICE_DIR)/orfs/logs/asap7/tcc_slice/base
 	cp $(SLICE_DIR)/final.def $(SLICE_ORFS_RESULTS)/6_final.def
 	$(SLICE_ORFS) GDS_ALLOW_EMPTY="fake.*" do-gds
 	cp $(SLICE_ORFS_RESULTS)/6_final.gds $@

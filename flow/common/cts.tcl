@@ -16,9 +16,11 @@ source $flow_dir/common/constraints.tcl
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
-# Clock wires are estimated on M5, whose resistance is a third of the
+# Clock wires are estimated on one layer's RC, M5 unless a level names
+# another (CTS_CLOCK_WIRE_LAYER); M5's resistance is a third of the
 # platform's default estimate
-set_wire_rc -clock -layer M5
+set clock_wire_layer [expr { [info exists ::env(CTS_CLOCK_WIRE_LAYER)] ? $::env(CTS_CLOCK_WIRE_LAYER) : "M5" }]
+set_wire_rc -clock -layer $clock_wire_layer
 
 # Take the memory macros' clock pins off the clock nets. A pin behind a
 # clock gate stays, since the tree builder treats the gate as a sink and
@@ -236,9 +238,24 @@ proc tree_taps { root_net } {
   return $taps
 }
 
-# Tap (net and driver) within max_distance (um) of the pin at x, y whose
-# arrival, with a buffer and the wire to the pin, comes closest to the goal
-# (ps). The wire's delay counts at BALANCE_PS_PER_UM.
+# Number of buffers in a chain from a tap at the given distance (um) whose
+# predicted arrival at the pin comes closest to the goal (ps): at least one
+# buffer every BALANCE_SEGMENT_UM, more where the pin needs more delay.
+# Each buffer counts at BALANCE_BUFFER_PS and the repeated wire at
+# BALANCE_PS_PER_UM.
+proc chain_length { arrival distance goal } {
+  set least [expr { max(1, int(ceil($distance / $::env(BALANCE_SEGMENT_UM)))) }]
+  set wire [expr { $distance * $::env(BALANCE_PS_PER_UM) }]
+  set count [expr { round(($goal - $arrival - $wire) / double($::env(BALANCE_BUFFER_PS))) }]
+  set count [expr { min(max($count, $least), $::env(BALANCE_MAX_BUFFERS)) }]
+  set predicted [expr { $arrival + $wire + $count * $::env(BALANCE_BUFFER_PS) }]
+  return [list $count $predicted]
+}
+
+# Tap (net and driver) within max_distance (um) of the pin at x, y, and the
+# length of its chain, whose predicted arrival comes closest to the goal (ps).
+# Of taps within a buffer's delay of each other, the nearer one wins, since
+# its chain is shorter.
 proc best_tap { taps x y goal max_distance } {
   set best {}
   set best_cost -1
@@ -249,31 +266,73 @@ proc best_tap { taps x y goal max_distance } {
     if { $arrival eq "" || $distance > $max_distance } {
       continue
     }
-    set cost [expr { abs($arrival + $::env(BALANCE_BUFFER_PS) + $distance * $::env(BALANCE_PS_PER_UM) - $goal) }]
+    lassign [chain_length $arrival $distance $goal] count predicted
+    set cost [expr { abs($predicted - $goal) + 0.01 * $distance }]
     if { $best_cost < 0 || $cost < $best_cost } {
-      set best [list $net $driver]
+      set best [list $net $driver $count]
       set best_cost $cost
     }
   }
   return $best
 }
 
-# Put a balance buffer on a tap, next to the tap's driver, so that the tap
-# carries one more input and the buffer drives the wire to the block's pin
-proc move_balance_buffer { buffer tap } {
-  lassign $tap net driver
-  set input [$buffer findITerm A]
-  if { [$input getNet] ne "NULL" } {
-    $input disconnect
-  }
-  $input connect $net
+# Build a chain of buffers from a tap to a block's clock pin: the first
+# beside the tap's driver, so that the tap carries one more input, the others
+# spread evenly along the path, first in x at the driver's row, then in y,
+# kept below the pin by BALANCE_PIN_CLEARANCE_UM. The chain's cells and nets
+# are named after the pin's index.
+proc build_chain { index tap iterm } {
+  set block $::block
+  set buffer_master $::buffer_master
+  lassign $tap net driver count
+  remove_chain $index
   lassign [[$driver getInst] getLocation] bx by
-  $buffer setLocation $bx $by
-  $buffer setPlacementStatus PLACED
+  lassign [$iterm getAvgXY] - px py
+  set limit [expr { $py - [$block micronsToDbu $::env(BALANCE_PIN_CLEARANCE_UM)] }]
+  set dx [expr { $px - $bx }]
+  set dy [expr { $py - $by }]
+  set length [expr { abs($dx) + abs($dy) }]
+  set input_net $net
+  for { set k 0 } { $k < $count } { incr k } {
+    set along [expr { $length * $k / double($count) }]
+    if { $along <= abs($dx) } {
+      set x [expr { $bx + ($dx < 0 ? -$along : $along) }]
+      set y $by
+    } else {
+      set x $px
+      set y [expr { $by + ($dy < 0 ? -1 : 1) * ($along - abs($dx)) }]
+    }
+    set y [expr { min($y, $limit) }]
+    set buffer [odb::dbInst_create $block $buffer_master balance_buffer_${index}_$k]
+    $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input_net
+    set output_net [odb::dbNet_create $block balance_net_${index}_$k]
+    $output_net setSigType CLOCK
+    [$buffer findITerm Y] connect $output_net
+    set input_net $output_net
+  }
+  $iterm connect $input_net
+  global_connect
 }
 
-# Drive each block's clock pin from a new buffer on the tap that best meets
-# the mean arrival of the registers under the block, less its insertion delay
+proc remove_chain { index } {
+  set block $::block
+  for { set k 0 } { $k < $::env(BALANCE_MAX_BUFFERS) } { incr k } {
+    set buffer [$block findInst balance_buffer_${index}_$k]
+    if { $buffer ne "NULL" } {
+      odb::dbInst_destroy $buffer
+    }
+    set net [$block findNet balance_net_${index}_$k]
+    if { $net ne "NULL" } {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# Drive each block's clock pin through a chain of buffers from the tap that
+# best meets the mean arrival of the registers under the block, less its
+# insertion delay
 if { [llength $balanced] > 0 } {
   set buffer_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
   set register_pins [all_registers -clock [get_clocks $::env(BALANCED_CLOCK)] -clock_pins]
@@ -314,19 +373,16 @@ if { [llength $balanced] > 0 } {
     if { $tap eq "" } {
       utl::error FLW 777 "No clock tree tap within $::env(BALANCE_MAX_UM) um of [$inst getName]."
     }
+    build_chain $balance_index $tap $iterm
+    utl::info FLW 783 "Clock tree: [$inst getName] first on a chain of [lindex $tap 2] from [[lindex $tap 0] getName]."
 
-    set name balance_buffer_$balance_index
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block balance_net_$balance_index]
-    $net setSigType CLOCK
-    move_balance_buffer $buffer $tap
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    incr balance_index
-
-    # Move the buffer to an earlier or later tap while the pin misses its
-    # target, and keep the tap that came closest. The estimate of the wire's
-    # delay alone left the pins of the outer slices up to 89 ps late.
+    # While the pin misses its target, lengthen or shorten the chain by the
+    # miss over a buffer's delay, stop where the miss is under half a
+    # buffer, and take another tap, with the goal moved by
+    # the miss, only where the chain would leave its bounds. Keep the chain
+    # that came closest. The estimate of the wire's delay alone left the pins
+    # of the outer slices up to 89 ps late, and choosing the tap again at
+    # each round swung between two taps 80 ps either side.
     set goal $target
     set errors [dict create]
     for { set round 0 } { $round <= $::env(BALANCE_ROUNDS) } { incr round } {
@@ -337,15 +393,26 @@ if { [llength $balanced] > 0 } {
       if { abs($error) <= $::env(BALANCE_TOLERANCE_PS) || $round == $::env(BALANCE_ROUNDS) } {
         break
       }
-      set goal [expr { $goal - $error }]
-      set next [best_tap $taps $px $py $goal $::env(BALANCE_MAX_UM)]
+      lassign $tap tap_net tap_driver count
+      lassign [[$tap_driver getInst] getLocation] bx by
+      set distance [expr { (abs($bx - $px) + abs($by - $py)) / 1000.0 }]
+      set least [expr { max(1, int(ceil($distance / $::env(BALANCE_SEGMENT_UM)))) }]
+      set trimmed [expr { $count - round($error / double($::env(BALANCE_BUFFER_PS))) }]
+      if { $trimmed == $count } {
+        break
+      } elseif { $trimmed >= $least && $trimmed <= $::env(BALANCE_MAX_BUFFERS) } {
+        set next [list $tap_net $tap_driver $trimmed]
+      } else {
+        set goal [expr { $goal - $error }]
+        set next [best_tap $taps $px $py $goal $::env(BALANCE_MAX_UM)]
+      }
       if { [dict exists $errors $next] } {
         break
       }
       utl::info FLW 782 "Clock tree: [$inst getName] pin [format %+.1f $error] ps from its target,\
-  moved to [[lindex $next 0] getName]."
+  chain of [lindex $next 2] from [[lindex $next 0] getName]."
       set tap $next
-      move_balance_buffer $buffer $tap
+      build_chain $balance_index $tap $iterm
     }
     set closest $tap
     dict for { candidate error } $errors {
@@ -355,11 +422,13 @@ if { [llength $balanced] > 0 } {
     }
     if { $closest ne $tap } {
       set tap $closest
-      move_balance_buffer $buffer $tap
+      build_chain $balance_index $tap $iterm
     }
-    set best [lindex $tap 0]
-    utl::info FLW 778 "Clock tree: [$inst getName]/[[$iterm getMTerm] getName] on [$best getName] through $name;\
-  registers under it at [format %.1f $register_arrival] ps, insertion [format %.1f $insertion] ps, target [format %.1f $target] ps."
+    lassign $tap best - chain
+    utl::info FLW 778 "Clock tree: [$inst getName]/[[$iterm getMTerm] getName] on [$best getName] through\
+  $chain buffers, error [format %+.1f [dict get $errors $tap]] ps; registers under it at\
+  [format %.1f $register_arrival] ps, insertion [format %.1f $insertion] ps, target [format %.1f $target] ps."
+    incr balance_index
   }
   global_connect
   estimate_parasitics -placement

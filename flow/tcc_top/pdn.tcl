@@ -240,6 +240,31 @@ foreach inst [$block getInsts] {
       [$box xMin] [expr { $middle + $band }] [$box xMax] [$box yMax]]
   }
 }
+
+# Keep the strip's M5 straps out of the band between the last row and the
+# slices. The slices' pins stand on M4 and M5 along their south edge, and the
+# straps, which pdngen ran up to the slices' obstruction 0.1 um below that
+# edge, left the wires from the pins no room to turn: after the fourth pass's
+# detailed route, 694 of its 987 violations lay within 3 um of the slices'
+# edge, most of them shorts and spacing to the straps' ends on M5. The
+# straps now end STRAP_ROW_OVERHANG um above the last row.
+set rows_top 0
+foreach row [$block getRows] {
+  set rows_top [expr { max($rows_top, [[$row getBBox] yMax]) }]
+}
+set slice_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $::env(SLICE_MASTER) } {
+    set slice_bottom [expr { min($slice_bottom, [[$inst getBBox] yMin]) }]
+  }
+}
+set band_bottom [expr { $rows_top + [$block micronsToDbu $::env(STRAP_ROW_OVERHANG)] }]
+if { $band_bottom < $slice_bottom } {
+  lappend fifo_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+    [$core xMin] $band_bottom [$core xMax] $slice_bottom]
+  utl::info FLW 846 [format "Strip: M5 straps end at %.3f um, %.3f um below the slices." \
+    [ord::dbu_to_microns $band_bottom] [ord::dbu_to_microns [expr { $slice_bottom - $band_bottom }]]]
+}
 pdngen -skip_trim
 foreach obstruction $fifo_obstructions {
   odb::dbObstruction_destroy $obstruction

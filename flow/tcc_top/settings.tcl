@@ -35,6 +35,8 @@ set ::env(PDN_M8_SPACING) 0.06
 # M8 via stacks; the rest of the macro leaves M6 to the words that cross it.
 # Early IR at peak: VSS 2.05 % with 8.64 um, 1.86 % with 12.96 um.
 set ::env(FIFO_STACK_BAND) 12.96
+# The strip's M5 straps end this far above the last row's rail (um)
+set ::env(STRAP_ROW_OVERHANG) 0.3
 set ::env(SUPPLY) 0.63
 
 # Early IR drop
@@ -109,28 +111,44 @@ set ::env(DROUTE_END_ITER) 7
 # Clock tree
 # The FIFO macros' clock pins join the register tree after it is built. The
 # slices' clock pins leave the tree as well, because the tree builder put them
-# 430 ps after the top's registers. Each is then driven by a buffer beside a
-# tap of the tree within BALANCE_MAX_UM of the pin, whose arrival, plus the
-# buffer, the wire at the given rate and the slice's insertion delay from its
-# slow view, meets the mean arrival of the registers under that slice. The
-# pin's arrival is then measured, and the buffer moves to another tap while
-# it misses its target by more than the tolerance. A buffer at the pin
-# loaded its tap with the whole wire: one on the root slowed every register
-# by 140 ps.
+# 430 ps after the top's registers. Each is then driven by a chain of buffers
+# from a tap of the tree within BALANCE_MAX_UM of the pin, whose arrival, plus
+# the chain and the slice's insertion delay from its slow view, meets the mean
+# arrival of the registers under that slice. The chain has a buffer at least
+# every BALANCE_SEGMENT_UM and more where the pin needs more delay; its first
+# buffer stands beside the tap's driver, since a buffer at the pin loaded its
+# tap with the whole wire (one on the root slowed every register by 140 ps).
+# The pin's arrival is then measured, and the chain is chosen again while it
+# misses its target by more than the tolerance. With one buffer and taps
+# within 150 um, the fourth pass left the outer slices' pins 131 and 121 ps
+# late: every tap near them arrived after 338 ps, against targets of 328 and
+# 331 ps, and 148 um of wire after the buffer cost 90 ps, not the 30 ps
+# estimated. The trunk from the west-edge port arrives at 61 ps 16 um from the
+# west slice's pin, and the tree's level-one nets at 250 to 310 ps. On the
+# M3 estimate, each buffer added to a packed chain added 16.5 ps.
 set ::env(TREE_MACROS) {}
 set ::env(BALANCED_MACROS) {tcc_slice core_clk}
 set ::env(BALANCED_CLOCK) core_clk
-set ::env(BALANCE_BUFFER_PS) 20
-set ::env(BALANCE_PS_PER_UM) 0.2
-set ::env(BALANCE_MAX_UM) 150
-set ::env(BALANCE_ROUNDS) 4
-set ::env(BALANCE_TOLERANCE_PS) 10
+set ::env(BALANCE_BUFFER_PS) 17
+set ::env(BALANCE_PS_PER_UM) 0.3
+set ::env(BALANCE_SEGMENT_UM) 60
+set ::env(BALANCE_MAX_BUFFERS) 16
+set ::env(BALANCE_MAX_UM) 700
+set ::env(BALANCE_PIN_CLEARANCE_UM) 2
+set ::env(BALANCE_ROUNDS) 6
+set ::env(BALANCE_TOLERANCE_PS) 8
+# Clock wires are estimated on M3's RC. The fourth pass's routed clock nets
+# had 17 mm of wire on M2, 26 on M3, 25 on M4 and under 5 above, so the M5
+# estimate that built and repaired its tree was about half the routed
+# resistance, and the routed tree's spread grew: the worst setup path was
+# launched 142 ps after it was captured at the final stage.
+set ::env(CTS_CLOCK_WIRE_LAYER) M3
 set ::env(MACRO_CLOCK_PINS) {wclk rclk}
 set ::env(CTS_BUFFERS) {BUFx12f_ASAP7_75t_L}
 set ::env(CTS_ROOT_BUFFER) BUFx12f_ASAP7_75t_L
 set ::env(CTS_CLUSTER_SIZE) 20
 set ::env(CTS_CLUSTER_DIAMETER) 30
-# The tree is built and repaired for setup on the M5 estimate of clock
+# The tree is built and repaired for setup on the M3 estimate of clock
 # wires, and repaired for hold on the platform's. On the third pass's tree,
 # the M5 estimate read hold +3.1 ps with no endpoint under zero, the
 # platform's -62.7 ps with 4,382, and the global route -66.4 ps with 6,579.

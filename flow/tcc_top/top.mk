@@ -140,7 +140,7 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/final.hash
 
 # The slices' GDS is merged in; the platform's fakeregfile has no layout
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_SLICE_VIEWS)/final.gds
-	mkdir -p $(TOP_ORFS_RESULTS)
+	mkdir -p $(TOP_ORFS_RESULTS) $(TOP_DIR)/orfs/logs/asap7/tcc_top/base
 	cp $(TOP_DIR)/final.def $(TOP_ORFS_RESULTS)/6_final.def
 	$(TOP_ORFS) do-gds
 	cp $(TOP_ORFS_RESULTS)/6_final.gds $@
