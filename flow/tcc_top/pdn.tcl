@@ -34,21 +34,6 @@ puts [exec python3 $::env(REPO_DIR)/scripts/bump_map.py --die $die_width $die_he
   --strip-top $strip_top --slice-centres {*}$centres --toml $bump_toml --tcl $bump_tcl]
 source $bump_tcl
 
-# Compare the feed points with the committed list that sign-off reads
-proc feed_points { path } {
-  set lines {}
-  foreach line [split [read [open $path]] "\n"] {
-    if { ![string match #* $line] } {
-      lappend lines $line
-    }
-  }
-  return $lines
-}
-if { [feed_points $bump_toml] ne [feed_points $::env(REPO_DIR)/signoff/tcc_top_bumps.toml] } {
-  utl::warn FLW 830 "Bump feed points of this die differ from signoff/tcc_top_bumps.toml.\
-Run scripts/bump_map.py --die $die_width $die_height --strip-top $strip_top --slice-centres $centres."
-}
-
 # Put the channels between the slices and the edges beside them in domains
 # of their own, one region each, for the meshes on M8 and M9 there. The core
 # domain keeps the strip and the slices, whose macro grids carry the meshes
@@ -331,6 +316,71 @@ utl::info FLW 836 "Ground: $joins M9 bridges join the strip's VSS to the slice b
 foreach net {VDD_SW VSS} {
   set joins [bridge_gaps $net M8 $band_box 25.0]
   utl::info FLW 845 "Slice band: $joins M8 bridges on $net between slices and channels."
+}
+
+# Keep the feed points that lie on an M9 stripe of their own net. The
+# fourth pass's grid had no slice-band stripes at 180.72 and 183.36 um, next
+# to the channel east of the first slice, where the bump map put feed points,
+# and signoff stopped its drop analysis of VSS and VDD_SW there. A bump
+# reaches only the stripes under it.
+proc on_stripe { net_name x y } {
+  set block [ord::get_db_block]
+  set px [$block micronsToDbu $x]
+  set py [$block micronsToDbu $y]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if { $layer ne "NULL" && [$layer getName] eq "M9" && [$box xMin] <= $px && $px <= [$box xMax] \
+             && [$box yMin] <= $py && $py <= [$box yMax] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set raw [split [read [open $bump_toml]] "\n"]
+set kept_lines {}
+set net_name ""
+set dropped 0
+foreach line $raw {
+  if { [regexp {^(VDD|VDD_SW|VSS) = \[} $line - net_name] || ![regexp {^\s*\["M9"} $line] } {
+    lappend kept_lines $line
+    continue
+  }
+  set comment [expr { [string first # $line] >= 0 ? [string range $line [string first # $line] end] : "" }]
+  set points {}
+  foreach { - x y } [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $line] {
+    if { [on_stripe $net_name $x $y] } {
+      lappend points "\[\"M9\", $x, $y\]"
+    } else {
+      incr dropped
+    }
+  }
+  if { [llength $points] == 0 } {
+    utl::warn FLW 847 "Bump $comment of $net_name lies on no M9 stripe of its net and is left out."
+    continue
+  }
+  lappend kept_lines "  [join $points {, }],  $comment"
+}
+set kept_lines [linsert $kept_lines 1 "# feed points on no M9 stripe of their net left out by flow/tcc_top/pdn.tcl"]
+set out [open $bump_toml w]
+puts -nonewline $out [join $kept_lines "\n"]
+close $out
+utl::info FLW 848 "Bumps: $dropped feed points on no M9 stripe of their net left out."
+
+# Compare the feed points with the committed list that sign-off reads
+proc feed_points { path } {
+  set lines {}
+  foreach line [split [read [open $path]] "\n"] {
+    if { ![string match #* $line] } {
+      lappend lines $line
+    }
+  }
+  return $lines
+}
+if { [feed_points $bump_toml] ne [feed_points $::env(REPO_DIR)/signoff/tcc_top_bumps.toml] } {
+  utl::warn FLW 830 "Bump feed points of this die differ from signoff/tcc_top_bumps.toml.\
+Copy $bump_toml there."
 }
 
 # Check every supply pin, and each net's grid (cells are not placed yet)
