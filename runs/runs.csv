@@ -40,3 +40,7 @@ tcc_top_place_4b,tcc_top,place,8d55a8f,19.9,0.0,-2.1,,,10408.1,no M5-to-M8 via s
 tcc_top_cts_4b,tcc_top,cts,8d55a8f,-84.8,-7182.0,-88.2,,,12216.6,6287 hold buffers on the platform's clock estimate (stopped with RSZ-0064); 79153 cells
 tcc_top_grt_4b,tcc_top,global_route,8d55a8f,-119.1,-14719.8,-60.1,0,,12221.7,no overflow; clock nets without wide rules; setup and hold repair skipped
 tcc_top_route_4b,tcc_top,detail_route,8d55a8f,-157.5,-16656.8,-51.6,0,987,,eight rounds in 78 min on 14 threads; 987 violations left; final stage ran; GDS merge stopped with an error; grid without stacks over the FIFO macros (early IR 4.09 %)
+tcc_top_signoff_4,tcc_top,signoff,8d55a8f,-157.5,,-39.6,,,12086.3,whole signoff run of the fourth pass's GDS (grid of 8d55a8f): FAIL on routing ir drc lvs slack clocks; open size and levels; BIST passes in gatesim
+tcc_top_place_5,tcc_top,place,8012ddf,19.9,0.0,-2.1,,,10408.1,grid with stacks in a band across each FIFO macro and M5 straps ending 1.96 um below the slices; placement equal to the fourth pass's (62706 cells)
+tcc_top_cts_5,tcc_top,cts,8012ddf,-69.6,-1451.5,-87.6,,,12395.9,tree on the M3 estimate; slice clock pins on buffer chains (16 8 6 and 7 buffers) at 405.4 412.6 417.3 468.9 ps against 405.5 407.1 411.1 404.6; 7227 hold buffers (RSZ-0064); 81463 cells
+tcc_top_grt_5,tcc_top,global_route,8012ddf,-115.3,-19146.2,-50.0,0,,12402.9,no overflow; -126.7 ps before repair

@@ -22,13 +22,18 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and form
 
 The design is not signed off. The slice has been taken to GDS twice, its routed database of the
 second pass then got a threshold-voltage ECO, and its last whole `signoff` run left only slew open.
-The top has been built a fourth time from its floorplan, with the strip's grid thinned and kept off
-the FIFO macros, the FIFO macros facing the merge, the core reset synchronizer at the strip's centre
-and hold repaired on the platform's clock estimate. Its global route has no overflow, and its detailed
-route left 987 violations after eight rounds, but the GDS merge stopped with an error, so the top has
-no GDS or whole `signoff` run. Figures come from commits 80d331a with the swaps of 2ca77eb (slice) and 8d55a8f
-(top, whose grid the next commit changed over the FIFO macros), on the RTL of 433fec6, and the runs named with them; `runs/runs.csv` gives each run's commit,
-and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
+The top's fourth pass has a routed database, GDS and a whole `signoff` run in every mode (FAIL:
+routing, ir, drc, lvs, slack and clocks fail, each listed in `signoff/pending`; BIST passes in
+signoff's gate simulation of both final netlists). Its figures come from the top's database of
+8d55a8f (grid without via stacks over the FIFO macros), streamed by the GDS rule of 378c954, and
+the slice's of 80d331a with the swaps of 2ca77eb, on the RTL of 433fec6; runs/tcc_top_signoff_4.rst
+holds the run. A fifth pass of the top on the committed flow (8012ddf: grid with stacks in a band
+across each FIFO macro, M5 straps ending 1.96 um below the slices, slice clock pins on buffer chains,
+tree estimated on M3) has reached detailed routing (runs/tcc_top_pass_5.rst); it has no GDS or
+signoff run yet. `runs/runs.csv` gives each run's commit, and `runs/signoff.csv` holds the figures
+that `signoff run --record` wrote.
+
+![tcc_top GDS of the fourth pass, layers up to M7](runs/tcc_top_final.png)
 
 RTL freeze: commit 433fec6, whose change registered every path between the register file and the
 strip (the top's timing after placement, `tcc_top_place_grid` in runs/runs.csv, missed on such a
@@ -40,6 +45,10 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, electrical open | runs/tcc_slice_signoff_3.rst |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 21 checks passed; routing, ir, drc, lvs, slack, clocks failed (each in signoff/pending); size and levels open | runs/tcc_top_signoff_4.rst |
+| Clock, top, signoff | 889 ps at SS, every mode | setup -157.5 ps (func, slices_off, bist at SS), hold -39.6 ps (FF, every mode) | runs/tcc_top_signoff_4.rst |
+| BIST, top | passes in gate simulation | passed (signoff's gatesim on the final netlist, 22 of 22) | runs/tcc_top_signoff_4.rst |
+| Power, top | | 315.9 mW over the workload's steady windows (signoff's power, slices at 57.05 mW each) | runs/tcc_top_signoff_4.rst |
 | Clock, slice | 889 ps at SS, every mode | setup +7.3 ps (func and bist SS), hold +11.8 ps (FF) | runs/tcc_slice_signoff_3.rst |
 | Slew, slice | 0.32 ns | 21 pins over at SS, 43 at FF (worst 0.339 ns), all on one 122-pin net; port buffers pass | runs/tcc_slice_signoff_3.rst |
 | Slice flow, final | | setup +7.3 ps, hold +13.8 ps, 0 routing violations, 43,978 cells (17 swapped to SLVT by the ECO) | `tcc_slice_vt_eco_3` in runs/runs.csv |
@@ -47,19 +56,20 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Static IR, slice | 0.4 % share | 0.14 % (0.98 mV; signoff's ir, drawn by scripts/ir_maps.py) | runs/tcc_slice_signoff_3.rst |
 | Power, slice | | 57.0 mW over the workload's steady windows (signoff's power) | runs/tcc_slice_signoff_3.rst |
 | Scan, slice | every chain shifts | 4 chains of 1,032 or 1,033 flops, all pass (netlist of the second pass; the ECO swaps no flop) | runs/tcc_slice_signoff_2.rst |
-| Clock, top | 889 ps at SS | placed +19.9 ps; after the tree -84.8 ps setup, -88.2 ps hold (repaired for hold on the platform's clock estimate); on global-route parasitics -119.1 ps setup, -60.1 ps hold, repair skipped | `tcc_top_place_4b`, `tcc_top_cts_4b`, `tcc_top_grt_4b`, runs/tcc_top_route_4.rst |
-| Clock balance, top | slices' flops with the top's | slice clock pins at 463.0, 322.2, 311.1 and 452.1 ps against targets of about 322 to 327 ps at SS (registers at 595 to 601 ps, slice insertion 273.4 ps) | runs/tcc_top_route_4.rst |
-| Scan hold, top | | 6,287 hold buffers after the tree, repair stopped short (RSZ-0064) | `tcc_top_cts_4b` |
-| Routing, top | no overflow before detailed route | none; detailed route 987 violations after eight rounds (78 minutes), GDS merge stopped with an error (on the previous grid, 44,914 violations after its first round, in 38 minutes, against 79,131 in 64 in the third pass) | `tcc_top_grt_4b`, `tcc_top_route_4a`, runs/tcc_top_route_4.rst |
-| Static IR, top (floorplan grid, early) | 2.0 % share | VDD 1.66 %, VDD_SW 0.28 %, VSS 1.86 % at peak on the grid of the FIFO band (`flow/tcc_top/ir.tcl` on a scratch build of that grid); the database being routed, without stacks over the FIFO macros, reads 4.09 % and 4.02 % | runs/tcc_top_route_4.rst |
-| Scan, top | every chain shifts, `iso_en` at both values | 24 chains (slices' 1,032 or 1,033, top's 2,210 or 2,211 and 62 flops) pass at 4'b0000 and 4'b1111, on the global-route netlist | `tcc_top_scan_grt_3`, runs/tcc_top_route_3.rst |
+| Clock, top (flow) | 889 ps at SS | fourth pass: placed +19.9 ps; after the tree -84.8 ps setup, -88.2 ps hold; global route -119.1 / -60.1 ps; final -157.5 / -51.6 ps. Fifth pass: after the tree -69.6 ps setup (TNS -1,451 ps against -7,182), -87.6 ps hold; global route after repair -115.3 / -50.0 ps | `tcc_top_*_4b`, `tcc_top_*_5` in runs/runs.csv |
+| Clock balance, top | slices' flops with the top's | fourth pass: slice clock pins at 463.0, 322.2, 311.1 and 452.1 ps against targets of about 322 to 327 ps at SS; fifth pass, with buffer chains: 405.4, 412.6, 417.3 and 468.9 ps against 405.5, 407.1, 411.1 and 404.6 ps (east slice 64 ps late) | runs/tcc_top_route_4.rst, runs/tcc_top_pass_5.rst |
+| Hold buffers, top | | fourth pass 6,287, fifth pass 7,227 after the tree; repair stopped short in both (RSZ-0064) | `tcc_top_cts_4b`, `tcc_top_cts_5` |
+| Routing, top | no overflow before detailed route | fourth pass: none; detailed route 987 violations after eight rounds (78 minutes), 694 of them at the slices' south edge. Fifth pass: none; detailed route 39,174 after round 1, 7,675 after round 2, 5,730 after round 3 | `tcc_top_grt_4b`, `tcc_top_route_4b`, `tcc_top_grt_5`, runs/tcc_top_pass_5.rst |
+| Static IR, top | 2.0 % share | signoff on the fourth pass: VDD 3.42 % at u_fifo0 (grid without stacks over the FIFO macros), VSS and VDD_SW not run (feed points on no stripe). Early, on the committed grid (`flow/tcc_top/ir.tcl`): VDD 1.66 %, VDD_SW 0.28 %, VSS 1.86 % | runs/tcc_top_signoff_4.rst, runs/tcc_top_route_4.rst |
+| Scan, top | every chain shifts, `iso_en` at both values | 24 chains (slices' 1,032 or 1,033, top's 2,210 or 2,211 and 62 flops) pass at 4'b0000 and 4'b1111, on the routed netlists of the fourth pass | runs/tcc_top_signoff_4.rst |
+| Four-state, top | no unknown control output after reset; none with the slices unknown and clamped | both pass on the routed netlists of the fourth pass; the clamps-open case fails as it must | runs/tcc_top_signoff_4.rst |
 | Throughput | 16 nets a cycle at records of 16 bits or less | 16.000000 at 15.08 bits a net over 64 windows | top bench `workload` |
 | Throughput at exactly 16 bits | bound 15.9377 (headers) | 15.9377 | top bench `exact16` |
 | One slice at 40 bits a net | bound 12.8 | 12.77 | top bench `heavy_slice` |
 | Latency, incompressible | 11 cycles | 11 cycles | slice bench `workload`, signoff `bench_latency_cycles` |
 | Cells, slice | 25,000 planned (limit file 50,000) | 37,902 synthesized, 43,978 routed | `make slice-synth`, `tcc_slice_final_2` |
 | Cells, top's own logic | 12,000 planned (limit file 24,000) | 63,114 synthesized (RTL of 433fec6), over the 36,000 that the size check allows (open) | `make top-synth` |
-| SLVT share | 32 % of cells at most | slice 25.2 % routed; top 21.4 % placed | flow reports |
+| SLVT share | 32 % of cells at most | slice 25.23 %, top 18.68 % (final netlists, `scripts/vt_share.py`) | runs/tcc_top_signoff_4.rst |
 | Mutants, coverage | 26 of 30, 14 of 20, 90 % | slice 30 of 30, 18 of 20, 99.6 % of lines; top 28 of 30, 16 of 20, 99.7 % of lines | CI `function_slice`, `function_top` |
 
 ![tcc_slice after detailed routing, M1 to M6](runs/tcc_slice_final.png)
@@ -69,8 +79,9 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 Closed: the specification and interface, the reference model, the RTL of both levels (frozen at
 433fec6), the self-checking benches (passing at both levels, with mutants and coverage in CI),
 constraints for every mode, the signoff configurations, both levels placed on designed floorplans with
-their power grids, the slice's clock tree, routing, ECO and GDS with three whole `signoff` runs, and
-the top's scan chains by clock branch.
+their power grids, the slice's clock tree, routing, ECO and GDS with three whole `signoff` runs, the
+top's scan chains by clock branch, and the top's first routed database, GDS and whole `signoff` run
+(not signed off).
 
 Open, each listed in `signoff/pending` with its figure where signoff judges it:
 
@@ -80,26 +91,34 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   `flow/common/eco.tcl` (buffers, resizing, re-route of the changed nets; not in the chain to the
   final stage) made the detailed router route the whole slice again (649,087 violations at 30 % of
   its first round) and was stopped. A fanout limit in the flow's own repair needs a new pass.
-- Top: no routed database, GDS or whole `signoff` run, so BIST has not run in a gate simulation
-  of the top. The fourth pass (runs/tcc_top_route_4.rst) found the third pass's slow detailed route
-  on a 50 um window of the strip: 47 % of the violations left after two rounds touched the grid's
-  via stacks from the M2 rails to the M5 straps, then every 0.675 um along each rail; they now stand
-  every 2.7 um. The overflow over the two FIFO pairs at the centre went once the grid's via stacks
-  from M5 to M8 were kept off the FIFO macros, whose M6 tracks their landings had taken, and the
-  detailed route of that database started at 09:42 UTC. That grid fails the early IR at the FIFO
-  macros (VDD 4.09 %, VSS 4.02 % against 2.0 %). The grid now keeps the stacks in a 12.96 um band
-  across each macro (VDD 1.66 %, VSS 1.86 %), which leaves 54 % of M6 over the macros to the
-  crossing words; that grid has not been placed and routed. Setup after the tree is bound by the paths from one
-  FIFO's head through the merge's round robin to another FIFO's occupancy and the output register
-  (-84.8 ps), hold repair stopped short on scan inputs (-88.2 ps), and the outer slices' clock pins
-  land 130 ps after their targets, because no tap within 150 um of their pins arrives early enough.
+- Top timing (`tcc_top:slack`): setup -157.5 ps at SS, bound by the paths from one FIFO's head
+  through the merge's round robin to the output register, which the routed tree launches 142 ps
+  after their capture; hold -39.6 ps at FF on a top chain's scan input, which hold repair after the
+  tree left. The routed clock nets ran on M2 to M4 (17, 26 and 25 mm, under 5 mm above), while the
+  tree was built on an M5 estimate; the fifth pass builds it on M3's, which cut the TNS after the
+  tree from -7,182 to -1,451 ps but gave the same WNS at global route (-126.7 ps before repair).
+- Top clock tree (`tcc_top:clocks`): clock slew 138.9 ps at TT on 141 pins against 60 ps and port
+  skew 47.2 ps against 44.5 ps. The tree builder leaves leaf nets up to 162 um long (73 of 1,952
+  over 40 um) where the registers of a queue stand in a row along the strip, and builds the tree 15
+  to 20 buffers deep (about 600 ps). A trial that split every leaf over 40 um after the tree (99
+  buffers, on the fifth pass's placement, not committed) made hold on the platform's estimate worse
+  (-188.3 against -148.3 ps before hold repair) and was dropped. The east slice's clock pin stays
+  64 ps late: no chain from a tap arrives early enough over the 390 um from the trunk.
+- Top IR (`tcc_top:ir`): VDD 3.42 % on the fourth pass's grid without stacks over the FIFO macros;
+  the committed grid reads 1.66 % early but has had no signoff run. VSS and VDD_SW did not run on
+  the fourth pass; the bump map now leaves out feed points on no stripe of their net.
+- Top routing, LVS and DRC (`tcc_top:routing`, `tcc_top:lvs`, `tcc_top:drc`): the fourth pass's
+  987 detailed-route violations, 694 of them at the slices' south edge where the strip's M5 straps
+  ended 0.1 um below the slice pins (they now end 1.96 um below), the rest over u_fifo1's pair, give
+  20 rule items, 32 shorts and 10 DRC items; DRC also reports M4.W.3 inside the slices' outlines
+  (1,442) and M7.W.2 over the slice band (296), whose cause has not been read. The fifth pass's
+  detailed route is at 5,730 violations after three rounds (4th pass: 5,926).
 - Size: the top's own logic is 63,114 cells, over the 36,000 that `signoff`'s size check allows for the
   planned 24,000 (`tcc_top:size`).
-- The own checks of `make signoff` have run on the slice netlist of the second pass only: the slice's scan shift
-  (four chains, all pass), its geometry (6 of 6) and its IR maps. The top's scan shift, with `iso_en` at
-  both values, ran on its global-route netlist (all 24 chains pass), not on a routed one. The
-  four-state simulations, flat timing and the SLVT share of the final netlists need the routed top
-  and did not run. `make signoff` has not been run end to end.
+- The own checks of `make signoff` ran on the fourth pass's final netlists: scan shift (all 28
+  chains, iso_en at both values), the four-state simulations (pass), the SLVT share (pass) and flat
+  timing (started, not finished at this commit); the top's IR maps fail for want of signoff's VSS and VDD_SW output. `make
+  signoff` has not been run end to end from a clean checkout.
 - Weaknesses found: the fast-corner Liberty files of the cells (a later release than the slow ones)
   have arcs that the slow ones lack (STA-1111 warnings); one set of RC rules serves both corners;
   signoff's IR analysis is at 0.70 V, not the SS corner's 0.63 V; the slice's typical view is timed on
