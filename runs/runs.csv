@@ -44,3 +44,5 @@ tcc_top_signoff_4,tcc_top,signoff,8d55a8f,-157.5,,-39.6,,,12086.3,whole signoff 
 tcc_top_place_5,tcc_top,place,8012ddf,19.9,0.0,-2.1,,,10408.1,grid with stacks in a band across each FIFO macro and M5 straps ending 1.96 um below the slices; placement equal to the fourth pass's (62706 cells)
 tcc_top_cts_5,tcc_top,cts,8012ddf,-69.6,-1451.5,-87.6,,,12395.9,tree on the M3 estimate; slice clock pins on buffer chains (16 8 6 and 7 buffers) at 405.4 412.6 417.3 468.9 ps against 405.5 407.1 411.1 404.6; 7227 hold buffers (RSZ-0064); 81463 cells
 tcc_top_grt_5,tcc_top,global_route,8012ddf,-115.3,-19146.2,-50.0,0,,12402.9,no overflow; -126.7 ps before repair
+tcc_top_route_5,tcc_top,detail_route,8012ddf,-127.0,-21127.5,-48.4,0,912,,eight rounds in 128 min on 14 threads (shared); 912 violations left all within the FIFO pairs' x ranges and none at the slices' edge (694 in the fourth pass)
+tcc_top_final_5,tcc_top,final,8012ddf,-99.4,-13609.1,-48.4,,912,12402.9,threshold-voltage ECO -127.0 to -99.4 ps; worst path u_fifo3/head_index[1] to u_fifo0/occupancy[2]; GDS merged

@@ -76,7 +76,14 @@ platform's estimate, and its registers missed hold by 87 ps against a neighbouri
 Detailed route (violations after each round)::
 
   fourth pass: 39,379  7,450  5,926  1,312  1,108  1,015  998  987
-  fifth pass:  39,174  7,675  5,730  1,409
+  fifth pass:  39,174  7,675  5,730  1,409  1,190  1,055  972  912
+
+The eight rounds took 128 minutes on 14 threads, beside the fourth pass's signoff run and the own
+checks. None of the 912 violations left lies at the slices' edge (694 in the fourth pass): all lie
+at y = 15 to 45 um within the x ranges of the FIFO pairs, 506 at x = 300 to 350 um (u_fifo1's),
+275 at 400 to 450 um (u_fifo2's), 119 at 100 to 200 um (u_fifo0's) and 12 at 600 to 650 um
+(u_fifo3's), most of them spacing and shorts on M6 (233 and 113), the layer on which the stacks of
+the FIFO band land.
 
 Tried and dropped
 -----------------
@@ -86,3 +93,35 @@ from its input net (99 buffers for 65 leaves), on this pass's placement in a scr
 repair setup -149.4 ps and hold -149.5 ps (against -125.6 and -125.1 ps), after setup repair and on
 the platform's estimate -80.4 and -188.3 ps (against -73.2 and -148.3 ps). The run was stopped
 there and the change was not committed.
+
+Final stage and GDS
+-------------------
+
+The threshold-voltage ECO took setup on the routed parasitics from -127.0 to -99.4 ps (TNS -21,128
+to -13,609 ps); hold stays at -48.4 ps. The final report's worst setup path runs from
+u_fifo3/head_index[1] to u_fifo0/occupancy[2] (-99.4 ps), through the merge's round robin. The GDS
+merged (runs/tcc_top_final_5.png, layers up to M7).
+
+Partial signoff run
+-------------------
+
+``signoff run signoff/tcc_top.toml --only parasitics,electrical,slack,clocks,ir,routing,lvs -j 10``
+on this pass's GDS and database, from a folder whose build/tcc_top is this pass's build, with its
+own --out and without --record (so no sign-off, and nothing in runs/signoff.csv)::
+
+  OPEN  lvs          6 of 7 items passed, 1160 s
+          fail shorts: 11 shorts: VDD to VSS to clknet_0_core_clk_regs to clknet_1_0_0_core_clk_regs,
+               second_data[36] to u_fifo1/_00393_, ...
+  PASS  electrical   25 of 25 items passed, 1205 s
+  PASS  parasitics   3 of 3 items passed, 1211 s
+  OPEN  slack        66 of 81 items passed, 1218 s
+          fail setup/func/SS: -0.099446 ns (at least 0), u_fifo3/head_index[1]$_SDFFE_PN0P_/QN to
+               u_fifo0/occupancy[2]$_SDFF_PN0_/D; 510 of 32731 endpoints miss, by 13.78 ns in all
+          fail hold/func/SS: -0.028593 ns (at least 0), u_fifo2/slot_data[4][109]$_SDFFCE_PN0P_/QN to
+               u_fifo2/slot_data[2][11]$_SDFFCE_PN0P_/SI; 9 of 32751 endpoints miss
+          fail hold/func/FF: -0.032992 ns (at least 0), scan_in[16] to u_distributor/pin_data[13]$_SDFF_PN0_/SI;
+               102 of 32751 endpoints miss, by 0.6909 ns in all
+
+against the fourth pass's -157.5 ps setup, -39.6 ps hold and 32 shorts. One short joins VDD, VSS
+and two clock nets of the register tree. The checks still running when this record was written
+(clocks, ir, routing) are not reported here.

@@ -29,8 +29,10 @@ signoff's gate simulation of both final netlists). Its figures come from the top
 the slice's of 80d331a with the swaps of 2ca77eb, on the RTL of 433fec6; runs/tcc_top_signoff_4.rst
 holds the run. A fifth pass of the top on the committed flow (8012ddf: grid with stacks in a band
 across each FIFO macro, M5 straps ending 1.96 um below the slices, slice clock pins on buffer chains,
-tree estimated on M3) has reached detailed routing (runs/tcc_top_pass_5.rst); it has no GDS or
-signoff run yet. `runs/runs.csv` gives each run's commit, and `runs/signoff.csv` holds the figures
+tree estimated on M3) has a routed and final database and GDS (runs/tcc_top_pass_5.rst): 912
+detailed-route violations left, none at the slices' edge, flow setup -99.4 ps and hold -48.4 ps; a
+partial signoff run on it (`--only` parasitics, electrical, slack, clocks, ir, routing, lvs, not
+recorded) read setup -99.4 ps and hold -33.0 ps with 11 shorts. It has had no whole signoff run. `runs/runs.csv` gives each run's commit, and `runs/signoff.csv` holds the figures
 that `signoff run --record` wrote.
 
 ![tcc_top GDS of the fourth pass, layers up to M7](runs/tcc_top_final.png)
@@ -56,10 +58,10 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Static IR, slice | 0.4 % share | 0.14 % (0.98 mV; signoff's ir, drawn by scripts/ir_maps.py) | runs/tcc_slice_signoff_3.rst |
 | Power, slice | | 57.0 mW over the workload's steady windows (signoff's power) | runs/tcc_slice_signoff_3.rst |
 | Scan, slice | every chain shifts | 4 chains of 1,032 or 1,033 flops, all pass (netlist of the second pass; the ECO swaps no flop) | runs/tcc_slice_signoff_2.rst |
-| Clock, top (flow) | 889 ps at SS | fourth pass: placed +19.9 ps; after the tree -84.8 ps setup, -88.2 ps hold; global route -119.1 / -60.1 ps; final -157.5 / -51.6 ps. Fifth pass: after the tree -69.6 ps setup (TNS -1,451 ps against -7,182), -87.6 ps hold; global route after repair -115.3 / -50.0 ps | `tcc_top_*_4b`, `tcc_top_*_5` in runs/runs.csv |
+| Clock, top (flow) | 889 ps at SS | fourth pass: placed +19.9 ps; after the tree -84.8 ps setup, -88.2 ps hold; global route -119.1 / -60.1 ps; final -157.5 / -51.6 ps. Fifth pass: after the tree -69.6 ps setup (TNS -1,451 ps against -7,182), -87.6 ps hold; global route after repair -115.3 / -50.0 ps; final -99.4 / -48.4 ps (partial signoff -99.4 / -33.0 ps) | `tcc_top_*_4b`, `tcc_top_*_5` in runs/runs.csv, runs/tcc_top_pass_5.rst |
 | Clock balance, top | slices' flops with the top's | fourth pass: slice clock pins at 463.0, 322.2, 311.1 and 452.1 ps against targets of about 322 to 327 ps at SS; fifth pass, with buffer chains: 405.4, 412.6, 417.3 and 468.9 ps against 405.5, 407.1, 411.1 and 404.6 ps (east slice 64 ps late) | runs/tcc_top_route_4.rst, runs/tcc_top_pass_5.rst |
 | Hold buffers, top | | fourth pass 6,287, fifth pass 7,227 after the tree; repair stopped short in both (RSZ-0064) | `tcc_top_cts_4b`, `tcc_top_cts_5` |
-| Routing, top | no overflow before detailed route | fourth pass: none; detailed route 987 violations after eight rounds (78 minutes), 694 of them at the slices' south edge. Fifth pass: none; detailed route 39,174 after round 1, 7,675 after round 2, 5,730 after round 3 | `tcc_top_grt_4b`, `tcc_top_route_4b`, `tcc_top_grt_5`, runs/tcc_top_pass_5.rst |
+| Routing, top | no overflow before detailed route | fourth pass: none; detailed route 987 violations after eight rounds (78 minutes), 694 of them at the slices' south edge. Fifth pass: none; detailed route 912 after eight rounds (39,174 after the first), none at the slices' edge, all over the FIFO pairs | `tcc_top_grt_4b`, `tcc_top_route_4b`, `tcc_top_route_5`, runs/tcc_top_pass_5.rst |
 | Static IR, top | 2.0 % share | signoff on the fourth pass: VDD 3.42 % at u_fifo0 (grid without stacks over the FIFO macros), VSS and VDD_SW not run (feed points on no stripe). Early, on the committed grid (`flow/tcc_top/ir.tcl`): VDD 1.66 %, VDD_SW 0.28 %, VSS 1.86 % | runs/tcc_top_signoff_4.rst, runs/tcc_top_route_4.rst |
 | Scan, top | every chain shifts, `iso_en` at both values | 24 chains (slices' 1,032 or 1,033, top's 2,210 or 2,211 and 62 flops) pass at 4'b0000 and 4'b1111, on the routed netlists of the fourth pass | runs/tcc_top_signoff_4.rst |
 | Four-state, top | no unknown control output after reset; none with the slices unknown and clamped | both pass on the routed netlists of the fourth pass; the clamps-open case fails as it must | runs/tcc_top_signoff_4.rst |
@@ -112,12 +114,14 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   ended 0.1 um below the slice pins (they now end 1.96 um below), the rest over u_fifo1's pair, give
   20 rule items, 32 shorts and 10 DRC items; DRC also reports M4.W.3 inside the slices' outlines
   (1,442) and M7.W.2 over the slice band (296), whose cause has not been read. The fifth pass's
-  detailed route is at 5,730 violations after three rounds (4th pass: 5,926).
+  detailed route left 912 violations, none at the slices' edge and all over the FIFO pairs, most on
+  M6 where the FIFO band's stacks land (11 shorts in its partial signoff run).
 - Size: the top's own logic is 63,114 cells, over the 36,000 that `signoff`'s size check allows for the
   planned 24,000 (`tcc_top:size`).
 - The own checks of `make signoff` ran on the fourth pass's final netlists: scan shift (all 28
   chains, iso_en at both values), the four-state simulations (pass), the SLVT share (pass) and flat
-  timing (started, not finished at this commit); the top's IR maps fail for want of signoff's VSS and VDD_SW output. `make
+  timing (`make flat-timing`: setup -157.5 ps in func, slices_off and bist at
+  slow, hold -30.4 to -32.8 ps at fast in every mode, as signoff read); the top's IR maps fail for want of signoff's VSS and VDD_SW output. `make
   signoff` has not been run end to end from a clean checkout.
 - Weaknesses found: the fast-corner Liberty files of the cells (a later release than the slow ones)
   have arcs that the slow ones lack (STA-1111 warnings); one set of RC rules serves both corners;
