@@ -125,3 +125,21 @@ own --out and without --record (so no sign-off, and nothing in runs/signoff.csv)
 against the fourth pass's -157.5 ps setup, -39.6 ps hold and 32 shorts. One short joins VDD, VSS
 and two clock nets of the register tree. The checks still running when this record was written
 (clocks, ir, routing) are not reported here.
+
+Later in the same run::
+
+  FAIL  ir           3 of 4 items passed, 2367 s
+          fail pending/*: nothing fails under the pending row tcc_top:ir: remove the row
+          note: static, with ideal supplies: VDD at the 66 points of power.sources; VSS at the 171
+                points of power.sources; VDD_SW at the 108 points of power.sources
+  OPEN  clocks       25 of 32 items passed, 2808 s
+          fail port_skew/func/SS/core_clk: 0.055093 ns (at most 0.04445), u_merge/out_beat[133]$_DFFE_PP_/CLK
+               at 0.6902, mean 0.6351; 267 of 1073 port registers over
+          fail slew/func/TT: 132.77 ps (at most 60), u_distributor/pin_data[204]$_SDFF_PN0_/CLK; 167 of 15539 pins over
+
+Static IR (the tool's logs; maps by ``scripts/ir_maps.py`` in runs/tcc_top_ir_VDD.png,
+tcc_top_ir_VDD_SW.png and tcc_top_ir_VSS.png): VDD 10.03 mV (1.43 %), VDD_SW 2.73 mV (0.39 %),
+VSS 12.31 mV (1.76 %, worst at 327.8, 29.5 um, at u_fifo1's pair), all within 2.0 %; the pending
+row for IR is removed. Port skew is worse than in the fourth pass (267 port registers over, against
+4) and clock slew similar (167 pins over). The routing check had not ended when this record was
+written.
