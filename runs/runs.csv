@@ -46,3 +46,10 @@ tcc_top_cts_5,tcc_top,cts,8012ddf,-69.6,-1451.5,-87.6,,,12395.9,tree on the M3 e
 tcc_top_grt_5,tcc_top,global_route,8012ddf,-115.3,-19146.2,-50.0,0,,12402.9,no overflow; -126.7 ps before repair
 tcc_top_route_5,tcc_top,detail_route,8012ddf,-127.0,-21127.5,-48.4,0,912,,eight rounds in 128 min on 14 threads (shared); 912 violations left all within the FIFO pairs' x ranges and none at the slices' edge (694 in the fourth pass)
 tcc_top_final_5,tcc_top,final,8012ddf,-99.4,-13609.1,-48.4,,912,12402.9,threshold-voltage ECO -127.0 to -99.4 ps; worst path u_fifo3/head_index[1] to u_fifo0/occupancy[2]; GDS merged
+tcc_slice_signoff_4,tcc_slice,signoff,c1235c5,7.3,0.0,11.8,,0,5349.7,rebuilt from an empty build folder (slice-place 14 threads; slice-gds 8; views 4); every stage equal to the second pass with the ECO; whole signoff run in 20 min at -j 6: SIGNOFF OPEN with electrical open and 27 passed; runs/signoff.csv unchanged
+tcc_top_place_6,tcc_top,place,c1235c5,20.5,0.0,-2.2,,,10393.6,sixth pass on a new machine; placed on the slice LEF from its placed database (TOP_SLICE_VIEWS); 62547 cells; 6 threads
+tcc_top_cts_6,tcc_top,cts,c1235c5,-36.0,-463.7,-2.3,,,12204.7,slice timing views from its tree-stage database (insertion 270.0 ps slow against 267.9 final); 1391 hold buffers and repair ended at its margin; slice clock pins 406.1 400.5 396.3 472.2 ps against 403.9 399.1 400.3 418.5; 78915 cells
+tcc_top_grt_6,tcc_top,global_route,c1235c5,-122.4,-16417.0,-24.6,2,,12210.8,overflow 2 in the stage's count (4 gcells in the router's table: 2 on M4 and 2 on M6) within the allowed 300; -108.5 ps before repair
+tcc_top_route_6,tcc_top,detail_route,c1235c5,-85.2,-7794.1,-17.9,2,707,,eight rounds in 83 min on 8 threads (shared); 707 violations left: 686 over the FIFO macros and 505 inside the band of the grid's stacks; 582 against a supply net
+tcc_top_final_6,tcc_top,final,c1235c5,-77.4,-1010.2,-17.9,,707,12210.8,threshold-voltage ECO -85.2 to -77.4 ps; SLVT 18.7 %; GDS merged
+tcc_top_signoff_6,tcc_top,signoff,c1235c5,-77.4,-1016.0,-17.9,,,12075.4,whole signoff run at -j 12 in about 48 min; SIGNOFF FAIL with macros failing (slice LEF from the placed database) and size routing drc lvs slack clocks levels open; 21 passed; power 316.5 mW; IR VDD 1.43 % VDD_SW 0.39 % VSS 1.75 %

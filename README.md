@@ -21,21 +21,23 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and form
 ## Status
 
 The design is not signed off. The slice has been taken to GDS twice, its routed database of the
-second pass then got a threshold-voltage ECO, and its last whole `signoff` run left only slew open.
-The top's fourth pass has a routed database, GDS and a whole `signoff` run in every mode (FAIL:
-routing, ir, drc, lvs, slack and clocks fail, each listed in `signoff/pending`; BIST passes in
-signoff's gate simulation of both final netlists). Its figures come from the top's database of
-8d55a8f (grid without via stacks over the FIFO macros), streamed by the GDS rule of 378c954, and
-the slice's of 80d331a with the swaps of 2ca77eb, on the RTL of 433fec6; runs/tcc_top_signoff_4.rst
-holds the run. A fifth pass of the top on the committed flow (8012ddf: grid with stacks in a band
-across each FIFO macro, M5 straps ending 1.96 um below the slices, slice clock pins on buffer chains,
-tree estimated on M3) has a routed and final database and GDS (runs/tcc_top_pass_5.rst): 912
-detailed-route violations left, none at the slices' edge, flow setup -99.4 ps and hold -48.4 ps; a
-partial signoff run on it (`--only` parasitics, electrical, slack, clocks, ir, routing, lvs, not
-recorded) read setup -99.4 ps and hold -33.0 ps with 11 shorts. It has had no whole signoff run. `runs/runs.csv` gives each run's commit, and `runs/signoff.csv` holds the figures
-that `signoff run --record` wrote.
+second pass then got a threshold-voltage ECO, and its whole `signoff` runs leave only slew open; on
+a machine with an empty build folder it was built again from the committed files with every stage's
+figures and its recorded signoff figures unchanged (runs/tcc_slice_signoff_4.rst). The top's sixth
+pass, built on this machine on the committed flow of c1235c5, has a routed database, GDS and a
+whole `signoff` run in every mode, recorded (runs/tcc_top_pass_6.rst): SIGNOFF FAIL, 21 checks
+passed; `macros` fails because the top was placed on the slice's LEF from its placed database, whose
+threshold-voltage obstructions are 0.54 um shorter than the final LEF's; slack, clocks, routing,
+drc, lvs and size are open, each listed in `signoff/pending`; BIST passes in signoff's gate
+simulation of both final netlists; static IR passes (VDD 1.43 %, VDD_SW 0.39 %, VSS 1.75 %). Its
+figures: setup -77.4 ps and hold -17.9 ps, 707 detailed-route violations over the FIFO macros, 9
+shorts, clock slew 186.3 ps on 194 pins, port skew 67.1 ps. The earlier passes' records stay in
+runs/ (the fourth's whole run in runs/tcc_top_signoff_4.rst, the fifth's partial run in
+runs/tcc_top_pass_5.rst). The figures of this README come from the runs of commit c1235c5's flow
+unless a row names another. `runs/runs.csv` gives each run's commit, and `runs/signoff.csv` holds
+the figures that `signoff run --record` wrote.
 
-![tcc_top GDS of the fourth pass, layers up to M7](runs/tcc_top_final.png)
+![tcc_top GDS of the sixth pass, layers up to M7](runs/tcc_top_final_6.png)
 
 RTL freeze: commit 433fec6, whose change registered every path between the register file and the
 strip (the top's timing after placement, `tcc_top_place_grid` in runs/runs.csv, missed on such a
@@ -46,32 +48,32 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, electrical open | runs/tcc_slice_signoff_3.rst |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 21 checks passed; routing, ir, drc, lvs, slack, clocks failed (each in signoff/pending); size and levels open | runs/tcc_top_signoff_4.rst |
-| Clock, top, signoff | 889 ps at SS, every mode | setup -157.5 ps (func, slices_off, bist at SS), hold -39.6 ps (FF, every mode) | runs/tcc_top_signoff_4.rst |
-| BIST, top | passes in gate simulation | passed (signoff's gatesim on the final netlist, 22 of 22) | runs/tcc_top_signoff_4.rst |
-| Power, top | | 315.9 mW over the workload's steady windows (signoff's power, slices at 57.05 mW each) | runs/tcc_top_signoff_4.rst |
-| Clock, slice | 889 ps at SS, every mode | setup +7.3 ps (func and bist SS), hold +11.8 ps (FF) | runs/tcc_slice_signoff_3.rst |
-| Slew, slice | 0.32 ns | 21 pins over at SS, 43 at FF (worst 0.339 ns), all on one 122-pin net; port buffers pass | runs/tcc_slice_signoff_3.rst |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, electrical open | runs/tcc_slice_signoff_4.rst (rebuilt; same as runs/tcc_slice_signoff_3.rst) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 21 checks passed; macros failed; size, routing, drc, lvs, slack, clocks and levels open (each in signoff/pending) | runs/tcc_top_pass_6.rst |
+| Clock, top, signoff | 889 ps at SS, every mode | setup -77.4 ps (func, slices_off, bist at SS; fourth pass -157.5 ps), hold -17.9 ps (SS), -17.5 ps (FF, 135 endpoints; fourth pass -39.6 ps) | runs/tcc_top_pass_6.rst |
+| BIST, top | passes in gate simulation | passed (signoff's gatesim on the final netlist, 22 of 22) | runs/tcc_top_pass_6.rst |
+| Power, top | | 316.5 mW over the workload's steady windows (signoff's power, slices at 57.05 mW each) | runs/tcc_top_pass_6.rst |
+| Clock, slice | 889 ps at SS, every mode | setup +7.3 ps (func and bist SS), hold +11.8 ps (FF) | runs/tcc_slice_signoff_4.rst |
+| Slew, slice | 0.32 ns | 21 pins over at SS, 43 at FF (worst 0.339 ns), all on one 122-pin net; port buffers pass | runs/tcc_slice_signoff_4.rst |
 | Slice flow, final | | setup +7.3 ps, hold +13.8 ps, 0 routing violations, 43,978 cells (17 swapped to SLVT by the ECO) | `tcc_slice_vt_eco_3` in runs/runs.csv |
 | BIST, slice | passes in gate simulation | passed (signoff's gatesim on the final netlist, 24 of 24) | runs/tcc_slice_signoff_3.rst |
 | Static IR, slice | 0.4 % share | 0.14 % (0.98 mV; signoff's ir, drawn by scripts/ir_maps.py) | runs/tcc_slice_signoff_3.rst |
 | Power, slice | | 57.0 mW over the workload's steady windows (signoff's power) | runs/tcc_slice_signoff_3.rst |
 | Scan, slice | every chain shifts | 4 chains of 1,032 or 1,033 flops, all pass (netlist of the second pass; the ECO swaps no flop) | runs/tcc_slice_signoff_2.rst |
-| Clock, top (flow) | 889 ps at SS | fourth pass: placed +19.9 ps; after the tree -84.8 ps setup, -88.2 ps hold; global route -119.1 / -60.1 ps; final -157.5 / -51.6 ps. Fifth pass: after the tree -69.6 ps setup (TNS -1,451 ps against -7,182), -87.6 ps hold; global route after repair -115.3 / -50.0 ps; final -99.4 / -48.4 ps (partial signoff -99.4 / -33.0 ps) | `tcc_top_*_4b`, `tcc_top_*_5` in runs/runs.csv, runs/tcc_top_pass_5.rst |
-| Clock balance, top | slices' flops with the top's | fourth pass: slice clock pins at 463.0, 322.2, 311.1 and 452.1 ps against targets of about 322 to 327 ps at SS; fifth pass, with buffer chains: 405.4, 412.6, 417.3 and 468.9 ps against 405.5, 407.1, 411.1 and 404.6 ps (east slice 64 ps late) | runs/tcc_top_route_4.rst, runs/tcc_top_pass_5.rst |
-| Hold buffers, top | | fourth pass 6,287, fifth pass 7,227 after the tree; repair stopped short in both (RSZ-0064) | `tcc_top_cts_4b`, `tcc_top_cts_5` |
-| Routing, top | no overflow before detailed route | fourth pass: none; detailed route 987 violations after eight rounds (78 minutes), 694 of them at the slices' south edge. Fifth pass: none; detailed route 912 after eight rounds (39,174 after the first), none at the slices' edge, all over the FIFO pairs | `tcc_top_grt_4b`, `tcc_top_route_4b`, `tcc_top_route_5`, runs/tcc_top_pass_5.rst |
-| Static IR, top | 2.0 % share | fifth pass, signoff's ir (partial run, not recorded): VDD 1.43 %, VDD_SW 0.39 %, VSS 1.76 %, pass. The fourth pass's recorded run: VDD 3.42 % (grid without stacks over the FIFO macros), VSS and VDD_SW not run | runs/tcc_top_pass_5.rst, runs/tcc_top_signoff_4.rst, runs/tcc_top_ir_VDD.png, runs/tcc_top_ir_VDD_SW.png, runs/tcc_top_ir_VSS.png |
-| Scan, top | every chain shifts, `iso_en` at both values | 24 chains (slices' 1,032 or 1,033, top's 2,210 or 2,211 and 62 flops) pass at 4'b0000 and 4'b1111, on the routed netlists of the fourth pass | runs/tcc_top_signoff_4.rst |
-| Four-state, top | no unknown control output after reset; none with the slices unknown and clamped | both pass on the routed netlists of the fourth pass; the clamps-open case fails as it must | runs/tcc_top_signoff_4.rst |
+| Clock, top (flow) | 889 ps at SS | fourth pass: placed +19.9 ps; after the tree -84.8 ps setup, -88.2 ps hold; global route -119.1 / -60.1 ps; final -157.5 / -51.6 ps. Fifth pass: after the tree -69.6 ps setup (TNS -1,451 ps against -7,182), -87.6 ps hold; global route after repair -115.3 / -50.0 ps; final -99.4 / -48.4 ps (partial signoff -99.4 / -33.0 ps). Sixth pass: placed +20.5 ps; after the tree -36.0 / -2.3 ps; global route after repair -122.4 / -24.6 ps; final -77.4 / -17.9 ps | `tcc_top_*_4b`, `tcc_top_*_5`, `tcc_top_*_6` in runs/runs.csv, runs/tcc_top_pass_5.rst, runs/tcc_top_pass_6.rst |
+| Clock balance, top | slices' flops with the top's | fourth pass: slice clock pins at 463.0, 322.2, 311.1 and 452.1 ps against targets of about 322 to 327 ps at SS; fifth pass, with buffer chains: 405.4, 412.6, 417.3 and 468.9 ps against 405.5, 407.1, 411.1 and 404.6 ps (east slice 64 ps late); sixth pass 406.1, 400.5, 396.3 and 472.2 ps against 403.9, 399.1, 400.3 and 418.5 ps (east slice 54 ps late) | runs/tcc_top_route_4.rst, runs/tcc_top_pass_5.rst, runs/tcc_top_pass_6.rst |
+| Hold buffers, top | | fourth pass 6,287, fifth pass 7,227 after the tree, repair stopped short in both (RSZ-0064); sixth pass 1,391, repair ended at its margin | `tcc_top_cts_4b`, `tcc_top_cts_5`, `tcc_top_cts_6` |
+| Routing, top | no overflow before detailed route | fourth pass: none; detailed route 987 violations after eight rounds (78 minutes), 694 of them at the slices' south edge. Fifth pass: none; detailed route 912 after eight rounds (39,174 after the first), none at the slices' edge, all over the FIFO pairs. Sixth pass: 2 gcells of overflow (allowed 300); detailed route 707 after eight rounds, 686 over the FIFO macros, 505 inside the band of the grid's stacks | `tcc_top_grt_4b`, `tcc_top_route_4b`, `tcc_top_route_5`, `tcc_top_route_6`, runs/tcc_top_pass_6.rst |
+| Static IR, top | 2.0 % share | sixth pass, signoff's ir (recorded run): VDD 1.43 %, VDD_SW 0.39 %, VSS 1.75 %, pass (the fifth pass's partial run read the same). The fourth pass's recorded run: VDD 3.42 % (grid without stacks over the FIFO macros) | runs/tcc_top_pass_6.rst, runs/tcc_top_ir_VDD.png, runs/tcc_top_ir_VDD_SW.png, runs/tcc_top_ir_VSS.png |
+| Scan, top | every chain shifts, `iso_en` at both values | 24 chains (slices' 1,032 or 1,033, top's 2,210 or 2,211 and 62 flops) pass at 4'b0000 and 4'b1111, on the routed netlists of the sixth pass (and of the fourth) | runs/tcc_top_pass_6.rst |
+| Four-state, top | no unknown control output after reset; none with the slices unknown and clamped | both pass on the routed netlists of the sixth pass (and of the fourth); the clamps-open case fails as it must | runs/tcc_top_pass_6.rst |
 | Throughput | 16 nets a cycle at records of 16 bits or less | 16.000000 at 15.08 bits a net over 64 windows | top bench `workload` |
 | Throughput at exactly 16 bits | bound 15.9377 (headers) | 15.9377 | top bench `exact16` |
 | One slice at 40 bits a net | bound 12.8 | 12.77 | top bench `heavy_slice` |
 | Latency, incompressible | 11 cycles | 11 cycles | slice bench `workload`, signoff `bench_latency_cycles` |
 | Cells, slice | 25,000 planned (limit file 50,000) | 37,902 synthesized, 43,978 routed | `make slice-synth`, `tcc_slice_final_2` |
 | Cells, top's own logic | 12,000 planned (limit file 24,000) | 63,114 synthesized (RTL of 433fec6), over the 36,000 that the size check allows (open) | `make top-synth` |
-| SLVT share | 32 % of cells at most | slice 25.23 %, top 18.68 % (final netlists, `scripts/vt_share.py`) | runs/tcc_top_signoff_4.rst |
+| SLVT share | 32 % of cells at most | slice 25.23 %, top 18.71 % (final netlists of the sixth pass, `scripts/vt_share.py`) | runs/tcc_top_pass_6.rst |
 | Mutants, coverage | 26 of 30, 14 of 20, 90 % | slice 30 of 30, 18 of 20, 99.6 % of lines; top 28 of 30, 16 of 20, 99.7 % of lines | CI `function_slice`, `function_top` |
 
 ![tcc_slice after detailed routing, M1 to M6](runs/tcc_slice_final.png)
@@ -81,9 +83,10 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 Closed: the specification and interface, the reference model, the RTL of both levels (frozen at
 433fec6), the self-checking benches (passing at both levels, with mutants and coverage in CI),
 constraints for every mode, the signoff configurations, both levels placed on designed floorplans with
-their power grids, the slice's clock tree, routing, ECO and GDS with three whole `signoff` runs, the
-top's scan chains by clock branch, and the top's first routed database, GDS and whole `signoff` run
-(not signed off).
+their power grids, the slice's clock tree, routing, ECO and GDS with four whole `signoff` runs (the
+last on a machine with an empty build folder, equal to the third), the top's scan chains by clock
+branch, the top's static IR, and the top's routed database, GDS and whole recorded `signoff` run
+(sixth pass; not signed off).
 
 Open, each listed in `signoff/pending` with its figure where signoff judges it:
 
@@ -93,44 +96,48 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   `flow/common/eco.tcl` (buffers, resizing, re-route of the changed nets; not in the chain to the
   final stage) made the detailed router route the whole slice again (649,087 violations at 30 % of
   its first round) and was stopped. A fanout limit in the flow's own repair needs a new pass.
-- Top timing (`tcc_top:slack`): setup -157.5 ps at SS, bound by the paths from one FIFO's head
-  through the merge's round robin to the output register, which the routed tree launches 142 ps
-  after their capture; hold -39.6 ps at FF on a top chain's scan input, which hold repair after the
-  tree left. The routed clock nets ran on M2 to M4 (17, 26 and 25 mm, under 5 mm above), while the
-  tree was built on an M5 estimate; the fifth pass builds it on M3's, which cut the TNS after the
-  tree from -7,182 to -1,451 ps but gave the same WNS at global route (-126.7 ps before repair).
-- Top clock tree (`tcc_top:clocks`): clock slew 138.9 ps at TT on 141 pins against 60 ps and port
-  skew 47.2 ps against 44.5 ps. The tree builder leaves leaf nets up to 162 um long (73 of 1,952
-  over 40 um) where the registers of a queue stand in a row along the strip, and builds the tree 15
-  to 20 buffers deep (about 600 ps). A trial that split every leaf over 40 um after the tree (99
-  buffers, on the fifth pass's placement, not committed) made hold on the platform's estimate worse
-  (-188.3 against -148.3 ps before hold repair) and was dropped. The east slice's clock pin stays
-  64 ps late: no chain from a tap arrives early enough over the 390 um from the trunk.
-- Top IR: the fourth pass's recorded run failed (VDD 3.42 % on a grid without stacks over the
-  FIFO macros; VSS and VDD_SW not run, feed points on no stripe). On the committed grid the fifth
-  pass's partial run passes (VDD 1.43 %, VDD_SW 0.39 %, VSS 1.76 %), so its pending row is removed;
-  a whole recorded run of that pass is still to come.
-- Top routing, LVS and DRC (`tcc_top:routing`, `tcc_top:lvs`, `tcc_top:drc`): the fourth pass's
-  987 detailed-route violations, 694 of them at the slices' south edge where the strip's M5 straps
-  ended 0.1 um below the slice pins (they now end 1.96 um below), the rest over u_fifo1's pair, give
-  20 rule items, 32 shorts and 10 DRC items; DRC also reports M4.W.3 inside the slices' outlines
-  (1,442) and M7.W.2 over the slice band (296), whose cause has not been read. The fifth pass's
-  detailed route left 912 violations, none at the slices' edge and all over the FIFO pairs, most on
-  M6 where the FIFO band's stacks land (11 shorts in its partial signoff run).
-- Size: the top's own logic is 63,114 cells, over the 36,000 that `signoff`'s size check allows for the
-  planned 24,000 (`tcc_top:size`).
-- The own checks of `make signoff` ran on the fourth pass's final netlists: scan shift (all 28
-  chains, iso_en at both values), the four-state simulations (pass), the SLVT share (pass) and flat
-  timing (`make flat-timing`: setup -157.5 ps in func, slices_off and bist at
-  slow, hold -30.4 to -32.8 ps at fast in every mode, as signoff read); the top's IR maps of the fourth pass fail for want of signoff's VSS and VDD_SW output; those of
-  the fifth pass's partial run are in runs/tcc_top_ir_*.png (`scripts/ir_maps.py`). `make
-  signoff` has not been run end to end from a clean checkout.
+- Top timing (`tcc_top:slack`): setup -77.4 ps at SS on 57 endpoints, bound by paths from the east
+  FIFO through the merge's grant logic to the west FIFO's occupancy count, which the routed tree
+  launches 161 ps after their capture: registers below the FIFOs' clock gates arrive at about 710 ps,
+  registers on the ungated tree from 550 ps. Hold -17.9 ps (SS) and -17.5 ps (FF, 135 endpoints) on
+  scan-shift paths into FIFO flag registers. The tree builder's `-balance_levels` gave the same tree
+  in a scratch run of the tree stage.
+- Top clock tree (`tcc_top:clocks`): clock slew 186.3 ps at TT on 194 pins against 60 ps and port
+  skew 67.1 ps against 44.5 ps (the same register, `u_merge/skid_beat[256]`). Two causes, read on
+  the sixth pass's tree: the FIFO macros' clock pins (25 fF each) hung on seven leaves of about 20
+  registers, and leaves that span far more than the tree builder's 30 um clusters (77 of the 2,150
+  nets that drive registers span over 40 um, up to 196 um; the worst pin hangs on a long-wire buffer
+  whose 7 registers lie 110 um apart, 250 um from its leaf's others). The macros' pins now take a
+  buffer of their own (`MACRO_CLOCK_BUFFER`, committed after the sixth pass), which in a scratch run
+  of the tree stage halved the clock pins over 60 ps at the slow corner on the M3 estimate (310 to
+  157); the long leaves are not yet handled. A trial that split every leaf over 40 um after the
+  tree (fifth pass, not committed) made hold on the platform's estimate worse before hold repair and
+  was dropped. The east slice's clock pin stays 54 ps late: on the M3 estimate every 60 um of chain
+  costs about 40 ps, so no tap reaches it early enough.
+- Top routing, LVS and DRC (`tcc_top:routing`, `tcc_top:lvs`, `tcc_top:drc`): the sixth pass's 707
+  detailed-route violations (912 in the fifth, 987 in the fourth) lie over the FIFO macros, 505 of
+  them inside the 12.96 um band that keeps the grid's M5-to-M8 stacks and 582 against VDD or VSS,
+  most at the macros' pin edges; they give 20 rule items, 9 shorts (one joins VDD, VSS and two clock
+  nets) and the bend, spacing and via items of DRC. DRC's M4.W.3 markers (1,442) all lie over the
+  slices' counter RAMs, which have no layout; the cause of M7.W.2 (287, at the slice band's bottom
+  edge) has not been read.
+- Slice LEF at the top (`tcc_top:macros`): the sixth pass was placed on the slice's LEF from its
+  placed database; a pass built on the final views (`make top-gds`) carries the final LEF.
+- Size: the top's own logic is 57,266 cells (buffers and ties aside; 63,114 synthesized), over the
+  36,000 that `signoff`'s size check allows for the planned 24,000 (`tcc_top:size`).
+- Own checks of `make signoff` on the sixth pass's final netlists: scan shift (all 28 chains,
+  iso_en at both values), the four-state simulations, the SLVT share and the slice geometry pass;
+  flat timing (`make flat-timing`) reads setup -77.4 ps at slow in func and slices_off and hold
+  -17.5 ps at fast in func, as signoff read (the other modes had not ended when this was written); IR maps of the recorded run are in
+  runs/tcc_top_ir_*.png. `make signoff` itself has not been run end to end: on this machine the
+  slice and the top were built by its steps, the top on early slice views, and the runs started by
+  hand.
 - Weaknesses found: the fast-corner Liberty files of the cells (a later release than the slow ones)
   have arcs that the slow ones lack (STA-1111 warnings); one set of RC rules serves both corners;
   signoff's IR analysis is at 0.70 V, not the SS corner's 0.63 V; the slice's typical view is timed on
   placement parasitics, since the final stage writes SPEF for the slow and fast corners only; the
   global-route stage counts overflow from its congestion report, which read 2 where the router's
-  table gave 15, so its check of the allowed overflow is weak; the flat timing script guesses the
+  table gave 15 (and 2 against 4 in the sixth pass), so its check of the allowed overflow is weak; the flat timing script guesses the
   names of signoff's parasitics files, is pessimistic in bist mode and repeats the RAM's 10 % derate;
   the slice bench's admission model repeats the rule's constants; a BIST failure of a FIFO macro cannot
   be reached from the top bench; a second slice reset before the previous restart header has left the
