@@ -131,6 +131,7 @@ proc leaf_buffers_of { root_net } {
 }
 
 set leaf_cache [dict create]
+set macro_buffers [dict create]
 foreach { iterm root_net } $hung {
   set root_name [$root_net getName]
   if { ![dict exists $leaf_cache $root_name] } {
@@ -155,9 +156,50 @@ foreach { iterm root_net } $hung {
   if { $best eq "NULL" } {
     set best $root_net
   }
-  $iterm connect $best
+  # A level may give each macro's clock pins a buffer of their own
+  # (MACRO_CLOCK_BUFFER), beside the leaf buffer and on that buffer's input,
+  # so that the leaf's registers keep their load. Hung on the top's leaves,
+  # the FIFO macros' clock pins (25 fF each, two to a macro) loaded seven
+  # BUFx12f leaves of 22 registers to 68 ps of slew at the slow corner on
+  # the M3 estimate, and signoff's clock slew check failed on those leaves'
+  # pins alone (141 pins at the typical corner in the fourth pass).
+  set leaf_driver "NULL"
+  foreach driver [$best getITerms] {
+    if { [$driver isOutputSignal] } {
+      set leaf_driver [$driver getInst]
+    }
+  }
+  set leaf_input "NULL"
+  if { $leaf_driver ne "NULL" && [$leaf_driver findITerm A] ne "NULL" } {
+    set leaf_input [[$leaf_driver findITerm A] getNet]
+  }
+  if { [info exists ::env(MACRO_CLOCK_BUFFER)] && $leaf_input ne "NULL" } {
+    set macro_inst [$iterm getInst]
+    set key "[$macro_inst getName] [$best getName]"
+    if { ![dict exists $macro_buffers $key] } {
+      set index [dict size $macro_buffers]
+      set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+      set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
+      lassign [$leaf_driver getLocation] lx ly
+      $buffer setLocation $lx $ly
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $leaf_input
+      set macro_net [odb::dbNet_create $block macro_clock_net_$index]
+      $macro_net setSigType CLOCK
+      [$buffer findITerm Y] connect $macro_net
+      dict set macro_buffers $key $macro_net
+      utl::info FLW 784 "Clock tree: [$macro_inst getName] clock pins on [$buffer getName], beside\
+  [$leaf_driver getName] on [$leaf_input getName]."
+    }
+    $iterm connect [dict get $macro_buffers $key]
+  } else {
+    $iterm connect $best
+  }
   utl::info FLW 771 "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName],\
 [format %.1f [expr { $best_distance / 1000.0 }]] um from its buffer."
+}
+if { [dict size $macro_buffers] > 0 } {
+  global_connect
 }
 
 # Time the built tree: read the SDC again with the tree's latency
@@ -224,7 +266,9 @@ proc tree_taps { root_net } {
     set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
       set master_name [[[$iterm getInst] getMaster] getName]
-      if { [$iterm isOutputSignal] && [string match BUF* $master_name] } {
+      # A macro's own clock buffer is no tap
+      if { [$iterm isOutputSignal] && [string match BUF* $master_name]
+           && ![string match macro_clock_buffer_* [[$iterm getInst] getName]] } {
         lappend taps $net $iterm
       }
       if { [$iterm isInputSignal] && [string match BUF* $master_name] } {

@@ -144,6 +144,10 @@ set ::env(BALANCE_TOLERANCE_PS) 8
 # launched 142 ps after it was captured at the final stage.
 set ::env(CTS_CLOCK_WIRE_LAYER) M3
 set ::env(MACRO_CLOCK_PINS) {wclk rclk}
+# Each FIFO macro's clock pins take a buffer of their own beside the leaf
+# buffer that they join; hung on the leaf itself, they slowed its registers'
+# clock edges past the typical corner's 60 ps.
+set ::env(MACRO_CLOCK_BUFFER) BUFx12f_ASAP7_75t_L
 set ::env(CTS_BUFFERS) {BUFx12f_ASAP7_75t_L}
 set ::env(CTS_ROOT_BUFFER) BUFx12f_ASAP7_75t_L
 set ::env(CTS_CLUSTER_SIZE) 20
