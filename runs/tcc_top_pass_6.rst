@@ -171,9 +171,20 @@ Own checks on this pass
 - ``make vt-share``: SLVT 25.23 % in the slice, 18.71 % in the top (limit 32 %).
 - ``make slice-geometry``: 6 of 6.
 - ``make ir-maps``: the maps above, and the slice's (0.14 % on VDD_SW and VSS).
-- ``make flat-timing`` (sta on both final netlists and signoff's SPEF of each, 3 threads): setup
-  -77.4 ps at slow in func and slices_off (55 endpoints), hold -17.5 ps at fast in func (142
-  endpoints), as signoff read; the other modes had not ended when this record was written.
+- ``make flat-timing`` (sta on both final netlists and signoff's SPEF of each, 3 threads, 37
+  minutes)::
+
+    flat func       slow setup worst     -77.4 ps  TNS     -1010.2 ps  violating     55
+    flat func       fast hold  worst     -17.5 ps  TNS      -646.5 ps  violating    142
+    flat slices_off slow setup worst     -77.4 ps  TNS     -1010.2 ps  violating     55
+    flat slices_off fast hold  worst     -17.5 ps  TNS      -646.5 ps  violating    142
+    flat shift      slow setup worst     687.1 ps  TNS         0.0 ps  violating      0
+    flat shift      fast hold  worst     -13.7 ps  TNS       -54.1 ps  violating     22
+    flat bist       slow setup worst     -77.4 ps  TNS     -1010.2 ps  violating     55
+    flat bist       fast hold  worst     -17.5 ps  TNS      -626.8 ps  violating    133
+
+  The worst setup and hold equal signoff's; in shift mode the flat run reads -13.7 ps where
+  signoff's FF corner reads -17.5 ps.
 
 Trial for the next pass: a buffer for each macro's clock pins
 -------------------------------------------------------------

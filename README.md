@@ -127,8 +127,8 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   36,000 that `signoff`'s size check allows for the planned 24,000 (`tcc_top:size`).
 - Own checks of `make signoff` on the sixth pass's final netlists: scan shift (all 28 chains,
   iso_en at both values), the four-state simulations, the SLVT share and the slice geometry pass;
-  flat timing (`make flat-timing`) reads setup -77.4 ps at slow in func and slices_off and hold
-  -17.5 ps at fast in func, as signoff read (the other modes had not ended when this was written); IR maps of the recorded run are in
+  flat timing (`make flat-timing`) reads setup -77.4 ps at slow in func, slices_off and bist and
+  hold -17.5 ps at fast (-13.7 ps in shift), as signoff read; IR maps of the recorded run are in
   runs/tcc_top_ir_*.png. `make signoff` itself has not been run end to end: on this machine the
   slice and the top were built by its steps, the top on early slice views, and the runs started by
   hand.
