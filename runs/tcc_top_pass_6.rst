@@ -196,3 +196,14 @@ clock pins over 60 ps 157 against 310, the macros' own pins at 50.0 to 64.6 ps a
 (a larger buffer there is still to try); setup -35.5 ps and hold
 -2.3 ps after the stage, with 2,021 hold buffers against 1,391. A second scratch run with the tree
 builder's ``-balance_levels`` gave the same tree, figure for figure, and was dropped.
+
+A third scratch run of the tree stage, from the same placement and with the macro buffers, split
+every register leaf whose pins span over 60 um into groups of at most 30 um along the strip, each
+group on a new buffer of the leaf's type at the group's centre, driven from the leaf buffer's input
+(34 leaves, 51 buffers; scratch code, not committed). Against the run with the macro buffers alone
+(M3 estimate, propagated clocks, before any repair): clock pins over 60 ps at the slow corner 39
+against 161 (worst 132 against 161 ps), leaves over 80 um 8 against 34; but the registers'
+arrivals spread further, to 630.7 to 851.5 ps against 630.8 to 758.1 ps at the slow corner (standard
+deviation 22.4 against 20.5 ps), since a new buffer's input wire lengthens its parent's net. It
+needs the new buffers balanced before it can serve.
+
