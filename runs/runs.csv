@@ -53,3 +53,6 @@ tcc_top_grt_6,tcc_top,global_route,c1235c5,-122.4,-16417.0,-24.6,2,,12210.8,over
 tcc_top_route_6,tcc_top,detail_route,c1235c5,-85.2,-7794.1,-17.9,2,707,,eight rounds in 83 min on 8 threads (shared); 707 violations left: 686 over the FIFO macros and 505 inside the band of the grid's stacks; 582 against a supply net
 tcc_top_final_6,tcc_top,final,c1235c5,-77.4,-1010.2,-17.9,,707,12210.8,threshold-voltage ECO -85.2 to -77.4 ps; SLVT 18.7 %; GDS merged
 tcc_top_signoff_6,tcc_top,signoff,c1235c5,-77.4,-1016.0,-17.9,,,12075.4,whole signoff run at -j 12 in about 48 min; SIGNOFF FAIL with macros failing (slice LEF from the placed database) and size routing drc lvs slack clocks levels open; 21 passed; power 316.5 mW; IR VDD 1.43 % VDD_SW 0.39 % VSS 1.75 %
+tcc_top_place_7,tcc_top,place,1f11350,20.7,0.0,-3.8,,,10387.2,seventh pass by make top-gds on the slice's final views (TOP_SLICE_VIEWS at the slice build) with the macro clock buffers; 62530 cells; 10 threads
+tcc_top_cts_7,tcc_top,cts,1f11350,-56.8,-6059.1,-72.2,,,12211.3,nine macro clock buffers; 1456 hold buffers and repair stopped short (RSZ-0064); slice clock pins against targets with errors +6.7 -3.8 +7.2 +73.2 ps; 79081 cells
+tcc_top_grt_7,tcc_top,global_route,1f11350,-104.5,-18398.4,-30.5,0,,12215.5,no overflow; -103.8 ps before repair
