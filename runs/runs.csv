@@ -56,3 +56,5 @@ tcc_top_signoff_6,tcc_top,signoff,c1235c5,-77.4,-1016.0,-17.9,,,12075.4,whole si
 tcc_top_place_7,tcc_top,place,1f11350,20.7,0.0,-3.8,,,10387.2,seventh pass by make top-gds on the slice's final views (TOP_SLICE_VIEWS at the slice build) with the macro clock buffers; 62530 cells; 10 threads
 tcc_top_cts_7,tcc_top,cts,1f11350,-56.8,-6059.1,-72.2,,,12211.3,nine macro clock buffers; 1456 hold buffers and repair stopped short (RSZ-0064); slice clock pins against targets with errors +6.7 -3.8 +7.2 +73.2 ps; 79081 cells
 tcc_top_grt_7,tcc_top,global_route,1f11350,-104.5,-18398.4,-30.5,0,,12215.5,no overflow; -103.8 ps before repair
+tcc_top_route_7,tcc_top,detail_route,1f11350,-92.0,-14670.4,-29.0,0,880,,eight rounds in about 45 min on 10 threads; 880 violations left all over the FIFO pairs (653 inside the band of the grid's stacks)
+tcc_top_final_7,tcc_top,final,1f11350,-63.6,-3080.5,-29.0,,880,12215.5,threshold-voltage ECO -92.0 to -63.6 ps; GDS merged; partial signoff (not recorded): slice LEF check passes; setup -63.6 ps; hold -29.0 ps FF on 677 endpoints; clock slew 229.2 ps TT on 114 pins; port skew 59.6 ps SS on 100 registers

@@ -37,6 +37,11 @@ runs/tcc_top_pass_5.rst). The figures of this README come from the runs of commi
 unless a row names another. `runs/runs.csv` gives each run's commit, and `runs/signoff.csv` holds
 the figures that `signoff run --record` wrote.
 
+A seventh pass, `make top-gds` on the slice's final views with the macro clock buffers of 1f11350
+(runs/tcc_top_pass_7.rst, partial signoff run, not recorded), passed the slice LEF check, read setup
+-63.6 ps and hold -29.0 ps, left 880 detailed-route violations, and put 114 pins over the clock slew
+limit (194 in the sixth pass); its database was not kept.
+
 ![tcc_top GDS of the sixth pass, layers up to M7](runs/tcc_top_final_6.png)
 
 RTL freeze: commit 433fec6, whose change registered every path between the register file and the
