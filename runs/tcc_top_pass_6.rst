@@ -12,7 +12,7 @@ fifth pass (8012ddf). Two steps differ from a plain ``make top-gds``:
   SLICE_VIEW_SOURCE=.../cts.odb``, one corner a session), so that the top could start while the slice
   was routed::
 
-    make BUILD_DIR=/var/cache/tcc/build6 TOP_SLICE_VIEWS=<tree-stage views> top-cts NUM_CORES=6
+    make BUILD_DIR=<own build folder> TOP_SLICE_VIEWS=<tree-stage views> top-cts NUM_CORES=6
     make ... top-grt NUM_CORES=6; make ... top-route NUM_CORES=8; make ... top-final NUM_CORES=8
     make ... top-gds NUM_CORES=8            (after the slice's GDS)
 
@@ -47,7 +47,7 @@ From the stage reports (setup slack, TNS, hold slack; slow corner for setup, fas
 Hold repair after the tree inserted 1,391 buffers and ended at +10.0 ps on the platform's clock
 estimate, where the fifth pass's stopped short at 7,227 (RSZ-0064). The global route left 2 gcells
 of overflow, within the flow's allowance of 300; the fourth and fifth passes left none. Detailed
-route in eight rounds, 83 minutes on 8 threads (shared)::
+route in eight rounds, 83 minutes on 8 threads, beside other runs::
 
   sixth pass:  40,233  7,408  6,002  1,235  1,025  865  766  707
   fifth pass:  39,174  7,675  5,730  1,409  1,190  1,055  972  912
