@@ -16,3 +16,11 @@ source [file join $constraints_dir tcc_slice_scan_idle.sdc]
 # case analysis. Leave their setup untimed so that the flow builds no fast tree for them; hold
 # stays timed.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+# Neither Liberty nor the mode constraints bound fanout. Placement repair left the slot
+# select u_store/net6656 whole at 122 loads behind one BUFx10, and its routed slews broke
+# the 0.32 ns limit at FF (43 pins, 0.339 ns worst) while the flow's estimate met it. A bound
+# that every repair of the flow honours, from placement on, splits such nets before the tree.
+# Nets of up to 104 loads met the limit in that slice, and a bound of 40 split 259 nets and
+# cost 96 ps of setup on the routed database.
+set_max_fanout 96 [current_design]

@@ -36,3 +36,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+[[goal]]
+figure = "die_area_um2"
+max = 23300

@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 24000
+cells = 120000
 
 [limits]
 ir_drop_pct = 2.0
@@ -55,3 +55,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_nets_per_cycle"
 min = 16.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 138000

@@ -12,13 +12,7 @@ read_db $::env(LEVEL_DIR)/routed.odb
 set ::clock_tree_built 1
 source $flow_dir/common/constraints.tcl
 set_propagated_clock [all_clocks]
-# Neither Liberty nor the SDC limits fanout, and repair left a net of 122
-# loads whole in the slice, whose slews then broke the limit at FF in
-# signoff while the flow's estimate at SS stayed under it. The limit makes
-# the ECO's repair split such nets. Nets of 70 to 104 loads are common in
-# the slice and met the slew limit; a limit of 40 split 259 nets there and
-# cost 96 ps of setup.
-set_max_fanout 110 [current_design]
+# The fanout bound comes from the flow constraints of each level.
 source $::env(FASTROUTE_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
