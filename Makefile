@@ -130,7 +130,7 @@ slice-final: $(SLICE_DIR)/final.odb
 slice-gds: $(SLICE_DIR)/final.gds
 
 $(SLICE_DIR)/cts.hash: $(SLICE_DIR)/placed.odb FORCE
-	@flow/scripts/stamp.sh $@ $(SLICE_DIR)/placed.odb $(SLICE_STAGE_COMMON) $(COMMON)/cts.tcl
+	@flow/scripts/stamp.sh $@ $(SLICE_DIR)/placed.odb $(SLICE_STAGE_COMMON) $(COMMON)/cts.tcl $(COMMON)/tree_structure.tcl
 
 $(SLICE_DIR)/cts.odb: $(SLICE_DIR)/cts.hash
 	$(SLICE_RUN) -log $(SLICE_DIR)/logs/cts.log $(COMMON)/cts.tcl

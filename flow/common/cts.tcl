@@ -87,11 +87,42 @@ foreach net [lsort -unique $gated] {
 }
 utl::info FLW 772 "Clock tree: [llength [lsort -unique $gated]] macro clock gates sized to $::env(MACRO_GATE_CELL)."
 
+# Give each cluster of gated registers a clock gate of its own
+# A gate's registers hung on a tree of their own below the gate, and
+# clocked up to 160 ps after the registers of the ungated tree at the top.
+# Split into groups of the tree's cluster size, each on a gate at its
+# centre, they hang one gate below a leaf and need no tree of their own. A
+# level asks for this with CLOCK_GATE_CELL, the gates' master.
+source $flow_dir/common/tree_structure.tcl
+set gated_trees {}
+if { [info exists ::env(CLOCK_GATE_CELL)] } {
+  set gated_trees [tree::split_clock_gates $::env(CTS_CLUSTER_SIZE) $::env(CTS_CLUSTER_DIAMETER) \
+    $::env(CLOCK_GATE_CELL)]
+}
+
 # Build the tree
+# With gates split, the tree builder is given its nets: the root of every
+# clock and the gated nets that keep a tree. Gated nets left out get no
+# buffers. The tree builder takes clock gates for macros and clustered them
+# by four within 360 um, so gates are clustered as registers are.
+set tree_nets {}
+if { [info exists ::env(CLOCK_GATE_CELL)] } {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend tree_nets [[[$block findBTerm [get_full_name $source]] getNet] getName]
+    }
+  }
+  foreach net $gated_trees {
+    lappend tree_nets [$net getName]
+  }
+  set tree_nets [list -clk_nets $tree_nets \
+    -macro_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -macro_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
+}
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) {*}$tree_nets
 
 # Hang each macro clock pin on the nearest leaf buffer of its own clock.
 # A leaf buffer drives register clock pins; the nearest is taken by the
@@ -208,6 +239,56 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
+
+# Delay the registers' tree by the clock gates' own delay
+# The tree builder balances the gates' clock pins with the registers', so
+# the registers below a gate clock one gate's delay later than the others
+# (47 ps at the slow corner on the M3 estimate). Buffers at the root of the
+# register tree, which the tree builder names after the clock net, take it
+# back, counted from the delay of the first.
+if { [info exists ::env(CLOCK_GATE_CELL)] } {
+  set registers_net [$block findNet "$::env(BALANCED_CLOCK)_regs"]
+  if { $registers_net eq "NULL" } {
+    utl::error FLW 894 "No register tree $::env(BALANCED_CLOCK)_regs to delay."
+  }
+  sta::find_timing_cmd 1
+  lassign [tree::register_arrivals $::env(BALANCED_CLOCK)] gated_arrival free_arrival
+  set offset [expr { $gated_arrival - $free_arrival }]
+  set count 0
+  if { $offset > $::env(BALANCE_BUFFER_PS) / 2.0 } {
+    set count [expr { max(1, round($offset / double($::env(BALANCE_BUFFER_PS)))) }]
+    tree::delay_net $registers_net $count $::env(CTS_ROOT_BUFFER)
+    estimate_parasitics -placement
+    sta::find_timing_cmd 1
+    lassign [tree::register_arrivals $::env(BALANCED_CLOCK)] gated_arrival free_arrival
+    set step [expr { ($offset - ($gated_arrival - $free_arrival)) / $count }]
+    set more [expr { $step > 1.0 ? round(($gated_arrival - $free_arrival) / $step) : 0 }]
+    if { $more > 0 } {
+      set last [$block findNet "[$registers_net getName]_delay[expr { $count - 1 }]"]
+      tree::delay_net $last $more $::env(CTS_ROOT_BUFFER)
+      incr count $more
+      estimate_parasitics -placement
+      sta::find_timing_cmd 1
+      lassign [tree::register_arrivals $::env(BALANCED_CLOCK)] gated_arrival free_arrival
+    }
+  }
+  utl::info FLW 895 [format "Clock tree: registers below gates at %.1f ps, others at %.1f ps (slow), after %d\
+buffers at the register tree's root (%.1f ps before)." $gated_arrival $free_arrival $count $offset]
+}
+
+# Delay the whole tree behind its port
+# A level may put buffers between a clock's port and its tree
+# (ROOT_DELAY_BUFFERS), so that a block's clock pin far from the port can
+# be driven from ahead of them and still meet its target.
+if { [info exists ::env(ROOT_DELAY_BUFFERS)] && $::env(ROOT_DELAY_BUFFERS) > 0 } {
+  set port_net [[$block findBTerm $::env(BALANCED_CLOCK)] getNet]
+  tree::delay_net $port_net $::env(ROOT_DELAY_BUFFERS) $::env(CTS_ROOT_BUFFER)
+  estimate_parasitics -placement
+  sta::find_timing_cmd 1
+  lassign [tree::register_arrivals $::env(BALANCED_CLOCK)] gated_arrival free_arrival
+  utl::info FLW 896 [format "Clock tree: %d buffers behind the %s port, registers at %.1f and %.1f ps\
+(slow)." $::env(ROOT_DELAY_BUFFERS) $::env(BALANCED_CLOCK) $gated_arrival $free_arrival]
+}
 
 # Rising-edge clock arrival at a pin, in ps, at the slow (max) or fast (min) corner
 proc rise_arrival { pin min_max } {

@@ -273,10 +273,16 @@ if { $placed != $total } {
 }
 
 # Cut rows around the FIFO macros and insert taps
+# Each macro's 208 signal pins stand on M4 at a 0.096 um pitch along one
+# side, and their wires turn onto M3 and M5 within a few um of it. Rows
+# there brought rails, cells and the grid's M2 to M5 stacks into that room,
+# and the detailed router left most of its violations at the pin edges.
+# Rows stop FIFO_PIN_ACCESS um from both sides of each macro, so the
+# channel of each pair holds no cells.
 tapcell -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) \
-  -halo_width_x $::env(MACRO_HALO) \
+  -halo_width_x $::env(FIFO_PIN_ACCESS) \
   -halo_width_y $::env(MACRO_HALO)
 
 # Report the strip's use

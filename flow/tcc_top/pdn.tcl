@@ -226,6 +226,31 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep the M5 straps off each FIFO macro's pin edge
+# The straps ran past the pins every 2.7 um and left their wires no M5
+# track to turn onto there. The straps stop FIFO_PIN_INSET um inside the
+# pin edge and resume FIFO_PIN_ACCESS um outside it, over the macro's height
+# and halo.
+set inset [$block micronsToDbu $::env(FIFO_PIN_INSET)]
+set access [$block micronsToDbu $::env(FIFO_PIN_ACCESS)]
+set halo [$block micronsToDbu $::env(MACRO_HALO)]
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne $::env(FIFO_MASTER) } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { [$inst getOrient] eq "R0" } {
+    set xlo [expr { [$box xMin] - $access }]
+    set xhi [expr { [$box xMin] + $inset }]
+  } else {
+    set xlo [expr { [$box xMax] - $inset }]
+    set xhi [expr { [$box xMax] + $access }]
+  }
+  lappend fifo_obstructions [odb::dbObstruction_create $block $m5 \
+    $xlo [expr { [$box yMin] - $halo }] $xhi [expr { [$box yMax] + $halo }]]
+}
+
 # Keep the strip's M5 straps out of the band between the last row and the
 # slices. The slices' pins stand on M4 and M5 along their south edge, and the
 # straps, which pdngen ran up to the slices' obstruction 0.1 um below that

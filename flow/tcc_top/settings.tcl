@@ -8,10 +8,17 @@ set ::env(DIE_EDGE) 4.32
 set ::env(STRIP_HEIGHT) 52.0
 set ::env(CORE_MARGIN) 2.16
 set ::env(MACRO_HALO) 2.16
-# The rows in the channel between a FIFO's macros, 4.32 um wide between the
-# halos, cross M5 straps of both nets (every 2.7 um); at 2.16 um some missed VDD
+# The channel between a FIFO's macros holds the inner macro's pin room and
+# the outer macro's halo
 set ::env(FIFO_CHANNEL) 8.64
 set ::env(FIFO_CLEARANCE) 8.64
+# Room for each FIFO macro's pins: no rows and no M5 straps within
+# FIFO_PIN_ACCESS um of the pin edge, and no straps FIFO_PIN_INSET um inside
+# it. 208 wires turning onto M3 and M5 need about 4.3 um of both layers'
+# tracks (27.8 and 20.8 a um); half again is left for the wires that pass.
+# The channel of a pair then holds no rows.
+set ::env(FIFO_PIN_ACCESS) 6.48
+set ::env(FIFO_PIN_INSET) 1.0
 set ::env(CENTRE_PIN_HALF_WIDTH) 30.0
 set ::env(IO_PLACER_H) M4
 set ::env(IO_PLACER_V) M5
@@ -76,17 +83,13 @@ set ::env(MIN_CLOCK_ROUTING_LAYER) M3
 # violations after the router's first round than 0.2 on both, and 28 %
 # fewer after its second.
 set ::env(GRT_LAYER_ADJUSTMENTS) {M2 0.45 M3 0.35 M4-M7 0.10}
-# The rest sits at the two FIFO pairs of the centre (x = 320 to 340 and
-# 410 to 440 um), in gcells of capacity 0 or 1 on M6 and M4 beside and over
-# the macros, whose obstructions and M4 pins leave only M6 for the words
-# that cross them. The global router did not clear it in 30 rounds and 30
-# more without the clock's wide rules, so the top routes through up to 100
-# gcells of overflow for the detailed router to resolve; the detailed
-# route's violations count is the check.
-# On the fourth pass's floorplan the limit is 300, so that the detailed
-# router starts within the session; the overflow found is recorded.
-set ::env(GRT_ALLOWED_OVERFLOW) 300
-set ::env(GRT_CONGESTION_ITERATIONS) 10
+# Global route must end without overflow, as counted by the router's own
+# table; the detailed router starts only from such a route. The fourth to
+# seventh passes allowed up to 300 gcells, left 0 to 15 by that table, and
+# handed them to the detailed router, which ended with 707 to 912
+# violations at the FIFO macros' pin edges.
+set ::env(GRT_ALLOWED_OVERFLOW) 0
+set ::env(GRT_CONGESTION_ITERATIONS) 30
 # With overflow left after its rounds, the global router took the wide rule
 # off one clock net at a time and routed again, six times in 35 minutes on
 # the fourth pass's tree. The top's clock nets route without the rules.
@@ -103,10 +106,10 @@ set ::env(GRT_REPAIR_SETUP) 0
 # about one endpoint every 4.6 seconds, so it is skipped as well; the
 # routed top is judged by signoff, and the misses are listed.
 set ::env(GRT_REPAIR_HOLD) 0
-# The detailed router stops after eight rounds (its count starts at 0), so
-# that a database is written within the session; the slice needed seven,
-# and the violations left are listed
-set ::env(DROUTE_END_ITER) 7
+# The detailed router's rounds are bounded so that a pass that does not
+# converge still writes its database within a session; the slice ended at
+# zero violations in seven rounds
+set ::env(DROUTE_END_ITER) 24
 
 # Clock tree
 # The FIFO macros' clock pins join the register tree after it is built. The
@@ -152,6 +155,18 @@ set ::env(CTS_BUFFERS) {BUFx12f_ASAP7_75t_L}
 set ::env(CTS_ROOT_BUFFER) BUFx12f_ASAP7_75t_L
 set ::env(CTS_CLUSTER_SIZE) 20
 set ::env(CTS_CLUSTER_DIAMETER) 30
+# Clock gates take groups of the cluster's size and diameter, each on an
+# LVT gate of its own, the flops' Vt. ICGx2 gave 11,002 clock pins over
+# 45 ps of slew at the slow corner on the M3 estimate.
+set ::env(CLOCK_GATE_CELL) ICGx3_ASAP7_75t_L
+# The east slice's clock pin lies 717 um from the clock port, and the
+# earliest chain to it arrived at 480 ps on the M3 estimate, where its
+# target, the mean arrival of the registers under it (613 ps) less the
+# slice's insertion delay (273 ps), was 340 ps; no tap of the tree near it
+# arrives early enough. Eight buffers behind the port delay the whole tree,
+# so that the pin can be driven from ahead of them. Port budgets count from
+# the registers' mean arrival, so the added latency costs them nothing.
+set ::env(ROOT_DELAY_BUFFERS) 8
 # The tree is built and repaired for setup on the M3 estimate of clock
 # wires, and repaired for hold on the platform's. On the third pass's tree,
 # the M5 estimate read hold +3.1 ps with no endpoint under zero, the
@@ -167,7 +182,10 @@ set ::env(CTS_HOLD_PLATFORM_CLOCK_RC) 1
 set ::env(CTS_SETUP_MAX_ITERATIONS) 400
 
 # Hold margin at the fast corner, in ps
-set ::env(HOLD_MARGIN_PS) 10
+# Hold is repaired after the tree alone. The sixth pass ended that repair at
+# +10.0 ps on the platform's clock estimate and read -20.1 ps at global
+# route and -17.9 ps at signoff, on 135 scan-shift endpoints.
+set ::env(HOLD_MARGIN_PS) 25
 
 # Repair margins
 # Setup read 13 to 17 ps worse on extracted parasitics than at global route,

@@ -97,7 +97,7 @@ top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 
 $(TOP_DIR)/cts.hash: $(TOP_DIR)/placed.odb FORCE
-	@flow/scripts/stamp.sh $@ $(TOP_DIR)/placed.odb $(TOP_STAGE_COMMON) $(COMMON)/cts.tcl
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/placed.odb $(TOP_STAGE_COMMON) $(COMMON)/cts.tcl $(COMMON)/tree_structure.tcl
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/cts.log $(COMMON)/cts.tcl

@@ -1,0 +1,189 @@
+# Clock gate groups and clock trunk
+
+namespace eval tree {}
+
+# Split sinks {iterm x y} in halves across their longer side until each
+# group holds at most size sinks within diameter (um)
+proc tree::split_groups { sinks size diameter } {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set dx [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set dy [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set span [ord::dbu_to_microns [expr { $dx + $dy }]]
+  if { [llength $sinks] <= $size && $span <= $diameter } {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr { $dx >= $dy ? 1 : 2 }] $sinks]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [tree::split_groups [lrange $sorted 0 [expr { $half - 1 }]] $size $diameter] \
+    [tree::split_groups [lrange $sorted $half end] $size $diameter]]
+}
+
+# Give each group of a clock gate's registers a gate of its own, placed at
+# the group's centre, so that every gated register hangs one gate below a
+# leaf of the tree. Returns the gated nets that still need a tree: those
+# that drive registers along with other loads.
+proc tree::split_clock_gates { size diameter master_name } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master eq "NULL" } {
+    utl::error FLW 890 "No master $master_name for the clock gates."
+  }
+  set gates {}
+  foreach inst [$block getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      lappend gates $inst
+    }
+  }
+
+  set split 0
+  set added 0
+  set mixed {}
+  foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set sinks {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      if { [$iterm isClocked] && ![[[$iterm getInst] getMaster] isBlock] } {
+        lassign [$iterm getAvgXY] - x y
+        lappend sinks [list $iterm $x $y]
+      } else {
+        incr others
+      }
+    }
+    if { [llength $sinks] == 0 } {
+      continue
+    }
+    if { $others > 0 } {
+      lappend mixed $net
+      continue
+    }
+
+    $gate swapMaster $master
+    set index 0
+    foreach group [tree::split_groups $sinks $size $diameter] {
+      set x 0
+      set y 0
+      foreach sink $group {
+        set x [expr { $x + [lindex $sink 1] }]
+        set y [expr { $y + [lindex $sink 2] }]
+      }
+      set x [expr { $x / [llength $group] }]
+      set y [expr { $y / [llength $group] }]
+      if { $index == 0 } {
+        set target $gate
+      } else {
+        set target [odb::dbInst_create $block $master "[$gate getName]_group$index"]
+        foreach iterm [$gate getITerms] {
+          set pin_name [[$iterm getMTerm] getName]
+          if { $pin_name ne "GCLK" && [$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND} } {
+            [$target findITerm $pin_name] connect [$iterm getNet]
+          }
+        }
+        set group_net [odb::dbNet_create $block "[$net getName]_group$index"]
+        $group_net setSigType CLOCK
+        [$target findITerm GCLK] connect $group_net
+        foreach sink $group {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $group_net
+        }
+        incr added
+      }
+      $target setLocation $x $y
+      $target setPlacementStatus PLACED
+      incr index
+    }
+    incr split
+  }
+  global_connect
+  utl::info FLW 891 "Clock gates: $split gates of registers as $master_name, $added added for groups of\
+at most $size registers within $diameter um; [llength $mixed] gated nets with other loads keep a tree."
+  return $mixed
+}
+
+# Mean rising arrival (ps, slow corner) of the registers of a clock that
+# hang below a clock gate, and of those that don't
+proc tree::register_arrivals { clock_name } {
+  set gated_sum 0.0
+  set gated 0
+  set free_sum 0.0
+  set free 0
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if { $path eq "NULL" || $path eq "" } {
+      continue
+    }
+    set arrival [expr { [$path arrival] * 1e12 }]
+    set net [$iterm getNet]
+    set under_gate 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+        set under_gate 1
+      }
+    }
+    if { $under_gate } {
+      set gated_sum [expr { $gated_sum + $arrival }]
+      incr gated
+    } else {
+      set free_sum [expr { $free_sum + $arrival }]
+      incr free
+    }
+  }
+  if { $gated == 0 || $free == 0 } {
+    return {}
+  }
+  return [list [expr { $gated_sum / $gated }] [expr { $free_sum / $free }]]
+}
+
+# Put count buffers between the driver of a net and its loads, beside the
+# driver, or beside the first load where a port drives the net
+proc tree::delay_net { net count master_name } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set driver "NULL"
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "NULL" } {
+    set driver [[lindex $loads 0] getInst]
+  }
+  lassign [$driver getLocation] x y
+  set input_net $net
+  for { set k 0 } { $k < $count } { incr k } {
+    set buffer [odb::dbInst_create $block $master "[$net getName]_delay$k"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input_net
+    set output_net [odb::dbNet_create $block "[$net getName]_delay$k"]
+    $output_net setSigType CLOCK
+    [$buffer findITerm Y] connect $output_net
+    set input_net $output_net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  global_connect
+}
