@@ -188,6 +188,10 @@ foreach domain $channel_domains { xlo xhi } $edges {
 
 # Give each slice its meshes and drop vias from the M9 stripes onto its M6
 # supply pins. Offsets in a macro grid count from the slice's outline.
+# The stacks keep to four cut columns, because no M7 strap crosses the pins
+# and each stack's M7 landing stands alone. Across a whole M9 stripe it is
+# 1.54 um wide, over the 0.64 um that M7 allows (M7.W.2), and four columns
+# make it 0.63 um.
 foreach slice $slices {
   set box [$slice getBBox]
   set grid [$slice getName]
@@ -195,7 +199,7 @@ foreach slice $slices {
   add_band_m8 $grid
   incr band_stripes [add_m9_mesh $grid [ord::dbu_to_microns [$box xMin]] \
     [ord::dbu_to_microns [$box xMax]] VDD_SW]
-  add_pdn_connect -grid $grid -layers {M6 M9} -cut_pitch $::env(PDN_CUT_PITCH_M8_M9)
+  add_pdn_connect -grid $grid -layers {M6 M9} -cut_pitch $::env(PDN_CUT_PITCH_M8_M9) -max_columns 4
   add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch $::env(PDN_CUT_PITCH_M8_M9)
 }
 utl::info FLW 834 "Slice band: $band_stripes M9 mesh stripes."
