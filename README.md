@@ -15,8 +15,9 @@ The picture is the first placement of the top (runs/tcc_top_place.rst). The late
 the same arrangement, except that since the fourth pass both macros of each FIFO face the merge.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and formats are in
-[doc/interface.rst](doc/interface.rst), and the design review is in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the design review is in
+[doc/design_review.rst](doc/design_review.rst), and the guide for chip integration is
+[doc/integration.rst](doc/integration.rst).
 
 ## Status
 
@@ -188,5 +189,5 @@ levels, and ends with a line of passed and failed steps.
 | `constraints/` | SDC by level and mode |
 | `flow/`, `upf/` | synthesis, scan, floorplan, grid and placement scripts, and the power intent |
 | `signoff/` | signoff configurations, the locked limits and the pending list |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review and integration guide |
 | `runs/` | run table, run records and layout pictures |
