@@ -506,6 +506,47 @@ eight 128-bit words with per-word selects. Both follow from the record size of u
 and one word a cycle, not from the lane count, so three or four lanes would save only about 1,100
 cells a lane and would cost the throughput margin (DR-4).
 
+The top's own logic was estimated at 12,000 cells, and that estimate left out the four 16-beat
+counter queues of the distributor, which alone hold 8,192 flops. Synthesis of the top (``make
+top-synth``, the RTL at freeze, the sixth pass's build) gives 63,114 standard cells, 15,539 flops,
+345 clock gates and the eight FIFO macros, so the top's estimate is corrected to 60,000 cells. Its
+limit in signoff is twice that, 120,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - ``tcc_cnt_distributor``
+     - 32,619
+     - 9,708
+   * - ``tcc_record_fifo`` (each of four)
+     - 5,631 to 5,960
+     - 1,242
+   * - ``tcc_merge``
+     - 5,126
+     - 605
+   * - ``tcc_reg_port``
+     - 705
+     - 123
+   * - ``tcc_isolation``
+     - 577
+     - 0
+   * - ``tcc_top_bist``
+     - 366
+     - 65
+   * - ``tcc_regfile``
+     - 251
+     - 53
+   * - Reset synchronizers, local copies, glue
+     - 65
+     - 17
+
+The whole block then holds 63,114 + 4 x 37,902 = 214,722 synthesized cells, against the
+requirements' estimate of 112,000 (4 x 25,000 + 12,000). The tree, hold and repair buffers add to
+both levels after synthesis (runs/runs.csv gives each pass's count).
+
 Floorplan
 ---------
 
