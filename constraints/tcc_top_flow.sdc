@@ -19,8 +19,14 @@ source [file join $constraints_dir tcc_top_scan_idle.sdc]
 # stays timed.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
+# Find the core reset's test bypass as the load beside the first synchronizer stage, because
+# synthesis names the bypass gate afresh
+set core_reset_net [get_nets -of_objects [get_pins u_core_reset/u_stage0/SETN]]
+set core_reset_bypass [get_pins -of_objects $core_reset_net \
+  -filter "direction == input && full_name !~ u_core_reset/u_stage*"]
+
 # The core reset's test bypass carries core_rst_n only while test_mode is 1. The functional
 # modes hold test_mode at 0 and shift mode holds core_rst_n at 1, so no timed mode sees the
 # port's transition through the bypass; left timed here, it bound the whole reset tree to the
 # port's input delay. The port's route to the synchronizer stays timed.
-set_false_path -setup -from [get_ports core_rst_n] -through [get_pins u_core_reset/_4_/A1]
+set_false_path -setup -from [get_ports core_rst_n] -through $core_reset_bypass
