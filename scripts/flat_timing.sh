@@ -45,44 +45,12 @@ if [ "$threads" -gt 4 ]; then
   threads=4
 fi
 
-# Pick a level's netlist and parasitics, sign-off's extraction first, then the flow's
-signoff_spef() {
-  local level=$1 corner=$2 name names
-  case $corner in
-    slow) names="slow SS WC" ;;
-    fast) names="fast FF BC" ;;
-  esac
-  for name in $names; do
-    if [ -s "$build_dir/signoff/$level/parasitics/$name.spef" ]; then
-      echo "$build_dir/signoff/$level/parasitics/$name.spef"
-      return
-    fi
-  done
-}
-
-pick_netlist() {
-  local level=$1
-  if [ -s "$build_dir/signoff/$level/layout/final.v" ]; then
-    echo "$build_dir/signoff/$level/layout/final.v"
-  else
-    echo "$build_dir/$level/final.v"
-  fi
-}
-
-pick_spef() {
-  local level=$1 corner=$2 netlist=$3 found
-  if [ "$netlist" = "$build_dir/signoff/$level/layout/final.v" ]; then
-    found=$(signoff_spef "$level" "$corner")
-    echo "${found:-$build_dir/signoff/$level/parasitics/$corner.spef}"
-  elif [ -s "$build_dir/$level/final_$corner.spef" ]; then
-    echo "$build_dir/$level/final_$corner.spef"
-  else
-    echo "$build_dir/$level/final.spef"
-  fi
-}
-
-[ -n "$top_netlist" ] || top_netlist=$(pick_netlist tcc_top)
-[ -n "$slice_netlist" ] || slice_netlist=$(pick_netlist tcc_slice)
+# Take each level's netlist and parasitics from its own final stage. The
+# final stage extracts once and writes that SPEF under each corner's name.
+[ -n "$top_netlist" ] || top_netlist=$build_dir/tcc_top/final.v
+[ -n "$slice_netlist" ] || slice_netlist=$build_dir/tcc_slice/final.v
+[ -n "$top_spef" ] || top_spef=$build_dir/tcc_top/final_CORNER.spef
+[ -n "$slice_spef" ] || slice_spef=$build_dir/tcc_slice/final_CORNER.spef
 echo "top netlist   $top_netlist"
 echo "slice netlist $slice_netlist"
 
@@ -95,16 +63,8 @@ for mode in $modes; do
     rm -rf "$session_dir"
     mkdir -p "$session_dir"
 
-    if [ -n "$top_spef" ]; then
-      top_parasitics=${top_spef//CORNER/$corner}
-    else
-      top_parasitics=$(pick_spef tcc_top "$corner" "$top_netlist")
-    fi
-    if [ -n "$slice_spef" ]; then
-      slice_parasitics=${slice_spef//CORNER/$corner}
-    else
-      slice_parasitics=$(pick_spef tcc_slice "$corner" "$slice_netlist")
-    fi
+    top_parasitics=${top_spef//CORNER/$corner}
+    slice_parasitics=${slice_spef//CORNER/$corner}
     echo "running $mode at $corner: $top_parasitics, $slice_parasitics"
 
     FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORT_DIR=$session_dir \
