@@ -164,8 +164,8 @@ router's M6 capacity over the band.
 Own checks on this pass
 -----------------------
 
-- ``make scan-shift``: 28 chains (the slices' 1,032 or 1,033 flops, the top's 2,210 or 2,211 and
-  62) shift with ``iso_en`` at 4'b0000 and 4'b1111; the self-test's broken copies fail as they must.
+- ``make scan-shift``: the slice's 4 chains alone, then the top's 24 (the slices' 1,032 or 1,033
+  flops, the top's 2,210 or 2,211 and 62) shift with ``iso_en`` at 4'b0000 and 4'b1111; the self-test's broken copies fail as they must.
 - ``make xprop``: no unknown at a control output after reset, none at a top output or always-on
   flop with the slices unknown and clamped; the clamps-open case fails as it must.
 - ``make vt-share``: SLVT 25.23 % in the slice, 18.71 % in the top (limit 32 %).

@@ -131,8 +131,8 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   placed database; a pass built on the final views (`make top-gds`) carries the final LEF.
 - Size: the top's own logic is 57,266 cells (buffers and ties aside; 63,114 synthesized), over the
   36,000 that `signoff`'s size check allows for the planned 24,000 (`tcc_top:size`).
-- Own checks of `make signoff` on the sixth pass's final netlists: scan shift (all 28 chains,
-  iso_en at both values), the four-state simulations, the SLVT share and the slice geometry pass;
+- Own checks of `make signoff` on the sixth pass's final netlists: scan shift (the slice's 4
+  chains alone, then the top's 24 with iso_en at both values), the four-state simulations, the SLVT share and the slice geometry pass;
   flat timing (`make flat-timing`) reads setup -77.4 ps at slow in func, slices_off and bist and
   hold -17.5 ps at fast (-13.7 ps in shift), as signoff read; IR maps of the recorded run are in
   runs/tcc_top_ir_*.png. `make signoff` itself has not been run end to end: on this machine the
