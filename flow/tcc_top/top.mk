@@ -182,10 +182,10 @@ SLICE_VIEW_SOURCE ?= $(SLICE_DIR)/final.odb
 .PHONY: slice-views
 slice-views: $(SLICE_DIR)/tcc_slice.lef $(SLICE_DIR)/tcc_slice_typical.lib $(SLICE_DIR)/tcc_slice_fast.lib
 
-$(SLICE_DIR)/tcc_slice_%.lib: $(SLICE_VIEW_SOURCE) flow/tcc_slice/abstract.tcl $(SLICE_SDC)
+$(SLICE_DIR)/tcc_slice_%.lib: $(SLICE_VIEW_SOURCE) $(COMMON)/abstract.tcl $(SLICE_SDC)
 	mkdir -p $(SLICE_DIR)/logs
 	$(SLICE_ENV) VIEW_CORNER=$* VIEW_SOURCE=$(SLICE_VIEW_SOURCE) $(TOP_PIN) $(OPENROAD) -no_init -exit \
-	  -threads $(NUM_CORES) -log $(SLICE_DIR)/logs/views_$*.log flow/tcc_slice/abstract.tcl
+	  -threads $(NUM_CORES) -log $(SLICE_DIR)/logs/views_$*.log $(COMMON)/abstract.tcl
 
 $(SLICE_DIR)/tcc_slice.lef: $(SLICE_DIR)/tcc_slice_slow.lib
 	@test -f $@

@@ -1,9 +1,15 @@
-# Slice views for the top
+# Timing and layout views of a level
 
-# Read the settings that ORFS resolved for the slice
+# Read the settings that ORFS resolved for the level
 source $::env(FLOW_VARS)
 source $::env(PLATFORM_TCL)
 set_thread_count $::env(NUM_CORES)
+set design $::env(DESIGN_NAME)
+set view_dir $::env(LEVEL_DIR)
+if { [info exists ::env(VIEW_DIR)] } {
+  set view_dir $::env(VIEW_DIR)
+}
+file mkdir $view_dir
 
 # Load one corner only. With several corners in one session the fast view
 # gets the slow corner's clock-to-output, which hides hold misses at the top.
@@ -13,10 +19,29 @@ if { ![dict exists $corner_libs $corner] } {
   utl::error FLW 760 "Unknown view corner $corner, expected slow, typical or fast."
 }
 set source_db $::env(VIEW_SOURCE)
-utl::info FLW 761 "Views: corner $corner from [file tail $source_db]"
+utl::info FLW 761 "Views: $design at corner $corner from [file tail $source_db]"
+
+# Take a hardened partition's view at this corner, from VIEW_MACRO_DIR where
+# it is given. Macros with a typical view only serve every corner.
+set macro_libs {}
+set partition_masters {}
+foreach lib $::env(ADDITIONAL_LIBS) {
+  if { [regexp {^(.*)_slow\.lib$} [file tail $lib] -> master] } {
+    lappend partition_masters $master
+    set lib_dir [file dirname $lib]
+    if { [info exists ::env(VIEW_MACRO_DIR)] } {
+      set lib_dir $::env(VIEW_MACRO_DIR)
+    }
+    set lib [file join $lib_dir ${master}_$corner.lib]
+  }
+  if { ![file readable $lib] } {
+    utl::error FLW 764 "Views: missing macro view $lib."
+  }
+  lappend macro_libs $lib
+}
 
 read_db $source_db
-foreach lib [concat $::env([dict get $corner_libs $corner]) $::env(ADDITIONAL_LIBS)] {
+foreach lib [concat $::env([dict get $corner_libs $corner]) $macro_libs] {
   read_liberty $lib
 }
 
@@ -35,8 +60,9 @@ source $::env(SET_RC_TCL)
 unset_timing_derate
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    lappend macro_masters [[$inst getMaster] getName]
+  set master [[$inst getMaster] getName]
+  if { [[$inst getMaster] isBlock] && $master ni $partition_masters } {
+    lappend macro_masters $master
   }
 }
 foreach master [lsort -unique $macro_masters] {
@@ -44,9 +70,17 @@ foreach master [lsort -unique $macro_masters] {
   set_timing_derate -late -cell_delay [expr { 1.10 / 1.05 }] [get_lib_cells */$master]
 }
 
-# Take wires from the extracted parasitics where the slice flow wrote them
-set spef $::env(LEVEL_DIR)/final_$corner.spef
-if { $::clock_tree_built && [file exists $spef] } {
+# Take wires from the final stage's extraction. It uses one model for every
+# corner and writes no typical file, so the typical view reads final.spef.
+# Earlier databases are timed on placement estimates.
+if { $stage eq "final" } {
+  set spef [file join [file dirname $source_db] final_$corner.spef]
+  if { $corner eq "typical" } {
+    set spef [file join [file dirname $source_db] final.spef]
+  }
+  if { ![file readable $spef] } {
+    utl::error FLW 765 "Views: missing parasitics $spef."
+  }
   read_spef $spef
 } else {
   estimate_parasitics -placement
@@ -58,10 +92,10 @@ report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 
 # Write the timing view of this corner
-set lib_file $::env(LEVEL_DIR)/tcc_slice_$corner.lib
-write_timing_model -library_name tcc_slice_$corner -cell_name tcc_slice $lib_file
+set lib_file [file join $view_dir ${design}_$corner.lib]
+write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
 
-# Drop the clock tree arcs from a view of a slice without a tree. The model
+# Drop the clock tree arcs from a view of a level without a tree. The model
 # writer takes them from the untreed clock net (over 1 ns), and the top then
 # moves every output arc that much earlier, although the arcs already count
 # from the ideal edge.
@@ -94,7 +128,7 @@ utl::info FLW 762 "Views: wrote $lib_file"
 
 # Write the layout view once, with the slow corner
 if { $corner eq "slow" } {
-  set lef_file $::env(LEVEL_DIR)/tcc_slice.lef
+  set lef_file [file join $view_dir $design.lef]
   write_abstract_lef -bloat_occupied_layers $lef_file
   utl::info FLW 763 "Views: wrote $lef_file"
 }
