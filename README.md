@@ -134,7 +134,8 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
 - Own checks of `make signoff` on the sixth pass's final netlists: scan shift (the slice's 4
   chains alone, then the top's 24 with iso_en at both values), the four-state simulations, the SLVT share and the slice geometry pass;
   flat timing (`make flat-timing`) reads setup -77.4 ps at slow in func, slices_off and bist and
-  hold -17.5 ps at fast (-13.7 ps in shift), as signoff read; IR maps of the recorded run are in
+  hold -17.5 ps at fast (-13.7 ps in shift), as signoff read, and the same to the last figure on
+  the flow's own netlists and SPEF of both levels as on signoff's extraction; IR maps of the recorded run are in
   runs/tcc_top_ir_*.png. `make signoff` itself has not been run end to end: on this machine the
   slice and the top were built by its steps, the top on early slice views, and the runs started by
   hand.
@@ -143,8 +144,8 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   signoff's IR analysis is at 0.70 V, not the SS corner's 0.63 V; the slice's typical view is timed on
   placement parasitics, since the final stage writes SPEF for the slow and fast corners only; the
   global-route stage counts overflow from its congestion report, which read 2 where the router's
-  table gave 15 (and 2 against 4 in the sixth pass), so its check of the allowed overflow is weak; the flat timing script guesses the
-  names of signoff's parasitics files, is pessimistic in bist mode and repeats the RAM's 10 % derate;
+  table gave 15 (and 2 against 4 in the sixth pass), so its check of the allowed overflow is weak;
+  the flat timing script is pessimistic in bist mode and repeats the RAM's 10 % derate;
   the slice bench's admission model repeats the rule's constants; a BIST failure of a FIFO macro cannot
   be reached from the top bench; a second slice reset before the previous restart header has left the
   output skips windows (specified, not yet in the bench); the RAM and register file views are typical
