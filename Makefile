@@ -195,14 +195,18 @@ include flow/tcc_top/top.mk
 # Static IR of the placed slice
 include flow/tcc_slice/ir.mk
 
+# Hand-off views of both levels
+include flow/views.mk
+
 # ---------------------------------------------------------------------------
 # Sign-off of both levels, then the project's own checks
 #
-# `make signoff` builds every level from the committed files to GDS, runs the
-# whole of signoff on tcc_slice and then tcc_top with --record, then the own
-# checks below. Every step runs even when an earlier one fails, and the
-# target fails at the end if any did. The own checks name no prerequisites,
-# so that a missing final file makes them fail rather than start a rebuild.
+# `make signoff` builds every level from the committed files to GDS, writes
+# the hand-off views, runs the whole of signoff on tcc_slice and then tcc_top
+# with --record, then the own checks below. Every step runs even when an
+# earlier one fails, and the target fails at the end if any did. The own
+# checks name no prerequisites, so that a missing final file makes them fail
+# rather than start a rebuild.
 
 SIGNOFF_JOBS ?= $(NUM_CORES)
 PYTHON_EXE ?= python3
@@ -212,7 +216,7 @@ OWN_CHECKS := scan-shift xprop flat-timing vt-share slice-geometry ir-maps
 .PHONY: signoff signoff-build signoff-slice signoff-top $(OWN_CHECKS)
 signoff: signoff-build
 	@failed=""; \
-	for target in signoff-slice signoff-top $(OWN_CHECKS); do \
+	for target in views signoff-slice signoff-top $(OWN_CHECKS); do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \

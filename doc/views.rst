@@ -1,0 +1,72 @@
+Hand-off views
+==============
+
+Both levels are handed over as a set of views written from their final databases. ``make views``
+writes them into ``build/views/tcc_slice/`` and ``build/views/tcc_top/`` and then checks each set
+against its database. It builds nothing: when a level's final database, GDS, SPEF or flow settings
+are missing, it stops and names the file. ``make signoff`` runs it right after the build.
+
+Files
+-----
+
+Each folder holds the files below, where ``LEVEL`` is ``tcc_slice`` or ``tcc_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/views/LEVEL/``
+     - Contents
+   * - ``LEVEL.gds``
+     - Layout, the final stage's GDS. The top's contains the four slices' layouts.
+   * - ``LEVEL.lef``
+     - Abstract with the die outline, pins and obstructions.
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing models at SS, TT and FF.
+   * - ``LEVEL.v``
+     - Netlist without supply pins and without fill, tap and decap cells.
+   * - ``LEVEL.pg.v``
+     - Netlist with supply pins and every cell, for LVS.
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - Parasitics of the routed level.
+   * - ``LEVEL_MODE.sdc``
+     - Constraints of each mode: ``func``, ``shift`` and ``bist`` for the slice, and ``slices_off``
+       as well for the top.
+   * - ``LEVEL.upf``
+     - Power intent, a copy of ``upf/LEVEL.upf``.
+
+The folder also keeps ``logs/`` with one log a session and ``inputs.hash``, which makes the views
+follow a change of their inputs' content.
+
+How they are written
+--------------------
+
+The timing models and the LEF come from ``flow/common/abstract.tcl``, the same script that writes
+the slice's views for the top's flow (``make slice-views``). Each corner is written in an OpenROAD
+session of its own, because with several corners loaded the fast model takes the slow corner's
+clock-to-output. The flow constraints are read without port drivers, since the model writer would
+count the clock port's driver into every arc. The models carry no OCV derate, except that the
+macros with a typical view only keep the part of their 10 % that the reader's 5 % does not cover.
+The top's models read the slice's model of the same corner, so ``tcc_top`` is timed with
+``build/views/tcc_slice/`` and not with the views its flow started from.
+
+The kit has one set of extraction rules, so the three SPEF files hold the same extraction. The final
+stage writes it as ``final_slow.spef`` and ``final_fast.spef``, and ``final.spef`` is taken for TT.
+
+Each mode's SDC is the mode file in ``constraints/`` sourced on the final database at SS with
+propagated clocks and the extracted parasitics, as signoff reads it, and then written out by
+``write_sdc``. Port budgets therefore name the register nearest the mean clock arrival as their
+reference pin. Times are in ps and capacitances in fF. The reasons for each exception stay in the
+mode files. Note that in shift mode OpenSTA passes no clock edge through a clock gate whose test
+enable is held at 1 (the kit's view of the gate), so the mean there leaves out the registers behind
+the gates. The shift files' reference pins and the core reset's bound (1,860.7 ps on the sixth pass)
+therefore differ from the ones that signoff derives (1,880.1 ps).
+
+Checks
+------
+
+``scripts/check_views.tcl`` compares each folder with its database and fails the target on any miss.
+It checks that the LEF's outline equals the die and its pins equal the database's ports, that each
+Liberty file has every port as a pin (the model writer gives the supply pins as plain inputs), that
+every output's clock-to-output is shorter at FF than at TT and shorter at TT than at SS, that both
+netlists have the database's signal ports and the supply netlist adds exactly the supply ports, that
+the GDS, SPEF and UPF files equal their sources, and that every SDC names the design and a clock.

@@ -16,8 +16,9 @@ the same arrangement, except that since the fourth pass both macros of each FIFO
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and formats are in
 [doc/interface.rst](doc/interface.rst), the design review is in
-[doc/design_review.rst](doc/design_review.rst), and the guide for chip integration is
-[doc/integration.rst](doc/integration.rst).
+[doc/design_review.rst](doc/design_review.rst), the guide for chip integration is
+[doc/integration.rst](doc/integration.rst), and the hand-off views are listed in
+[doc/views.rst](doc/views.rst).
 
 ## Status
 
@@ -131,27 +132,31 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   placed database; a pass built on the final views (`make top-gds`) carries the final LEF.
 - Size: the top's own logic is 57,266 cells (buffers and ties aside; 63,114 synthesized), over the
   36,000 that `signoff`'s size check allows for the planned 24,000 (`tcc_top:size`).
-- Own checks of `make signoff` on the sixth pass's final netlists: scan shift (the slice's 4
-  chains alone, then the top's 24 with iso_en at both values), the four-state simulations, the SLVT share and the slice geometry pass;
-  flat timing (`make flat-timing`) reads setup -77.4 ps at slow in func, slices_off and bist and
-  hold -17.5 ps at fast (-13.7 ps in shift), as signoff read, and the same to the last figure on
-  the flow's own netlists and SPEF of both levels as on signoff's extraction; IR maps of the recorded run are in
-  runs/tcc_top_ir_*.png. `make signoff` itself has not been run end to end: on this machine the
-  slice and the top were built by its steps, the top on early slice views, and the runs started by
-  hand.
+- Own checks of `make signoff` on the sixth pass's final netlists: scan shift (the slice's 4 chains
+  alone, then the top's 24 with iso_en at both values), the four-state simulations, the SLVT share
+  and the slice geometry pass; flat timing (`make flat-timing`) reads setup -77.4 ps at slow in
+  func, slices_off and bist and hold -17.5 ps at fast (-13.7 ps in shift), as signoff read, and the
+  same to the last figure on the flow's own netlists and SPEF of both levels as on signoff's
+  extraction; IR maps of the recorded run are in runs/tcc_top_ir_*.png. `make views` on the sixth
+  pass's final databases wrote the hand-off views of both levels and passed every check of
+  doc/views.rst. `make signoff` itself has not been run end to end: on this machine the slice and
+  the top were built by its steps, the top on early slice views, and the runs started by hand.
 - Weaknesses found: the fast-corner Liberty files of the cells (a later release than the slow ones)
   have arcs that the slow ones lack (STA-1111 warnings); one set of RC rules serves both corners;
-  signoff's IR analysis is at 0.70 V, not the SS corner's 0.63 V; the slice's typical view is timed on
-  placement parasitics, since the final stage writes SPEF for the slow and fast corners only; the
-  global-route stage counts overflow from its congestion report, which read 2 where the router's
-  table gave 15 (and 2 against 4 in the sixth pass), so its check of the allowed overflow is weak;
-  the flat timing script is pessimistic in bist mode and repeats the RAM's 10 % derate;
-  the slice bench's admission model repeats the rule's constants; a BIST failure of a FIFO macro cannot
-  be reached from the top bench; a second slice reset before the previous restart header has left the
-  output skips windows (specified, not yet in the bench); the RAM and register file views are typical
-  only, so every figure through them is an estimate; the top's global route would pass up to 300 gcells
-  of overflow on to the detailed router; `repair_timing -max_iterations 400` after the top's tree did
-  not stop its rounds at 400 (they ended at 1,018).
+  signoff's IR analysis is at 0.70 V, not the SS corner's 0.63 V; the slice's typical view that the
+  sixth pass's signoff read was timed on placement parasitics (the view script now reads the final
+  extraction for it); the Liberty models give the supply pins as plain inputs, not as pg_pin; the
+  shift mode's written SDC takes its reference pins from OpenSTA's view of a clock gate with its
+  test enable held at 1, so they differ from signoff's; the global-route stage counts overflow from
+  its congestion report, which read 2 where the router's table gave 15 (and 2 against 4 in the sixth
+  pass), so its check of the allowed overflow is weak; the flat timing script is pessimistic in bist
+  mode and repeats the RAM's 10 % derate; the slice bench's admission model repeats the rule's
+  constants; a BIST failure of a FIFO macro cannot be reached from the top bench; a second slice
+  reset before the previous restart header has left the output skips windows (specified, not yet in
+  the bench); the RAM and register file views are typical only, so every figure through them is an
+  estimate; the top's global route would pass up to 300 gcells of overflow on to the detailed
+  router; `repair_timing -max_iterations 400` after the top's tree did not stop its rounds at 400
+  (they ended at 1,018).
 
 ## Using the repository
 
@@ -174,7 +179,8 @@ levels, and ends with a line of passed and failed steps.
 | `make top-place` | the top through placement in `build/tcc_top/` |
 | `make top-ir` | static IR of the top's floorplan grid |
 | `make top-gds` | the top from its clock tree to GDS, with the slices' GDS merged |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on `tcc_slice` then `tcc_top`, then the own checks: scan shift, four-state simulations, flat timing, SLVT share, slice geometry, IR maps |
+| `make views` | the hand-off views of both levels in `build/views/`, each checked against its final database ([doc/views.rst](doc/views.rst)) |
+| `make signoff` | both levels from a clean checkout to GDS, the hand-off views, `signoff run --record` on `tcc_slice` then `tcc_top`, then the own checks: scan shift, four-state simulations, flat timing, SLVT share, slice geometry, IR maps |
 | `python3 -m unittest discover -s model` | the reference model's tests |
 | `python3 model/tcc_model.py bounds` | the throughput bounds |
 
@@ -190,5 +196,5 @@ levels, and ends with a line of passed and failed steps.
 | `constraints/` | SDC by level and mode |
 | `flow/`, `upf/` | synthesis, scan, floorplan, grid and placement scripts, and the power intent |
 | `signoff/` | signoff configurations, the locked limits and the pending list |
-| `doc/` | specification, interface, design review and integration guide |
+| `doc/` | specification, interface, design review, integration guide and hand-off views |
 | `runs/` | run table, run records and layout pictures |
