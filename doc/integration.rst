@@ -497,9 +497,10 @@ simulation of the final netlists of both levels (``tcc_top_signoff_6``, 22 of 22
 Views
 -----
 
-``make views`` writes the hand-off views of each level into ``$(BUILD_DIR)/views/tcc_top/`` and
-``$(BUILD_DIR)/views/tcc_slice/``. You need the ``tcc_top`` set. The slice set serves the top's
-flow and analysis.
+``make views`` writes the hand-off views of each level from its final database into
+``build/views/tcc_top/`` and ``build/views/tcc_slice/``, and checks them against that database.
+You need the ``tcc_top`` set. The slice set serves the top's flow and analysis. Every file is listed
+in ``doc/views.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +516,7 @@ flow and analysis.
      - Abstract of the level for placement and routing
    * - Liberty
      - slow, typical, fast
-     - Timing model of the level
+     - Timing model of the level, each corner written in a session of its own
    * - Verilog netlist
      -
      - With supply pins, and without them
@@ -524,16 +525,17 @@ flow and analysis.
      - Parasitics of the final database
    * - SDC
      - ``func``, ``slices_off``, ``shift``, ``bist``
-     - The constraints of ``constraints/`` for each mode (the slice has no ``slices_off``)
+     - Each mode's file of ``constraints/`` as read on the final database (the slice has no
+       ``slices_off``)
    * - UPF
      -
      - ``upf/tcc_top.upf`` and ``upf/tcc_slice.upf``
 
 The corners are those of the ASAP7 platform in OpenROAD-flow-scripts (its ``config.mk``). Slow is SS
 at 0.63 V and 100 C, typical TT at 0.70 V and 0 C, fast FF at 0.77 V and 25 C. The kit has one set
-of RC rules, so the slow and fast SPEF carry the same parasitics (``flow/common/final.tcl``). The
-SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. Where your tools lack that file,
-set the port delays on the clock with the latencies of the Clocks and resets section.
+of RC rules, so the three SPEF files carry the same parasitics (``flow/common/final.tcl``). The SDC
+files are written by ``write_sdc`` after the mode files have been read at SS with propagated clocks,
+so each port delay names its reference pin and needs no helper script.
 
 Results
 -------
@@ -615,8 +617,8 @@ The Liberty views of the counter RAMs (``fakeram_256x64``) and of the FIFO regis
 derate instead of slow and fast data, and their power is the 1.8 mW and 1.2 mW a macro
 counted in the limits files, so each slack, power and IR figure through them is an estimate. The
 counter RAMs have no layout in the GDS. Signoff's IR analysis runs at 0.70 V, not at the SS corner's
-0.63 V. The slice's typical view is timed on placement parasitics, because the final stage extracts
-SPEF for the slow and fast corners only (README, Closed and open).
+0.63 V. The slice's typical view that the sixth pass's signoff read was timed on placement
+parasitics, and views written since read the final extraction for it (README, Closed and open).
 
 Each open item stands in ``signoff/pending`` with its figure.
 
