@@ -607,13 +607,12 @@ Test
 
 Scan is inserted by the project's own scripts: the flow swaps every flop for its scan twin (SDFH,
 which has only QN, so the chains invert) and stitches the chains by location after global placement.
-Each slice has four chains with its own pins, and the top has eight, seven on ``core_clk`` and one on
-``reg_clk``. Each slice chain runs from its own bit of the top's ``scan_in`` through the slice and its
-clamp to the same bit of ``scan_out``, so the top's pins carry 24 chains. In the final netlists the
-slice's chains hold 1,032 or 1,033 flops, the top's ``core_clk`` chains 2,210 or 2,211 and its
-``reg_clk`` chain 62, so one load of the top takes 2,211 shift cycles. No chain mixes clocks or crosses the power boundary, and reset synchronizers are left out
-of scan. The clamps stay open while ``test_mode`` is 1, so the slices' chains shift whatever
-``iso_en`` holds.
+Each slice has four chains with its own pins, and the top has eight, seven on ``core_clk`` and one
+on ``reg_clk``. Each slice chain runs from its own bit of the top's ``scan_in`` through the slice
+and its clamp to the same bit of ``scan_out``, so the top's pins carry 24 chains (their lengths are
+in ``doc/integration.rst``). No chain mixes clocks or crosses the power boundary, and reset
+synchronizers are left out of scan. The clamps stay open while ``test_mode`` is 1, so the slices'
+chains shift whatever ``iso_en`` holds.
 
 .. list-table::
    :header-rows: 1
