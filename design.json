@@ -57,7 +57,7 @@
     "files": [
       "tb/models/fakeram_256x64.v",
       "tb/models/ICGx1_ASAP7_75t_R.v",
-      "views/fakeregfile_64x64.v",
+      "tb/models/fakeregfile_64x64.v",
       "tb/tcc_bench_pkg.sv",
       "tb/tcc_reg_host.sv",
       "tb/tcc_top_tb.sv"

@@ -90,11 +90,6 @@ reason = "no register implements these write-data bits, which the interface defi
 
 # Coverage
 [[coverage.exclude]]
-module = "tcc_record_fifo"
-text = ["end else if (bist_check && (read_data != expected)) begin"]
-reason = "only a faulty FIFO macro returns data other than the background the memory test wrote, and no input can make the macro fail"
-
-[[coverage.exclude]]
 module = "tcc_slice_bist"
 text = ["end else if (check && mismatch) begin"]
 reason = "only a faulty counter RAM returns data other than the background the memory test wrote, and no input can make the macro fail"

@@ -15,6 +15,13 @@ package tcc_bench_pkg;
 
   typedef logic [31:0] net_counters_t;
 
+  // Stuck cell in the bench's register file model, off while fault_fifo is negative
+  int fault_fifo = -1;
+  bit fault_high = 1'b0;
+  int fault_address = 0;
+  int fault_bit = 0;
+  bit fault_value = 1'b0;
+
   // Pseudo-random numbers
   // The bench keeps its own generator so that a run repeats exactly whatever seed the simulator uses.
   int unsigned random_state = 32'h2545_f491;

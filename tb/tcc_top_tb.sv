@@ -706,6 +706,24 @@ module tcc_top_tb;
       fail($sformatf("ERROR.bist_refused is %0d after a start, expected %0d", error[0], expect_refused));
   endtask
 
+  // Stuck cell in one macro of a record FIFO, in the bench's model of the register file
+  function automatic void set_fifo_fault(input int fifo, input bit high, input int address, input int bit_index,
+                                         input bit value);
+    tcc_bench_pkg::fault_fifo = fifo;
+    tcc_bench_pkg::fault_high = high;
+    tcc_bench_pkg::fault_address = address;
+    tcc_bench_pkg::fault_bit = bit_index;
+    tcc_bench_pkg::fault_value = value;
+    if (high)
+      note($sformatf("FIFO %0d high macro: word %0d bit %0d stuck at %0d", fifo, address, bit_index, value));
+    else
+      note($sformatf("FIFO %0d low macro: word %0d bit %0d stuck at %0d", fifo, address, bit_index, value));
+  endfunction
+
+  function automatic void clear_fifo_fault();
+    tcc_bench_pkg::fault_fifo = -1;
+  endfunction
+
   task automatic bist_wait(output logic [31:0] status);
     int reads;
     int start;
@@ -1284,6 +1302,21 @@ module tcc_top_tb;
     if (status[15:0] != 16'h0006)
       fail($sformatf("BIST_STATUS with every slice clamped reads %08h", status));
 
+    // A stuck cell fails its own FIFO and nothing else, and the next clean test passes again
+    note("memory test with a stuck cell in FIFO 2, every slice clamped");
+    set_fifo_fault(2, 1'b0, 41, 37, 1'b1);
+    bist_start(1'b0);
+    bist_wait(status);
+    clear_fifo_fault();
+    if (status[31:0] != 32'h00004002)
+      fail($sformatf("BIST_STATUS after a test of FIFO 2 with a stuck cell reads %08h, expected 00004002", status));
+    reg_expect(A_ERROR, 32'h0, 32'hFFFFFFFF, "ERROR after a failed memory test");
+    reg_expect(A_STATUS, 32'h1, 32'h5, "STATUS after a failed memory test");
+    bist_start(1'b0);
+    bist_wait(status);
+    if (status[31:0] != 32'h00000006)
+      fail($sformatf("BIST_STATUS of a clean test after a failed one reads %08h", status));
+
     // A start in traffic is refused
     set_profile_all(P_MIXED);
     power_up();
@@ -1323,6 +1356,16 @@ module tcc_top_tb;
     bist_wait(status);
     if (status[15:0] != 16'h0056)
       fail($sformatf("BIST_STATUS with slices 1 and 3 clamped reads %08h", status));
+
+    // A FIFO is tested whether or not its slice is, and its fault fails no slice
+    note("memory test with a stuck cell in FIFO 1, whose slice is clamped");
+    set_fifo_fault(1, 1'b1, 6, 60, 1'b0);
+    bist_start(1'b0);
+    bist_wait(status);
+    clear_fifo_fault();
+    if (status[31:0] != 32'h00002052)
+      fail($sformatf("BIST_STATUS after a test with a stuck cell in FIFO 1 reads %08h, expected 00002052", status));
+
     reg_write(A_POWER, 32'h0);
     reg_write(A_CONTROL, 32'h1);
     wait_beat(src_window + 1, 100, 6000);
