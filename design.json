@@ -75,6 +75,7 @@
       "+test=zero_windows",
       "+test=heavy_slice +seed=2",
       "+test=resets +seed=5",
+      "+test=reset_again +seed=6",
       "+test=power +seed=7",
       "+test=registers",
       "+test=bist"

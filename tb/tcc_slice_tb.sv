@@ -1267,6 +1267,7 @@ module tcc_slice_tb;
   endtask
 
   task automatic run_reset();
+    int words_before;
     drain_percent = 100;
 
     // Mid-window, with transfers offered through the reset
@@ -1304,6 +1305,20 @@ module tcc_slice_tb;
     reset_slice(4, 1'b1, 1'b0);
     send_window(make_clustered_window(reference_window(), 16.0), 5);
     send_window(make_clustered_window(reference_window(), 16.0), 2);
+    finish_stream();
+
+    // Again before the restart word of the last reset is out, one cycle later each time, so that
+    // the next reset meets that word in every stage and then just after it is presented
+    reset_slice(2, 1'b0, 1'b0);
+    for (int delay = 0; delay <= 8; delay++) begin
+      words_before = words;
+      send_window(make_incompressible_window(reference_window()), 5);
+      wait_nets(5);
+      wait_cycles(delay);
+      reset_slice(1 + delay % 3, 1'b1, 1'b0);
+      $display("progress: reset %0d cycles after the first transfer, %0d words presented before it", delay, words - words_before);
+    end
+    send_window(make_clustered_window(reference_window(), 16.0), 5);
     finish_stream();
 
     // A whole memory test after the one cut short

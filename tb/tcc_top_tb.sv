@@ -21,7 +21,7 @@ module tcc_top_tb;
   localparam logic [31:0] POWER_RESET = 32'h00000F0F;
 
   typedef enum int {P_ZERO, P_INCOMP, P_EXACT16, P_HEAVY, P_CLUSTER, P_LIGHT, P_MIXED, P_SPARSE} profile_t;
-  typedef enum int {R_HIGH, R_LOW, R_RANDOM, R_TOGGLE} ready_mode_t;
+  typedef enum int {R_HIGH, R_LOW, R_RANDOM, R_TOGGLE, R_HOLD_RESTART} ready_mode_t;
 
   typedef struct packed {
     logic [31:0] window;
@@ -29,6 +29,7 @@ module tcc_top_tb;
     logic        zero_ref;
     logic        clean;
     logic        lossy;
+    logic        skipped;
     logic        started;
   } expect_t;
 
@@ -164,6 +165,12 @@ module tcc_top_tb;
   bit pend_clean [SLICES];
   bit resetting [SLICES];
 
+  // Slice reset again before its previous restart header has left the output
+  bit restart_hold [SLICES];
+  bit hold_release [SLICES];
+  int held_window [SLICES];
+  int hold_slice = 0;
+
   // Decoder
   record_parser parser [SLICES];
   bit check_clean [SLICES];
@@ -269,6 +276,9 @@ module tcc_top_tb;
         entry.window = window;
         if (resetting[s]) begin
           entry.lossy = 1'b1;
+        end else if (restart_hold[s]) begin
+          entry.lossy = 1'b1;
+          entry.skipped = 1'b1;
         end else begin
           entry.restart = pend_restart[s];
           entry.zero_ref = pend_zero[s];
@@ -333,15 +343,23 @@ module tcc_top_tb;
   // Match a restart header with the event that caused it
   function automatic void restart_expected(input int s, input logic [15:0] window, input bit zero_ref);
     expect_t front;
+    int skipped;
+    skipped = 0;
     while (exp_q[s].size() > 0 && exp_q[s][0].window[15:0] != window) begin
       if (!exp_q[s][0].lossy)
         fail($sformatf("slice %0d restarts at window %0d, but window %0d was not finished",
                        s, window, exp_q[s][0].window));
+      skipped += exp_q[s][0].skipped;
       void'(exp_q[s].pop_front());
     end
+    if (skipped != 0)
+      note($sformatf("slice %0d restarts at window %0d after %0d skipped windows", s, window, skipped));
     if (exp_q[s].size() == 0)
       fail($sformatf("slice %0d restarts at window %0d, which was never sent", s, window));
     front = exp_q[s][0];
+    if (front.skipped)
+      fail($sformatf("slice %0d restarts at window %0d, which started before the restart header of window %0d left the output",
+                     s, window, held_window[s]));
     if (!front.restart)
       fail($sformatf("slice %0d restarts at window %0d without a flush, reset or memory test", s, window));
     if (front.zero_ref != zero_ref)
@@ -354,6 +372,10 @@ module tcc_top_tb;
   function automatic void take_header(input int s, input logic [127:0] header);
     if (header_zero_ref(header) && !header_restart(header))
       fail($sformatf("slice %0d header has zero_ref without restart", s));
+    if (header_restart(header) && restart_hold[s] && header_window(header) == (held_window[s] & 16'hFFFF)) begin
+      hold_release[s] = 1'b1;
+      note($sformatf("restart header of slice %0d window %0d leaves the output", s, held_window[s]));
+    end
     if (header_restart(header))
       restart_expected(s, 16'(header_window(header)), header_zero_ref(header));
     parser[s].push_header(header, s, -1);
@@ -398,8 +420,19 @@ module tcc_top_tb;
       pend_zero[s] = 1'b1;
       pend_clean[s] = 1'b0;
       resetting[s] = 1'b0;
+      restart_hold[s] = 1'b0;
+      hold_release[s] = 1'b0;
       gen_zero[s] = 1'b1;
     end
+  endfunction
+
+  // Output beat with a restart header of slice s
+  function automatic bit restart_header_out(input int s);
+    for (int slot = 0; slot < 2; slot++)
+      if (pk_keep[slot] && pk_header[slot] && int'(pk_slice[2 * slot +: 2]) == s
+          && header_restart(pk_data[128 * slot +: 128]))
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // Check that every window sent has been decoded
@@ -477,6 +510,14 @@ module tcc_top_tb;
       R_HIGH: ready_next = 1'b1;
       R_LOW: ready_next = 1'b0;
       R_RANDOM: ready_next = random_percent(ready_pct);
+      R_HOLD_RESTART: begin
+        ready_next = 1'b1;
+        if (pk_valid === 1'b1 && core_rst_n && restart_header_out(hold_slice)) begin
+          ready_next = 1'b0;
+          ready_mode = R_LOW;
+          note($sformatf("restart header of slice %0d held at the output", hold_slice));
+        end
+      end
       default: ready_next = !pk_ready;
     endcase
     if (pk_valid === 1'b1 && ready_next && core_rst_n) begin
@@ -513,6 +554,14 @@ module tcc_top_tb;
       cnt_data = junk_data();
     if (take)
       accept_beat();
+
+    // Windows that start at the edge at which the held header leaves are still skipped
+    for (int s = 0; s < SLICES; s++) begin
+      if (hold_release[s]) begin
+        restart_hold[s] = 1'b0;
+        hold_release[s] = 1'b0;
+      end
+    end
 
     // Note a stop at the window boundary, which flushes every slice
     if (src_beat == 0 && !enable_model && !enable_pending && windows_since_stop > 0) begin
@@ -1013,6 +1062,79 @@ module tcc_top_tb;
     stop_and_drain("heavy_slice");
   endtask
 
+  // Reset slice s again while the restart header of its previous reset has not left the output
+  task automatic reset_slice_again(input int s);
+    bit found;
+    found = 1'b0;
+    foreach (exp_q[s][i]) begin
+      if (!found && exp_q[s][i].restart && !exp_q[s][i].started) begin
+        held_window[s] = exp_q[s][i].window;
+        found = 1'b1;
+      end
+    end
+    if (!found)
+      fail($sformatf("slice %0d has no restart header left to send", s));
+    note($sformatf("slice %0d reset again before its restart header of window %0d has left", s, held_window[s]));
+    restart_hold[s] = 1'b1;
+    reg_write(A_POWER, 32'h1 << (8 + s));
+    reg_write(A_POWER, 32'h0);
+    host.write(A_ERROR, 32'h2);
+  endtask
+
+  task automatic test_reset_again();
+    int victim;
+    int start;
+    cycle_limit = 40000;
+    victim = seed % SLICES;
+    sparse_nets = 8;
+    set_profile_all(P_SPARSE);
+    power_up();
+    ready_mode = R_HIGH;
+    start_stream();
+    wait_beat(1, 10, 4000);
+
+    // Stall the output so that the restart word waits in the FIFO behind other words
+    note($sformatf("output stalled, slice %0d reset in mid-window", victim));
+    ready_mode = R_LOW;
+    wait_cycles(600);
+    reg_write(A_POWER, 32'h1 << (8 + victim));
+    reg_write(A_POWER, 32'h0);
+    host.write(A_ERROR, 32'h2);
+    wait_beat(src_window + 1, 300, 4000);
+    reset_slice_again(victim);
+
+    // Let a whole window start before the header can leave, then release the output
+    wait_beat(src_window + 2, 10, 4000);
+    note("output released");
+    ready_mode = R_HIGH;
+    wait_beat(src_window + 2, 10, 4000);
+    if (restart_hold[victim])
+      fail($sformatf("restart header of slice %0d window %0d never left the output", victim, held_window[victim]));
+
+    // Hold the restart header itself at the output
+    note($sformatf("slice %0d reset, its restart header to be held at the output", victim));
+    hold_slice = victim;
+    ready_mode = R_HOLD_RESTART;
+    reg_write(A_POWER, 32'h1 << (8 + victim));
+    reg_write(A_POWER, 32'h0);
+    host.write(A_ERROR, 32'h2);
+    start = cycle;
+    while (ready_mode == R_HOLD_RESTART) begin
+      wait_cycles(1);
+      if (cycle - start > 4000)
+        fail($sformatf("no restart header of slice %0d reached the output", victim));
+    end
+    reset_slice_again(victim);
+    wait_beat(src_window + 2, 10, 4000);
+    note("output released");
+    ready_mode = R_HIGH;
+    wait_beat(src_window + 2, 10, 4000);
+    if (restart_hold[victim])
+      fail($sformatf("restart header of slice %0d window %0d never left the output", victim, held_window[victim]));
+    reg_expect(A_ERROR, 32'h0, 32'hFFFFFFFF, "ERROR after the resets");
+    stop_and_drain("reset_again");
+  endtask
+
   // Core reset with an access pending across it
   task automatic reset_core_in_traffic();
     logic [31:0] data;
@@ -1117,6 +1239,7 @@ module tcc_top_tb;
     next_profile[victim] = victim == 1 ? P_CLUSTER : P_MIXED;
     host.write(A_ERROR, 32'h2);
     wait_beat(src_window + 2, 1, 8000);
+
     stop_and_drain("slice reset");
 
     // Core reset while idle, then an access in its first cycle
@@ -1427,6 +1550,7 @@ module tcc_top_tb;
       "zero_windows": test_zero_windows();
       "heavy_slice": test_heavy_slice();
       "resets": test_resets();
+      "reset_again": test_reset_again();
       "power": test_power();
       "registers": test_registers();
       "bist": test_bist();
