@@ -1240,6 +1240,19 @@ module tcc_top_tb;
     host.write(A_ERROR, 32'h2);
     wait_beat(src_window + 2, 1, 8000);
 
+    // Reset each slice twice while its packer holds several words of incompressible records,
+    // so that no bit of the old stream may reach the restarted one
+    for (int i = 0; i < 2 * SLICES; i++) begin
+      set_profile_all(P_ZERO);
+      next_profile[i % SLICES] = P_INCOMP;
+      wait_beat(src_window + 1, random_between(100, 400), 8000);
+      note($sformatf("slice %0d reset in a window of incompressible counters", i % SLICES));
+      reg_write(A_POWER, 32'h1 << (8 + i % SLICES));
+      reg_write(A_POWER, 32'h0);
+      host.write(A_ERROR, 32'h2);
+    end
+    set_profile_all(P_MIXED);
+    wait_beat(src_window + 2, 1, 8000);
     stop_and_drain("slice reset");
 
     // Core reset while idle, then an access in its first cycle
