@@ -20,7 +20,7 @@ module tcc_top_tb;
   localparam logic [31:0] ID_VALUE = 32'h54434301;
   localparam logic [31:0] POWER_RESET = 32'h00000F0F;
 
-  typedef enum int {P_ZERO, P_INCOMP, P_EXACT16, P_HEAVY, P_CLUSTER, P_LIGHT, P_MIXED, P_SPARSE} profile_t;
+  typedef enum int {P_ZERO, P_INCOMP, P_EXACT16, P_HEAVY, P_CLUSTER, P_LIGHT, P_MIXED, P_SPARSE, P_TAIL} profile_t;
   typedef enum int {R_HIGH, R_LOW, R_RANDOM, R_TOGGLE, R_HOLD_RESTART} ready_mode_t;
 
   typedef struct packed {
@@ -146,6 +146,7 @@ module tcc_top_tb;
   int hot_pct [SLICES];
   int warm_pct [SLICES];
   int sparse_nets = 2;
+  int tail_beats = 48;
   int heavy_bits = 40;
   int backlog [SLICES];
 
@@ -197,6 +198,7 @@ module tcc_top_tb;
       P_EXACT16: return 16;
       P_HEAVY: return heavy_bits;
       P_SPARSE: return n % (NETS / sparse_nets) == NETS / sparse_nets / 2 ? 44 : 0;
+      P_TAIL: return n >= NETS - 4 * tail_beats ? 44 : 0;
       default: begin
         // Segments of 16 nets (8 for the mixed profile) share one kind of activity
         if (n % (profile == P_MIXED ? 8 : 16) == 0) begin
@@ -952,7 +954,7 @@ module tcc_top_tb;
 
   task automatic test_long_stall();
     int stall_start;
-    cycle_limit = 30000;
+    cycle_limit = 40000;
     set_profile_all(P_INCOMP);
     power_up();
     ready_mode = R_HIGH;
@@ -974,6 +976,16 @@ module tcc_top_tb;
     ready_mode = R_RANDOM;
     ready_pct = 60;
     wait_beat(3, 1, 12000);
+
+    // End every window with a burst of 32 to 64 incompressible beats, so that windows end while
+    // the slices lag and their queues are close to full
+    set_profile_all(P_TAIL);
+    ready_mode = R_HIGH;
+    for (int beats = 32; beats <= 64; beats += 16) begin
+      tail_beats = beats;
+      note($sformatf("incompressible bursts of %0d beats at the window end", tail_beats));
+      wait_beat(src_window + 2, 1, 20000);
+    end
     stop_and_drain("long_stall");
   endtask
 
