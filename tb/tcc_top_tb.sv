@@ -1439,7 +1439,8 @@ module tcc_top_tb;
   task automatic test_bist();
     logic [31:0] status;
     logic [31:0] data;
-    cycle_limit = 60000;
+    int window;
+    cycle_limit = 120000;
 
     // A test right after core reset skips the clamped slices
     note("memory test with every slice clamped");
@@ -1538,6 +1539,26 @@ module tcc_top_tb;
     stream_idle = 1'b0;
     wait_beat(src_window + 1, 100, 6000);
     stop_and_drain("bist");
+
+    // Start the stream again after a memory test in every word of the slices' accumulators. An
+    // all-zero window that ends in a flush is one word, so each round moves the restart on by one.
+    note("eight memory tests, each after a window of one word");
+    set_profile_all(P_ZERO);
+    for (int i = 0; i < 8; i++) begin
+      window = src_window;
+      reg_write(A_CONTROL, 32'h1);
+      wait_beat(window, 1, 4000);
+      reg_write(A_CONTROL, 32'h0);
+      wait_beat(window + 1, 0, 4000);
+      wait_idle("memory test sweep");
+      bist_start(1'b0);
+      bist_wait(status);
+      if (status[15:0] != 16'h00F6)
+        fail($sformatf("BIST_STATUS in the memory test sweep reads %08h", status));
+    end
+    reg_write(A_CONTROL, 32'h1);
+    wait_beat(src_window, 1, 4000);
+    stop_and_drain("memory test sweep");
   endtask
 
   // Main sequence
