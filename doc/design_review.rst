@@ -42,7 +42,7 @@ names them (``slice:`` for ``tcc_slice_tb``, ``top:`` for ``tcc_top_tb``).
        leaves a slice behind for good and the block runs at 15.88 nets a cycle.
      - high
      - Five lanes taking up to five nets a cycle from a queue of about twelve beats.
-     - ``top:test=workload``
+     - ``top:test=workload``, ``top:test=long_stall`` (bursts at window ends), ``slice:test=burst``
    * - DR-5
      - One slice at 40 bits a net with the others at 6 bits: its FIFO takes one word a cycle, so
        the stream runs at 12.8 nets a cycle.
@@ -121,7 +121,8 @@ names them (``slice:`` for ``tcc_slice_tb``, ``top:`` for ``tcc_top_tb``).
      - high
      - The top discards the slice's queued beats and sends it nothing until the next window starts,
        and the restart header carries that window's number.
-     - ``top:test=resets``
+     - ``top:test=resets``, ``top:test=reset_again`` (a second reset before the restart header
+       has left, which fails, see signoff/pending)
    * - SR-5
      - A record word can hold the header marker, so a receiver cannot tell headers from records.
      - high

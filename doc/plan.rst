@@ -653,7 +653,11 @@ authors, and decode every word back to counters with their own parser (``tb/tcc_
    * - ``tb/tcc_top_tb.sv``
      - ``workload`` (64 measured windows of clustered activity, ``nets_per_cycle``, then the peak
        phase for power), ``exact16``, ``backpressure``, ``long_stall``, ``zero_windows``,
-       ``heavy_slice``, ``resets``, ``power``, ``registers``, ``bist``
+       ``heavy_slice``, ``resets``, ``reset_again``, ``power``, ``registers``, ``bist``
+
+The top bench's own model of the register file (``tb/models/fakeregfile_64x64.v``) can hold a
+stuck cell in one macro, which the ``bist`` run sets to check that the FIFO's failure is reported in
+``BIST_STATUS``. The macro view in ``views/`` stays fault-free.
 
 ``signoff`` runs both benches on the RTL and on the netlists, with coverage and mutants. The units
 also have short benches of their own under ``tests/units/``.

@@ -88,7 +88,8 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 ## Closed and open
 
 Closed: the specification and interface, the reference model, the RTL of both levels (frozen at
-433fec6), the self-checking benches (passing at both levels, with mutants and coverage in CI),
+433fec6), the self-checking benches (passing at both levels except the top's `reset_again` run, a
+listed miss; mutants and coverage in CI),
 constraints for every mode, the signoff configurations, both levels placed on designed floorplans with
 their power grids, the slice's clock tree, routing, ECO and GDS with four whole `signoff` runs (the
 last on a machine with an empty build folder, equal to the third), the top's scan chains by clock
@@ -130,6 +131,15 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   edge) has not been read.
 - Slice LEF at the top (`tcc_top:macros`): the sixth pass was placed on the slice's LEF from its
   placed database; a pass built on the final views (`make top-gds`) carries the final LEF.
+- Second slice reset (`tcc_top:bench`, and with it `tcc_top:coverage`, `tcc_top:mutants` and the
+  run's `tcc_top:gatesim` items): the top bench's `reset_again` run resets a slice again while the
+  restart header of its first reset is held at the output by `pk_ready`, and the slice restarts at a
+  window that started before that header left. The interface resumes delivery with the first window
+  that starts after the header has left the output, while the distributor resynchronizes once the
+  merge has taken the restart word (the plan's wording), which can happen while the header still
+  waits in the output and skid registers. The first half of the run, with the header still in the
+  FIFO, passes. Signoff judges no coverage or mutants while a run fails, so their figures in the
+  table come from a run without `reset_again`.
 - Size: the top's own logic is 57,266 cells (buffers and ties aside; 63,114 synthesized), over the
   36,000 that `signoff`'s size check allows for the planned 24,000 (`tcc_top:size`).
 - Own checks of `make signoff` on the sixth pass's final netlists: scan shift (the slice's 4 chains
@@ -151,9 +161,9 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   its congestion report, which read 2 where the router's table gave 15 (and 2 against 4 in the sixth
   pass), so its check of the allowed overflow is weak; the flat timing script is pessimistic in bist
   mode and repeats the RAM's 10 % derate; the slice bench's admission model repeats the rule's
-  constants; a BIST failure of a FIFO macro cannot be reached from the top bench; a second slice
-  reset before the previous restart header has left the output skips windows (specified, not yet in
-  the bench); the RAM and register file views are typical only, so every figure through them is an
+  constants; the top bench cannot see a slice's port timing, so a mutant of the slice's admission
+  rule that only moves `cin_ready` by a cycle can survive at the top, where only the slice bench
+  checks `cin_ready` against the rule; the RAM and register file views are typical only, so every figure through them is an
   estimate; the top's global route would pass up to 300 gcells of overflow on to the detailed
   router; `repair_timing -max_iterations 400` after the top's tree did not stop its rounds at 400
   (they ended at 1,018).
