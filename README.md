@@ -81,7 +81,7 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Cells, slice | 25,000 planned (limit file 50,000) | 37,902 synthesized, 43,978 routed | `make slice-synth`, `tcc_slice_final_2` |
 | Cells, top's own logic | 12,000 planned (limit file 24,000) | 63,114 synthesized (RTL of 433fec6), over the 36,000 that the size check allows (open) | `make top-synth` |
 | SLVT share | 32 % of cells at most | slice 25.23 %, top 18.71 % (final netlists of the sixth pass, `scripts/vt_share.py`) | runs/tcc_top_pass_6.rst |
-| Mutants, coverage | 26 of 30, 14 of 20, 90 % | slice 30 of 30, 18 of 20, 99.6 % of lines; top 28 of 30, 16 of 20, 99.7 % of lines | CI `function_slice`, `function_top` |
+| Mutants, coverage | 26 of 30, 14 of 20, 90 % | slice 30 of 30, 18 of 20, 99.6 % of lines; top 28 of 30, 17 of 20, 99.7 % of lines, measured without the failing `reset_again` run (with it signoff judges neither, see Closed and open) | CI `function_slice`, `function_top` |
 
 ![tcc_slice after detailed routing, M1 to M6](runs/tcc_slice_final.png)
 
