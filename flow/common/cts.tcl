@@ -584,7 +584,62 @@ if { [info exists ::env(CTS_HOLD_PLATFORM_CLOCK_RC)] && $::env(CTS_HOLD_PLATFORM
   estimate_parasitics -placement
   reports::stage cts_platform_rc
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+# Give each listed input port a buffer of its own, so that hold repair can
+# delay the port's wire; on the port's own net hold repair left the scan
+# inputs' first flops 145 ps short at the top
+if { [info exists ::env(HOLD_INPUT_PORTS)] } {
+  set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { ![string match $::env(HOLD_INPUT_PORTS) [$bterm getName]] || $net eq "NULL" } {
+      continue
+    }
+    set loads [$net getITerms]
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    set box [$bterm getBBox]
+    set buffer [odb::dbInst_create $block $buffer_master hold_port_buffer_$port_buffers]
+    $buffer setLocation [expr { max([$box xMin], [[$block getCoreArea] xMin]) }] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set buffered [odb::dbNet_create $block hold_port_net_$port_buffers]
+    [$buffer findITerm Y] connect $buffered
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    incr port_buffers
+  }
+  global_connect
+  estimate_parasitics -placement
+  utl::info FLW 897 "Hold: $port_buffers input ports buffered ahead of repair."
+}
+
+# Repair hold with the port buffers free
+# The output ports' buffers are kept from every repair, and hold repair
+# stopped on a scan chain's last flop whose only load was such a buffer
+# (RSZ-3009, no loads to buffer). They are freed for hold repair alone.
+set kept_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getInst] isDoNotTouch] } {
+      lappend kept_buffers [$iterm getInst]
+      [$iterm getInst] setDoNotTouch 0
+    }
+  }
+}
+if { [catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose } message] } {
+  utl::warn FLW 898 "Hold repair stopped early: $message"
+}
+foreach inst $kept_buffers {
+  $inst setDoNotTouch 1
+}
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -verbose
 detailed_placement
 optimize_mirroring

@@ -186,6 +186,7 @@ set ::env(CTS_SETUP_MAX_ITERATIONS) 400
 # +10.0 ps on the platform's clock estimate and read -20.1 ps at global
 # route and -17.9 ps at signoff, on 135 scan-shift endpoints.
 set ::env(HOLD_MARGIN_PS) 25
+set ::env(HOLD_INPUT_PORTS) {scan_in*}
 
 # Repair margins
 # Setup read 13 to 17 ps worse on extracted parasitics than at global route,
