@@ -24,3 +24,9 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 # Nets of up to 104 loads met the limit in that slice, and a bound of 40 split 259 nets and
 # cost 96 ps of setup on the routed database.
 set_max_fanout 96 [current_design]
+
+# The fanout bound alone left the slice reset's last buffer driving 91 loads over a long wire, with
+# 197 ps of slew at its far end, and the reset's path to a slot's clock gate missed setup by 72.5
+# ps on the routed slice. A slew bound well under the 320 ps limit makes the same repairs buffer
+# such wires.
+set_max_transition 150 [current_design]
