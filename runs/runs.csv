@@ -58,3 +58,10 @@ tcc_top_cts_7,tcc_top,cts,1f11350,-56.8,-6059.1,-72.2,,,12211.3,nine macro clock
 tcc_top_grt_7,tcc_top,global_route,1f11350,-104.5,-18398.4,-30.5,0,,12215.5,no overflow; -103.8 ps before repair
 tcc_top_route_7,tcc_top,detail_route,1f11350,-92.0,-14670.4,-29.0,0,880,,eight rounds in about 45 min on 10 threads; 880 violations left all over the FIFO pairs (653 inside the band of the grid's stacks)
 tcc_top_final_7,tcc_top,final,1f11350,-63.6,-3080.5,-29.0,,880,12215.5,threshold-voltage ECO -92.0 to -63.6 ps; GDS merged; partial signoff (not recorded): slice LEF check passes; setup -63.6 ps; hold -29.0 ps FF on 677 endpoints; clock slew 229.2 ps TT on 114 pins; port skew 59.6 ps SS on 100 registers
+tcc_slice_place_8a,tcc_slice,place,2a6a0f2,24.4,0.0,-10.3,,,4720.6,run A: fanout bound of 96 in the flow constraints; 36162 cells; 14 threads
+tcc_slice_grt_8a,tcc_slice,global_route,2a6a0f2,-56.8,-67.4,19.7,0,,5386.8,-38.1 ps before repair; 8 threads
+tcc_slice_final_8a,tcc_slice,final,2a6a0f2,-72.5,-83.1,13.8,,0,5386.8,nine rounds to 0 violations in 52 min; partial signoff (not recorded) setup -63.1 ps slice_rst_n to a slot clock gate; slew 33 pins SS 42 FF; the top's eighth pass used these views
+tcc_slice_place_8b,tcc_slice,place,27c0b12,19.3,0.0,-10.2,,,4844.0,run B: slew bound of 150 ps beside the fanout bound; 26 buffers in 12 nets; 37399 cells; 6 threads
+tcc_slice_grt_8b,tcc_slice,global_route,27c0b12,17.7,0.0,20.0,0,,5489.2,-20.3 ps before repair
+tcc_slice_final_8b,tcc_slice,final,27c0b12,15.9,0.0,10.1,,0,5489.2,eight rounds to 0 violations in 80 min on 6 threads (shared); no threshold-voltage swap; 44712 cells
+tcc_slice_signoff_5,tcc_slice,signoff,27c0b12,15.9,0.0,10.9,,,5435.9,whole recorded run at -j 6 (about 20 min); SIGNOFF PASS 28 passed; power 57.02 mW; IR 0.154 %; clock slew 41.5 ps
