@@ -15,16 +15,10 @@ module tcc_record_fifo (
   input  logic         restart_recorded,
   output logic         restart_written,
 
-  output logic         head_valid,
+  output logic [3:0]   front_valid,
+  output logic [23:0]  front_flags,
   output logic [127:0] head_data,
-  output logic [2:0]   head_eow_count,
-  output logic         head_restart,
-  output logic         head_zero_ref,
-  output logic         head_resync,
-  output logic         second_valid,
   output logic [127:0] second_data,
-  output logic [2:0]   second_eow_count,
-  output logic         second_restart,
   input  logic [1:0]   head_take,
   output logic         empty,
 
@@ -69,11 +63,14 @@ module tcc_record_fifo (
   logic [SLOT_BITS-1:0] head_index;
   logic [SLOT_BITS-1:0] head_next;
   logic [SLOT_BITS-1:0] head_after_two;
+  logic [SLOT_BITS-1:0] head_after_three;
   logic [SLOT_BITS-1:0] tail_index;
   logic [127:0]     slot_data [0:SLOTS-1];
   logic [FLAGS-1:0] slot_flags [0:SLOTS-1];
   logic [FLAGS+127:0] head_word;
   logic [FLAGS+127:0] second_word;
+  logic [FLAGS-1:0] third_flags;
+  logic [FLAGS-1:0] fourth_flags;
   logic [127:0]     read_data;
   logic             ram_read;
   logic [5:0]       ram_read_address;
@@ -113,7 +110,9 @@ module tcc_record_fifo (
   // Reads stop on a local copy of the test's flag, which keeps the wire from
   // the sequencer out of the free count. A test starts only while the FIFO is
   // empty, so the copy's extra cycle lets no read through.
-  assign read_start = (unread != 7'd0) && ((occupancy + OCCUPANCY_BITS'(in_flight)) < OCCUPANCY_BITS'(SLOTS)) && !bist_active_q;
+  // A read may refill the slots that the take landing at this edge empties,
+  // so the merge's registered take costs the read-ahead no cycle.
+  assign read_start = (unread != 7'd0) && ((occupancy_taken + OCCUPANCY_BITS'(in_flight)) < OCCUPANCY_BITS'(SLOTS)) && !bist_active_q;
   assign free_kept = free + {6'd0, read_start};
   assign free_taken = free_kept - 7'd1;
   assign free_next = word_in ? free_taken : free_kept;
@@ -177,10 +176,12 @@ module tcc_record_fifo (
 
   // Keep the head slots as a ring. The merge takes up to two words a beat,
   // so that a slice can catch up after a beat in which other slices had the
-  // slots, and a take moves only the head index.
+  // slots, and a take moves only the head index. The take comes from a
+  // register in the merge and lands an edge after the merge's grant.
   assign occupancy_taken = occupancy - OCCUPANCY_BITS'(head_take);
   assign head_next = (head_index == SLOT_BITS'(SLOTS - 1)) ? '0 : head_index + SLOT_BITS'(1);
   assign head_after_two = (head_next == SLOT_BITS'(SLOTS - 1)) ? '0 : head_next + SLOT_BITS'(1);
+  assign head_after_three = (head_after_two == SLOT_BITS'(SLOTS - 1)) ? '0 : head_after_two + SLOT_BITS'(1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -212,26 +213,29 @@ module tcc_record_fifo (
     end
   end
 
-  // Read the head and the word behind it through one-hot AND-OR trees
+  // Read the head and the word behind it through one-hot AND-OR trees. The
+  // merge grants past the words whose take has not landed, so it also needs
+  // the flags of the third and fourth words.
   always_comb begin
     head_word = '0;
     second_word = '0;
+    third_flags = '0;
+    fourth_flags = '0;
     for (int i = 0; i < SLOTS; i++) begin
       head_word = head_word | ({slot_flags[i], slot_data[i]} & {(FLAGS+128){head_index == SLOT_BITS'(i)}});
       second_word = second_word | ({slot_flags[i], slot_data[i]} & {(FLAGS+128){head_next == SLOT_BITS'(i)}});
+      third_flags = third_flags | (slot_flags[i] & {FLAGS{head_after_two == SLOT_BITS'(i)}});
+      fourth_flags = fourth_flags | (slot_flags[i] & {FLAGS{head_after_three == SLOT_BITS'(i)}});
     end
   end
 
-  assign head_valid = (occupancy != '0);
+  assign front_valid[0] = (occupancy != '0);
+  assign front_valid[1] = (occupancy > OCCUPANCY_BITS'(1));
+  assign front_valid[2] = (occupancy > OCCUPANCY_BITS'(2));
+  assign front_valid[3] = (occupancy > OCCUPANCY_BITS'(3));
+  assign front_flags = {fourth_flags, third_flags, second_word[FLAGS+127:128], head_word[FLAGS+127:128]};
   assign head_data = head_word[127:0];
-  assign head_eow_count = head_word[130:128];
-  assign head_restart = head_word[131];
-  assign head_zero_ref = head_word[132];
-  assign head_resync = head_word[133];
-  assign second_valid = (occupancy > OCCUPANCY_BITS'(1));
   assign second_data = second_word[127:0];
-  assign second_eow_count = second_word[130:128];
-  assign second_restart = second_word[131];
 
   // Register the empty flag at its source for the register file
   always_ff @(posedge clk) begin

@@ -90,16 +90,10 @@ module tcc_top (
   logic [3:0]   restart_written;
   logic [3:0]   restart_used;
 
-  logic [3:0]   head_valid;
+  logic [15:0]  front_valid;
+  logic [95:0]  front_flags;
   logic [511:0] head_data;
-  logic [11:0]  head_eow_count;
-  logic [3:0]   head_restart;
-  logic [3:0]   head_zero_ref;
-  logic [3:0]   head_resync;
-  logic [3:0]   second_valid;
   logic [511:0] second_data;
-  logic [11:0]  second_eow_count;
-  logic [3:0]   second_restart;
   logic [7:0]   head_take;
 
   logic         test_busy;
@@ -391,16 +385,10 @@ module tcc_top (
     .rec_space          (rec_space[6:0]),
     .restart_recorded   (restart_recorded[0]),
     .restart_written    (restart_written[0]),
-    .head_valid         (head_valid[0]),
+    .front_valid        (front_valid[3:0]),
+    .front_flags        (front_flags[23:0]),
     .head_data          (head_data[127:0]),
-    .head_eow_count     (head_eow_count[2:0]),
-    .head_restart       (head_restart[0]),
-    .head_zero_ref      (head_zero_ref[0]),
-    .head_resync        (head_resync[0]),
-    .second_valid       (second_valid[0]),
     .second_data        (second_data[127:0]),
-    .second_eow_count   (second_eow_count[2:0]),
-    .second_restart     (second_restart[0]),
     .head_take          (head_take[1:0]),
     .empty              (fifo_empty[0]),
     .bist_active        (mem_active),
@@ -427,16 +415,10 @@ module tcc_top (
     .rec_space          (rec_space[13:7]),
     .restart_recorded   (restart_recorded[1]),
     .restart_written    (restart_written[1]),
-    .head_valid         (head_valid[1]),
+    .front_valid        (front_valid[7:4]),
+    .front_flags        (front_flags[47:24]),
     .head_data          (head_data[255:128]),
-    .head_eow_count     (head_eow_count[5:3]),
-    .head_restart       (head_restart[1]),
-    .head_zero_ref      (head_zero_ref[1]),
-    .head_resync        (head_resync[1]),
-    .second_valid       (second_valid[1]),
     .second_data        (second_data[255:128]),
-    .second_eow_count   (second_eow_count[5:3]),
-    .second_restart     (second_restart[1]),
     .head_take          (head_take[3:2]),
     .empty              (fifo_empty[1]),
     .bist_active        (mem_active),
@@ -463,16 +445,10 @@ module tcc_top (
     .rec_space          (rec_space[20:14]),
     .restart_recorded   (restart_recorded[2]),
     .restart_written    (restart_written[2]),
-    .head_valid         (head_valid[2]),
+    .front_valid        (front_valid[11:8]),
+    .front_flags        (front_flags[71:48]),
     .head_data          (head_data[383:256]),
-    .head_eow_count     (head_eow_count[8:6]),
-    .head_restart       (head_restart[2]),
-    .head_zero_ref      (head_zero_ref[2]),
-    .head_resync        (head_resync[2]),
-    .second_valid       (second_valid[2]),
     .second_data        (second_data[383:256]),
-    .second_eow_count   (second_eow_count[8:6]),
-    .second_restart     (second_restart[2]),
     .head_take          (head_take[5:4]),
     .empty              (fifo_empty[2]),
     .bist_active        (mem_active),
@@ -499,16 +475,10 @@ module tcc_top (
     .rec_space          (rec_space[27:21]),
     .restart_recorded   (restart_recorded[3]),
     .restart_written    (restart_written[3]),
-    .head_valid         (head_valid[3]),
+    .front_valid        (front_valid[15:12]),
+    .front_flags        (front_flags[95:72]),
     .head_data          (head_data[511:384]),
-    .head_eow_count     (head_eow_count[11:9]),
-    .head_restart       (head_restart[3]),
-    .head_zero_ref      (head_zero_ref[3]),
-    .head_resync        (head_resync[3]),
-    .second_valid       (second_valid[3]),
     .second_data        (second_data[511:384]),
-    .second_eow_count   (second_eow_count[11:9]),
-    .second_restart     (second_restart[3]),
     .head_take          (head_take[7:6]),
     .empty              (fifo_empty[3]),
     .bist_active        (mem_active),
@@ -527,16 +497,10 @@ module tcc_top (
   tcc_merge u_merge (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
-    .head_valid       (head_valid),
+    .front_valid      (front_valid),
+    .front_flags      (front_flags),
     .head_data        (head_data),
-    .head_eow_count   (head_eow_count),
-    .head_restart     (head_restart),
-    .head_zero_ref    (head_zero_ref),
-    .head_resync      (head_resync),
-    .second_valid     (second_valid),
     .second_data      (second_data),
-    .second_eow_count (second_eow_count),
-    .second_restart   (second_restart),
     .head_take        (head_take),
     .restart_window   (restart_window),
     .restart_used     (restart_used),

@@ -77,10 +77,7 @@ module tb_bist;
   );
 
   for (genvar f = 0; f < 4; f++) begin : g_fifo
-    logic [2:0] eow;
-    logic       restart;
-    logic       zero_ref;
-    logic       resync;
+    logic [3:0] front;
     logic       written;
     logic [6:0] space;
     logic [127:0] data;
@@ -88,6 +85,7 @@ module tb_bist;
     logic       empty;
     logic       failed;
 
+    assign valid = front[0];
     assign head_valid[f] = valid;
     assign fifo_empty[f] = empty;
     assign fifo_fail[f] = failed;
@@ -104,16 +102,10 @@ module tb_bist;
       .rec_space          (space),
       .restart_recorded   (1'b0),
       .restart_written    (written),
-      .head_valid         (valid),
+      .front_valid        (front),
+      .front_flags        (),
       .head_data          (data),
-      .head_eow_count     (eow),
-      .head_restart       (restart),
-      .head_zero_ref      (zero_ref),
-      .head_resync        (resync),
-      .second_valid       (),
       .second_data        (),
-      .second_eow_count   (),
-      .second_restart     (),
       .head_take          ({1'b0, pop0}),
       .empty              (empty),
       .bist_active        (mem_active),

@@ -5,16 +5,10 @@ module tb_merge;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
-  logic [3:0]   head_valid;
+  logic [15:0]  front_valid;
+  logic [95:0]  front_flags;
   logic [511:0] head_data;
-  logic [11:0]  head_eow_count;
-  logic [3:0]   head_restart;
-  logic [3:0]   head_zero_ref;
-  logic [3:0]   head_resync;
-  logic [3:0]   second_valid;
   logic [511:0] second_data;
-  logic [11:0]  second_eow_count;
-  logic [3:0]   second_restart;
   logic [7:0]   head_take;
   int           double_takes = 0;
   logic [63:0]  restart_window = '0;
@@ -52,17 +46,11 @@ module tb_merge;
   tcc_merge u_merge (
     .clk            (clk),
     .rst_n          (rst_n),
-    .head_valid     (head_valid),
+    .front_valid    (front_valid),
+    .front_flags    (front_flags),
     .head_data      (head_data),
-    .head_eow_count (head_eow_count),
-    .head_restart   (head_restart),
-    .head_zero_ref  (head_zero_ref),
-    .head_resync      (head_resync),
-    .second_valid     (second_valid),
-    .second_data      (second_data),
-    .second_eow_count (second_eow_count),
-    .second_restart   (second_restart),
-    .head_take        (head_take),
+    .second_data    (second_data),
+    .head_take      (head_take),
     .restart_window (restart_window),
     .restart_used   (restart_used),
     .pk_valid       (pk_valid),
@@ -79,17 +67,20 @@ module tb_merge;
     errors++;
   endtask
 
-  // Present each source queue's front word as the FIFO head
+  // Present each source queue's first four words as the FIFO's front,
+  // with the data of the first two
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      head_valid[s] = (source_tail[s] != source_head[s]);
-      {head_resync[s], head_zero_ref[s], head_restart[s], head_eow_count[3*s +: 3], head_data[128*s +: 128]} = head_valid[s] ? source[s][source_head[s] % 16] : 134'd0;
-      second_valid[s] = (source_tail[s] - source_head[s] > 1);
-      {second_restart[s], second_eow_count[3*s +: 3], second_data[128*s +: 128]} = second_valid[s] ? source[s][(source_head[s] + 1) % 16][131:0] : 132'd0;
+      for (int k = 0; k < 4; k++) begin
+        front_valid[4*s + k] = (source_tail[s] - source_head[s] > k);
+        front_flags[24*s + 6*k +: 6] = front_valid[4*s + k] ? source[s][(source_head[s] + k) % 16][133:128] : 6'd0;
+      end
+      head_data[128*s +: 128] = front_valid[4*s] ? source[s][source_head[s] % 16][127:0] : 128'd0;
+      second_data[128*s +: 128] = front_valid[4*s + 1] ? source[s][(source_head[s] + 1) % 16][127:0] : 128'd0;
     end
   end
 
-  // Pop on the edge, then add new words at random
+  // Pop on the edge as the FIFO does, then add new words at random
   always @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (head_take[2*s +: 2] > source_tail[s] - source_head[s]) begin

@@ -14,6 +14,8 @@ module tb_record_fifo;
   logic [6:0]   rec_space;
   logic         restart_recorded = 1'b0;
   logic         restart_written;
+  logic [3:0]   front_valid;
+  logic [23:0]  front_flags;
   logic         head_valid;
   logic [127:0] head_data;
   logic [2:0]   head_eow_count;
@@ -51,16 +53,10 @@ module tb_record_fifo;
     .rec_space          (rec_space),
     .restart_recorded   (restart_recorded),
     .restart_written    (restart_written),
-    .head_valid         (head_valid),
+    .front_valid        (front_valid),
+    .front_flags        (front_flags),
     .head_data          (head_data),
-    .head_eow_count     (head_eow_count),
-    .head_restart       (head_restart),
-    .head_zero_ref      (head_zero_ref),
-    .head_resync        (head_resync),
-    .second_valid       (second_valid),
     .second_data        (second_data),
-    .second_eow_count   (second_eow_count),
-    .second_restart     (second_restart),
     .head_take          (head_take),
     .empty              (empty),
     .bist_active        (1'b0),
@@ -74,6 +70,11 @@ module tb_record_fifo;
     .bist_check_pattern (2'd0),
     .bist_fail          (bist_fail)
   );
+
+  assign head_valid = front_valid[0];
+  assign {head_resync, head_zero_ref, head_restart, head_eow_count} = front_flags[5:0];
+  assign second_valid = front_valid[1];
+  assign {second_restart, second_eow_count} = front_flags[9:6];
 
   task automatic fail(input string text);
     $display("FAIL %s at %0t", text, $time);
@@ -96,9 +97,21 @@ module tb_record_fifo;
     end
   end
 
-  // Merge model: take one or two words at random and compare them
+  // Merge model: take one or two words at random and compare them. The
+  // flags of the words behind the head must match the queue as well, and
+  // the take lands at the edge after it was set, like the merge's register.
   always @(posedge clk) begin
     logic [133:0] want;
+    for (int k = 0; k < 4; k++) begin
+      if (front_valid[k] && ((k > 0 && !front_valid[k-1]) || expected.size() <= k)) begin
+        fail($sformatf("front_valid %b with %0d words expected", front_valid, expected.size()));
+      end else if (front_valid[k]) begin
+        want = expected[k];
+        if (front_flags[6*k +: 6] !== want[133:128]) begin
+          fail($sformatf("flags of word %0d from the head differ: got %h, expected %h", k, front_flags[6*k +: 6], want[133:128]));
+        end
+      end
+    end
     if (head_take != 2'd0) begin
       if (expected.size() == 0) begin
         fail("take with nothing expected");
@@ -180,6 +193,9 @@ module tb_record_fifo;
     end
     if (presented != 69) begin
       fail($sformatf("%0d words taken, expected 64 in the macros and 5 in the head slots", presented));
+    end
+    if (front_valid != 4'b1111) begin
+      fail($sformatf("front_valid %b with the head slots full", front_valid));
     end
     drain();
 
