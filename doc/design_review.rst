@@ -5,7 +5,15 @@ The plan was reviewed twice against the requirements alone, by reviewers who had
 faults that they could show with a concrete case. The first review gave DR-1 to DR-12 and the second
 SR-1 to SR-6. Each row gives the failing case, its severity, the fix now in the specification (or the
 reason for none), and the testbench run or flow run that covers it. Runs are named as the testbench
-names them (``slice:`` for ``tcc_slice_tb``, ``top:`` for ``tcc_top_tb``).
+names them (``slice:`` for ``tcc_slice_tb``, ``top:`` for ``tcc_top_tb``, ``unit:`` for the benches
+under ``tests/units/top``).
+
+The merge's take was later registered, because the top's worst setup path after layout ran in one
+cycle from one FIFO's head slots through the merge's grant to another FIFO's occupancy, about 470 um
+across the strip (-77.4 ps at SS in the sixth pass, -63.6 ps in the seventh). That change was worked
+through the same kind of concrete case against the plan, and MR-1 to MR-6 give the result. Where a
+row quotes a figure for a rejected fix, it comes from the top testbench run on that variant of the
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -135,3 +143,63 @@ names them (``slice:`` for ``tcc_slice_tb``, ``top:`` for ``tcc_top_tb``).
      - The fill is predicted arrival by arrival, crediting a word only in a cycle in which a full
        word is present.
      - ``slice:test=burst``
+   * - MR-1
+     - A registered take lands an edge after its grant, so the grant of the next cycle sees the same
+       head word and sends it again, or sends a header twice.
+     - high
+     - Each FIFO shows the flags of its first four words, and the merge grants from the first word
+       after those that its registered take still holds.
+     - ``unit:merge`` (its FIFO model pops at the edge on the registered take and checks every word
+       and header once), the scoreboard of every top run
+   * - MR-2
+     - A grant commits its words before ``pk_ready`` is known. With the output register full, the
+       skid register loaded with the previous grant and ``pk_ready`` low at two edges, the next
+       granted beat finds no register and is lost. With grants only while the skid register is
+       empty, as before, ``unit:merge`` loses words once ``pk_ready`` turns random.
+     - high
+     - A spare register behind the skid register, on the same final multiplexer, and grants only
+       while the spare is empty and, with the skid full, no granted beat waits.
+     - ``unit:merge`` (``pk_ready`` high, toggling, random and held low), ``top:test=backpressure``,
+       ``top:test=long_stall``
+   * - MR-3
+     - Kept to the output and skid registers, a safe rule must count the granted beat, so with
+       ``pk_ready`` high the output register and a waiting beat stop the next grant. The block then
+       ran at 11.27 nets a cycle on the workload, 10.62 at exactly 16 bits, and 12.69 with one slice
+       at 32 bits.
+     - high
+     - The spare register of MR-2, with which a beat is granted in every cycle while ``pk_ready`` is
+       high.
+     - ``top:test=workload`` (16.000000), ``top:test=exact16`` (15.9377),
+       ``top:test=heavy_slice`` (16.0000 at 32 bits, 12.79 at 40)
+   * - MR-4
+     - The late take holds the occupancy for a cycle more, so a read-ahead that looks at the
+       occupancy alone starts one cycle later, and the reserve of the head slots drops from three
+       words to two. One slice at 32 bits a net then held the block to 15.86 nets a cycle against a
+       bound of 16.
+     - medium
+     - A read may start into the slots that the arriving take empties (occupancy less
+       ``head_take``, a register of the merge).
+     - ``top:test=heavy_slice``, ``unit:record_fifo`` (one word a cycle, 69 words against a stalled
+       merge)
+   * - MR-5
+     - The merge's window counter of a slice advances at the grant edge. A header built during
+       assembly from that counter carries the next window's number whenever its word follows in
+       the same beat (header in slot 0, word in slot 1).
+     - high
+     - The header fields (window, end-of-window count, restart and zero-reference flags) are
+       registered with the grant.
+     - ``unit:merge`` (checks every header's fields), ``top:test=zero_windows``,
+       ``top:test=resets``
+   * - MR-6
+     - Credit, idle and reset under the registered take: a FIFO full to 64 entries and five head
+       slots, granted words not yet taken, the last beat between grant and output register, and a
+       core reset in the cycle after a grant.
+     - not a fault
+     - ``rec_space`` counts macro entries, which a read frees when it starts, as before. A slot is
+       written an edge after its read, once the take that emptied it has landed, so a granted word
+       is never overwritten. The FIFO counts the granted words until the take lands and
+       ``output_empty`` counts the grant register, so ``STATUS.idle`` never reads 1 with a beat in
+       flight. The merge's reset clears the take one edge before the FIFOs' local reset copies act,
+       and the FIFOs are then reset whole. Nothing changed beyond the grant register in
+       ``output_empty``.
+     - ``top:test=long_stall``, ``top:test=bist``, ``top:test=resets``, ``unit:record_fifo``

@@ -287,8 +287,8 @@ Uncertainty is 27 ps for setup and 8 ps for hold, with 5 % derates on cells and 
 Inputs are timed as driven by ``BUFx4_ASAP7_75t_L`` and outputs as loaded with 10 fF. Drive
 each input with at least that strength and keep each output's load within 10 fF, or time the
 boundary again with your figures. ``cnt_ready`` and the ``pk_`` outputs leave from flops at the
-pins. ``pk_ready`` drives the load enable of the output and skid registers through a buffer tree,
-so it has no flop at the pin (:doc:`plan`, Merge and output).
+pins. ``pk_ready`` drives the load enable of the output register and the two skid registers through
+a buffer tree, so it has no flop at the pin (:doc:`plan`, Merge and output).
 
 Operation and power sequencing
 ------------------------------

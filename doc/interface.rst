@@ -423,7 +423,7 @@ edge. Unmapped addresses read 0 and ignore writes. Bits not listed read 0 and ig
 
 ``STATUS.idle`` is 1 when the enable is not in effect, every flush has been sent, every slice queue,
 top-to-slice transfer and record FIFO is empty, every slice that is released and unclamped shows
-``rec_idle``, and the output register and skid register are empty.
+``rec_idle``, and the merge holds no granted beat and its output and skid registers are empty.
 
 The fields of ``STATUS`` other than ``bist_busy`` show the block as it was up to three ``core_clk``
 cycles before the read. ``idle`` is 0 from the cycle after the enable is set, or after a test ends

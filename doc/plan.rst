@@ -58,7 +58,7 @@ register port and register file, the top memory test and the isolation clamps.
      - 64 x 128-bit FIFO of two macros, flag array, ``rec_space``
    * - top
      - ``tcc_merge``
-     - Round robin, headers, output and skid registers at the pins
+     - Round robin, headers, grant register, output and skid registers at the pins
    * - top
      - ``tcc_reg_port``, ``tcc_regfile``
      - Four-phase port on ``reg_clk``, registers on ``core_clk``
@@ -299,6 +299,11 @@ the merge. Two slots would sustain one word a cycle. The other three hold a rese
 merge take two words of one slice in one beat after a beat in which it served others, which a single
 heavy slice needs to reach its bound.
 
+The merge's take (``head_take``, zero to two words) comes from a register and moves the head index
+and the occupancy at the edge after the grant. A read may start into the slots that this take
+empties, so the registered take costs the read-ahead no cycle and the reserve stays three words. The
+FIFO shows the merge the flags of its first four words and the data of its first two.
+
 Merge and output
 ~~~~~~~~~~~~~~~~
 
@@ -308,9 +313,27 @@ after a pending header, or the word behind its head if that one needs no header)
 from the merge's own per-slice window counter, which advances by each word's end-of-window count and
 is loaded from the distributor's recorded number at a restart after a slice reset.
 
-``pk_ready`` is the select of the last 2:1 multiplexer in front of both the output register and the
-skid register, so the pin reaches about 530 flops through a buffer tree and nothing else. The merge
-produces a beat only while the skid register is empty.
+The merge grants a beat in one cycle and assembles it in the next. The grant (the slice and item of
+each slot, each slice's take, and the header fields) is registered, and the take reaches the FIFOs'
+pointers at the following edge. Until then the granted words stay at the front of their FIFOs,
+where the assembly reads them. The next grant starts from the first word after those already
+taken, so its head is at most a FIFO's third word and its second item at most the fourth. No path
+therefore runs from one FIFO's head slots through the grant to another FIFO's pointers. That path
+crossed the strip between the outer FIFOs (about 470 um) in one cycle and was the top's worst setup
+path after layout. A word now reaches the pins one cycle later, which no latency figure of this
+specification counts.
+
+The header fields are registered at the grant because the merge's window counter of that slice
+advances at the same edge, so a header built during assembly would carry the next window's number
+whenever its word is taken in the same beat.
+
+``pk_ready`` is the select of the last 2:1 multiplexer in front of the output register and two skid
+registers (skid and spare), so the pin reaches about 800 flops through a buffer tree and nothing
+else. A grant cannot be withdrawn once its take is registered, so the granted beat must find a
+register at the next edge whatever ``pk_ready`` does. The merge therefore grants only while the
+spare register is empty and, if the skid register is full, no granted beat waits. With
+``pk_ready`` high the output register is full, the skid register empty and a beat waits in every
+cycle, so a beat is granted and a beat leaves in every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -318,12 +341,18 @@ produces a beat only while the skid register is empty.
    * - ``pk_ready``
      - Output register loads
      - Skid register loads
+     - Spare register loads
    * - 1
-     - The skid beat if there is one, else the new beat
-     - Nothing (empties)
+     - The skid beat if there is one, else the granted beat
+     - The spare beat if there is one, else the granted beat if the skid was full, else nothing
+     - The granted beat if the spare was full, else nothing
    * - 0
-     - Its own beat if it holds one, else the new beat
-     - The new beat if the output register is full and the skid empty, else its own beat
+     - Its own beat if it holds one, else the granted beat
+     - The granted beat if the output register is full and the skid empty, else its own beat
+     - The granted beat if the skid is full and the spare empty, else its own beat
+
+The registers fill in that order, so a beat is never held behind an empty register, and at most
+three beats wait.
 
 Throughput bounds
 ~~~~~~~~~~~~~~~~~
@@ -508,9 +537,11 @@ cells a lane and would cost the throughput margin (DR-4).
 
 The top's own logic was estimated at 12,000 cells, and that estimate left out the four 16-beat
 counter queues of the distributor, which alone hold 8,192 flops. Synthesis of the top (``make
-top-synth``, the RTL at freeze, the sixth pass's build) gives 63,114 standard cells, 15,539 flops,
+top-synth``, the RTL at freeze, the sixth pass's build) gave 63,114 standard cells, 15,539 flops,
 345 clock gates and the eight FIFO macros, so the top's estimate is corrected to 60,000 cells. Its
-limit in signoff is twice that, 120,000.
+limit in signoff is twice that, 120,000. The registered take of the merge adds the spare, grant and
+take registers (334 flops), and the RTL with it synthesizes to 63,295 cells, 15,873 flops and 347
+clock gates, which the table gives by unit.
 
 .. list-table::
    :header-rows: 1
@@ -522,11 +553,11 @@ limit in signoff is twice that, 120,000.
      - 32,619
      - 9,708
    * - ``tcc_record_fifo`` (each of four)
-     - 5,631 to 5,960
+     - 5,753 to 5,824
      - 1,242
    * - ``tcc_merge``
-     - 5,126
-     - 605
+     - 5,560
+     - 939
    * - ``tcc_reg_port``
      - 705
      - 123
@@ -543,7 +574,7 @@ limit in signoff is twice that, 120,000.
      - 65
      - 17
 
-The whole block then holds 63,114 + 4 x 37,902 = 214,722 synthesized cells, against the
+The whole block then holds 63,295 + 4 x 37,902 = 214,903 synthesized cells, against the
 requirements' estimate of 112,000 (4 x 25,000 + 12,000). The tree, hold and repair buffers add to
 both levels after synthesis (runs/runs.csv gives each pass's count).
 
