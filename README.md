@@ -76,10 +76,10 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Four-state, top | no unknown control output after reset; none with the slices unknown and clamped | both pass on the routed netlists of the sixth pass (and of the fourth); the clamps-open case fails as it must | runs/tcc_top_pass_6.rst |
 | Throughput | 16 nets a cycle at records of 16 bits or less | 16.000000 at 15.08 bits a net over 64 windows | top bench `workload` |
 | Throughput at exactly 16 bits | bound 15.9377 (headers) | 15.9377 | top bench `exact16` |
-| One slice at 40 bits a net | bound 12.8 | 12.77 | top bench `heavy_slice` |
+| One slice at 40 bits a net | bound 12.8 | 12.79 | top bench `heavy_slice` |
 | Latency, incompressible | 11 cycles | 11 cycles | slice bench `workload`, signoff `bench_latency_cycles` |
 | Cells, slice | 25,000 planned (limit file 50,000) | 37,902 synthesized, 43,978 routed | `make slice-synth`, `tcc_slice_final_2` |
-| Cells, top's own logic | 12,000 planned (limit file 24,000) | 63,114 synthesized (RTL of 433fec6), over the 36,000 that the size check allows (open) | `make top-synth` |
+| Cells, top's own logic | 12,000 planned (limit file 24,000) | 63,295 synthesized with the registered merge take (63,114 at the RTL of 433fec6), over the 36,000 that the size check allows (open) | `make top-synth` |
 | SLVT share | 32 % of cells at most | slice 25.23 %, top 18.71 % (final netlists of the sixth pass, `scripts/vt_share.py`) | runs/tcc_top_pass_6.rst |
 | Mutants, coverage | 26 of 30, 14 of 20, 90 % | slice 30 of 30, 18 of 20, 99.6 % of lines; top 28 of 30, 17 of 20, 99.7 % of lines, measured without the failing `reset_again` run (with it signoff judges neither, see Closed and open) | CI `function_slice`, `function_top` |
 
@@ -107,7 +107,9 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
 - Top timing (`tcc_top:slack`): setup -77.4 ps at SS on 57 endpoints, bound by paths from the east
   FIFO through the merge's grant logic to the west FIFO's occupancy count, which the routed tree
   launches 161 ps after their capture: registers below the FIFOs' clock gates arrive at about 710 ps,
-  registers on the ungated tree from 550 ps. Hold -17.9 ps (SS) and -17.5 ps (FF, 135 endpoints) on
+  registers on the ungated tree from 550 ps. The RTL now registers the merge's take, so no path runs
+  from one FIFO through the merge to another FIFO's pointers (doc/design_review.rst, MR-1 to MR-6);
+  no layout pass has been built on it yet. Hold -17.9 ps (SS) and -17.5 ps (FF, 135 endpoints) on
   scan-shift paths into FIFO flag registers. The tree builder's `-balance_levels` gave the same tree
   in a scratch run of the tree stage.
 - Top clock tree (`tcc_top:clocks`): clock slew 186.3 ps at TT on 194 pins against 60 ps and port
