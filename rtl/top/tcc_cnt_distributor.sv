@@ -23,7 +23,7 @@ module tcc_cnt_distributor (
   output logic [3:0]   restart_recorded,
   output logic [63:0]  restart_window,
   input  logic [3:0]   restart_written,
-  input  logic [3:0]   restart_used,
+  input  logic [3:0]   restart_sent,
 
   output logic         running,
   output logic [15:0]  window,
@@ -136,6 +136,7 @@ module tcc_cnt_distributor (
     logic         slot_free;
     logic         keep;
     logic         restart_delivery;
+    logic         sent_local;
     logic [3:0]   write_next;
     logic [3:0]   write_address;
     logic         write_enable;
@@ -196,9 +197,23 @@ module tcc_cnt_distributor (
 
     assign accept_local_any[s] = accept_local;
 
+    // Copy the merge's report that the restart header has left the output.
+    // The slot then frees one edge later than a beat accepted at the same
+    // edge reaches the queue, so a window whose beat 0 was accepted at the
+    // edge at which that header left is still dropped, and the next one
+    // restarts delivery.
+    tcc_local_copy #(
+      .WIDTH (1)
+    ) u_sent_copy (
+      .clk      (clk),
+      .rst_n    (queue_rst_n),
+      .data_in  (restart_sent[s]),
+      .data_out (sent_local)
+    );
+
     // Keep a beat unless the slice is being resynchronized. Delivery
     // restarts at beat 0 of a window once the restart slot is free.
-    assign slot_free = (slot_state == SLOT_EMPTY) || ((slot_state == SLOT_IN_FIFO) && restart_used[s]);
+    assign slot_free = (slot_state == SLOT_EMPTY);
     assign restart_delivery = accept_local && !discard && dropping && first_local && slot_free;
     assign keep = accept_local && !discard && (!dropping || restart_delivery);
 
@@ -344,7 +359,7 @@ module tcc_cnt_distributor (
       end
     end
 
-    // Hold the restart window until the merge has used it
+    // Hold the restart window until its header has left the output
     always_ff @(posedge clk) begin
       if (!queue_rst_n) begin
         slot_state <= SLOT_EMPTY;
@@ -365,10 +380,7 @@ module tcc_cnt_distributor (
             end
           end
           default: begin
-            if (restart_delivery) begin
-              slot_state <= SLOT_RECORDED;
-              slot_window <= window_local;
-            end else if (restart_used[s]) begin
+            if (sent_local) begin
               slot_state <= SLOT_EMPTY;
             end
           end

@@ -11,7 +11,7 @@ module tcc_merge (
   output logic [7:0]   head_take,
 
   input  logic [63:0]  restart_window,
-  output logic [3:0]   restart_used,
+  output logic [3:0]   restart_sent,
 
   output logic         pk_valid,
   input  logic         pk_ready,
@@ -23,7 +23,7 @@ module tcc_merge (
 );
 
   localparam logic [15:0] MARKER = 16'hC3A5;
-  localparam int BEAT_BITS = 265;
+  localparam int BEAT_BITS = 269;
 
   logic [3:0]   head_valid;
   logic [11:0]  head_eow_count;
@@ -60,6 +60,7 @@ module tcc_merge (
   logic [1:0]   grant_keep;
   logic [3:0]   grant_slice;
   logic [1:0]   grant_header;
+  logic [3:0]   grant_resync;
   logic [3:0]   grant_head0;
   logic [3:0]   grant_head1;
   logic [3:0]   grant_second1;
@@ -79,6 +80,7 @@ module tcc_merge (
   logic [BEAT_BITS-1:0] skid_hold;
   logic [BEAT_BITS-1:0] spare_take;
   logic [BEAT_BITS-1:0] spare_hold;
+  logic [3:0]   sent_take;
   logic         out_valid;
   logic         skid_valid;
   logic         spare_valid;
@@ -190,13 +192,11 @@ module tcc_merge (
     if (!rst_n) begin
       round_robin <= 2'd0;
       header_done <= 4'd0;
-      restart_used <= 4'd0;
     end else begin
       if (produce && found0) begin
         round_robin <= served_last + 2'd1;
       end
       header_done <= (header_done | header_sent) & ~head_pop;
-      restart_used <= head_pop & head_restart & head_resync;
     end
   end
 
@@ -220,6 +220,7 @@ module tcc_merge (
       grant_keep <= '0;
       grant_slice <= '0;
       grant_header <= '0;
+      grant_resync <= '0;
       grant_fields0 <= '0;
       grant_fields1 <= '0;
     end else begin
@@ -227,6 +228,7 @@ module tcc_merge (
       grant_keep <= {granted && found1, granted};
       grant_slice <= granted ? {found1 ? select1 : 2'd0, select0} : 4'd0;
       grant_header <= {granted && found1 && slot1_header, granted && slot0_header};
+      grant_resync <= header_sent & head_restart & head_resync;
       grant_fields0 <= (granted && slot0_header) ? header_fields[select0] : '0;
       grant_fields1 <= (granted && found1 && slot1_header) ? header_fields[select1] : '0;
     end
@@ -261,8 +263,9 @@ module tcc_merge (
     end
   end
 
-  // Assemble the granted beat: valid, keep, slice, header and both slots
-  assign beat_new = {grant_valid, grant_keep, grant_slice, grant_header, slot1_data, slot0_data};
+  // Assemble the granted beat: valid, the slices whose restart header after a
+  // slice reset it carries, keep, slice, header and both slots
+  assign beat_new = {grant_valid, grant_resync, grant_keep, grant_slice, grant_header, slot1_data, slot0_data};
 
   // The output, skid and spare registers load through a final multiplexer
   // whose select is pk_ready itself, so the pin reaches them through buffers
@@ -277,10 +280,15 @@ module tcc_merge (
   assign spare_take = !rst_n ? '0 : (spare_valid ? beat_new : '0);
   assign spare_hold = !rst_n ? '0 : ((skid_valid && !spare_valid) ? beat_new : spare_beat);
 
+  // Report a restart header after a slice reset in the cycle after it leaves,
+  // since the distributor waits for that before it resynchronizes the slice again
+  assign sent_take = !rst_n ? '0 : out_beat[BEAT_BITS-2 -: 4];
+
   always_ff @(posedge clk) begin
     out_beat <= pk_ready ? out_take : out_hold;
     skid_beat <= pk_ready ? skid_take : skid_hold;
     spare_beat <= pk_ready ? spare_take : spare_hold;
+    restart_sent <= pk_ready ? sent_take : '0;
   end
 
   assign pk_valid = out_valid;

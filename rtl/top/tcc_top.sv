@@ -88,7 +88,7 @@ module tcc_top (
   logic [3:0]   restart_recorded;
   logic [63:0]  restart_window;
   logic [3:0]   restart_written;
-  logic [3:0]   restart_used;
+  logic [3:0]   restart_sent;
 
   logic [15:0]  front_valid;
   logic [95:0]  front_flags;
@@ -219,7 +219,7 @@ module tcc_top (
     .restart_recorded (restart_recorded),
     .restart_window   (restart_window),
     .restart_written  (restart_written),
-    .restart_used     (restart_used),
+    .restart_sent     (restart_sent),
     .running          (running),
     .window           (window),
     .accept_pending   (accept_pending),
@@ -503,7 +503,7 @@ module tcc_top (
     .second_data      (second_data),
     .head_take        (head_take),
     .restart_window   (restart_window),
-    .restart_used     (restart_used),
+    .restart_sent     (restart_sent),
     .pk_valid         (pk_valid),
     .pk_ready         (pk_ready),
     .pk_data          (pk_data),

@@ -20,7 +20,7 @@ module tb_distributor;
   logic [3:0]   restart_recorded;
   logic [63:0]  restart_window;
   logic [3:0]   restart_written = 4'h0;
-  logic [3:0]   restart_used = 4'h0;
+  logic [3:0]   restart_sent = 4'h0;
   logic         running;
   logic [15:0]  window;
   logic         accept_pending;
@@ -52,6 +52,13 @@ module tb_distributor;
   int          written_delay [0:3];
   int          used_delay [0:3];
   logic [3:0]  hold_used = '0;
+  int          accepted_beat = -1;
+  logic [15:0] accepted_window;
+  int          release_at_beat [0:3];
+  logic [15:0] release_beat_window [0:3];
+  logic [3:0]  sent_seen = '0;
+  logic [3:0]  release_known = '0;
+  logic [15:0] release_window [0:3];
   logic [1:0]  slot_model [0:3];
 
   always #0.4445 clk = ~clk;
@@ -75,7 +82,7 @@ module tb_distributor;
     .restart_recorded (restart_recorded),
     .restart_window   (restart_window),
     .restart_written  (restart_written),
-    .restart_used     (restart_used),
+    .restart_sent     (restart_sent),
     .running          (running),
     .window           (window),
     .accept_pending   (accept_pending),
@@ -96,6 +103,20 @@ module tb_distributor;
     logic accept;
     accept = cnt_valid && cnt_ready;
     cycles++;
+    accepted_beat = accept ? int'(source_beat) : -1;
+    accepted_window = source_window;
+
+    // Note the first window whose beat 0 comes at an edge after the one at
+    // which the restart header left
+    for (int s = 0; s < 4; s++) begin
+      if (restart_sent[s]) begin
+        sent_seen[s] = 1'b1;
+      end
+      if (sent_seen[s] && !release_known[s] && accept && (source_beat == 9'd0)) begin
+        release_known[s] = 1'b1;
+        release_window[s] = source_window;
+      end
+    end
     if (expect_stop_ready_low && cnt_ready) begin
       fail("cnt_ready high in the cycle after beat 511 with the enable clear");
     end
@@ -209,12 +230,12 @@ module tb_distributor;
     end
   end
 
-  // Record FIFO model for the restart slot: the tagged word is written,
-  // and later the merge uses it
+  // Record FIFO and merge model for the restart slot: the tagged word is
+  // written, and later its restart header leaves the output
   always @(posedge clk) begin
     #0.2;
     restart_written = 4'h0;
-    restart_used = 4'h0;
+    restart_sent = 4'h0;
     for (int s = 0; s < 4; s++) begin
       case (slot_model[s])
         2'd0: begin
@@ -235,8 +256,13 @@ module tb_distributor;
           end
         end
         default: begin
-          if (used_delay[s] == 0 && !hold_used[s]) begin
-            restart_used[s] = 1'b1;
+          if (release_at_beat[s] >= 0 && accepted_beat == release_at_beat[s]) begin
+            restart_sent[s] = 1'b1;
+            slot_model[s] = 2'd0;
+            release_at_beat[s] = -1;
+            release_beat_window[s] = accepted_window;
+          end else if (used_delay[s] == 0 && !hold_used[s]) begin
+            restart_sent[s] = 1'b1;
             slot_model[s] = 2'd0;
           end else if (used_delay[s] != 0) begin
             used_delay[s]--;
@@ -283,6 +309,7 @@ module tb_distributor;
       expected_net[s] = '0;
       expected_window[s] = '0;
       slot_model[s] = 2'd0;
+      release_at_beat[s] = -1;
     end
 
     $display("distributor: reset holds cnt_ready low");
@@ -422,6 +449,35 @@ module tb_distributor;
     if (restart_seen_window[1] == first_beat0_window[1]) begin
       fail("slice 1 restarted at the first window despite the interlock");
     end
+
+    // Release the slot at the edge that takes beat 0, where that window must
+    // still be dropped, and at the edge that takes beat 511, where the next
+    // window must restart delivery
+    valid_percent = 100;
+    for (int round = 0; round < 2; round++) begin
+      $display("distributor: a restart header leaves at the edge of beat %0d", round == 0 ? 0 : 511);
+      wait_windows(1);
+      hold_used[1] = 1'b1;
+      power(4'b0010, 4'h0);
+      repeat (20) @(posedge clk);
+      power(4'h0, 4'h0);
+      wait (resyncing[1] == 1'b0);
+      wait (slot_model[1] == 2'd2);
+      power(4'b0010, 4'h0);
+      repeat (20) @(posedge clk);
+      power(4'h0, 4'h0);
+      sent_seen[1] = 1'b0;
+      release_known[1] = 1'b0;
+      release_at_beat[1] = (round == 0) ? 0 : 511;
+      wait (resyncing[1] == 1'b0);
+      hold_used[1] = 1'b0;
+      if (!release_known[1] || restart_seen_window[1] != release_window[1]
+          || restart_seen_window[1] != release_beat_window[1] + 16'd1) begin
+        fail($sformatf("slice 1 restarted at window %0d, the header left with beat %0d of window %0d",
+                       restart_seen_window[1], round == 0 ? 0 : 511, release_beat_window[1]));
+      end
+    end
+    valid_percent = 80;
 
     $display("distributor: clamp a slice in mid-window");
     repeat (200) @(posedge clk);

@@ -12,7 +12,10 @@ module tb_merge;
   logic [7:0]   head_take;
   int           double_takes = 0;
   logic [63:0]  restart_window = '0;
-  logic [3:0]   restart_used;
+  logic [3:0]   restart_sent;
+  logic [3:0]   sent_expected = '0;
+  logic [3:0]   sent_next = '0;
+  int           resync_headers = 0;
   logic         pk_valid;
   logic         pk_ready = 1'b0;
   logic [255:0] pk_data;
@@ -52,7 +55,7 @@ module tb_merge;
     .second_data    (second_data),
     .head_take      (head_take),
     .restart_window (restart_window),
-    .restart_used   (restart_used),
+    .restart_sent   (restart_sent),
     .pk_valid       (pk_valid),
     .pk_ready       (pk_ready),
     .pk_data        (pk_data),
@@ -91,8 +94,11 @@ module tb_merge;
       if (head_take[2*s +: 2] == 2'd2) begin
         double_takes++;
       end
-      if (restart_used[s]) begin
+      // Change the recorded window as soon as the header has left, as the
+      // distributor may record the next restart from then on
+      if (restart_sent[s]) begin
         resync_open[s] = 1'b0;
+        restart_window[16*s +: 16] = 16'($urandom);
       end
     end
     #0.1;
@@ -148,6 +154,11 @@ module tb_merge;
       end
       header_waiting[slice] = 1'b1;
       header_seen[slice] = data;
+      want = sent[slice][sent_head[slice] % 256];
+      if (sent_tail[slice] != sent_head[slice] && want[131] && want[133]) begin
+        sent_next[slice] = 1'b1;
+        resync_headers++;
+      end
       return;
     end
     words_out++;
@@ -177,6 +188,10 @@ module tb_merge;
   // Check every beat taken at the output
   always @(posedge clk) begin
     if (rst_n) begin
+      if (restart_sent !== sent_expected) begin
+        fail($sformatf("restart_sent %b, expected %b one edge after the restart headers left", restart_sent, sent_expected));
+      end
+      sent_next = '0;
       if (held && ({pk_valid, pk_keep, pk_slice, pk_header, pk_data} !== held_beat)) begin
         fail("beat changed while it waited for pk_ready");
       end
@@ -197,6 +212,7 @@ module tb_merge;
           check_slot(pk_slice[3:2], pk_header[1], pk_data[255:128]);
         end
       end
+      sent_expected = sent_next;
     end
   end
 
@@ -235,9 +251,12 @@ module tb_merge;
     if (!output_empty) begin
       fail("output not empty at the end");
     end
-    $display("merge: %0d words and %0d headers checked, %0d double takes", words_out, headers_out, double_takes);
+    $display("merge: %0d words and %0d headers checked, %0d double takes, %0d restart headers after a slice reset", words_out, headers_out, double_takes, resync_headers);
     if (double_takes == 0) begin
       fail("no slice ever gave two words in one beat");
+    end
+    if (resync_headers == 0) begin
+      fail("no restart header after a slice reset left the output");
     end
     if (errors == 0) begin
       $display("PASS merge");
