@@ -11,9 +11,10 @@ under ``tests/units/top``).
 The merge's take was later registered, because the top's worst setup path after layout ran in one
 cycle from one FIFO's head slots through the merge's grant to another FIFO's occupancy, about 470 um
 across the strip (-77.4 ps at SS in the sixth pass, -63.6 ps in the seventh). That change was worked
-through the same kind of concrete case against the plan, and MR-1 to MR-6 give the result. Where a
-row quotes a figure for a rejected fix, it comes from the top testbench run on that variant of the
-RTL.
+through the same kind of concrete case against the plan, and MR-1 to MR-6 give the result. MR-7 is
+the interlock of a second slice reset, which the top testbench's ``reset_again`` run found once the
+restart header could wait in three output registers. Where a row quotes a figure for a rejected fix,
+it comes from the top testbench run on that variant of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +131,7 @@ RTL.
      - The top discards the slice's queued beats and sends it nothing until the next window starts,
        and the restart header carries that window's number.
      - ``top:test=resets``, ``top:test=reset_again`` (a second reset before the restart header
-       has left, which fails, see signoff/pending)
+       has left, MR-7)
    * - SR-5
      - A record word can hold the header marker, so a receiver cannot tell headers from records.
      - high
@@ -203,3 +204,25 @@ RTL.
        and the FIFOs are then reset whole. Nothing changed beyond the grant register in
        ``output_empty``.
      - ``top:test=long_stall``, ``top:test=bist``, ``top:test=resets``, ``unit:record_fifo``
+   * - MR-7
+     - A slice is reset again while the restart header of its previous reset waits at the output
+       with ``pk_ready`` low. The distributor freed the slice's restart slot once the merge had
+       granted the restart word, so the slice restarted at a window that began before that header
+       left, where the interface restarts delivery with the first window that starts after it
+       (``top:test=reset_again`` restarted at window 9, which began before the header of window 8
+       left). Freed later, the slot must still hold the recorded number until the merge has read
+       it at the grant of the restart word, which can come a beat or two after its header's.
+     - high
+     - Each beat carries one bit a slice for the restart header after a slice reset. The merge
+       registers the bits of the beat that ``pk_valid`` and ``pk_ready`` take, and the distributor
+       copies them beside each queue and frees the slot an edge later, so a window whose beat 0 is
+       accepted at the edge at which the header leaves is dropped and the next one restarts
+       delivery. A new number is then recorded three edges after the header leaves at the
+       earliest. The restart word is granted within the two grants that follow its header's (round
+       robin over four slices), and fewer than two beats granted behind the header leave the spare
+       and skid registers free, so those grants come by the second edge after the header leaves.
+       The merge therefore reads the number before it can change.
+     - ``top:test=reset_again`` (restarts at window 11 after the header of window 8 left during
+       window 10, and at window 6 with the header in the FIFO), ``unit:distributor`` (the slot
+       released at the edge of beat 0 and of beat 511), ``unit:merge`` (the report one edge after
+       each such header leaves, and a new recorded number from the edge after that)

@@ -281,7 +281,10 @@ read in two banks of eight.
 After a slice reset the distributor discards that slice's queued beats and keeps its beat counter.
 Once the slice is released and unclamped, it drops the slice's beats until the next window starts,
 records the number of that window for the merge's restart header, and then delivers normally (SR-4).
-It does not resynchronize a slice again until the merge has used the recorded number.
+It resynchronizes a slice again only after the restart header of its previous reset has left the
+output, that is after the edge at which ``pk_valid`` and ``pk_ready`` take that header. Until then a
+second reset drops the slice's windows, and delivery restarts with the first window whose beat 0 is
+accepted at a later edge (MR-7).
 
 Record FIFO
 ~~~~~~~~~~~
@@ -353,6 +356,12 @@ cycle, so a beat is granted and a beat leaves in every cycle.
 
 The registers fill in that order, so a beat is never held behind an empty register, and at most
 three beats wait.
+
+Each beat also carries one bit a slice that marks the restart header after that slice's reset. The
+merge registers the bits of the beat that leaves, and the distributor copies them once more beside
+each queue before it frees the slice's restart slot, so a window whose beat 0 is accepted at the edge
+at which the header leaves is still dropped. The merge still reads the recorded number when it
+grants the restart word, which always comes before the distributor can record a new one (MR-7).
 
 Throughput bounds
 ~~~~~~~~~~~~~~~~~
@@ -541,7 +550,8 @@ top-synth``, the RTL at freeze, the sixth pass's build) gave 63,114 standard cel
 345 clock gates and the eight FIFO macros, so the top's estimate is corrected to 60,000 cells. Its
 limit in signoff is twice that, 120,000. The registered take of the merge adds the spare, grant and
 take registers (334 flops), and the RTL with it synthesizes to 63,295 cells, 15,873 flops and 347
-clock gates, which the table gives by unit.
+clock gates, which the table gives by unit. The restart interlock of MR-7 adds 16 flops to the merge
+and four to the distributor, and has not been synthesized.
 
 .. list-table::
    :header-rows: 1

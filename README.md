@@ -81,15 +81,14 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Cells, slice | 25,000 planned (limit file 50,000) | 37,902 synthesized, 43,978 routed | `make slice-synth`, `tcc_slice_final_2` |
 | Cells, top's own logic | 12,000 planned (limit file 24,000) | 63,295 synthesized with the registered merge take (63,114 at the RTL of 433fec6), over the 36,000 that the size check allows (open) | `make top-synth` |
 | SLVT share | 32 % of cells at most | slice 25.23 %, top 18.71 % (final netlists of the sixth pass, `scripts/vt_share.py`) | runs/tcc_top_pass_6.rst |
-| Mutants, coverage | 26 of 30, 14 of 20, 90 % | slice 30 of 30, 18 of 20, 99.6 % of lines; top 28 of 30, 17 of 20, 99.7 % of lines, measured without the failing `reset_again` run (with it signoff judges neither, see Closed and open) | CI `function_slice`, `function_top` |
+| Mutants, coverage | 26 of 30, 14 of 20, 90 % | slice 30 of 30, 18 of 20, 99.6 % of lines; top 28 of 30, 18 of 20, 100 % of lines and of branches, over all twelve runs | CI `function_slice`, `function_top` |
 
 ![tcc_slice after detailed routing, M1 to M6](runs/tcc_slice_final.png)
 
 ## Closed and open
 
 Closed: the specification and interface, the reference model, the RTL of both levels (frozen at
-433fec6), the self-checking benches (passing at both levels except the top's `reset_again` run, a
-listed miss; mutants and coverage in CI),
+433fec6), the self-checking benches (passing at both levels; mutants and coverage in CI),
 constraints for every mode, the signoff configurations, both levels placed on designed floorplans with
 their power grids, the slice's clock tree, routing, ECO and GDS with four whole `signoff` runs (the
 last on a machine with an empty build folder, equal to the third), the top's scan chains by clock
@@ -133,15 +132,11 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   edge) has not been read.
 - Slice LEF at the top (`tcc_top:macros`): the sixth pass was placed on the slice's LEF from its
   placed database; a pass built on the final views (`make top-gds`) carries the final LEF.
-- Second slice reset (`tcc_top:bench`, and with it `tcc_top:coverage`, `tcc_top:mutants` and the
-  run's `tcc_top:gatesim` items): the top bench's `reset_again` run resets a slice again while the
-  restart header of its first reset is held at the output by `pk_ready`, and the slice restarts at a
-  window that started before that header left. The interface resumes delivery with the first window
-  that starts after the header has left the output, while the distributor resynchronizes once the
-  merge has taken the restart word (the plan's wording), which can happen while the header still
-  waits in the output and skid registers. The first half of the run, with the header still in the
-  FIFO, passes. Signoff judges no coverage or mutants while a run fails, so their figures in the
-  table come from a run without `reset_again`.
+- Second slice reset on the netlists (the `reset_again` run's `tcc_top:gatesim` items): the
+  distributor now resynchronizes a slice again only after the restart header of its previous reset
+  has left the output, as the interface requires (doc/design_review.rst, MR-7), and the run passes
+  on the RTL. The synthesized and final netlists were built before that change, and gate simulation
+  has not been run on it.
 - Size: the top's own logic is 57,266 cells (buffers and ties aside; 63,114 synthesized), over the
   36,000 that `signoff`'s size check allows for the planned 24,000 (`tcc_top:size`).
 - Own checks of `make signoff` on the sixth pass's final netlists: scan shift (the slice's 4 chains
