@@ -153,7 +153,9 @@ proc tree::register_arrivals { clock_name } {
 }
 
 # Put count buffers between the driver of a net and its loads, beside the
-# driver, or beside the first load where a port drives the net
+# driver, or beside the first load where a port drives the net. Buffers and
+# nets are named apart, since a netlist cannot hold a cell and a wire of one
+# name.
 proc tree::delay_net { net count master_name } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -172,7 +174,7 @@ proc tree::delay_net { net count master_name } {
   lassign [$driver getLocation] x y
   set input_net $net
   for { set k 0 } { $k < $count } { incr k } {
-    set buffer [odb::dbInst_create $block $master "[$net getName]_delay$k"]
+    set buffer [odb::dbInst_create $block $master "[$net getName]_delay_buffer$k"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input_net
