@@ -21,7 +21,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
                          $(SLICE_VIEWS)/tcc_slice.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                          $(SLICE_VIEWS)/tcc_slice_slow.lib
-export ADDITIONAL_GDS = $(SLICE_VIEWS)/final.gds $(RAM_PINS_GDS)
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/final.gds
 
 # The platform's fakeregfile has no layout, so the GDS merge must accept it empty
 export GDS_ALLOW_EMPTY = fake.*

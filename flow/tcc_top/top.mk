@@ -138,21 +138,11 @@ $(TOP_DIR)/final.hash: $(TOP_DIR)/routed.odb $(TOP_DIR)/vt_eco_swaps.tcl FORCE
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/final.log $(COMMON)/final.tcl
 
-# The slices' GDS is merged in; the platform's fakeregfile has no layout.
-# The slices' counter RAMs have none either, so their LEF pins are merged in
-# as M4 metal. The slices' supply vias land on the RAMs' rails, and a via's
-# 96 nm landing without its rail breaks M4.W.3.
-TOP_RAM_PINS = $(TOP_DIR)/fakeram_256x64_pins.gds
-
-$(TOP_RAM_PINS): flow/scripts/macro_pins.py
-	mkdir -p $(TOP_DIR)
-	$(PYTHON_EXE) flow/scripts/macro_pins.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $@
-
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_SLICE_VIEWS)/final.gds $(TOP_RAM_PINS)
+# The slices' GDS is merged in; the platform's fakeregfile has no layout
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_SLICE_VIEWS)/final.gds
 	mkdir -p $(TOP_ORFS_RESULTS) $(TOP_DIR)/orfs/logs/asap7/tcc_top/base
 	cp $(TOP_DIR)/final.def $(TOP_ORFS_RESULTS)/6_final.def
-	$(TOP_ORFS) RAM_PINS_GDS=$(TOP_RAM_PINS) do-gds
+	$(TOP_ORFS) do-gds
 	cp $(TOP_ORFS_RESULTS)/6_final.gds $@
 
 # Boundary paths of each slice and the worst paths by register name
