@@ -65,3 +65,9 @@ tcc_slice_place_8b,tcc_slice,place,27c0b12,19.3,0.0,-10.2,,,4844.0,run B: slew b
 tcc_slice_grt_8b,tcc_slice,global_route,27c0b12,17.7,0.0,20.0,0,,5489.2,-20.3 ps before repair
 tcc_slice_final_8b,tcc_slice,final,27c0b12,15.9,0.0,10.1,,0,5489.2,eight rounds to 0 violations in 80 min on 6 threads (shared); no threshold-voltage swap; 44712 cells
 tcc_slice_signoff_5,tcc_slice,signoff,27c0b12,15.9,0.0,10.9,,,5435.9,whole recorded run at -j 6 (about 20 min); SIGNOFF PASS 28 passed; power 57.02 mW; IR 0.154 %; clock slew 41.5 ps
+tcc_top_place_8,tcc_top,place,80f29a1,14.6,0.0,-2.5,,,10405.1,eighth pass on the slice's run-A views; 62926 cells; 14 threads; run twice with equal figures
+tcc_top_cts_8,tcc_top,cts,80f29a1,-77.6,-17703.0,-115.7,,,12741.5,clock gates split to 1513; eight buffers behind the port; slice clock pins -1.5 -0.5 +13.1 +5.5 ps from their targets; hold repair on the platform's estimate stopped at -114.3 ps (RSZ-0064) with 2486 buffers; 89917 cells; 8 threads
+tcc_top_grt_8,tcc_top,global_route,80f29a1,-127.8,-32645.3,-77.4,0,,12747.0,no overflow by the router's own table (allowed 0); -145.2 ps before repair; 8 threads
+tcc_top_route_8,tcc_top,detail_route,80f29a1,-125.4,-35717.0,-75.2,0,34,,25 rounds in 71 min on 12 threads; 34 violations left (20 shorts and 14 spacing on M6 against VDD or VSS over two FIFO macros inside the stack band)
+tcc_top_final_8,tcc_top,final,80f29a1,-90.1,-12281.8,-75.2,,34,12747.0,threshold-voltage ECO -125.4 to -90.1 ps; SLVT 16.3 %; delay buffers renamed on the routed database by runs/tcc_top_pass_8_rename.tcl before the final stage; GDS merged
+tcc_top_signoff_8,tcc_top,signoff,80f29a1,-90.1,-9363.0,-95.8,,,12645.2,whole recorded run at -j 10 in 40 min on the slice's run-A files; SIGNOFF FAIL 18 passed; failed electrical levels; open bench coverage mutants gatesim routing drc lvs slack clocks; power 89.8 mW without the slices; IR VDD 1.43 % VSS 1.61 %
