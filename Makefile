@@ -259,3 +259,6 @@ slice-geometry:
 ir-maps:
 	BUILD_DIR=$(BUILD_DIR) $(PYTHON_EXE) scripts/ir_maps.py --level tcc_top $(BUILD_DIR)/ir_maps/tcc_top
 	BUILD_DIR=$(BUILD_DIR) $(PYTHON_EXE) scripts/ir_maps.py --level tcc_slice $(BUILD_DIR)/ir_maps/tcc_slice
+
+# Fixed thread count of each layout stage
+include flow/threads.mk
