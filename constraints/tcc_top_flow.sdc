@@ -30,3 +30,10 @@ set core_reset_bypass [get_pins -of_objects $core_reset_net \
 # port's transition through the bypass; left timed here, it bound the whole reset tree to the
 # port's input delay. The port's route to the synchronizer stays timed.
 set_false_path -setup -from [get_ports core_rst_n] -through $core_reset_bypass
+
+# Neither Liberty nor the mode constraints bound fanout or slew. In the top's eighth pass the
+# distributor's wires reached 0.371 ns of slew at FF (49 pins over the 0.32 ns limit) while the
+# flow's estimate met it; the slice closed the same class with these two bounds, which every
+# repair of the flow honours from placement on.
+set_max_fanout 96 [current_design]
+set_max_transition 150 [current_design]

@@ -99,6 +99,17 @@ if { [info exists ::env(CLOCK_GATE_CELL)] } {
   set gated_trees [tree::split_clock_gates $::env(CTS_CLUSTER_SIZE) $::env(CTS_CLUSTER_DIAMETER) \
     $::env(CLOCK_GATE_CELL)]
 }
+# A level may give the ungated registers of its balanced clock groups on
+# buffers of their own (REGISTER_GROUP_CELL), of the clock gates' delay: an
+# ICGx3 and a BUFx3, both LVT, each driving 18 fF, reach their registers'
+# clock pins at 55.0 and 55.7 ps at SS and at 28.5 and 29.1 ps at FF.
+# Gates and buffers are then the sinks of one tree.
+set register_groups 0
+if { [info exists ::env(REGISTER_GROUP_CELL)] } {
+  set root_net [[$block findBTerm $::env(BALANCED_CLOCK)] getNet]
+  set register_groups [tree::group_free_registers $root_net $::env(CTS_CLUSTER_SIZE) \
+    $::env(CTS_CLUSTER_DIAMETER) $::env(REGISTER_GROUP_CELL)]
+}
 
 # Build the tree
 # With gates split, the tree builder is given its nets: the root of every
@@ -248,14 +259,15 @@ estimate_parasitics -placement
 # back, counted from the delay of the first.
 if { [info exists ::env(CLOCK_GATE_CELL)] } {
   set registers_net [$block findNet "$::env(BALANCED_CLOCK)_regs"]
-  if { $registers_net eq "NULL" } {
+  if { $registers_net eq "NULL" && $register_groups == 0 } {
     utl::error FLW 894 "No register tree $::env(BALANCED_CLOCK)_regs to delay."
   }
   sta::find_timing_cmd 1
   lassign [tree::register_arrivals $::env(BALANCED_CLOCK)] gated_arrival free_arrival
   set offset [expr { $gated_arrival - $free_arrival }]
   set count 0
-  if { $offset > $::env(BALANCE_BUFFER_PS) / 2.0 } {
+  # With the registers grouped there is one tree and no register root to delay
+  if { $registers_net ne "NULL" && $offset > $::env(BALANCE_BUFFER_PS) / 2.0 } {
     set count [expr { max(1, round($offset / double($::env(BALANCE_BUFFER_PS)))) }]
     tree::delay_net $registers_net $count $::env(CTS_ROOT_BUFFER)
     estimate_parasitics -placement

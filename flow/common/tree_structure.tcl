@@ -112,6 +112,65 @@ at most $size registers within $diameter um; [llength $mixed] gated nets with ot
   return $mixed
 }
 
+# Give the ungated registers of a clock net a second stage as the gated ones
+# have: groups of at most size registers within diameter (um), each on a
+# buffer of master_name at the group's centre. The tree builder takes a
+# clock gate for a macro and builds the gates' tree apart from the
+# registers' tree; in the top's eighth pass the two trees, balanced at the
+# slow corner on the builder's estimate, drifted apart by about 80 ps at SS
+# and 130 ps at FF once routed. With every register one cell below a leaf,
+# gates and buffers are sinks of a single tree. Returns the buffers added.
+proc tree::group_free_registers { net size diameter master_name } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master eq "NULL" } {
+    utl::error FLW 897 "No master $master_name for the register groups."
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] || ![$iterm isClocked] } {
+      continue
+    }
+    set inst_master [[$iterm getInst] getMaster]
+    if { [$inst_master isBlock] || [string match ICG* [$inst_master getName]] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if { [llength $sinks] == 0 } {
+    return 0
+  }
+  set index 0
+  foreach group [tree::split_groups $sinks $size $diameter] {
+    set x 0
+    set y 0
+    foreach sink $group {
+      set x [expr { $x + [lindex $sink 1] }]
+      set y [expr { $y + [lindex $sink 2] }]
+    }
+    set x [expr { $x / [llength $group] }]
+    set y [expr { $y / [llength $group] }]
+    set buffer [odb::dbInst_create $block $master "[$net getName]_register_group_buffer$index"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set group_net [odb::dbNet_create $block "[$net getName]_register_group$index"]
+    $group_net setSigType CLOCK
+    [$buffer findITerm Y] connect $group_net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    incr index
+  }
+  global_connect
+  utl::info FLW 898 "Clock gates: [llength $sinks] ungated registers of [$net getName] in $index groups of\
+at most $size within $diameter um, each on a $master_name."
+  return $index
+}
+
 # Mean rising arrival (ps, slow corner) of the registers of a clock that
 # hang below a clock gate, and of those that don't
 proc tree::register_arrivals { clock_name } {

@@ -40,8 +40,11 @@ set ::env(PDN_M8_WIDTH) 0.48
 set ::env(PDN_M8_SPACING) 0.06
 # Height (um) of the band across each FIFO macro that keeps the grid's M5 to
 # M8 via stacks; the rest of the macro leaves M6 to the words that cross it.
-# Early IR at peak: VSS 2.05 % with 8.64 um, 1.86 % with 12.96 um.
-set ::env(FIFO_STACK_BAND) 12.96
+# Early IR at peak: VSS 2.05 % with 8.64 um, 1.86 % with 12.96 um. With 12.96 um the
+# detailed router of the eighth pass left 33 violations on M6 against the stacks' landings
+# in the band over the inner FIFO pairs (every one between y = 23.8 and 32.5 um), where
+# the words between the merge and the FIFOs cross; signoff's VSS drop was 1.61 % there.
+set ::env(FIFO_STACK_BAND) 8.64
 # The strip's M5 straps end this far above the last row's rail (um)
 set ::env(STRAP_ROW_OVERHANG) 0.3
 set ::env(SUPPLY) 0.63
@@ -159,6 +162,10 @@ set ::env(CTS_CLUSTER_DIAMETER) 30
 # LVT gate of its own, the flops' Vt. ICGx2 gave 11,002 clock pins over
 # 45 ps of slew at the slow corner on the M3 estimate.
 set ::env(CLOCK_GATE_CELL) ICGx3_ASAP7_75t_L
+# The ungated registers of core_clk take groups of the same size on a buffer
+# of the gates' delay, so that gates and buffers are sinks of one tree (the
+# eighth pass's two trees drifted 80 ps apart at SS and 130 ps at FF).
+set ::env(REGISTER_GROUP_CELL) BUFx3_ASAP7_75t_L
 # The east slice's clock pin lies 717 um from the clock port, and the
 # earliest chain to it arrived at 480 ps on the M3 estimate, where its
 # target, the mean arrival of the registers under it (613 ps) less the
