@@ -92,12 +92,12 @@ utl::info FLW 772 "Clock tree: [llength [lsort -unique $gated]] macro clock gate
 # clocked up to 160 ps after the registers of the ungated tree at the top.
 # Split into groups of the tree's cluster size, each on a gate at its
 # centre, they hang one gate below a leaf and need no tree of their own. A
-# level asks for this with CLOCK_GATE_CELL, the gates' master.
+# level asks for this with TREE_GATE_CELL, the gates' master.
 source $flow_dir/common/tree_structure.tcl
 set gated_trees {}
-if { [info exists ::env(CLOCK_GATE_CELL)] } {
+if { [info exists ::env(TREE_GATE_CELL)] } {
   set gated_trees [tree::split_clock_gates $::env(CTS_CLUSTER_SIZE) $::env(CTS_CLUSTER_DIAMETER) \
-    $::env(CLOCK_GATE_CELL)]
+    $::env(TREE_GATE_CELL)]
 }
 # A level may give the ungated registers of its balanced clock groups on
 # buffers of their own (REGISTER_GROUP_CELL), of the clock gates' delay: an
@@ -117,7 +117,7 @@ if { [info exists ::env(REGISTER_GROUP_CELL)] } {
 # buffers. The tree builder takes clock gates for macros and clustered them
 # by four within 360 um, so gates are clustered as registers are.
 set tree_nets {}
-if { [info exists ::env(CLOCK_GATE_CELL)] } {
+if { [info exists ::env(TREE_GATE_CELL)] } {
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
       lappend tree_nets [[[$block findBTerm [get_full_name $source]] getNet] getName]
@@ -257,7 +257,7 @@ estimate_parasitics -placement
 # (47 ps at the slow corner on the M3 estimate). Buffers at the root of the
 # register tree, which the tree builder names after the clock net, take it
 # back, counted from the delay of the first.
-if { [info exists ::env(CLOCK_GATE_CELL)] } {
+if { [info exists ::env(TREE_GATE_CELL)] } {
   set registers_net [$block findNet "$::env(BALANCED_CLOCK)_regs"]
   if { $registers_net eq "NULL" && $register_groups == 0 } {
     utl::error FLW 894 "No register tree $::env(BALANCED_CLOCK)_regs to delay."
