@@ -251,6 +251,17 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
+# Pad the early leaves of the balanced clock's tree up to its latest one
+# (TREE_PAD_BUFFER). In the ninth pass's first tree, with gates and register
+# groups as sinks of one tree, the leaves' sinks spread over 121 ps at SS and
+# 96 ps at FF on the estimate, the far ends of the strip latest, and hold
+# repair then added 23,850 cells and stopped at -142.5 ps.
+if { [info exists ::env(TREE_PAD_BUFFER)] } {
+  tree::pad_leaves [[$block findBTerm $::env(BALANCED_CLOCK)] getNet] $::env(TREE_PAD_BUFFER) \
+    $::env(TREE_PAD_STEP_PS) $::env(TREE_PAD_ROUNDS)
+  estimate_parasitics -placement
+}
+
 # Delay the registers' tree by the clock gates' own delay
 # The tree builder balances the gates' clock pins with the registers', so
 # the registers below a gate clock one gate's delay later than the others

@@ -248,3 +248,163 @@ proc tree::delay_net { net count master_name } {
   }
   global_connect
 }
+
+
+# Leaves of a clock's tree: nets below root_net, through its buffers, that
+# drive a sink (a register, a clock gate, a register group's buffer or a
+# macro), each with its driving instance and sink pins
+proc tree::leaves_of { root_net } {
+  set pending [list $root_net]
+  set seen {}
+  set leaves {}
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set sinks {}
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] } {
+        set driver $inst
+        continue
+      }
+      # Buffers of the tree are followed; the registers' group buffers are sinks
+      if { [string match BUF* [[$inst getMaster] getName]] && ![string match *_register_group_buffer* [$inst getName]] } {
+        set out [$inst findITerm Y]
+        if { [$out getNet] ne "NULL" } {
+          lappend pending [$out getNet]
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if { [llength $sinks] > 0 && $driver ne "NULL" && [$driver findITerm A] ne "NULL" } {
+      lappend leaves [list $net $driver $sinks]
+    }
+  }
+  return $leaves
+}
+
+# Mean rising arrival (ps, slow corner) at a leaf's sink pins
+proc tree::leaf_arrival { sinks } {
+  set sum 0.0
+  set count 0
+  foreach iterm $sinks {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet [string map {"\\" ""} $name]]
+    if { $pin eq "" } {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if { $path eq "NULL" || $path eq "" } {
+      continue
+    }
+    set sum [expr { $sum + [$path arrival] * 1e12 }]
+    incr count
+  }
+  if { $count == 0 } {
+    return ""
+  }
+  return [expr { $sum / $count }]
+}
+
+# Pad the early leaves of a clock's tree up to its latest one. The tree
+# builder's leaves at the strip's ends span up to 171 um, and their sinks
+# clocked up to 120 ps after those of compact leaves at the slow corner
+# (96 ps at the fast), which broke port skew and gave thousands of hold
+# repairs. Each early leaf takes a chain of buffers ahead of its driver,
+# counted from step_ps a buffer and measured again over rounds. A
+# wire-bound late leaf speeds up less at the fast corner than a padded one,
+# so about a fifth of the spread returns there.
+proc tree::pad_leaves { root_net master_name step_ps rounds } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master eq "NULL" } {
+    utl::error FLW 901 "No master $master_name for the leaf padding."
+  }
+  set added 0
+  set chains [dict create]
+  for { set round 0 } { $round < $rounds } { incr round } {
+    estimate_parasitics -placement
+    sta::find_timing_cmd 1
+    set arrivals {}
+    foreach leaf [tree::leaves_of $root_net] {
+      lassign $leaf net driver sinks
+      set arrival [tree::leaf_arrival $sinks]
+      if { $arrival ne "" } {
+        lappend arrivals [list $driver $arrival]
+      }
+    }
+    if { [llength $arrivals] == 0 } {
+      break
+    }
+    set values [lsort -real [lmap item $arrivals { lindex $item 1 }]]
+    set target [lindex $values end]
+    set count [llength $values]
+    utl::info FLW 902 [format "Clock tree: %s leaves, round %d: mean arrival %.1f to %.1f ps, median %.1f ps\
+(slow)." $count $round [lindex $values 0] $target [lindex $values [expr { $count / 2 }]]]
+    set padded 0
+    foreach item $arrivals {
+      lassign $item driver arrival
+      # Short of the target in every round but the last, which rounds
+      set ratio [expr { ($target - $arrival) / double($step_ps) }]
+      set more [expr { $round < $rounds - 1 ? int(floor($ratio)) : int(round($ratio)) }]
+      if { $more < 1 } {
+        continue
+      }
+      set pin [$driver findITerm A]
+      set input_net [$pin getNet]
+      lassign [$driver getLocation] x y
+      set base [$driver getName]
+      set first [expr { [dict exists $chains $base] ? [dict get $chains $base] : 0 }]
+      for { set k $first } { $k < $first + $more } { incr k } {
+        set buffer [odb::dbInst_create $block $master "${base}_pad_buffer$k"]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $input_net
+        set output_net [odb::dbNet_create $block "${base}_pad$k"]
+        $output_net setSigType CLOCK
+        [$buffer findITerm Y] connect $output_net
+        set input_net $output_net
+      }
+      $pin disconnect
+      $pin connect $input_net
+      dict set chains $base [expr { $first + $more }]
+      incr added $more
+      incr padded
+    }
+    global_connect
+    if { $padded == 0 } {
+      break
+    }
+    # Measure the step on the chains' buffers
+    estimate_parasitics -placement
+    sta::find_timing_cmd 1
+    set sum 0.0
+    set measured 0
+    foreach base [lrange [dict keys $chains] 0 49] {
+      set a [get_pins -quiet [string map {"\\" ""} "${base}_pad_buffer0/A"]]
+      set y [get_pins -quiet [string map {"\\" ""} "${base}_pad_buffer0/Y"]]
+      if { $a eq "" || $y eq "" } {
+        continue
+      }
+      set pa [sta::vertex_worst_arrival_path_rf [lindex [$a vertices] 0] rise max]
+      set py [sta::vertex_worst_arrival_path_rf [lindex [$y vertices] 0] rise max]
+      if { $pa eq "NULL" || $py eq "NULL" || $pa eq "" || $py eq "" } {
+        continue
+      }
+      set sum [expr { $sum + ([$py arrival] - [$pa arrival]) * 1e12 }]
+      incr measured
+    }
+    if { $measured > 0 } {
+      set step_ps [expr { $sum / $measured }]
+      utl::info FLW 904 [format "Clock tree: a pad buffer delays %.1f ps (slow), over %d buffers." $step_ps $measured]
+    }
+  }
+  utl::info FLW 903 "Clock tree: $added buffers of $master_name pad the early leaves of [$root_net getName]."
+  return $added
+}
