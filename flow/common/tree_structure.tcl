@@ -252,13 +252,15 @@ proc tree::delay_net { net count master_name } {
 
 # Leaves of a clock's tree: nets below root_net, through its buffers, that
 # drive a sink (a register, a clock gate, a register group's buffer or a
-# macro), each with its driving instance and sink pins
+# macro), each as {net driver sinks ancestors}, where ancestors are the
+# leaves above it (a leaf may also drive a buffer of the tree, such as a
+# long wire's), nearest first, and ancestors come before their descendants
 proc tree::leaves_of { root_net } {
-  set pending [list $root_net]
+  set pending [list [list $root_net {}]]
   set seen {}
   set leaves {}
   while { [llength $pending] > 0 } {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net ancestors
     set pending [lrange $pending 1 end]
     if { [dict exists $seen [$net getName]] } {
       continue
@@ -266,6 +268,7 @@ proc tree::leaves_of { root_net } {
     dict set seen [$net getName] 1
     set sinks {}
     set driver "NULL"
+    set below {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if { [$iterm isOutputSignal] } {
@@ -276,14 +279,18 @@ proc tree::leaves_of { root_net } {
       if { [string match BUF* [[$inst getMaster] getName]] && ![string match *_register_group_buffer* [$inst getName]] } {
         set out [$inst findITerm Y]
         if { [$out getNet] ne "NULL" } {
-          lappend pending [$out getNet]
+          lappend below [$out getNet]
         }
       } else {
         lappend sinks $iterm
       }
     }
-    if { [llength $sinks] > 0 && $driver ne "NULL" && [$driver findITerm A] ne "NULL" } {
-      lappend leaves [list $net $driver $sinks]
+    set is_leaf [expr { [llength $sinks] > 0 && $driver ne "NULL" && [$driver findITerm A] ne "NULL" }]
+    if { $is_leaf } {
+      lappend leaves [list $net $driver $sinks $ancestors]
+    }
+    foreach next $below {
+      lappend pending [list $next [expr { $is_leaf ? [concat [list [$net getName]] $ancestors] : $ancestors }]]
     }
   }
   return $leaves
@@ -317,9 +324,12 @@ proc tree::leaf_arrival { sinks } {
 # clocked up to 120 ps after those of compact leaves at the slow corner
 # (96 ps at the fast), which broke port skew and gave thousands of hold
 # repairs. Each early leaf takes a chain of buffers ahead of its driver,
-# counted from step_ps a buffer and measured again over rounds. A
-# wire-bound late leaf speeds up less at the fast corner than a padded one,
-# so about a fifth of the spread returns there.
+# counted from step_ps a buffer and measured again over rounds. The target
+# is the latest leaf of the first round, and a leaf's padding is bounded by
+# the deficit of every leaf below it, since it delays them too; a leaf is
+# padded only in a round in which no leaf above it is. A wire-bound late
+# leaf speeds up less at the fast corner than a padded one, so part of the
+# spread returns there.
 proc tree::pad_leaves { root_net master_name step_ps rounds } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -328,30 +338,62 @@ proc tree::pad_leaves { root_net master_name step_ps rounds } {
   }
   set added 0
   set chains [dict create]
+  set target ""
   for { set round 0 } { $round < $rounds } { incr round } {
     estimate_parasitics -placement
     sta::find_timing_cmd 1
-    set arrivals {}
+    set leaves {}
+    set deficit [dict create]
+    set values {}
     foreach leaf [tree::leaves_of $root_net] {
-      lassign $leaf net driver sinks
+      lassign $leaf net driver sinks ancestors
       set arrival [tree::leaf_arrival $sinks]
       if { $arrival ne "" } {
-        lappend arrivals [list $driver $arrival]
+        lappend leaves $leaf
+        dict set deficit [$net getName] $arrival
+        lappend values $arrival
       }
     }
-    if { [llength $arrivals] == 0 } {
+    if { [llength $values] == 0 } {
       break
     }
-    set values [lsort -real [lmap item $arrivals { lindex $item 1 }]]
-    set target [lindex $values end]
+    set values [lsort -real $values]
+    if { $target eq "" } {
+      set target [lindex $values end]
+    }
     set count [llength $values]
-    utl::info FLW 902 [format "Clock tree: %s leaves, round %d: mean arrival %.1f to %.1f ps, median %.1f ps\
-(slow)." $count $round [lindex $values 0] $target [lindex $values [expr { $count / 2 }]]]
+    utl::info FLW 902 [format "Clock tree: %d leaves, round %d: mean arrival %.1f to %.1f ps, median %.1f ps\
+(slow), target %.1f ps." $count $round [lindex $values 0] [lindex $values end] \
+      [lindex $values [expr { $count / 2 }]] $target]
+    dict for { name arrival } $deficit {
+      dict set deficit $name [expr { $target - $arrival }]
+    }
+    # A leaf's room: its own deficit and that of every leaf below it
+    set room $deficit
+    foreach leaf $leaves {
+      lassign $leaf net driver sinks ancestors
+      set own [dict get $deficit [$net getName]]
+      foreach ancestor $ancestors {
+        if { [dict exists $room $ancestor] && [dict get $room $ancestor] > $own } {
+          dict set room $ancestor $own
+        }
+      }
+    }
+    set padded_now {}
     set padded 0
-    foreach item $arrivals {
-      lassign $item driver arrival
+    foreach leaf $leaves {
+      lassign $leaf net driver sinks ancestors
+      set blocked 0
+      foreach ancestor $ancestors {
+        if { [dict exists $padded_now $ancestor] } {
+          set blocked 1
+        }
+      }
+      if { $blocked } {
+        continue
+      }
       # Short of the target in every round but the last, which rounds
-      set ratio [expr { ($target - $arrival) / double($step_ps) }]
+      set ratio [expr { [dict get $room [$net getName]] / double($step_ps) }]
       set more [expr { $round < $rounds - 1 ? int(floor($ratio)) : int(round($ratio)) }]
       if { $more < 1 } {
         continue
@@ -374,6 +416,7 @@ proc tree::pad_leaves { root_net master_name step_ps rounds } {
       $pin disconnect
       $pin connect $input_net
       dict set chains $base [expr { $first + $more }]
+      dict set padded_now [$net getName] 1
       incr added $more
       incr padded
     }
