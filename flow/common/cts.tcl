@@ -256,9 +256,21 @@ estimate_parasitics -placement
 # groups as sinks of one tree, the leaves' sinks spread over 121 ps at SS and
 # 96 ps at FF on the estimate, the far ends of the strip latest, and hold
 # repair then added 23,850 cells and stopped at -142.5 ps.
+# Where hold is repaired on the platform's clock wire estimate, which read
+# within 4 ps of global route's hold on the third pass, the leaves are
+# padded on it too: padded on the M3 estimate, the eighth pass's tree read
+# 628 to 701 ps at SS and 378 to 452 ps at FF on the platform's, against
+# 647 to 719 ps and 391 to 449 ps padded on it.
 if { [info exists ::env(TREE_PAD_BUFFER)] } {
+  set platform_pad [expr { [info exists ::env(CTS_HOLD_PLATFORM_CLOCK_RC)] && $::env(CTS_HOLD_PLATFORM_CLOCK_RC) }]
+  if { $platform_pad } {
+    source $::env(SET_RC_TCL)
+  }
   tree::pad_leaves [[$block findBTerm $::env(BALANCED_CLOCK)] getNet] $::env(TREE_PAD_BUFFER) \
     $::env(TREE_PAD_STEP_PS) $::env(TREE_PAD_ROUNDS)
+  if { $platform_pad } {
+    set_wire_rc -clock -layer $clock_wire_layer
+  }
   estimate_parasitics -placement
 }
 
@@ -602,8 +614,15 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(TN
   {*}$setup_rounds -verbose
 
 # A level may repair hold on the platform's clock wire estimate in place of M5's
+# The constraints are read again on that estimate, since the port budgets
+# count from the registers' mean arrival: read on the M3 estimate, they kept
+# a reference register 175 ps before the distributor's input registers on
+# the platform's, and hold repair found 21,709 endpoints under its margin.
 if { [info exists ::env(CTS_HOLD_PLATFORM_CLOCK_RC)] && $::env(CTS_HOLD_PLATFORM_CLOCK_RC) } {
   source $::env(SET_RC_TCL)
+  estimate_parasitics -placement
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   reports::stage cts_platform_rc
 }
