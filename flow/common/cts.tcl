@@ -92,12 +92,23 @@ utl::info FLW 772 "Clock tree: [llength [lsort -unique $gated]] macro clock gate
 # clocked up to 160 ps after the registers of the ungated tree at the top.
 # Split into groups of the tree's cluster size, each on a gate at its
 # centre, they hang one gate below a leaf and need no tree of their own. A
-# level asks for this with CLOCK_GATE_CELL, the gates' master.
+# level asks for this with TREE_GATE_CELL, the gates' master.
 source $flow_dir/common/tree_structure.tcl
 set gated_trees {}
-if { [info exists ::env(CLOCK_GATE_CELL)] } {
+if { [info exists ::env(TREE_GATE_CELL)] } {
   set gated_trees [tree::split_clock_gates $::env(CTS_CLUSTER_SIZE) $::env(CTS_CLUSTER_DIAMETER) \
-    $::env(CLOCK_GATE_CELL)]
+    $::env(TREE_GATE_CELL)]
+}
+# A level may give the ungated registers of its balanced clock groups on
+# buffers of their own (REGISTER_GROUP_CELL), of the clock gates' delay: an
+# ICGx3 and a BUFx3, both LVT, each driving 18 fF, reach their registers'
+# clock pins at 55.0 and 55.7 ps at SS and at 28.5 and 29.1 ps at FF.
+# Gates and buffers are then the sinks of one tree.
+set register_groups 0
+if { [info exists ::env(REGISTER_GROUP_CELL)] } {
+  set root_net [[$block findBTerm $::env(BALANCED_CLOCK)] getNet]
+  set register_groups [tree::group_free_registers $root_net $::env(CTS_CLUSTER_SIZE) \
+    $::env(CTS_CLUSTER_DIAMETER) $::env(REGISTER_GROUP_CELL)]
 }
 
 # Build the tree
@@ -106,7 +117,7 @@ if { [info exists ::env(CLOCK_GATE_CELL)] } {
 # buffers. The tree builder takes clock gates for macros and clustered them
 # by four within 360 um, so gates are clustered as registers are.
 set tree_nets {}
-if { [info exists ::env(CLOCK_GATE_CELL)] } {
+if { [info exists ::env(TREE_GATE_CELL)] } {
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
       lappend tree_nets [[[$block findBTerm [get_full_name $source]] getNet] getName]
@@ -240,22 +251,46 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
+# Pad the early leaves of the balanced clock's tree up to its latest one
+# (TREE_PAD_BUFFER). In the ninth pass's first tree, with gates and register
+# groups as sinks of one tree, the leaves' sinks spread over 121 ps at SS and
+# 96 ps at FF on the estimate, the far ends of the strip latest, and hold
+# repair then added 23,850 cells and stopped at -142.5 ps.
+# Where hold is repaired on the platform's clock wire estimate, which read
+# within 4 ps of global route's hold on the third pass, the leaves are
+# padded on it too: padded on the M3 estimate, the eighth pass's tree read
+# 628 to 701 ps at SS and 378 to 452 ps at FF on the platform's, against
+# 647 to 719 ps and 391 to 449 ps padded on it.
+if { [info exists ::env(TREE_PAD_BUFFER)] } {
+  set platform_pad [expr { [info exists ::env(CTS_HOLD_PLATFORM_CLOCK_RC)] && $::env(CTS_HOLD_PLATFORM_CLOCK_RC) }]
+  if { $platform_pad } {
+    source $::env(SET_RC_TCL)
+  }
+  tree::pad_leaves [[$block findBTerm $::env(BALANCED_CLOCK)] getNet] $::env(TREE_PAD_BUFFER) \
+    $::env(TREE_PAD_STEP_PS) $::env(TREE_PAD_ROUNDS)
+  if { $platform_pad } {
+    set_wire_rc -clock -layer $clock_wire_layer
+  }
+  estimate_parasitics -placement
+}
+
 # Delay the registers' tree by the clock gates' own delay
 # The tree builder balances the gates' clock pins with the registers', so
 # the registers below a gate clock one gate's delay later than the others
 # (47 ps at the slow corner on the M3 estimate). Buffers at the root of the
 # register tree, which the tree builder names after the clock net, take it
 # back, counted from the delay of the first.
-if { [info exists ::env(CLOCK_GATE_CELL)] } {
+if { [info exists ::env(TREE_GATE_CELL)] } {
   set registers_net [$block findNet "$::env(BALANCED_CLOCK)_regs"]
-  if { $registers_net eq "NULL" } {
+  if { $registers_net eq "NULL" && $register_groups == 0 } {
     utl::error FLW 894 "No register tree $::env(BALANCED_CLOCK)_regs to delay."
   }
   sta::find_timing_cmd 1
   lassign [tree::register_arrivals $::env(BALANCED_CLOCK)] gated_arrival free_arrival
   set offset [expr { $gated_arrival - $free_arrival }]
   set count 0
-  if { $offset > $::env(BALANCE_BUFFER_PS) / 2.0 } {
+  # With the registers grouped there is one tree and no register root to delay
+  if { $registers_net ne "NULL" && $offset > $::env(BALANCE_BUFFER_PS) / 2.0 } {
     set count [expr { max(1, round($offset / double($::env(BALANCE_BUFFER_PS)))) }]
     tree::delay_net $registers_net $count $::env(CTS_ROOT_BUFFER)
     estimate_parasitics -placement
@@ -579,8 +614,15 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(TN
   {*}$setup_rounds -verbose
 
 # A level may repair hold on the platform's clock wire estimate in place of M5's
+# The constraints are read again on that estimate, since the port budgets
+# count from the registers' mean arrival: read on the M3 estimate, they kept
+# a reference register 175 ps before the distributor's input registers on
+# the platform's, and hold repair found 21,709 endpoints under its margin.
 if { [info exists ::env(CTS_HOLD_PLATFORM_CLOCK_RC)] && $::env(CTS_HOLD_PLATFORM_CLOCK_RC) } {
   source $::env(SET_RC_TCL)
+  estimate_parasitics -placement
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   reports::stage cts_platform_rc
 }
