@@ -158,10 +158,8 @@ set ::env(CTS_BUFFERS) {BUFx12f_ASAP7_75t_L}
 set ::env(CTS_ROOT_BUFFER) BUFx12f_ASAP7_75t_L
 set ::env(CTS_CLUSTER_SIZE) 20
 set ::env(CTS_CLUSTER_DIAMETER) 30
-# Clock gates take groups of the cluster's size and diameter, each on an
-# LVT gate of its own, the flops' Vt. ICGx2 gave 11,002 clock pins over
-# 45 ps of slew at the slow corner on the M3 estimate.
-set ::env(CLOCK_GATE_CELL) ICGx3_ASAP7_75t_L
+# The clock gates' master for the split (TREE_GATE_CELL) and the leaf
+# padding are set in hooks.tcl, which the tree stage reads.
 # The ungated registers of core_clk take groups of the same size on a buffer
 # of the gates' delay, so that gates and buffers are sinks of one tree (the
 # eighth pass's two trees drifted 80 ps apart at SS and 130 ps at FF).
