@@ -445,6 +445,13 @@ puts them on a separate macro tree that arrives well before the flops. Explicit 
 (``tcc_clock_gate`` on the kit's ICG cell) serve the wide register groups and the RAM clocks, with
 their test enable on ``scan_en``, and synthesis adds gates for the remaining enabled registers.
 
+At the top, each clock gate's registers are split into groups of at most 20 within 30 um, each on a
+gate of its own at the group's centre, and the ungated registers of ``core_clk`` take groups of the
+same size on a buffer of the gate's delay, so that the tree has one kind of sink and is one tree.
+Its early leaves are padded with buffers up to its latest leaf on the platform's clock wire
+estimate, on which hold is repaired. The ninth pass measured this tree (runs/tcc_top_pass_9.rst);
+it is not closed, and its insertion delay of about 1 ns is the next thing to shorten.
+
 Timing budgets
 --------------
 

@@ -71,3 +71,10 @@ tcc_top_grt_8,tcc_top,global_route,80f29a1,-127.8,-32645.3,-77.4,0,,12747.0,no o
 tcc_top_route_8,tcc_top,detail_route,80f29a1,-125.4,-35717.0,-75.2,0,34,,25 rounds in 71 min on 12 threads; 34 violations left (20 shorts and 14 spacing on M6 against VDD or VSS over two FIFO macros inside the stack band)
 tcc_top_final_8,tcc_top,final,80f29a1,-90.1,-12281.8,-75.2,,34,12747.0,threshold-voltage ECO -125.4 to -90.1 ps; SLVT 16.3 %; delay buffers renamed on the routed database by runs/tcc_top_pass_8_rename.tcl before the final stage; GDS merged
 tcc_top_signoff_8,tcc_top,signoff,80f29a1,-90.1,-9363.0,-95.8,,,12645.2,whole recorded run at -j 10 in 40 min on the slice's run-A files; SIGNOFF FAIL 18 passed; failed electrical levels; open bench coverage mutants gatesim routing drc lvs slack clocks; power 89.8 mW without the slices; IR VDD 1.43 % VSS 1.61 %
+tcc_top_place_9,tcc_top,place,f39ee9c,20.5,0.0,-2.1,,,10959.3,ninth pass on the new RTL and the slice's run-B views; fanout and slew bounds; 67417 cells; 12 threads
+tcc_top_cts_9a,tcc_top,cts,f39ee9c,-74.9,-17205.0,-142.5,,,13251.5,one tree over 1699 split gates and 207 register groups (BUFx3); hold repair on the platform's estimate; 93364 cells; 8 threads
+tcc_top_cts_9d,tcc_top,cts,4a7e3a4,-134.6,-38481.4,-108.0,,,12691.1,early leaves padded on the platform's estimate (860 BUFx2); constraints read again before hold repair; RSZ-0060 after 14795 hold buffers; 85627 cells; 8 threads
+tcc_top_grt_9d,tcc_top,global_route,4a7e3a4,-146.4,-32846.2,-99.0,0,,12725.8,-142.7 ps before repair; detailed route not started; worst u_fifo3/head_index into a merge clock gate's enable; 8 threads
+tcc_top_cts_9x,tcc_top,cts,4a7e3a4,-75.2,-17324.2,-142.5,,,13251.3,scratch: tree stage 4 without padding; reading the constraints again on the platform's estimate left hold as it was; 6 threads
+tcc_top_grt_9y,tcc_top,global_route,4a7e3a4,-145.7,-60860.4,-86.6,0,,12857.7,scratch: clock nets on M5 to M7 and the tree on the M5 estimate without padding (after the tree -77.4 and -65.7 ps on that estimate); 6 threads
+tcc_slice_final_9s,tcc_slice,final,4a7e3a4,15.9,0.0,10.1,,0,5489.2,rebuild of run B from an empty folder by make at fixed threads: final DEF netlist LEF slow and fast Liberty byte-equal to run B

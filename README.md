@@ -40,9 +40,19 @@ After the eighth pass the RTL changed twice, both in the top and both through ev
 throughput unchanged (16.000000 nets a cycle on the workload): the merge's take is registered, so
 that no path runs from one FIFO's head through the grant to another FIFO's pointers in one cycle (the
 path that bound setup in every pass), and a slice reset again waits for the restart header of its
-previous reset to leave the output, as the interface says (the top bench's `reset_again` run). No
-layout has been built on that RTL yet; the layout figures here come from the eighth pass and its
-commits. `runs/runs.csv` gives each run's commit, and `runs/signoff.csv` holds the figures that
+previous reset to leave the output, as the interface says (the top bench's `reset_again` run).
+
+The top's ninth pass (runs/tcc_top_pass_9.rst) placed that RTL on the slice's run B views with the
+slice's fanout and slew bounds in the top's flow constraints (+20.5 ps after placement) and built
+one clock tree over the split gates and new groups of the ungated registers, with its early leaves
+padded; it stopped at global route at -146.4 ps of setup and -99.0 ps of hold, worse than the
+eighth pass there (-127.8 and -77.4 ps), so no detailed route ran. The record gives the causes that
+the next pass takes: the far FIFOs' heads into the merge's clock gate enables, and about 100 ps of
+derate on every port path over an insertion delay of about 1 ns, for which a budget counted from a
+register earns no reconvergence credit. The signoff figures here still come from the eighth pass
+and its commits. Beside it the slice was rebuilt from an empty build folder by `make` at the fixed
+thread counts of flow/threads.mk, and gave run B's final netlist, DEF, LEF and slow and fast Liberty
+byte for byte and its GDS shape for shape. `runs/runs.csv` gives each run's commit, and `runs/signoff.csv` holds the figures that
 `signoff run --record` wrote.
 
 RTL freeze: commit 433fec6, whose change registered every path between the register file and the
@@ -66,9 +76,9 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Static IR, slice | 0.4 % share | 0.154 % (1.08 mV, signoff's ir) | runs/tcc_slice_pass_8.rst |
 | Power, slice | | 57.02 mW over the workload's steady windows (signoff's power) | runs/tcc_slice_pass_8.rst |
 | Scan, slice | every chain shifts | 4 chains of 1,032 or 1,033 flops, all pass, alone and through the top (run A's netlist, `make scan-shift`); run B's netlist not yet shifted | runs/tcc_top_pass_8.rst |
-| Clock, top (flow) | 889 ps at SS | sixth pass: placed +20.5 ps; after the tree -36.0 / -2.3 ps; global route after repair -122.4 / -24.6 ps; final -77.4 / -17.9 ps. Eighth pass: placed +14.6 ps; after the tree -77.6 / -115.7 ps (platform estimate); global route after repair -127.8 / -77.4 ps; final -90.1 / -75.2 ps | `tcc_top_*_6`, `tcc_top_*_8` in runs/runs.csv |
+| Clock, top (flow) | 889 ps at SS | sixth pass: placed +20.5 ps; after the tree -36.0 / -2.3 ps; global route after repair -122.4 / -24.6 ps; final -77.4 / -17.9 ps. Eighth pass: placed +14.6 ps; after the tree -77.6 / -115.7 ps (platform estimate); global route after repair -127.8 / -77.4 ps; final -90.1 / -75.2 ps. Ninth pass (new RTL, run B views): placed +20.5 ps; after the tree -134.6 / -108.0 ps; global route after repair -146.4 / -99.0 ps, no detailed route | `tcc_top_*_6`, `tcc_top_*_8`, `tcc_top_*_9*` in runs/runs.csv |
 | Clock balance, top | slices' flops with the top's | sixth pass 406.1, 400.5, 396.3 and 472.2 ps against 403.9, 399.1, 400.3 and 418.5 ps (east slice 54 ps late); eighth pass, with eight buffers behind the port: errors -1.5, -0.5, +13.1 and +5.5 ps against 490.4, 467.3, 469.1 and 489.6 ps; registers below clock gates at 614.5 ps against 612.1 ps for the others before the delay (slow, M3 estimate) | runs/tcc_top_pass_6.rst, runs/tcc_top_pass_8.rst |
-| Hold buffers, top | | sixth pass 1,391, repair ended at its margin; eighth pass 2,486, repair stopped at -114.3 ps on the platform's estimate (RSZ-0064) with 24,294 endpoints under its 25 ps margin | `tcc_top_cts_6`, `tcc_top_cts_8` |
+| Hold buffers, top | | sixth pass 1,391, repair ended at its margin; eighth pass 2,486, repair stopped at -114.3 ps on the platform's estimate (RSZ-0064) with 24,294 endpoints under its 25 ps margin; ninth pass 14,795, stopped by the buffer count (RSZ-0060) at -108.0 ps with 22,005 endpoints under the margin | `tcc_top_cts_6`, `tcc_top_cts_8`, `tcc_top_cts_9d` |
 | Routing, top | no overflow before detailed route, no violation after | sixth pass: 2 gcells of overflow (allowed 300), 707 violations after eight rounds; eighth pass: no overflow by the router's own table (allowed 0), 34 violations after 25 rounds, 33 on M6 over two FIFO macros inside the band of the grid's stacks | `tcc_top_route_6`, `tcc_top_route_8`, runs/tcc_top_pass_8.rst |
 | Static IR, top | 2.0 % share | eighth pass (recorded run): VDD 1.43 %, VSS 1.61 %, VDD_SW 0.00 % because signoff counted no slice power; sixth pass with the slices: VDD 1.43 %, VDD_SW 0.39 %, VSS 1.75 % | runs/tcc_top_pass_8.rst, runs/tcc_top_ir_VDD.png, runs/tcc_top_ir_VDD_SW.png, runs/tcc_top_ir_VSS.png |
 | Scan, top | every chain shifts, `iso_en` at both values | 24 chains (slices' 1,032 or 1,033, top's 2,210 or 2,211 and 62 flops) pass at 4'b0000 and 4'b1111, on the final netlists of the eighth pass | runs/tcc_top_pass_8.rst |
@@ -104,23 +114,31 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   from the counter ports into the distributor's input registers: the tree builder builds the split
   clock gates and the registers as two trees, which it balances at the slow corner on its own wire
   estimate (614.5 against 612.1 ps) but which part by about 80 ps at signoff, and the input delay
-  counts from a register below a gate. The sixth pass read setup -77.4 ps and hold -17.9 ps; the
-  next step is to hang each gate on its register leaf's input after the tree, as the FIFO macros'
-  clock pins are, so that gates and registers share one tree.
+  counts from a register below a gate. The sixth pass read setup -77.4 ps and hold -17.9 ps. The
+  ninth pass built one tree for gates and register groups and padded its early leaves (stopped at
+  global route, -146.4 and -99.0 ps): the worst setup path now runs from a far FIFO's head into a
+  merge clock gate's enable, and hold at the ports loses about 100 ps to the 5 % derates over the
+  whole insertion delay (runs/tcc_top_pass_9.rst). Next: a register stage between each FIFO's head
+  and the merge, or the merge's output registers ungated, and a shorter insertion delay.
 - Top clock tree (`tcc_top:clocks`): clock slew 177.0 ps at TT on 101 pins (194 in the sixth pass),
   on long leaves of the merge's registers; port skew 81.9 ps, from the same two trees. The slices'
   clock pins now meet their targets (-1.5 to +13.1 ps; the east pin was 54 ps late).
-- Top slew (`tcc_top:electrical`): 38 pins over the limit at SS, 49 at FF; the top's flow
-  constraints have neither the fanout nor the slew bound that closed the slice.
+- Top slew (`tcc_top:electrical`): 38 pins over the limit at SS, 49 at FF in the eighth pass; the
+  top's flow constraints now carry the slice's fanout and slew bounds (ninth pass), not yet judged
+  on a routed top.
 - Top routing and LVS (`tcc_top:routing`, `tcc_top:lvs`): 34 detailed-route violations after 25
   rounds (707 after eight in the sixth pass, 912 in the fifth), 33 of them on M6 over two FIFO
   macros inside the band of the grid's M5-to-M8 stacks; LVS traced nothing, because the eighth
-  pass's GDS drew the slices' counter RAMs from their LEF pins, which is reverted.
+  pass's GDS drew the slices' counter RAMs from their LEF pins, which is reverted. The band is 8.64
+  um high from the ninth pass on (12.96), not yet routed.
 - Top DRC (`tcc_top:drc`): M4.S.2 (78 markers) where the counter RAMs' LEF pins lie 24 nm from
   their rails, from the same reverted merge (with the RAMs drawn empty the slices' via landings on
   their rails break M4.W.3 instead, 1,442 markers in the sixth pass); M6.AUX.3 and M6.S.1 at the
   routing violations. M7.W.2 (287 in the sixth pass) is gone: the slices' M6-to-M9 stacks keep to
-  four cut columns.
+  four cut columns. M4.W.3 stands in signoff/pending as a tool item (`tcc_top:drc:rule/M4.W.3`):
+  signoff draws a RAM's LEF geometry into the DRC windows of the level that places it (the slice's
+  window over one RAM holds 46.3 um2 of M4 against 14.9 um2 in the slice's GDS) and not where the
+  same RAM stands inside the slice at the top.
 - The top's eighth pass was built on the slice views of the slice's run A (LEF obstruction height
   127.184 um), which signoff does not pass, so `levels` fails at the top; the signed-off slice is
   run B (127.769 um).
@@ -129,7 +147,8 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   share (slice 25.40 %, top 16.27 %) pass; the slice geometry passes on run B (6 of 6); flat timing
   reads setup -90.1 ps at slow in func, slices_off and bist and hold -109.1 ps at fast (-98.6 ps in
   shift) on the flow's own netlists and SPEF, against signoff's -90.1 and -95.8 ps; the IR maps are drawn from the recorded run. `make signoff` itself has not been
-  run end to end from a clean checkout; on this machine its steps ran one by one.
+  run end to end from a clean checkout; on this machine its steps ran one by one. Each layout stage
+  now runs at a fixed thread count (flow/threads.mk), and the slice rebuilt that way equals run B.
 - Weaknesses found: the fast-corner Liberty files of the cells (a later release than the slow ones)
   have arcs that the slow ones lack (STA-1111 warnings); one set of RC rules serves both corners;
   signoff's IR analysis is at 0.70 V, not the SS corner's 0.63 V; the slice's typical view that the
@@ -146,7 +165,10 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   edge early (only the distributor's unit bench does, and signoff's mutants run the top bench); the
   argument that the merge reads the right window number for a restart header (doc/design_review.rst,
   MR-7) rests on the present round robin and the three output registers; `pk_ready` now loads about
-  800 flops and its input path has not been timed in a layout since; a 32-beat burst drove a
+  800 flops, and in the ninth pass its paths into the merge's clock gate enables read -134.6 ps after
+  the tree, since its budget counts from the registers' mean arrival, 186 ps after the gates' clock;
+  the slice's typical Liberty written in the rebuild differs from run B's (an output pin capacitance
+  of 0.2227 fF against 0), cause not read; a 32-beat burst drove a
   distributor queue to 14 beats in a bench trace, above its room limit of 13, so the plan's figure of
   34 beats held without a stall is not checked by any test; hold repair stopped (RSZ-3009) where a
   scan chain's last flop drove only a port buffer kept from repair, which the tree stage now frees
@@ -178,7 +200,7 @@ levels, and ends with a line of passed and failed steps.
 | `python3 -m unittest discover -s model` | the reference model's tests |
 | `python3 model/tcc_model.py bounds` | the throughput bounds |
 
-`build/` may be a link to a folder elsewhere. Thread counts are set by `NUM_CORES` (8 by default); runs repeat exactly only at a fixed count.
+`build/` may be a link to a folder elsewhere. Each layout stage runs at the thread count of flow/threads.mk (the slice at 6, the top's placement and detailed route at 12, its other stages at 8), since runs repeat exactly only at a fixed count; `NUM_CORES` on make's command line overrides them all, and sets the other tools' threads (8 by default).
 
 ## Layout of the repository
 
