@@ -305,7 +305,11 @@ heavy slice needs to reach its bound.
 The merge's take (``head_take``, zero to two words) comes from a register and moves the head index
 and the occupancy at the edge after the grant. A read may start into the slots that this take
 empties, so the registered take costs the read-ahead no cycle and the reserve stays three words. The
-FIFO shows the merge the flags of its first four words and the data of its first two.
+FIFO shows the merge the flags of its first four words and the data of its first two, from registers
+that load at each edge what the ring holds after it (the head index after the take, the word in
+flight in its slot). The merge's paths from a far FIFO therefore start at a register beside the
+merge's inputs and not behind the FIFO's head index, whose read through the slots reached the
+merge's registers 116 ps late at global route in the ninth pass.
 
 Merge and output
 ~~~~~~~~~~~~~~~~
@@ -443,7 +447,12 @@ misses by more than 10 ps. Each slice builds its own tree from its south-edge pi
 pins are hung on the register tree after clock tree synthesis, because the tree builder otherwise
 puts them on a separate macro tree that arrives well before the flops. Explicit clock gates
 (``tcc_clock_gate`` on the kit's ICG cell) serve the wide register groups and the RAM clocks, with
-their test enable on ``scan_en``, and synthesis adds gates for the remaining enabled registers.
+their test enable on ``scan_en``, and synthesis adds gates for the remaining enabled registers,
+except in the merge. Each of the merge's register groups loads on a decision of the same cycle, by
+``pk_ready`` (360 ps of the 889 ps are outside) or by the grant over the four FIFOs' fronts, and a
+gate's enable must settle a gate's delay and its setup time before a register's input would: in the
+ninth pass the worst setup path at global route (-146.4 ps) and nine of the twenty worst ended at
+the merge's gate enables. The merge's registers (about 900) are therefore ungated.
 
 At the top, each clock gate's registers are split into groups of at most 20 within 30 um, each on a
 gate of its own at the group's centre, and the ungated registers of ``core_clk`` take groups of the

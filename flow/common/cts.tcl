@@ -676,7 +676,9 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-if { [catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose } message] } {
+# A level may raise the share of cells that hold repair may add (HOLD_MAX_BUFFER_PCT)
+set hold_buffers [expr { [info exists ::env(HOLD_MAX_BUFFER_PCT)] ? [list -max_buffer_percent $::env(HOLD_MAX_BUFFER_PCT)] : {} }]
+if { [catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) {*}$hold_buffers -verbose } message] } {
   utl::warn FLW 898 "Hold repair stopped early: $message"
 }
 foreach inst $kept_buffers {

@@ -25,8 +25,17 @@ opt -purge
 
 # Gate register groups that share an enable
 # The test enable is tied low here and moved onto scan_en by the scan step.
+# A level may leave modules ungated (CLOCK_GATE_SKIP_MODULES), each taken out of
+# the selection by its name's prefix, since the flattened netlist keeps
+# each module of the hierarchy under a name of its own.
+set gated_selection {*}
+if { [env_var_exists_and_non_empty CLOCK_GATE_SKIP_MODULES] } {
+  foreach module $::env(CLOCK_GATE_SKIP_MODULES) {
+    lappend gated_selection "${module}*" %d
+  }
+}
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
-  -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+  -min_net_size $::env(CLOCK_GATE_MIN_FLOPS) {*}$gated_selection
 opt_clean
 
 # Map flops and logic

@@ -38,3 +38,10 @@ export SYNTH_SCRIPT = $(REPO_DIR)/flow/scripts/synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 889
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 4
+# The merge's registers stay ungated. Every group of them loads on a decision
+# made in the same cycle, by pk_ready (its budget is 360 ps of the 889) or by
+# the grant over the four FIFOs' fronts, and a gate's enable must settle a
+# gate's delay and its setup before a register's input would: in the ninth
+# pass the worst setup paths at global route (-146.4 to -91.6 ps) all ended
+# at the merge's gate enables.
+export CLOCK_GATE_SKIP_MODULES = tcc_merge

@@ -74,7 +74,13 @@ set ::env(RESET_SYNC_Y) 10.0
 # Routing
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M7
-set ::env(MIN_CLOCK_ROUTING_LAYER) M3
+# Clock nets route on M5 to M7, the layers on which the tree is built and
+# hold repaired (CTS_CLOCK_WIRE_LAYER). On the ninth pass's placement, with
+# the tree on the M5 estimate and its nets on M5 to M7, hold moved from
+# -55.2 ps after the tree to -65.4 ps at global route; on the platform's
+# estimate with nets from M3, the ninth pass moved from -108.0 to -101.7 ps
+# with a tree of 1 ns insertion delay against about 640 ps.
+set ::env(MIN_CLOCK_ROUTING_LAYER) M5
 # Global route's capacity adjustment. With the platform's 0.25 on every
 # layer, the strip's centre, where the four queues' words cross to the
 # merge and the FIFOs, overflowed on the horizontal layers after the tree
@@ -136,8 +142,10 @@ set ::env(TREE_MACROS) {}
 set ::env(BALANCED_MACROS) {tcc_slice core_clk}
 set ::env(BALANCED_CLOCK) core_clk
 set ::env(BALANCE_BUFFER_PS) 17
-set ::env(BALANCE_PS_PER_UM) 0.3
-set ::env(BALANCE_SEGMENT_UM) 60
+# On M5 a chain's wire costs about a third of M3's, and a BUFx12f drives
+# 150 um of it, so the east slice's chain needs five buffers, not twelve.
+set ::env(BALANCE_PS_PER_UM) 0.1
+set ::env(BALANCE_SEGMENT_UM) 150
 set ::env(BALANCE_MAX_BUFFERS) 16
 set ::env(BALANCE_MAX_UM) 700
 set ::env(BALANCE_PIN_CLEARANCE_UM) 2
@@ -148,7 +156,9 @@ set ::env(BALANCE_TOLERANCE_PS) 8
 # estimate that built and repaired its tree was about half the routed
 # resistance, and the routed tree's spread grew: the worst setup path was
 # launched 142 ps after it was captured at the final stage.
-set ::env(CTS_CLOCK_WIRE_LAYER) M3
+# On the ninth pass's placement with the nets on M5 to M7, the tree is
+# built and repaired on M5's estimate.
+set ::env(CTS_CLOCK_WIRE_LAYER) M5
 set ::env(MACRO_CLOCK_PINS) {wclk rclk}
 # Each FIFO macro's clock pins take a buffer of their own beside the leaf
 # buffer that they join; hung on the leaf itself, they slowed its registers'
@@ -171,14 +181,20 @@ set ::env(REGISTER_GROUP_CELL) BUFx3_ASAP7_75t_L
 # arrives early enough. Eight buffers behind the port delay the whole tree,
 # so that the pin can be driven from ahead of them. Port budgets count from
 # the registers' mean arrival, so the added latency costs them nothing.
-set ::env(ROOT_DELAY_BUFFERS) 8
+# With clock nets on M5 to M7 and five-buffer chains, three buffers suffice:
+# with none, the east slice's pin came 50 ps after its target of 358 ps, its
+# earliest chain from the trunk arriving at 408 ps (the ninth pass's
+# placement).
+set ::env(ROOT_DELAY_BUFFERS) 3
 # The tree is built and repaired for setup on the M3 estimate of clock
 # wires, and repaired for hold on the platform's. On the third pass's tree,
 # the M5 estimate read hold +3.1 ps with no endpoint under zero, the
 # platform's -62.7 ps with 4,382, and the global route -66.4 ps with 6,579.
 # Setup repair on the platform's estimate, from -149 ps, ran at 2.5 s a
 # round and was stopped.
-set ::env(CTS_HOLD_PLATFORM_CLOCK_RC) 1
+# The clock nets now route on the layer of the tree's estimate, so hold is
+# repaired on the same estimate (0); the platform's (1) served nets from M3.
+set ::env(CTS_HOLD_PLATFORM_CLOCK_RC) 0
 # Setup repair after the tree reached -40 ps in 440 rounds and stayed there
 # for 1,500 more (at about 1.5 s a round), on the paths from one FIFO through
 # the merge's round robin to another FIFO's occupancy and to the output
@@ -190,7 +206,15 @@ set ::env(CTS_SETUP_MAX_ITERATIONS) 400
 # Hold is repaired after the tree alone. The sixth pass ended that repair at
 # +10.0 ps on the platform's clock estimate and read -20.1 ps at global
 # route and -17.9 ps at signoff, on 135 scan-shift endpoints.
-set ::env(HOLD_MARGIN_PS) 25
+# With nets routed on the estimate's layers, hold moved 10.2 ps from the
+# tree to global route on the ninth pass's placement, so the margin is 15 ps.
+# At 25 ps, 15,000 endpoints (most of them scan-in pins) lay inside the
+# margin alone, and hold repair stopped at its buffer limit (RSZ-0060,
+# 14,692 buffers) with the worst at -55.2 ps.
+set ::env(HOLD_MARGIN_PS) 15
+# Hold repair may add buffers up to this share of the cells (the tool's
+# default is 20 %, which ended the repair above).
+set ::env(HOLD_MAX_BUFFER_PCT) 35
 set ::env(HOLD_INPUT_PORTS) {scan_in*}
 
 # Repair margins

@@ -45,6 +45,7 @@ module tcc_cnt_distributor (
   logic         first_q;
   logic         last_q;
   logic [8:0]   beat;
+  logic [15:0]  window_plus_one;
   logic         stop_now;
   logic         stop_at_boundary;
   logic         stream_running;
@@ -78,8 +79,22 @@ module tcc_cnt_distributor (
     end else if (accept) begin
       beat <= beat + 9'd1;
       if (beat == 9'd511) begin
-        window <= window + 16'd1;
+        window <= window_plus_one;
       end
+    end
+  end
+
+  // Keep the next window number in a register of its own, so that the
+  // pins only select it. The window moves at most once in 512 beats and
+  // this register follows it one edge later, so it is right whenever the
+  // window moves (asserted in the distributor's bench). Added up from the
+  // window with the accept as carry, the pins reached the window's
+  // registers through six gates of the carry chain.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_plus_one <= 16'd1;
+    end else begin
+      window_plus_one <= window + 16'd1;
     end
   end
 

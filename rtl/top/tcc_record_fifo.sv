@@ -63,10 +63,17 @@ module tcc_record_fifo (
   logic [SLOT_BITS-1:0] head_index;
   logic [SLOT_BITS-1:0] head_next;
   logic [SLOT_BITS-1:0] head_after_two;
-  logic [SLOT_BITS-1:0] head_after_three;
   logic [SLOT_BITS-1:0] tail_index;
   logic [127:0]     slot_data [0:SLOTS-1];
   logic [FLAGS-1:0] slot_flags [0:SLOTS-1];
+  logic [SLOT_BITS-1:0] head_index_next;
+  logic [SLOT_BITS-1:0] front_index [0:3];
+  logic [OCCUPANCY_BITS-1:0] occupancy_next;
+  logic [FLAGS+127:0] slot_next [0:SLOTS-1];
+  logic [FLAGS+127:0] head_word_next;
+  logic [FLAGS+127:0] second_word_next;
+  logic [FLAGS-1:0] third_flags_next;
+  logic [FLAGS-1:0] fourth_flags_next;
   logic [FLAGS+127:0] head_word;
   logic [FLAGS+127:0] second_word;
   logic [FLAGS-1:0] third_flags;
@@ -179,9 +186,17 @@ module tcc_record_fifo (
   // slots, and a take moves only the head index. The take comes from a
   // register in the merge and lands an edge after the merge's grant.
   assign occupancy_taken = occupancy - OCCUPANCY_BITS'(head_take);
+  assign occupancy_next = occupancy_taken + OCCUPANCY_BITS'(in_flight);
   assign head_next = (head_index == SLOT_BITS'(SLOTS - 1)) ? '0 : head_index + SLOT_BITS'(1);
   assign head_after_two = (head_next == SLOT_BITS'(SLOTS - 1)) ? '0 : head_next + SLOT_BITS'(1);
-  assign head_after_three = (head_after_two == SLOT_BITS'(SLOTS - 1)) ? '0 : head_after_two + SLOT_BITS'(1);
+
+  always_comb begin
+    case (head_take)
+      2'd1: head_index_next = head_next;
+      2'd2: head_index_next = head_after_two;
+      default: head_index_next = head_index;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -189,27 +204,40 @@ module tcc_record_fifo (
       head_index <= '0;
       tail_index <= '0;
     end else begin
-      occupancy <= occupancy_taken + OCCUPANCY_BITS'(in_flight);
-      if (head_take == 2'd1) begin
-        head_index <= head_next;
-      end else if (head_take == 2'd2) begin
-        head_index <= head_after_two;
-      end
+      occupancy <= occupancy_next;
+      head_index <= head_index_next;
       if (in_flight) begin
         tail_index <= (tail_index == SLOT_BITS'(SLOTS - 1)) ? '0 : tail_index + SLOT_BITS'(1);
       end
     end
   end
 
+  // Each slot's contents after this edge: the word in flight lands in the
+  // tail slot
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    assign slot_next[i] = (in_flight && (tail_index == SLOT_BITS'(i))) ? {flight_flags, read_data} : {slot_flags[i], slot_data[i]};
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_data[i] <= '0;
         slot_flags[i] <= '0;
-      end else if (in_flight && (tail_index == SLOT_BITS'(i))) begin
-        slot_data[i] <= read_data;
-        slot_flags[i] <= flight_flags;
+      end else begin
+        slot_data[i] <= slot_next[i][127:0];
+        slot_flags[i] <= slot_next[i][FLAGS+127:128];
       end
+    end
+  end
+
+  // Register the front of the ring for the merge. Its next value is read
+  // from the slots and head index after this edge, so the outputs equal a
+  // read of the ring after the edge, and the merge's paths start at these
+  // registers: read behind the head index, the far FIFOs' heads reached the
+  // merge's registers 116 ps late at global route (the ninth pass).
+  for (genvar k = 0; k < 4; k++) begin : g_front_index
+    if (k == 0) begin : g_head
+      assign front_index[k] = head_index_next;
+    end else begin : g_behind
+      assign front_index[k] = (front_index[k-1] == SLOT_BITS'(SLOTS - 1)) ? '0 : front_index[k-1] + SLOT_BITS'(1);
     end
   end
 
@@ -217,22 +245,37 @@ module tcc_record_fifo (
   // merge grants past the words whose take has not landed, so it also needs
   // the flags of the third and fourth words.
   always_comb begin
-    head_word = '0;
-    second_word = '0;
-    third_flags = '0;
-    fourth_flags = '0;
+    head_word_next = '0;
+    second_word_next = '0;
+    third_flags_next = '0;
+    fourth_flags_next = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      head_word = head_word | ({slot_flags[i], slot_data[i]} & {(FLAGS+128){head_index == SLOT_BITS'(i)}});
-      second_word = second_word | ({slot_flags[i], slot_data[i]} & {(FLAGS+128){head_next == SLOT_BITS'(i)}});
-      third_flags = third_flags | (slot_flags[i] & {FLAGS{head_after_two == SLOT_BITS'(i)}});
-      fourth_flags = fourth_flags | (slot_flags[i] & {FLAGS{head_after_three == SLOT_BITS'(i)}});
+      head_word_next = head_word_next | (slot_next[i] & {(FLAGS+128){front_index[0] == SLOT_BITS'(i)}});
+      second_word_next = second_word_next | (slot_next[i] & {(FLAGS+128){front_index[1] == SLOT_BITS'(i)}});
+      third_flags_next = third_flags_next | (slot_next[i][FLAGS+127:128] & {FLAGS{front_index[2] == SLOT_BITS'(i)}});
+      fourth_flags_next = fourth_flags_next | (slot_next[i][FLAGS+127:128] & {FLAGS{front_index[3] == SLOT_BITS'(i)}});
     end
   end
 
-  assign front_valid[0] = (occupancy != '0);
-  assign front_valid[1] = (occupancy > OCCUPANCY_BITS'(1));
-  assign front_valid[2] = (occupancy > OCCUPANCY_BITS'(2));
-  assign front_valid[3] = (occupancy > OCCUPANCY_BITS'(3));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      front_valid <= '0;
+      head_word <= '0;
+      second_word <= '0;
+      third_flags <= '0;
+      fourth_flags <= '0;
+    end else begin
+      front_valid[0] <= (occupancy_next != '0);
+      front_valid[1] <= (occupancy_next > OCCUPANCY_BITS'(1));
+      front_valid[2] <= (occupancy_next > OCCUPANCY_BITS'(2));
+      front_valid[3] <= (occupancy_next > OCCUPANCY_BITS'(3));
+      head_word <= head_word_next;
+      second_word <= second_word_next;
+      third_flags <= third_flags_next;
+      fourth_flags <= fourth_flags_next;
+    end
+  end
+
   assign front_flags = {fourth_flags, third_flags, second_word[FLAGS+127:128], head_word[FLAGS+127:128]};
   assign head_data = head_word[127:0];
   assign second_data = second_word[127:0];

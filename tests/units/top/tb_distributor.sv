@@ -132,6 +132,13 @@ module tb_distributor;
         end
       end
       if (source_beat == 9'd511) begin
+        // The window moves to its register of the next number at this edge
+        if (window != source_window) begin
+          fail($sformatf("window %0d at beat 511 of window %0d", window, source_window));
+        end
+        if (u_distributor.window_plus_one != source_window + 16'd1) begin
+          fail($sformatf("next window register %0d at beat 511 of window %0d", u_distributor.window_plus_one, source_window));
+        end
         if (!enable) begin
           stopped[source_window % 1024] = 1'b1;
           expect_stop_ready_low = 1'b1;
