@@ -181,11 +181,13 @@ set ::env(REGISTER_GROUP_CELL) BUFx3_ASAP7_75t_L
 # arrives early enough. Eight buffers behind the port delay the whole tree,
 # so that the pin can be driven from ahead of them. Port budgets count from
 # the registers' mean arrival, so the added latency costs them nothing.
-# With clock nets on M5 to M7 and five-buffer chains, three buffers suffice:
-# with none, the east slice's pin came 50 ps after its target of 358 ps, its
-# earliest chain from the trunk arriving at 408 ps (the ninth pass's
-# placement).
-set ::env(ROOT_DELAY_BUFFERS) 3
+# With clock nets on M5 to M7 and five-buffer chains, six buffers suffice.
+# With none, on the ninth pass's placement, the east slice's pin came 50 ps
+# after its target of 358 ps; with three, on the tenth's, 49 ps after its
+# target of 360 ps, since its earliest chain (five buffers from the first
+# port buffer) arrives at 409 ps and three buffers moved the registers by
+# 53 ps.
+set ::env(ROOT_DELAY_BUFFERS) 6
 # The tree is built and repaired for setup on the M3 estimate of clock
 # wires, and repaired for hold on the platform's. On the third pass's tree,
 # the M5 estimate read hold +3.1 ps with no endpoint under zero, the
