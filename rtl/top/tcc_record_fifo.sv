@@ -84,6 +84,15 @@ module tcc_record_fifo (
   logic             ram_write;
   logic [5:0]       ram_write_address;
   logic [127:0]     ram_write_data;
+  logic             test_active;
+  logic             test_clear;
+  logic             test_write;
+  logic [5:0]       test_write_address;
+  logic [1:0]       test_write_pattern;
+  logic             test_read;
+  logic [5:0]       test_read_address;
+  logic             test_check;
+  logic [1:0]       test_check_pattern;
   logic             bist_active_q;
   logic [1:0]       check_pattern_q;
   logic [127:0]     expected;
@@ -290,11 +299,41 @@ module tcc_record_fifo (
   end
 
   // Hand the macros to the memory test while it runs
-  assign ram_read = bist_active ? bist_read : read_start;
-  assign ram_read_address = bist_active ? bist_read_address : read_pointer;
-  assign ram_write = bist_active ? bist_write : valid_q;
-  assign ram_write_address = bist_active ? bist_write_address : write_pointer;
-  assign ram_write_data = bist_active ? {64{bist_write_pattern}} : data_q;
+  // Register the memory test's controls beside the macros. The sequencer
+  // sits at the strip's centre, and its address reached the far FIFO's
+  // macro 44 ps late at global route in the tenth pass. The copy delays
+  // every control, and so each read and its check, by the same cycle; the
+  // sequencer's drain of four cycles after the last read still covers the
+  // check.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      test_active <= 1'b0;
+      test_clear <= 1'b0;
+      test_write <= 1'b0;
+      test_write_address <= '0;
+      test_write_pattern <= '0;
+      test_read <= 1'b0;
+      test_read_address <= '0;
+      test_check <= 1'b0;
+      test_check_pattern <= '0;
+    end else begin
+      test_active <= bist_active;
+      test_clear <= bist_clear;
+      test_write <= bist_write;
+      test_write_address <= bist_write_address;
+      test_write_pattern <= bist_write_pattern;
+      test_read <= bist_read;
+      test_read_address <= bist_read_address;
+      test_check <= bist_check;
+      test_check_pattern <= bist_check_pattern;
+    end
+  end
+
+  assign ram_read = test_active ? test_read : read_start;
+  assign ram_read_address = test_active ? test_read_address : read_pointer;
+  assign ram_write = test_active ? test_write : valid_q;
+  assign ram_write_address = test_active ? test_write_address : write_pointer;
+  assign ram_write_data = test_active ? {64{test_write_pattern}} : data_q;
 
   tcc_fifo_ram u_ram_low (
     .clk           (clk),
@@ -316,14 +355,15 @@ module tcc_record_fifo (
     .write_data    (ram_write_data[127:64])
   );
 
-  // Copy the test's flag and the background of each read beside the macros
+  // Stop the reads a cycle after the test's flag, and hold each read's
+  // background for its check
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_active_q <= 1'b0;
       check_pattern_q <= 2'd0;
     end else begin
-      bist_active_q <= bist_active;
-      check_pattern_q <= bist_check_pattern;
+      bist_active_q <= test_active;
+      check_pattern_q <= test_check_pattern;
     end
   end
 
@@ -331,9 +371,9 @@ module tcc_record_fifo (
   assign expected = {64{check_pattern_q}};
 
   always_ff @(posedge clk) begin
-    if (!rst_n || bist_clear) begin
+    if (!rst_n || test_clear) begin
       bist_fail <= 1'b0;
-    end else if (bist_check && (read_data != expected)) begin
+    end else if (test_check && (read_data != expected)) begin
       bist_fail <= 1'b1;
     end
   end
