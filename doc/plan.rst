@@ -409,7 +409,10 @@ A memory test starts only from ``STATUS.idle``, which needs the window ended, ev
 every slice pipeline, queue, FIFO and output register empty (SR-3). It runs March C- (Functional RAM
 Testing, the March tests section) with a solid and a checkerboard background, ten operations an
 address and background. The slices' eight counter RAMs run in parallel, 2 x 10 x 256 operations or
-about 5,120 cycles, and the top's eight FIFO macros in parallel, 2 x 10 x 64 operations. The first
+about 5,120 cycles, and the top's eight FIFO macros in parallel, 2 x 10 x 64 operations. The
+sequencer at the strip's centre drives the FIFOs' controls from registers, and each FIFO registers
+them again beside its macros, so every read, write and check reaches the far macros one cycle later
+and all by the same cycle; the four-cycle drain after the last read covers the last check. The first
 window after a memory test is coded against zero.
 
 Clocking
@@ -565,9 +568,12 @@ counter queues of the distributor, which alone hold 8,192 flops. Synthesis of th
 top-synth``, the RTL at freeze, the sixth pass's build) gave 63,114 standard cells, 15,539 flops,
 345 clock gates and the eight FIFO macros, so the top's estimate is corrected to 60,000 cells. Its
 limit in signoff is twice that, 120,000. The registered take of the merge adds the spare, grant and
-take registers (334 flops), and the RTL with it synthesizes to 63,295 cells, 15,873 flops and 347
-clock gates, which the table gives by unit. The restart interlock of MR-7 adds 16 flops to the merge
-and four to the distributor, and has not been synthesized.
+take registers (334 flops); the restart interlock of MR-7 adds 16 flops to the merge and four to the
+distributor. After the ninth pass each FIFO's front (valid bits, four words' flags, two words of
+data) and the memory test's controls moved into registers beside the merge and the macros (282 and
+21 flops a FIFO), the merge's registers were left ungated, and the distributor's next window number
+took a register of its own. That RTL (``make top-synth``, commit d4330b2) synthesizes to 71,048
+cells, 17,121 flops and 320 clock gates, which the table gives by unit.
 
 .. list-table::
    :header-rows: 1
@@ -576,14 +582,14 @@ and four to the distributor, and has not been synthesized.
      - Cells
      - Flops
    * - ``tcc_cnt_distributor``
-     - 32,619
-     - 9,708
+     - 34,285
+     - 9,728
    * - ``tcc_record_fifo`` (each of four)
-     - 5,753 to 5,824
-     - 1,242
+     - 7,030 to 7,401
+     - 1,545
    * - ``tcc_merge``
-     - 5,560
-     - 939
+     - 6,185
+     - 955
    * - ``tcc_reg_port``
      - 705
      - 123
@@ -600,7 +606,7 @@ and four to the distributor, and has not been synthesized.
      - 65
      - 17
 
-The whole block then holds 63,295 + 4 x 37,902 = 214,903 synthesized cells, against the
+The whole block then holds 71,048 + 4 x 37,902 = 222,656 synthesized cells, against the
 requirements' estimate of 112,000 (4 x 25,000 + 12,000). The tree, hold and repair buffers add to
 both levels after synthesis (runs/runs.csv gives each pass's count).
 
