@@ -572,8 +572,9 @@ take registers (334 flops); the restart interlock of MR-7 adds 16 flops to the m
 distributor. After the ninth pass each FIFO's front (valid bits, four words' flags, two words of
 data) and the memory test's controls moved into registers beside the merge and the macros (282 and
 21 flops a FIFO), the merge's registers were left ungated, and the distributor's next window number
-took a register of its own. That RTL (``make top-synth``, commit d4330b2) synthesizes to 71,048
-cells, 17,121 flops and 320 clock gates, which the table gives by unit.
+took a register of its own. That RTL, with each FIFO slot under its own enable again (``make
+top-synth``), synthesizes to 72,061 cells, 17,121 flops and 340 clock gates, which the table gives by
+unit.
 
 .. list-table::
    :header-rows: 1
@@ -585,7 +586,7 @@ cells, 17,121 flops and 320 clock gates, which the table gives by unit.
      - 34,285
      - 9,728
    * - ``tcc_record_fifo`` (each of four)
-     - 7,030 to 7,401
+     - 7,305 to 7,580
      - 1,545
    * - ``tcc_merge``
      - 6,185
@@ -606,7 +607,7 @@ cells, 17,121 flops and 320 clock gates, which the table gives by unit.
      - 65
      - 17
 
-The whole block then holds 71,048 + 4 x 37,902 = 222,656 synthesized cells, against the
+The whole block then holds 72,061 + 4 x 37,902 = 223,669 synthesized cells, against the
 requirements' estimate of 112,000 (4 x 25,000 + 12,000). The tree, hold and repair buffers add to
 both levels after synthesis (runs/runs.csv gives each pass's count).
 

@@ -221,8 +221,10 @@ module tcc_record_fifo (
     end
   end
 
-  // Each slot's contents after this edge: the word in flight lands in the
-  // tail slot
+  // The word in flight lands in the tail slot. Each slot loads under an
+  // enable of its own, so synthesis gives it a clock gate; written as the
+  // slot's next value, the tenth pass's RTL left all 670 slot flops of a
+  // FIFO ungated. The front below reads each slot's next value.
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     assign slot_next[i] = (in_flight && (tail_index == SLOT_BITS'(i))) ? {flight_flags, read_data} : {slot_flags[i], slot_data[i]};
 
@@ -230,9 +232,9 @@ module tcc_record_fifo (
       if (!rst_n) begin
         slot_data[i] <= '0;
         slot_flags[i] <= '0;
-      end else begin
-        slot_data[i] <= slot_next[i][127:0];
-        slot_flags[i] <= slot_next[i][FLAGS+127:128];
+      end else if (in_flight && (tail_index == SLOT_BITS'(i))) begin
+        slot_data[i] <= read_data;
+        slot_flags[i] <= flight_flags;
       end
     end
   end
