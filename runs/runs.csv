@@ -78,3 +78,10 @@ tcc_top_grt_9d,tcc_top,global_route,4a7e3a4,-146.4,-32846.2,-99.0,0,,12725.8,-14
 tcc_top_cts_9x,tcc_top,cts,4a7e3a4,-75.2,-17324.2,-142.5,,,13251.3,scratch: tree stage 4 without padding; reading the constraints again on the platform's estimate left hold as it was; 6 threads
 tcc_top_grt_9y,tcc_top,global_route,4a7e3a4,-145.7,-60860.4,-86.6,0,,12857.7,scratch: clock nets on M5 to M7 and the tree on the M5 estimate without padding (after the tree -77.4 and -65.7 ps on that estimate); 6 threads
 tcc_slice_final_9s,tcc_slice,final,4a7e3a4,15.9,0.0,10.1,,0,5489.2,rebuild of run B from an empty folder by make at fixed threads: final DEF netlist LEF slow and fast Liberty byte-equal to run B
+tcc_top_place_10,tcc_top,place,a1aaf17,4.9,0.0,-3.3,,,11912.7,tenth pass: FIFO fronts and the next window number in registers; the merge ungated; 74304 cells; slice run-B views; 12 threads
+tcc_top_cts_10t,tcc_top,cts_built,a1aaf17,-319.7,-128753.2,-111.8,,,12341.5,three buffers behind the port: the east slice's pin +49.0 ps from its target at SS; stopped once the tree was built; 8 threads
+tcc_top_cts_10,tcc_top,cts,b2362ed,-18.8,-443.6,-21.8,,,13329.6,clock nets on M5 to M7 and the tree on the M5 estimate; six port buffers; slice pins +2.8 +5.2 +9.4 -1.1 ps at SS; 6598 hold buffers at a 15 ps margin; 89449 cells; 8 threads
+tcc_top_grt_10,tcc_top,global_route,b2362ed,-45.1,-1999.1,-61.8,0,,13376.4,-44.1 and -31.0 ps before repair_design; worst setup u_bist/mem_read_address into u_fifo2's macro; worst hold scan-in paths between head and slot registers of u_fifo2 (their clock 90 ps later than on the estimate); 8 threads
+tcc_top_route_10,tcc_top,detail_route,b2362ed,-33.7,-592.6,-51.8,0,17,,25 rounds in 66 min on 12 threads; 17 violations left (14 shorts and 3 spacing on M6 against VDD or VSS over u_fifo2's macros beside the merge); figures on the extracted routed wires
+tcc_top_final_10,tcc_top,final,b2362ed,-15.6,-53.0,-51.8,,17,13376.4,threshold-voltage ECO -33.7 to -15.6 ps (113 cells to SLVT); SLVT 14.2 %; worst setup cnt_ready and the pin registers of cnt_data; worst hold on scan-in paths; GDS merged
+tcc_top_signoff_10,tcc_top,signoff,b2362ed,-16.0,-344.8,-51.3,,17,13274.6,whole recorded run at -j 10 in 54 min on the slice's run-B files; SIGNOFF FAIL 23 passed; failed ir (VSS 2.09 %); open routing drc lvs slack clocks; power 324.6 mW with the slices; IR VDD 1.60 % VDD_SW 0.52 %; an earlier whole run failed gatesim and electrical on two stale pending rows and levels without the slice's report

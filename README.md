@@ -9,10 +9,10 @@ always-on top (`tcc_top`) splits the stream, queues each slice's words in a FIFO
 register files, merges them, and holds the register port, the memory test and the isolation clamps.
 It is built in ASAP7 for 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
-![tcc_top GDS of the eighth pass, layers up to M7: the four slices in a row over the always-on strip](runs/tcc_top_final_8.png)
+![tcc_top GDS of the tenth pass, layers up to M7: the four slices in a row over the always-on strip](runs/tcc_top_final_10.png)
 
-The picture is the GDS of the top's eighth pass with the slices' GDS merged in
-(runs/tcc_top_pass_8.rst; `flow/scripts/gds_picture.py`).
+The picture is the GDS of the top's tenth pass with the slices' GDS merged in
+(runs/tcc_top_pass_10.rst; `flow/scripts/gds_picture.py`).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and formats are in
 [doc/interface.rst](doc/interface.rst), the design review is in
@@ -26,34 +26,26 @@ The design is not signed off. The slice is: its eighth pass, run B (flow of 27c0
 slew bounds in its flow constraints), gave SIGNOFF PASS in a whole recorded `signoff` run, 28 checks
 passed, setup +15.9 ps, hold +10.9 ps, no slew over the limit (runs/tcc_slice_pass_8.rst).
 
-The top's eighth pass (flow of 80f29a1, runs/tcc_top_pass_8.rst) was built on the slice views of
-that pass's run A, which it started beside: clock gates split into groups of 20 registers each on a
-gate of its own, eight buffers behind the clock port so that every slice's clock pin meets its
-target (errors -1.5 to +13.1 ps, where the east pin had been 54 ps late), rows and M5 straps kept
-off the FIFO macros' pin edges, and a global route without overflow. The detailed router left 34
-violations (707 in the sixth pass), and the whole recorded `signoff` run gave SIGNOFF FAIL, 18
-checks passed: setup -90.1 ps and hold -95.8 ps, clock slew 177.0 ps on 101 pins, port skew 81.9
-ps, slew over the limit on 38 pins, and `levels` failed because no whole run judged the slice files
-it was built on. Each miss is in `signoff/pending` with its cause.
+The top's tenth pass (RTL and flow of b2362ed, runs/tcc_top_pass_10.rst) was built on the slice's
+run B views. Its RTL loads each FIFO's front (valid bits, flags, the head and second words) into
+registers beside the merge, leaves the merge's registers ungated, and keeps the distributor's next
+window number in a register; its clock nets route on M5 to M7, on whose estimate the tree is built
+and hold is repaired. Its whole recorded `signoff` run gave SIGNOFF FAIL, 23 checks passed, with ir failed (VSS 2.09 %
+against 2.0 %, with the slices' power counted) and the rest open: setup -16.0 ps at SS
+(46 endpoints, `pk_ready` into the merge's skid registers), hold -51.3 ps at FF (698 endpoints,
+scan-in paths), port skew 70.6 ps, clock slew 61.0 ps on 4 pins, and 17 detailed-route violations
+over one FIFO macro beside the merge, which are also LVS's only 4 shorts and DRC's M6.AUX.3. The
+eighth pass, the last one recorded before, read -90.1 and -95.8 ps, 34 violations and no LVS trace.
+The late registers of the hold and port-skew misses hang on one clock leaf with 194 um of global
+route, which arrives about 90 ps later at FF than on the tree's estimate; every miss is in
+`signoff/pending` with its cause.
 
-After the eighth pass the RTL changed twice, both in the top and both through every bench with the
-throughput unchanged (16.000000 nets a cycle on the workload): the merge's take is registered, so
-that no path runs from one FIFO's head through the grant to another FIFO's pointers in one cycle (the
-path that bound setup in every pass), and a slice reset again waits for the restart header of its
-previous reset to leave the output, as the interface says (the top bench's `reset_again` run).
-
-The top's ninth pass (runs/tcc_top_pass_9.rst) placed that RTL on the slice's run B views with the
-slice's fanout and slew bounds in the top's flow constraints (+20.5 ps after placement) and built
-one clock tree over the split gates and new groups of the ungated registers, with its early leaves
-padded; it stopped at global route at -146.4 ps of setup and -99.0 ps of hold, worse than the
-eighth pass there (-127.8 and -77.4 ps), so no detailed route ran. The record gives the causes that
-the next pass takes: the far FIFOs' heads into the merge's clock gate enables, and about 100 ps of
-derate on every port path over an insertion delay of about 1 ns, for which a budget counted from a
-register earns no reconvergence credit. The signoff figures here still come from the eighth pass
-and its commits. Beside it the slice was rebuilt from an empty build folder by `make` at the fixed
-thread counts of flow/threads.mk, and gave run B's final netlist, DEF, LEF and slow and fast Liberty
-byte for byte and its GDS shape for shape. `runs/runs.csv` gives each run's commit, and `runs/signoff.csv` holds the figures that
-`signoff run --record` wrote.
+After the tenth pass the RTL changed twice in the record FIFO, through every bench with the
+throughput unchanged (16.000000 nets a cycle on the workload), with no layout built on it yet: each
+FIFO registers the memory test's controls beside its macros (the sequencer's address was the worst
+path at global route), and each head slot loads under its own enable again, so that synthesis gates
+it. The figures here come from the commits that each row names; `runs/runs.csv` gives each run's
+commit, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
 RTL freeze: commit 433fec6, whose change registered every path between the register file and the
 strip (the top's timing after placement, `tcc_top_place_grid` in runs/runs.csv, missed on such a
@@ -65,33 +57,33 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed (fifth recorded run, run B of the eighth pass) | runs/tcc_slice_pass_8.rst |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 18 checks passed; electrical and levels failed; bench, coverage, mutants, gatesim (the `reset_again` run on the RTL before its fix), routing, drc, lvs, slack and clocks open (each in signoff/pending) | runs/tcc_top_pass_8.rst |
-| Clock, top, signoff | 889 ps at SS, every mode | eighth pass: setup -90.1 ps (SS, 415 endpoints), hold -69.8 ps (SS), -95.8 ps (FF, 1,197 endpoints); sixth pass -77.4 and -17.5 ps | runs/tcc_top_pass_8.rst |
-| BIST, top | passes in gate simulation | passed (signoff's gatesim on both netlists, 22 of 24 items; the two misses are the `reset_again` run) | runs/tcc_top_pass_8.rst |
-| Power, top | | 89.8 mW without the slices (eighth pass, no slice run judged its slice files); 316.5 mW with them in the sixth pass | runs/tcc_top_pass_8.rst |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 23 checks passed; ir failed (VSS 2.09 %, its pending row added after the run); routing, drc, lvs, slack and clocks open (each in signoff/pending) | runs/tcc_top_pass_10.rst |
+| Clock, top, signoff | 889 ps at SS, every mode | tenth pass: setup -16.0 ps (SS, 46 endpoints), hold -34.6 ps (SS), -51.3 ps (FF, 698 endpoints); eighth pass -90.1 and -95.8 ps | runs/tcc_top_pass_10.rst |
+| BIST, top | passes in gate simulation | passed (signoff's gatesim on both final netlists of the tenth pass, 24 of 24 items, every bench run included) | runs/tcc_top_pass_10.rst |
+| Power, top | | 324.6 mW with the slices over the workload's steady windows (tenth pass, signoff's power; 287.8 mW of it in the slices and RAMs) | runs/tcc_top_pass_10.rst |
 | Clock, slice | 889 ps at SS, every mode | setup +15.9 ps (SS), hold +10.9 ps | runs/tcc_slice_pass_8.rst |
 | Slew, slice | 0.32 ns | no pin over (worst clock slew 41.5 ps); the fourth run had 21 pins over at SS and 43 at FF on one 122-pin net, and a fanout bound alone left 33 and 42 | runs/tcc_slice_pass_8.rst |
 | Slice flow, final | | setup +15.9 ps, hold +10.1 ps, 0 routing violations after eight rounds, 44,712 cells, no threshold-voltage swap | `tcc_slice_final_8b` in runs/runs.csv |
 | BIST, slice | passes in gate simulation | passed (signoff's gatesim on the final netlist, 24 of 24) | runs/tcc_slice_pass_8.rst |
 | Static IR, slice | 0.4 % share | 0.154 % (1.08 mV, signoff's ir) | runs/tcc_slice_pass_8.rst |
 | Power, slice | | 57.02 mW over the workload's steady windows (signoff's power) | runs/tcc_slice_pass_8.rst |
-| Scan, slice | every chain shifts | 4 chains of 1,032 or 1,033 flops, all pass, alone and through the top (run A's netlist, `make scan-shift`); run B's netlist not yet shifted | runs/tcc_top_pass_8.rst |
-| Clock, top (flow) | 889 ps at SS | sixth pass: placed +20.5 ps; after the tree -36.0 / -2.3 ps; global route after repair -122.4 / -24.6 ps; final -77.4 / -17.9 ps. Eighth pass: placed +14.6 ps; after the tree -77.6 / -115.7 ps (platform estimate); global route after repair -127.8 / -77.4 ps; final -90.1 / -75.2 ps. Ninth pass (new RTL, run B views): placed +20.5 ps; after the tree -134.6 / -108.0 ps; global route after repair -146.4 / -99.0 ps, no detailed route | `tcc_top_*_6`, `tcc_top_*_8`, `tcc_top_*_9*` in runs/runs.csv |
-| Clock balance, top | slices' flops with the top's | sixth pass 406.1, 400.5, 396.3 and 472.2 ps against 403.9, 399.1, 400.3 and 418.5 ps (east slice 54 ps late); eighth pass, with eight buffers behind the port: errors -1.5, -0.5, +13.1 and +5.5 ps against 490.4, 467.3, 469.1 and 489.6 ps; registers below clock gates at 614.5 ps against 612.1 ps for the others before the delay (slow, M3 estimate) | runs/tcc_top_pass_6.rst, runs/tcc_top_pass_8.rst |
-| Hold buffers, top | | sixth pass 1,391, repair ended at its margin; eighth pass 2,486, repair stopped at -114.3 ps on the platform's estimate (RSZ-0064) with 24,294 endpoints under its 25 ps margin; ninth pass 14,795, stopped by the buffer count (RSZ-0060) at -108.0 ps with 22,005 endpoints under the margin | `tcc_top_cts_6`, `tcc_top_cts_8`, `tcc_top_cts_9d` |
-| Routing, top | no overflow before detailed route, no violation after | sixth pass: 2 gcells of overflow (allowed 300), 707 violations after eight rounds; eighth pass: no overflow by the router's own table (allowed 0), 34 violations after 25 rounds, 33 on M6 over two FIFO macros inside the band of the grid's stacks | `tcc_top_route_6`, `tcc_top_route_8`, runs/tcc_top_pass_8.rst |
-| Static IR, top | 2.0 % share | eighth pass (recorded run): VDD 1.43 %, VSS 1.61 %, VDD_SW 0.00 % because signoff counted no slice power; sixth pass with the slices: VDD 1.43 %, VDD_SW 0.39 %, VSS 1.75 % | runs/tcc_top_pass_8.rst, runs/tcc_top_ir_VDD.png, runs/tcc_top_ir_VDD_SW.png, runs/tcc_top_ir_VSS.png |
-| Scan, top | every chain shifts, `iso_en` at both values | 24 chains (slices' 1,032 or 1,033, top's 2,210 or 2,211 and 62 flops) pass at 4'b0000 and 4'b1111, on the final netlists of the eighth pass | runs/tcc_top_pass_8.rst |
-| Four-state, top | no unknown control output after reset; none with the slices unknown and clamped | both pass on the final netlists of the eighth pass; the clamps-open case fails as it must | runs/tcc_top_pass_8.rst |
+| Scan, slice | every chain shifts | 4 chains of 1,032 or 1,033 flops, all pass, alone and through the top (run B's netlist, `make scan-shift` with the tenth pass) | runs/tcc_top_pass_10.rst |
+| Clock, top (flow) | 889 ps at SS | eighth pass: placed +14.6 ps; after the tree -77.6 / -115.7 ps; global route after repair -127.8 / -77.4 ps; final -90.1 / -75.2 ps. Ninth pass: after the tree -134.6 / -108.0 ps; global route -146.4 / -99.0 ps, no detailed route. Tenth pass (b2362ed): placed +4.9 ps; after the tree -18.8 / -21.8 ps; global route after repair -45.1 / -61.8 ps; final -15.6 / -51.8 ps | `tcc_top_*_8`, `tcc_top_*_9*`, `tcc_top_*_10` in runs/runs.csv |
+| Clock balance, top | slices' flops with the top's | eighth pass, eight buffers behind the port: errors -1.5, -0.5, +13.1 and +5.5 ps; tenth pass, six buffers and clock nets on M5 to M7: +2.8, +5.2, +9.4 and -1.1 ps against 405.9, 408.0, 409.9 and 410.4 ps (SS, M5 estimate); at FF the east pin 278.6 ps against 219.1 to 250.5 ps for the others | runs/tcc_top_pass_8.rst, runs/tcc_top_pass_10.rst |
+| Hold buffers, top | | eighth pass 2,486 (RSZ-0064 at -114.3 ps); ninth pass 14,795, stopped by the buffer count (RSZ-0060) with 22,005 endpoints under the 25 ps margin; tenth pass 6,598 at a 15 ps margin, 7,376 endpoints, stopped at -17.3 ps on one scan input (RSZ-0064) | `tcc_top_cts_8`, `tcc_top_cts_9d`, `tcc_top_cts_10` |
+| Routing, top | no overflow before detailed route, no violation after | eighth pass: no overflow, 34 violations after 25 rounds; tenth pass: no overflow by the router's own table, 17 violations after 25 rounds (66 min), 16 on M6 against VDD or VSS over `u_fifo2`'s macros | `tcc_top_route_8`, `tcc_top_route_10` |
+| Static IR, top | 2.0 % share | tenth pass (recorded run, the slices' power counted): VDD 1.60 %, VDD_SW 0.52 %, VSS 2.09 % (over, at `u_fifo1`'s inner macro); eighth pass without the slices' power: VDD 1.43 %, VSS 1.61 % | runs/tcc_top_pass_10.rst, runs/tcc_top_ir_VDD.png, runs/tcc_top_ir_VDD_SW.png, runs/tcc_top_ir_VSS.png |
+| Scan, top | every chain shifts, `iso_en` at both values | 24 chains (slices' 1,032 or 1,033, top's 2,424 or 2,425 and 62 flops) pass at 4'b0000 and 4'b1111, on the final netlists of the tenth pass; the self-test's broken copies fail | runs/tcc_top_pass_10.rst |
+| Four-state, top | no unknown control output after reset; none with the slices unknown and clamped | both pass on the final netlists of the tenth pass; the clamps-open case fails as it must (1,104 failures) | runs/tcc_top_pass_10.rst |
 | Throughput | 16 nets a cycle at records of 16 bits or less | 16.000000 at 15.08 bits a net over 64 windows | top bench `workload` |
 | Throughput at exactly 16 bits | bound 15.9377 (headers) | 15.9377 | top bench `exact16` |
 | One slice at 40 bits a net | bound 12.8 | 12.79 | top bench `heavy_slice` |
 | Latency, incompressible | 11 cycles | 11 cycles | slice bench `workload`, signoff `bench_latency_cycles` |
 | Cells, slice | 25,000 planned (limit file 50,000) | 37,902 synthesized, 44,712 placed after routing | `make slice-synth`, `tcc_slice_final_8b` |
-| Cells, top | about 60,000 estimated at RTL freeze (doc/plan.rst, Sizes; limit file 120,000) | 63,114 synthesized at the RTL of the eighth pass, 63,295 with the registered merge take; whole block 214,722 synthesized against the requirements' 112,000 | `make top-synth` |
+| Cells, top | about 60,000 estimated at RTL freeze (doc/plan.rst, Sizes; limit file 120,000) | 70,771 synthesized at the tenth pass's RTL, 89,810 after routing; 72,061 synthesized at 4e9a781; whole block 223,669 synthesized against the requirements' 112,000 | `make top-synth`, `tcc_top_final_10` |
 | Outline, slice | 23,300 um2 at most (goal) | 180.036 x 128.79 um, 23,187 um2 | runs/tcc_slice_pass_8.rst |
 | Outline, top | 138,000 um2 at most (goal) | 760 x 181 um, 137,560 um2 (signoff goals pass) | runs/tcc_top_pass_8.rst |
-| SLVT share | 32 % of cells at most | slice 25.40 % (run A), top 16.27 % (final netlists of the eighth pass, `scripts/vt_share.py`); slice run B 25.3 % (flow report) | runs/tcc_top_pass_8.rst |
+| SLVT share | 32 % of cells at most | slice 25.28 % (run B), top 14.20 % (tenth pass), `scripts/vt_share.py` on signoff's final netlists | runs/tcc_top_pass_10.rst |
 | Mutants, coverage | 26 of 30, 14 of 20, 90 % | slice 30 of 30, 18 of 20, 99.6 % of lines; top 28 of 30, 18 of 20, 100 % of lines and of branches, over all twelve runs | CI `function_slice`, `function_top` |
 
 ![tcc_slice GDS of the eighth pass, run B, M1 to M6](runs/tcc_slice_final.png)
@@ -99,56 +91,52 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 ## Closed and open
 
 Closed: the specification and interface, the reference model, the RTL of both levels (frozen at
-433fec6, changed since in the top's merge and distributor for a timing report and a failing bench
-run), the self-checking benches (every run passing at both levels, with mutants and coverage in CI),
-constraints for every mode, the signoff configurations, both levels placed on designed floorplans with
-their power grids, the hand-off views (`make views`), and the slice: clock tree, routing and GDS with
-a whole recorded `signoff` run that gives SIGNOFF PASS (runs/tcc_slice_pass_8.rst). The top has a
-routed database, GDS and a whole recorded `signoff` run of its eighth pass (not signed off).
+433fec6, changed since in the top's merge, distributor and record FIFO for timing reports and a
+failing bench run), the self-checking benches (every run passing at both levels, with mutants and
+coverage in CI), constraints for every mode, the signoff configurations, both levels placed on
+designed floorplans with their power grids, the hand-off views (`make views`), and the slice: clock
+tree, routing and GDS with a whole recorded `signoff` run that gives SIGNOFF PASS
+(runs/tcc_slice_pass_8.rst). The top has a routed database, GDS and a whole recorded `signoff` run
+of its tenth pass (not signed off), in which gatesim (the memory test and every bench run on both
+final netlists), electrical, levels, IR, power and goals pass.
 
 Open, each listed in `signoff/pending` with its figure where signoff judges it:
 
-- Top timing (`tcc_top:slack`): setup -90.1 ps at SS on 415 endpoints, on the merge's grant from one
-  FIFO's head flags across the strip, which the registered merge take (after the eighth pass)
-  removes from the RTL; no layout has been built on it yet. Hold -95.8 ps at FF on 1,197 endpoints,
-  from the counter ports into the distributor's input registers: the tree builder builds the split
-  clock gates and the registers as two trees, which it balances at the slow corner on its own wire
-  estimate (614.5 against 612.1 ps) but which part by about 80 ps at signoff, and the input delay
-  counts from a register below a gate. The sixth pass read setup -77.4 ps and hold -17.9 ps. The
-  ninth pass built one tree for gates and register groups and padded its early leaves (stopped at
-  global route, -146.4 and -99.0 ps): the worst setup path now runs from a far FIFO's head into a
-  merge clock gate's enable, and hold at the ports loses about 100 ps to the 5 % derates over the
-  whole insertion delay (runs/tcc_top_pass_9.rst). Next: a register stage between each FIFO's head
-  and the merge, or the merge's output registers ungated, and a shorter insertion delay.
-- Top clock tree (`tcc_top:clocks`): clock slew 177.0 ps at TT on 101 pins (194 in the sixth pass),
-  on long leaves of the merge's registers; port skew 81.9 ps, from the same two trees. The slices'
-  clock pins now meet their targets (-1.5 to +13.1 ps; the east pin was 54 ps late).
-- Top slew (`tcc_top:electrical`): 38 pins over the limit at SS, 49 at FF in the eighth pass; the
-  top's flow constraints now carry the slice's fanout and slew bounds (ninth pass), not yet judged
-  on a routed top.
-- Top routing and LVS (`tcc_top:routing`, `tcc_top:lvs`): 34 detailed-route violations after 25
-  rounds (707 after eight in the sixth pass, 912 in the fifth), 33 of them on M6 over two FIFO
-  macros inside the band of the grid's M5-to-M8 stacks; LVS traced nothing, because the eighth
-  pass's GDS drew the slices' counter RAMs from their LEF pins, which is reverted. The band is 8.64
-  um high from the ninth pass on (12.96), not yet routed.
-- Top DRC (`tcc_top:drc`): M4.S.2 (78 markers) where the counter RAMs' LEF pins lie 24 nm from
-  their rails, from the same reverted merge (with the RAMs drawn empty the slices' via landings on
-  their rails break M4.W.3 instead, 1,442 markers in the sixth pass); M6.AUX.3 and M6.S.1 at the
-  routing violations. M7.W.2 (287 in the sixth pass) is gone: the slices' M6-to-M9 stacks keep to
-  four cut columns. M4.W.3 stands in signoff/pending as a tool item (`tcc_top:drc:rule/M4.W.3`):
-  signoff draws a RAM's LEF geometry into the DRC windows of the level that places it (the slice's
-  window over one RAM holds 46.3 um2 of M4 against 14.9 um2 in the slice's GDS) and not where the
-  same RAM stands inside the slice at the top.
-- The top's eighth pass was built on the slice views of the slice's run A (LEF obstruction height
-  127.184 um), which signoff does not pass, so `levels` fails at the top; the signed-off slice is
-  run B (127.769 um).
-- Own checks of `make signoff` on the eighth pass's final netlists: scan shift (the slice's 4 chains
-  alone, then the top's 24 at iso_en 4'b0000 and 4'b1111), both four-state simulations and the SLVT
-  share (slice 25.40 %, top 16.27 %) pass; the slice geometry passes on run B (6 of 6); flat timing
-  reads setup -90.1 ps at slow in func, slices_off and bist and hold -109.1 ps at fast (-98.6 ps in
-  shift) on the flow's own netlists and SPEF, against signoff's -90.1 and -95.8 ps; the IR maps are drawn from the recorded run. `make signoff` itself has not been
-  run end to end from a clean checkout; on this machine its steps ran one by one. Each layout stage
-  now runs at a fixed thread count (flow/threads.mk), and the slice rebuilt that way equals run B.
+- Top timing (`tcc_top:slack`): setup -16.0 ps at SS on 46 endpoints, `pk_ready` into the merge's
+  skid registers, whose budget counts from the register nearest the mean arrival while the merge's
+  807 output, skid and spare registers clock from 733 to 834 ps; hold -34.6 ps at SS, -44.8 ps at
+  TT and -51.3 ps at FF (698 endpoints), scan-in paths into registers of one late leaf
+  (`clkbuf_leaf_82_core_clk`: 21 register groups over 80 um with 194 um of global route, about
+  90 ps later at FF than on the tree's estimate, on which hold was repaired). Hold repair on the
+  global route is off (its run time in the sixth pass). The eighth pass read -90.1 and -95.8 ps,
+  the ninth stopped at global route (-146.4 and -99.0 ps). Next: bound each leaf's wire in the
+  tree stage and repair hold on the global route.
+- Top clock tree (`tcc_top:clocks`): port skew 70.6 ps at SS against 44.45 ps on 525 of 1,353 port
+  registers, the merge's registers that `pk_ready` reaches, from the same late leaf; clock slew
+  61.0 ps at TT on 4 pins against 60 ps (177.0 ps on 101 pins in the eighth pass). The slices'
+  clock pins meet their targets within +9.4 ps at SS on the estimate.
+- Top routing, LVS and DRC (`tcc_top:routing`, `tcc_top:lvs`, `tcc_top:drc`): 17 detailed-route
+  violations after 25 rounds (34 in the eighth pass, 707 in the sixth), 16 of them on M6 against
+  VDD or VSS over `u_fifo2`'s macros beside the merge, where the grid's M5-to-M8 stacks land in the
+  8.64 um band over the macro; they are LVS's only 4 shorts (the slices' cells now trace as in their
+  library) and DRC's M6.AUX.3 (6 markers). M4.W.3 stands in signoff/pending as a tool item
+  (`tcc_top:drc:rule/M4.W.3`, 1,442 markers again in the tenth pass): signoff draws a RAM's LEF
+  geometry into the DRC windows of the level that places it (the slice's window over one RAM holds
+  46.3 um2 of M4 against 14.9 um2 in the slice's GDS) and not where the same RAM stands inside the
+  slice at the top.
+- Top static IR (`tcc_top:ir:drop/VSS`): 2.09 % (14.7 mV) on VSS against 2.0 % at `u_fifo1`'s
+  inner macro, now that the slices' power is counted (324.6 mW); VDD 1.60 %, VDD_SW 0.52 %. The row
+  was added after the recorded run, which read it as a failure.
+- The RTL of 4e9a781 (the FIFOs' registered test controls and gated head slots) has no layout yet.
+- Own checks of `make signoff` on the tenth pass's final netlists (with run B's slice): scan shift
+  (the slice's 4 chains alone, then the top's 24 at iso_en 4'b0000 and 4'b1111, and the self-test's
+  broken copies failing), both four-state simulations and the SLVT share (slice 25.28 %, top 14.20
+  %) pass; the slice geometry passes on run B (6 of 6); flat timing reads setup -19.9 ps at slow in
+  func, slices_off and bist and hold -51.3 ps at fast in every mode on the flow's own netlists and
+  SPEF, against signoff's -16.0 and -51.3 ps; the IR maps are drawn from the recorded run.
+  `make signoff` itself has not been run end to end from a clean checkout; on this machine its
+  steps ran one by one. Each layout stage runs at a fixed thread count (flow/threads.mk), and the
+  slice rebuilt that way equals run B.
 - Weaknesses found: the fast-corner Liberty files of the cells (a later release than the slow ones)
   have arcs that the slow ones lack (STA-1111 warnings); one set of RC rules serves both corners;
   signoff's IR analysis is at 0.70 V, not the SS corner's 0.63 V; the slice's typical view that the
@@ -164,9 +152,11 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   (they ended at 1,018); the top bench does not see the distributor free a slice's restart slot one
   edge early (only the distributor's unit bench does, and signoff's mutants run the top bench); the
   argument that the merge reads the right window number for a restart header (doc/design_review.rst,
-  MR-7) rests on the present round robin and the three output registers; `pk_ready` now loads about
-  800 flops, and in the ninth pass its paths into the merge's clock gate enables read -134.6 ps after
-  the tree, since its budget counts from the registers' mean arrival, 186 ps after the gates' clock;
+  MR-7) rests on the present round robin and the three output registers; `pk_ready` loads about
+  800 flops, now ungated, and the tenth pass's worst setup path and port skew are on them; the merge
+  is the one module that synthesis leaves ungated, against the requirements' clock gating
+  throughout (doc/plan.rst, Clocking, gives the reason); the distributor's next window register is
+  checked against the window only in the distributor's unit bench;
   the slice's typical Liberty written in the rebuild differs from run B's (an output pin capacitance
   of 0.2227 fF against 0), cause not read; a 32-beat burst drove a
   distributor queue to 14 beats in a bench trace, above its room limit of 13, so the plan's figure of
