@@ -460,9 +460,12 @@ the merge's gate enables. The merge's registers (about 900) are therefore ungate
 At the top, each clock gate's registers are split into groups of at most 20 within 30 um, each on a
 gate of its own at the group's centre, and the ungated registers of ``core_clk`` take groups of the
 same size on a buffer of the gate's delay, so that the tree has one kind of sink and is one tree.
-Its early leaves are padded with buffers up to its latest leaf on the platform's clock wire
-estimate, on which hold is repaired. The ninth pass measured this tree (runs/tcc_top_pass_9.rst);
-it is not closed, and its insertion delay of about 1 ns is the next thing to shorten.
+Its early leaves are padded with buffers up to its latest leaf. Its nets route on M5 to M7, and it
+is built and hold is repaired on M5's wire estimate; six buffers behind the clock port let the east
+slice's pin be driven from ahead of them. In the tenth pass (runs/tcc_top_pass_10.rst) the registers
+arrive at about 690 ps at SS on that estimate (about 1 ns in the ninth pass, padded on the
+platform's estimate with eight port buffers), and one leaf with 194 um of global route arrives
+about 90 ps later at FF than estimated; bounding each leaf's wire is the next step.
 
 Timing budgets
 --------------
