@@ -124,7 +124,8 @@ and the slice's recorded run B report beside the top's, the second, recorded run
   violations. drc: M6.AUX.3 (6) at the same place, M4.W.3 (1,442) as the tool item.
 - ir: VDD 1.60 %, VDD_SW 0.52 %, VSS 2.09 % (14.7 mV, over the 2.0 %, at ``u_fifo1``'s inner macro),
   now with the slices' power counted: 324.6 mW, of it 287.8 mW in the slices and RAMs. The VSS row in
-  signoff/pending was added after this run.
+  signoff/pending was added after this run; a partial run (``--only ir``, its own output folder) then
+  read the item as open under that row.
 - Passed: lock, size, placement, structure, bench, design, equiv, coverage, crossings, grid, macros,
   gatesim (24 of 24), parasitics, electrical (25 of 25), corners, power, rtl, exceptions,
   constrained, sdc, mutants, levels, goals.
