@@ -457,15 +457,18 @@ gate's enable must settle a gate's delay and its setup time before a register's 
 ninth pass the worst setup path at global route (-146.4 ps) and nine of the twenty worst ended at
 the merge's gate enables. The merge's registers (about 900) are therefore ungated.
 
-At the top, each clock gate's registers are split into groups of at most 20 within 30 um, each on a
+At the top, each clock gate's registers are split into groups of at most 16 within 30 um, each on a
 gate of its own at the group's centre, and the ungated registers of ``core_clk`` take groups of the
 same size on a buffer of the gate's delay, so that the tree has one kind of sink and is one tree.
-Its early leaves are padded with buffers up to its latest leaf. Its nets route on M5 to M7, and it
-is built and hold is repaired on M5's wire estimate; six buffers behind the clock port let the east
-slice's pin be driven from ahead of them. In the tenth pass (runs/tcc_top_pass_10.rst) the registers
-arrive at about 690 ps at SS on that estimate (about 1 ns in the ninth pass, padded on the
-platform's estimate with eight port buffers), and one leaf with 194 um of global route arrives
-about 90 ps later at FF than estimated; bounding each leaf's wire is the next step.
+The tree builder clusters these gates and buffers onto leaf buffers by at most ten within 30 um (by
+20 in the tenth pass, where one leaf took 21 of them spread over 80 um and arrived about 90 ps later at
+FF on the global route than on the estimate). Its early leaves are padded with buffers up to its
+latest leaf. Its nets route on M5 to M7, and it is built and hold is repaired on M5's wire estimate;
+six buffers behind the clock port let the east slice's pin be driven from ahead of them. In the
+tenth pass (runs/tcc_top_pass_10.rst) the registers arrive at about 690 ps at SS on that estimate.
+Hold that the routed clock nets still break is repaired on the routed database: the hold ECO stage
+(``flow/common/hold_eco.tcl``) times the routed wires' extracted parasitics, puts hold buffers on the
+endpoints under 10 ps at FF, legalizes the new cells alone and routes only the nets that they change.
 
 Timing budgets
 --------------
@@ -668,6 +671,18 @@ takes 2.0% and the slice 0.4%, because the slice's grid is short and dense while
 current across the die from the bumps. The macros are counted at 1.8 mW for each counter RAM, since
 at peak all eight are accessed, and 1.2 mW for each FIFO macro. IR is checked on the floorplan's grid
 before placement (``make top-ir``).
+
+Over each FIFO macro only M5 to M7 carry signals, and the strip's grid joins its M5 straps to the M8
+mesh by via stacks whose landings block nearly every M6 track where they stand. The stacks over a
+macro are therefore kept to four windows of 1.62 um, at a fifth, two fifths, three fifths and four
+fifths of its height, each with one or two M8 stripes of each net; the words that cross the macro
+keep about 21.5 um of its 28 um of M6 (19.4 um under the tenth pass's one band of 8.64 um), and no
+macro current runs more than about 2.8 um along M5 to a stack. Each FIFO pair is moved by less than
+half the strap pitch so that three strap pairs cross every macro clear of the keepout at its pin
+edge; two macros had two. On the tenth pass's floorplan the early IR check read VSS at 14.10 mV
+(2.24 %) with the band and 13.84, 13.53 and 12.87 mV with three, four and five windows; with four
+windows and the pairs moved it reads 12.83 mV (2.04 %) at ``u_fifo1``'s inner macro, with VDD at
+1.93 % (trial grids on one floorplan, runs/tcc_top_pass_11.rst).
 
 Test
 ----

@@ -130,10 +130,21 @@ if { [info exists ::env(TREE_GATE_CELL)] } {
     -macro_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -macro_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
 }
+# The tree builder clusters its sinks (registers, or the gates and group
+# buffers above) onto leaf buffers by CTS_LEAF_SINKS within
+# CTS_LEAF_DIAMETER um where the level gives these, else by the registers'
+# cluster size and diameter.
+set leaf_sinks $::env(CTS_CLUSTER_SIZE)
+set leaf_diameter $::env(CTS_CLUSTER_DIAMETER)
+if { [info exists ::env(CTS_LEAF_SINKS)] } {
+  set leaf_sinks $::env(CTS_LEAF_SINKS)
+  set leaf_diameter $::env(CTS_LEAF_DIAMETER)
+}
+utl::info FLW 905 "Clock tree: sinks clustered onto leaf buffers by $leaf_sinks within $leaf_diameter um."
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) {*}$tree_nets
+  -sink_clustering_size $leaf_sinks \
+  -sink_clustering_max_diameter $leaf_diameter {*}$tree_nets
 
 # Hang each macro clock pin on the nearest leaf buffer of its own clock.
 # A leaf buffer drives register clock pins; the nearest is taken by the

@@ -5,7 +5,8 @@ source $flow_dir/common/corners.tcl
 source $flow_dir/common/reports.tcl
 source $flow_dir/common/supply.tcl
 source $::env(LEVEL_HOOKS)
-read_db $::env(LEVEL_DIR)/routed.odb
+# The routed database, or the level's ECO of it (FINAL_SOURCE)
+read_db [expr { [info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "$::env(LEVEL_DIR)/routed.odb" }]
 set ::clock_tree_built 1
 source $flow_dir/common/constraints.tcl
 set_propagated_clock [all_clocks]

@@ -127,6 +127,64 @@ foreach slice $slices {
 # overflowed over them. Their tops keep a clearance below the slice for the
 # clamps and the input register, which sit between the record pins and the
 # macros.
+#
+# Each pair then moves by less than half the strip's M5 strap pitch, so that
+# three of the grid's strap pairs cross each macro clear of the strap keepout
+# at its pin edge (pdn.tcl). The macros' supply current reaches the M8 mesh
+# only through these straps, and at the tenth pass's places two macros had
+# two strap pairs; they held the worst VSS drop in the early IR check
+# (12.87 and 12.73 mV, against at most 12.58 mV on the others).
+proc fifo_strap_pairs { xlo orientation } {
+  global fifo_width
+  set pitch $::env(PDN_M5_PITCH)
+  set half_width [expr { $::env(PDN_M5_WIDTH) / 2.0 }]
+  set step [expr { $::env(PDN_M5_WIDTH) + $::env(PDN_M5_SPACING) }]
+  # pdngen centres the first VDD strap at the offset from the core's edge
+  set first [expr { $::env(CORE_MARGIN) + $::env(PDN_M5_OFFSET) }]
+  set xhi [expr { $xlo + $fifo_width }]
+  if { $orientation eq "R0" } {
+    set keep_lo [expr { $xlo - $::env(FIFO_PIN_ACCESS) }]
+    set keep_hi [expr { $xlo + $::env(FIFO_PIN_INSET) }]
+  } else {
+    set keep_lo [expr { $xhi - $::env(FIFO_PIN_INSET) }]
+    set keep_hi [expr { $xhi + $::env(FIFO_PIN_ACCESS) }]
+  }
+  set count 0
+  for { set k [expr { int(floor(($xlo - $first) / $pitch)) }] } \
+      { $first + $k * $pitch - $half_width < $xhi } { incr k } {
+    set lo [expr { $first + $k * $pitch - $half_width }]
+    set hi [expr { $first + $k * $pitch + $step + $half_width }]
+    # a margin of half a strap on every side
+    set lo [expr { $lo - $half_width }]
+    set hi [expr { $hi + $half_width }]
+    if { $lo >= $xlo && $hi <= $xhi && ($hi <= $keep_lo || $lo >= $keep_hi) } {
+      incr count
+    }
+  }
+  return $count
+}
+proc fifo_pair_shift { x orientation } {
+  global fifo_width
+  set spacing [expr { $fifo_width + $::env(FIFO_CHANNEL) }]
+  set best_shift 0.0
+  set best_count -1
+  set step 0.054
+  set limit [expr { $::env(PDN_M5_PITCH) / 2.0 }]
+  for { set index 0 } { $index * $step < $limit } { incr index } {
+    foreach shift [list [expr { $index * $step }] [expr { -$index * $step }]] {
+      set count [expr { min([fifo_strap_pairs [expr { $x + $shift }] $orientation], \
+        [fifo_strap_pairs [expr { $x + $shift + $spacing }] $orientation]) }]
+      if { $count > $best_count } {
+        set best_count $count
+        set best_shift $shift
+      }
+    }
+    if { $best_count >= 3 } {
+      break
+    }
+  }
+  return [list $best_shift $best_count]
+}
 set clearance $::env(FIFO_CLEARANCE)
 foreach slice $slices pair $fifo_pairs {
   lassign [top::pin_span $slice rec_data*] rec_xlo rec_xhi
@@ -134,6 +192,10 @@ foreach slice $slices pair $fifo_pairs {
   set x [expr { ($rec_xlo + $rec_xhi - $pair_width) / 2 }]
   set y [expr { $strip_top - $clearance - $fifo_height }]
   set orientation [expr { $x < $die_width / 2 ? "MY" : "R0" }]
+  lassign [fifo_pair_shift $x $orientation] shift straps
+  set x [expr { $x + $shift }]
+  utl::info FLW 911 [format "FIFO of %s moved %.3f um: %d M5 strap pairs over each macro" \
+    [$slice getName] $shift $straps]
   foreach macro $pair {
     lassign [place_on_track $macro $x $y $orientation] x_snapped y_snapped
     utl::info FLW 814 [format "FIFO of %s at (%.3f, %.3f) %s: %s" [$slice getName] \

@@ -108,7 +108,8 @@ set core_xhi [ord::dbu_to_microns [$core xMax]]
 define_pdn_grid -name strip -voltage_domains CORE -pins M9
 add_pdn_stripe -grid strip -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid strip -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid strip -layer M5 -width 0.216 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 0.3 \
+add_pdn_stripe -grid strip -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(PDN_M5_SPACING) \
+  -pitch $::env(PDN_M5_PITCH) -offset $::env(PDN_M5_OFFSET) \
   -nets {VDD VSS}
 add_pdn_stripe -grid strip -layer M8 -width $::env(PDN_M8_WIDTH) -spacing $::env(PDN_M8_SPACING) \
   -pitch [expr { 2 * ($::env(PDN_M8_WIDTH) + $::env(PDN_M8_SPACING)) }] -offset 2.0 -nets {VDD VSS}
@@ -206,27 +207,42 @@ utl::info FLW 834 "Slice band: $band_stripes M9 mesh stripes."
 
 # Build the grids untrimmed. The slices' M8 stripes reach the M6 pins only
 # through the M9 stripes, and pdngen's trimming would remove them.
-# Keep the grid's via stacks from M5 to M8 to a band across each FIFO macro
+# Keep the grid's via stacks from M5 to M8 to a few windows across each FIFO macro
 # Over a macro only M5 to M7 carry signals, and the stacks' landings on M6
-# left the words that cross the macros almost no M6 track, where global
-# routing overflowed. M6 and M7 are obstructed over each macro, except a band
-# of FIFO_STACK_BAND um across its middle, while the grid is built, so that
-# pdngen puts stacks only in the band. Without any stack over the macros
-# their current ran 14 um along the M5 straps, and the early IR read 4.1 %.
+# block nearly every M6 track where they stand (a VDD and a VSS landing every
+# 1.08 um along each strap pair), so the words that cross a macro have M6
+# only between them. M6 and M7 are obstructed over each macro, except
+# windows of FIFO_STACK_WINDOW um centred at the fractions FIFO_STACK_ROWS of
+# its height, while the grid is built, so that pdngen puts stacks only in
+# the windows. A window of 1.62 um holds one or two whole M8 stripes of each
+# net (1.08 um pitch, 0.48 um wide), and vias that an obstruction cuts are
+# left out. Without any stack over the macros their current ran 14 um along
+# the M5 straps, and the early IR read 4.1 %. One band of 8.64 um across the
+# middle (the tenth pass) left the words 19.4 um of M6 over each macro,
+# currents up to 9.7 um of M5, VSS at 2.09 % in signoff and 17 violations on
+# M6 at the band over u_fifo2; three windows at the quarter points leave
+# about 23 um of M6 and runs of at most 3.5 um between stacks.
 set fifo_obstructions {}
-set band [$block micronsToDbu [expr { $::env(FIFO_STACK_BAND) / 2.0 }]]
+set window [$block micronsToDbu [expr { $::env(FIFO_STACK_WINDOW) / 2.0 }]]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne $::env(FIFO_MASTER) } {
     continue
   }
   set box [$inst getBBox]
-  set middle [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set open_ylo [$box yMin]
+  foreach fraction [lsort -real $::env(FIFO_STACK_ROWS)] {
+    set centre [expr { [$box yMin] + round($fraction * ([$box yMax] - [$box yMin])) }]
+    foreach layer_name {M6 M7} {
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      lappend fifo_obstructions [odb::dbObstruction_create $block $layer \
+        [$box xMin] $open_ylo [$box xMax] [expr { $centre - $window }]]
+    }
+    set open_ylo [expr { $centre + $window }]
+  }
   foreach layer_name {M6 M7} {
     set layer [[ord::get_db_tech] findLayer $layer_name]
     lappend fifo_obstructions [odb::dbObstruction_create $block $layer \
-      [$box xMin] [$box yMin] [$box xMax] [expr { $middle - $band }]]
-    lappend fifo_obstructions [odb::dbObstruction_create $block $layer \
-      [$box xMin] [expr { $middle + $band }] [$box xMax] [$box yMax]]
+      [$box xMin] $open_ylo [$box xMax] [$box yMax]]
   }
 }
 

@@ -36,15 +36,30 @@ set ::env(CHANNEL_OVERLAP) 3.24
 # M4, and the detailed router's first round left 79,131 violations and took
 # 64 minutes on 14 threads, where the slice's took 22 on 8 at 44,000 cells.
 set ::env(PDN_M5_PITCH) 2.7
+# Each pair is a VDD and a VSS strap of this width and spacing, the first VDD
+# strap centred this far from the core's west edge; the FIFO macros' places
+# are shifted to this pattern (floorplan.tcl)
+set ::env(PDN_M5_WIDTH) 0.216
+set ::env(PDN_M5_SPACING) 0.072
+set ::env(PDN_M5_OFFSET) 0.3
 set ::env(PDN_M8_WIDTH) 0.48
 set ::env(PDN_M8_SPACING) 0.06
-# Height (um) of the band across each FIFO macro that keeps the grid's M5 to
-# M8 via stacks; the rest of the macro leaves M6 to the words that cross it.
-# Early IR at peak: VSS 2.05 % with 8.64 um, 1.86 % with 12.96 um. With 12.96 um the
-# detailed router of the eighth pass left 33 violations on M6 against the stacks' landings
-# in the band over the inner FIFO pairs (every one between y = 23.8 and 32.5 um), where
-# the words between the merge and the FIFOs cross; signoff's VSS drop was 1.61 % there.
-set ::env(FIFO_STACK_BAND) 8.64
+# Windows across each FIFO macro that keep the grid's M5 to M8 via stacks,
+# centred at these fractions of its height, FIFO_STACK_WINDOW um high; the
+# rest of the macro leaves M6 to the words that cross it (pdn.tcl).
+# One band across the middle read: early IR at peak, VSS 2.05 % with 8.64 um
+# and 1.86 % with 12.96 um. With 12.96 um the detailed router of the eighth
+# pass left 33 violations on M6 against the stacks' landings in the band over
+# the inner FIFO pairs (every one between y = 23.8 and 32.5 um), where the
+# words between the merge and the FIFOs cross; signoff's VSS drop was 1.61 %
+# there. With 8.64 um the tenth pass left 17 there and VSS read 2.09 %.
+# On the tenth pass's floorplan the early IR check read VSS at 14.10 mV with
+# the band of 8.64 um, and 13.84, 13.53 and 12.87 mV with three, four and
+# five windows of 1.62 um at even fractions; the worst were the two macros
+# with two M5 strap pairs, now three (floorplan.tcl). Four windows leave the
+# words about 21.5 um of each macro's 28 um of M6.
+set ::env(FIFO_STACK_ROWS) {0.2 0.4 0.6 0.8}
+set ::env(FIFO_STACK_WINDOW) 1.62
 # The strip's M5 straps end this far above the last row's rail (um)
 set ::env(STRAP_ROW_OVERHANG) 0.3
 set ::env(SUPPLY) 0.63
@@ -166,8 +181,21 @@ set ::env(MACRO_CLOCK_PINS) {wclk rclk}
 set ::env(MACRO_CLOCK_BUFFER) BUFx12f_ASAP7_75t_L
 set ::env(CTS_BUFFERS) {BUFx12f_ASAP7_75t_L}
 set ::env(CTS_ROOT_BUFFER) BUFx12f_ASAP7_75t_L
-set ::env(CTS_CLUSTER_SIZE) 20
+# Clock gates and group buffers each take up to 16 registers within 30 um.
+# With 20, the tenth pass's signoff read clock slew 61.0 ps at TT against
+# 60 ps on 4 pins of one gate's group in the distributor.
+set ::env(CTS_CLUSTER_SIZE) 16
 set ::env(CTS_CLUSTER_DIAMETER) 30
+# The tree builder clusters its sinks, the gates and group buffers, onto
+# leaf buffers by eight. It reports its clusters within the diameter
+# (CTS-0204), but the sinks of a leaf spread much further. With clusters of
+# 20, one leaf of the tenth pass took 21 group buffers spread from x = 376
+# to 456 um, with 194 um of global route, and clocked about 90 ps later
+# there than on the estimate; its registers held the worst hold (-51.3 ps),
+# port skew (70.6 ps) and setup paths in signoff. With 16, on this pass's
+# placement, leaves spanned up to 136 um (90 % of them under 77 um).
+set ::env(CTS_LEAF_SINKS) 8
+set ::env(CTS_LEAF_DIAMETER) 30
 # The clock gates' master for the split (TREE_GATE_CELL) and the leaf
 # padding are set in hooks.tcl, which the tree stage reads.
 # The ungated registers of core_clk take groups of the same size on a buffer
@@ -218,6 +246,11 @@ set ::env(HOLD_MARGIN_PS) 15
 # default is 20 %, which ended the repair above).
 set ::env(HOLD_MAX_BUFFER_PCT) 35
 set ::env(HOLD_INPUT_PORTS) {scan_in*}
+# Hold margin of the ECO on the routed database (hold_eco.tcl), timed on the
+# routed wires' extracted parasitics. The tenth pass's signoff read hold
+# -51.3 ps at FF on 698 endpoints, scan-in paths whose clocks the routed
+# tree had moved, against -21.8 ps after the tree's own repair.
+set ::env(HOLD_ECO_MARGIN_PS) 10
 
 # Repair margins
 # Setup read 13 to 17 ps worse on extracted parasitics than at global route,

@@ -131,10 +131,20 @@ $(TOP_DIR)/vt_eco.hash: $(TOP_DIR)/routed.odb FORCE
 $(TOP_DIR)/vt_eco_swaps.tcl: $(TOP_DIR)/vt_eco.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/vt_eco.log $(COMMON)/vt_eco.tcl
 
-$(TOP_DIR)/final.hash: $(TOP_DIR)/routed.odb $(TOP_DIR)/vt_eco_swaps.tcl FORCE
+# Hold ECO: hold buffers on the routed wires' parasitics, with the swaps
+# above applied, and a detailed route of the nets that they change
+$(TOP_DIR)/hold_eco.hash: $(TOP_DIR)/routed.odb $(TOP_DIR)/vt_eco_swaps.tcl FORCE
 	@flow/scripts/stamp.sh $@ $(TOP_DIR)/routed.odb $(TOP_DIR)/vt_eco_swaps.tcl $(TOP_STAGE_COMMON) \
+	  $(COMMON)/hold_eco.tcl
+
+$(TOP_DIR)/hold_eco.odb: $(TOP_DIR)/hold_eco.hash
+	$(TOP_RUN) -log $(TOP_DIR)/logs/hold_eco.log $(COMMON)/hold_eco.tcl
+
+$(TOP_DIR)/final.hash: $(TOP_DIR)/hold_eco.odb $(TOP_DIR)/vt_eco_swaps.tcl FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/hold_eco.odb $(TOP_DIR)/vt_eco_swaps.tcl $(TOP_STAGE_COMMON) \
 	  $(COMMON)/final.tcl
 
+$(TOP_DIR)/final.odb: export FINAL_SOURCE = $(TOP_DIR)/hold_eco.odb
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/final.log $(COMMON)/final.tcl
 

@@ -1,0 +1,149 @@
+# Hold ECO on the routed database
+#
+# Hold repair after the tree works on the tree's wire estimate, and the
+# routed clock nets move some leaves by tens of ps, so scan-in paths between
+# registers of neighbouring leaves miss hold on the routed wires. This stage
+# takes the routed database with the threshold-voltage ECO's swaps, times it
+# on the parasitics that the threshold-voltage stage extracted from the same
+# wires, puts hold buffers on the endpoints under HOLD_ECO_MARGIN_PS at the
+# fast corner (setup kept at the slow one), legalizes the new cells alone
+# and routes only the nets whose pins changed.
+#
+# It extracts nothing itself: extraction drops the router's patches from
+# the database in memory, and the detailed router then routed the whole
+# slice again (the first ECO, flow/common/eco.tcl). A new buffer's nets have
+# no extracted parasitics and are timed on the placement estimate.
+
+set flow_dir [file normalize [file dirname [info script]]/..]
+source $flow_dir/common/corners.tcl
+source $flow_dir/common/reports.tcl
+source $flow_dir/common/supply.tcl
+source $::env(LEVEL_HOOKS)
+read_db $::env(LEVEL_DIR)/routed.odb
+set ::clock_tree_built 1
+source $flow_dir/common/constraints.tcl
+set_propagated_clock [all_clocks]
+source $::env(FASTROUTE_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(SET_RC_TCL)
+set report_dir $::env(LEVEL_DIR)/reports
+set block [ord::get_db_block]
+set margin $::env(HOLD_ECO_MARGIN_PS)
+
+# The swaps of the threshold-voltage ECO, as the final stage applies them
+proc level::swap_master { inst_name master_name } {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  set master [[ord::get_db] findMaster $master_name]
+  if { $inst eq "NULL" || $master eq "NULL" } {
+    utl::error FLW 906 "Hold ECO: no instance $inst_name or master $master_name."
+  }
+  $inst swapMaster $master
+}
+source $::env(LEVEL_DIR)/vt_eco_swaps.tcl
+
+# The routed wires' parasitics, extracted by the threshold-voltage stage
+set spef $::env(LEVEL_DIR)/vt_eco_input.spef
+if { ![file readable $spef] } {
+  utl::error FLW 907 "Hold ECO: missing parasitics $spef."
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+reports::stage hold_eco_input
+
+# Each instance's master and location, and each net's pins, before the edits
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "SIGNAL" } {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $margin -verbose
+
+# Cells that kept their master and place stay where they are
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] &&
+       [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] &&
+       [lindex [dict get $before $name] 1] ne [$inst getLocation] &&
+       [lsearch -exact $changed $inst] < 0 } {
+    lappend changed $inst
+  }
+}
+check_placement -verbose
+
+# The wires of every net whose pins changed, or that touches a new or moved
+# cell, go and are routed again
+set nets [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net] } {
+    dict set nets $name $net
+  }
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 908 "Hold ECO: [llength $changed] cells new, resized or moved; [dict size $nets] nets to route again."
+global_route -end_incremental -congestion_report_file $report_dir/hold_eco_congestion.rpt
+
+global_connect
+level::check_supplies
+set end_iteration [expr { [info exists ::env(DROUTE_END_ITER)] ? [list -droute_end_iter $::env(DROUTE_END_ITER)] : {} }]
+detailed_route {*}$end_iteration -output_drc $report_dir/hold_eco_route_drc.rpt \
+  -output_maze $::env(LEVEL_DIR)/logs/hold_eco_maze.log \
+  -save_guide_updates -drc_report_iter_step 5 -verbose 1
+set violations [detailed_route_num_drvs]
+utl::info FLW 909 "Hold ECO detailed route: $violations violations left."
+write_db $::env(LEVEL_DIR)/hold_eco.odb
+if { $violations > 0 } {
+  utl::warn FLW 910 "The hold ECO's detailed route left $violations violations, see reports/hold_eco_route_drc.rpt."
+}
