@@ -466,9 +466,11 @@ FF on the global route than on the estimate). Its early leaves are padded with b
 latest leaf. Its nets route on M5 to M7, and it is built and hold is repaired on M5's wire estimate;
 six buffers behind the clock port let the east slice's pin be driven from ahead of them. In the
 tenth pass (runs/tcc_top_pass_10.rst) the registers arrive at about 690 ps at SS on that estimate.
-Hold that the routed clock nets still break is repaired on the routed database: the hold ECO stage
-(``flow/common/hold_eco.tcl``) times the routed wires' extracted parasitics, puts hold buffers on the
-endpoints under 10 ps at FF, legalizes the new cells alone and routes only the nets that they change.
+Hold that the routed clock nets still break is to be repaired on the routed database: the hold ECO
+stage (``flow/common/hold_eco.tcl``) times the routed wires' extracted parasitics, puts hold buffers
+on the endpoints under 10 ps at FF, legalizes the new cells alone and routes only the nets that they
+change. It is not yet in the chain to the final stage (``TOP_HOLD_ECO=1`` puts it there), since its
+detailed route has not yet been timed on the top.
 
 Timing budgets
 --------------

@@ -77,24 +77,23 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_timing -hold -hold_margin $margin -verbose
 
-# Cells that kept their master and place stay where they are
+# Cells that kept their master stay where they are, whatever their status
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name] &&
        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
-    if { [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+    lappend locked [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
   } else {
     lappend changed $inst
   }
 }
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach entry $locked {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]

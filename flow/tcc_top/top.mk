@@ -132,7 +132,12 @@ $(TOP_DIR)/vt_eco_swaps.tcl: $(TOP_DIR)/vt_eco.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/vt_eco.log $(COMMON)/vt_eco.tcl
 
 # Hold ECO: hold buffers on the routed wires' parasitics, with the swaps
-# above applied, and a detailed route of the nets that they change
+# above applied, and a detailed route of the nets that they change.
+# Not yet in the chain to the final stage unless TOP_HOLD_ECO=1: its trial
+# on the slice's routed database, at a 25 ps margin, put in 1,568 buffers,
+# and its detailed route still had 528 violations in its third round when it
+# was stopped, 97 minutes after the stage began, on 4 threads.
+TOP_HOLD_ECO ?= 0
 $(TOP_DIR)/hold_eco.hash: $(TOP_DIR)/routed.odb $(TOP_DIR)/vt_eco_swaps.tcl FORCE
 	@flow/scripts/stamp.sh $@ $(TOP_DIR)/routed.odb $(TOP_DIR)/vt_eco_swaps.tcl $(TOP_STAGE_COMMON) \
 	  $(COMMON)/hold_eco.tcl
@@ -140,11 +145,12 @@ $(TOP_DIR)/hold_eco.hash: $(TOP_DIR)/routed.odb $(TOP_DIR)/vt_eco_swaps.tcl FORC
 $(TOP_DIR)/hold_eco.odb: $(TOP_DIR)/hold_eco.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/hold_eco.log $(COMMON)/hold_eco.tcl
 
-$(TOP_DIR)/final.hash: $(TOP_DIR)/hold_eco.odb $(TOP_DIR)/vt_eco_swaps.tcl FORCE
-	@flow/scripts/stamp.sh $@ $(TOP_DIR)/hold_eco.odb $(TOP_DIR)/vt_eco_swaps.tcl $(TOP_STAGE_COMMON) \
+TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_HOLD_ECO)),$(TOP_DIR)/hold_eco.odb,$(TOP_DIR)/routed.odb)
+$(TOP_DIR)/final.hash: $(TOP_FINAL_SOURCE) $(TOP_DIR)/vt_eco_swaps.tcl FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_FINAL_SOURCE) $(TOP_DIR)/vt_eco_swaps.tcl $(TOP_STAGE_COMMON) \
 	  $(COMMON)/final.tcl
 
-$(TOP_DIR)/final.odb: export FINAL_SOURCE = $(TOP_DIR)/hold_eco.odb
+$(TOP_DIR)/final.odb: export FINAL_SOURCE = $(TOP_FINAL_SOURCE)
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/final.log $(COMMON)/final.tcl
 
