@@ -460,12 +460,17 @@ the merge's gate enables. The merge's registers (about 900) are therefore ungate
 At the top, each clock gate's registers are split into groups of at most 16 within 30 um, each on a
 gate of its own at the group's centre, and the ungated registers of ``core_clk`` take groups of the
 same size on a buffer of the gate's delay, so that the tree has one kind of sink and is one tree.
-The tree builder clusters these gates and buffers onto leaf buffers by at most ten within 30 um (by
-20 in the tenth pass, where one leaf took 21 of them spread over 80 um and arrived about 90 ps later at
-FF on the global route than on the estimate). Its early leaves are padded with buffers up to its
-latest leaf. Its nets route on M5 to M7, and it is built and hold is repaired on M5's wire estimate;
-six buffers behind the clock port let the east slice's pin be driven from ahead of them. In the
-tenth pass (runs/tcc_top_pass_10.rst) the registers arrive at about 690 ps at SS on that estimate.
+The tree builder clusters these gates and buffers onto leaf buffers by eight (by 20 in the tenth
+pass, where one leaf took 21 of them spread over 80 um and arrived about 90 ps later at FF on the
+global route than on the estimate); it reports its clusters within the 30 um diameter that it is
+given, but does not hold the sinks of a leaf to it. Its early leaves are padded with buffers up to
+its latest leaf. Its nets route on M5 to M7, and it is built and hold is repaired on M5's wire
+estimate; six buffers behind the clock port let the east slice's pin be driven from ahead of them.
+In the eleventh pass (runs/tcc_top_pass_11.rst) the registers arrive at about 720 ps at SS on that
+estimate, and the merge's registers still spread by about 100 ps on the global route's parasitics:
+the pad buffers are sized on the estimate (the cause read so far); how much the clock nets' routes
+on M5 to M7, whose one horizontal layer M6 carries the grid's via landings across the strip, add
+to it is not yet measured.
 Hold that the routed clock nets still break is to be repaired on the routed database: the hold ECO
 stage (``flow/common/hold_eco.tcl``) times the routed wires' extracted parasitics, puts hold buffers
 on the endpoints under 10 ps at FF, legalizes the new cells alone and routes only the nets that they

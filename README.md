@@ -184,7 +184,7 @@ levels, and ends with a line of passed and failed steps.
 | `make slice-views` | the slice's LEF and Liberty views for the top, one corner a session, from `final.odb` |
 | `make top-place` | the top through placement in `build/tcc_top/` |
 | `make top-ir` | static IR of the top's floorplan grid |
-| `make top-gds` | the top from its clock tree to GDS, with the slices' GDS merged |
+| `make top-gds` | the top from its clock tree to GDS, with the slices' GDS merged; `TOP_HOLD_ECO=1` puts the hold ECO on the routed database (`flow/common/hold_eco.tcl`) ahead of the final stage, which no recorded pass has yet done |
 | `make views` | the hand-off views of both levels in `build/views/`, each checked against its final database ([doc/views.rst](doc/views.rst)) |
 | `make signoff` | both levels from a clean checkout to GDS, the hand-off views, `signoff run --record` on `tcc_slice` then `tcc_top`, then the own checks: scan shift, four-state simulations, flat timing, SLVT share, slice geometry, IR maps |
 | `python3 -m unittest discover -s model` | the reference model's tests |
