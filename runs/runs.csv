@@ -85,3 +85,10 @@ tcc_top_grt_10,tcc_top,global_route,b2362ed,-45.1,-1999.1,-61.8,0,,13376.4,-44.1
 tcc_top_route_10,tcc_top,detail_route,b2362ed,-33.7,-592.6,-51.8,0,17,,25 rounds in 66 min on 12 threads; 17 violations left (14 shorts and 3 spacing on M6 against VDD or VSS over u_fifo2's macros beside the merge); figures on the extracted routed wires
 tcc_top_final_10,tcc_top,final,b2362ed,-15.6,-53.0,-51.8,,17,13376.4,threshold-voltage ECO -33.7 to -15.6 ps (113 cells to SLVT); SLVT 14.2 %; worst setup cnt_ready and the pin registers of cnt_data; worst hold on scan-in paths; GDS merged
 tcc_top_signoff_10,tcc_top,signoff,b2362ed,-16.0,-344.8,-51.3,,17,13274.6,whole recorded run at -j 10 in 54 min on the slice's run-B files; SIGNOFF FAIL 23 passed; failed ir (VSS 2.09 %); open routing drc lvs slack clocks; power 324.6 mW with the slices; IR VDD 1.60 % VDD_SW 0.52 %; an earlier whole run failed gatesim and electrical on two stale pending rows and levels without the slice's report
+tcc_slice_final_12,tcc_slice,final,b947e2c,15.9,0.0,10.1,,0,5489.2,rebuilt by make from an empty folder at 6 threads for the eleventh top pass: final figures as run B's; its recorded signoff run gave SIGNOFF PASS 28 passed with run B's figures
+tcc_top_place_11,tcc_top,place,58c9843,15.3,0.0,-3.9,,,12009.4,eleventh pass: four stack windows over each FIFO macro and FIFO pairs moved onto three M5 strap pairs; RTL of 4e9a781; 75082 cells; 12 threads
+tcc_top_cts_11,tcc_top,cts,58c9843,-17.9,-1606.5,10.4,,,13646.3,groups of 16 registers and leaf clusters of 8; 755 pad buffers; slice pins +3.6 -6.6 +5.2 -7.1 ps at SS; 91494 cells; 8 threads
+tcc_top_grt_11,tcc_top,global_route,58c9843,-129.7,-9560.9,-64.3,0,,13687.9,-53.2 and -60.7 ps before repair_design (333 buffers) and its incremental route (80 min stage); worst setup between merge registers 104 ps apart in clock; worst hold scan-in paths into the merge's spare registers; 8 threads
+tcc_top_route_11,tcc_top,detail_route,58c9843,-87.3,-12646.9,-70.2,0,0,,0 violations after 8 rounds in 63 min on 12 threads (45087 8054 6166 371 76 5 5 0); figures on the extracted routed wires
+tcc_top_final_11,tcc_top,final,58c9843,-26.6,-170.1,-70.2,,0,13687.9,threshold-voltage ECO -87.3 to -26.6 ps (274 cells to SLVT); SLVT 15.9 %; hold ECO not in the chain; GDS merged
+tcc_top_signoff_11,tcc_top,signoff,6c0adea,-22.8,-144.0,-70.2,,0,13586.1,whole recorded run at -j 11 in 43 min on this session's slice build: SIGNOFF OPEN 26 passed none failed; open slack clocks drc (tool item M4.W.3); routing lvs ir pass; IR VDD 1.59 % VSS 1.93 % VDD_SW 0.52 %; port skew 57.6 ps; power 324.8 mW

@@ -96,6 +96,14 @@ and hold repair on the M5 estimate)::
   cts:                     -17.9 ps,     -1,607 ps,   +10.4 ps, 91,494 cells
   global_route:            -53.2 ps,     -5,152 ps,   -60.7 ps, overflow 0 by the router's table
   global_route_repaired:  -129.7 ps,     -9,561 ps,   -64.3 ps, 91,827 cells
+  detailed route:         45,087  8,054  6,166  371  76  5  5  0   (8 rounds, 63 min, 12 threads)
+  vt_eco_input:            -87.3 ps,    -12,647 ps,   -70.2 ps
+  final:                   -26.6 ps,       -170 ps,   -70.2 ps, 91,827 cells, SLVT 15.9 %
+
+The detailed router ended at zero violations, for the first time at the top: the tenth pass left 17
+on M6 at the stack band over ``u_fifo2`` after 25 rounds, the eighth 34. The threshold-voltage ECO
+swapped 274 cells to SLVT. The hold ECO was left out of the chain; its trial on this pass's routed
+database is below.
 
 The tree: 340 clock gates of the RTL split into 1,640 gates of at most 16 registers, 4,649 ungated
 registers on 558 group buffers, 275 leaf clusters, 755 pad buffers on early leaves, six buffers
@@ -117,3 +125,59 @@ branch buffer loaded with 35.9 fF; the pads were sized on the M5 estimate. Hold 
 scan-in paths into the merge's spare registers, which clock at about 558 ps at FF against 420 ps at
 the registers that feed them.
 
+Signoff
+-------
+
+``signoff run signoff/tcc_top.toml --record -j 11`` ran once on this pass's GDS (about 42 minutes),
+from a checkout at 6c0adea with the slice's own recorded run of this session beside it (SIGNOFF
+PASS, 28 passed, its figures as run B's). Before it, the pending rows for routing, LVS, DRC at the
+FIFO macros and the VSS drop were removed and the slack and clocks rows rewritten::
+
+  SIGNOFF OPEN tcc_top (not signed off): 26 passed; open: drc, slack, clocks;
+  not applicable: frozen, antenna, rebuilt, faults, record
+
+Nothing failed outside a pending row.
+
+- routing: passes (6 of 6); lvs: passes (7 of 7), with no short.
+- ir: passes. VDD 1.59 % (11.1 mV at ``u_fifo0/u_ram_high``), VSS 1.93 % (13.5 mV at
+  ``u_fifo2/u_ram_low``), VDD_SW 0.52 %; the tenth pass read VSS 2.09 %. Power 324.8 mW with the
+  slices. Maps: runs/tcc_top_ir_VDD.png, runs/tcc_top_ir_VDD_SW.png, runs/tcc_top_ir_VSS.png
+  (``make ir-maps`` on this run's output).
+- drc: open only on the tool item M4.W.3 (1,442 markers at the same places as before, over the
+  slices' counter RAMs), tried again here; the M6 markers at the FIFO macros are gone.
+- slack: setup -22.8 ps at SS in func, slices_off and bist (7 of 37,190 endpoints, 0.144 ns in
+  all; ``cnt_valid`` to ``u_distributor/window[14]``); the tenth pass read -16.0 ps on 46 endpoints
+  (0.345 ns in all). Hold -17.7 ps at SS (3 endpoints), -51.2 ps at TT (73), -70.2 ps at FF (289 of
+  37,210), the worst ``u_fifo2/slot_data[2][15]`` to ``u_fifo2/slot_data[2][2]/SI``, a scan-in path
+  inside one FIFO; the tenth pass read -51.3 ps at FF on 698 endpoints.
+- clocks: port skew 57.6 ps at SS (9 of 1,353 port registers over 44.45 ps,
+  ``u_merge/restart_sent[3]`` at 679 ps against a mean of 736.5 ps), 49.5 ps at TT (13), 50.2 ps at
+  FF (20); the tenth pass read 70.6 ps on 525. Clock slew passes (61.0 ps on 4 pins in the tenth).
+- Passed besides: lock, size, placement, design, structure, bench, equiv, coverage, crossings,
+  grid, macros, parasitics, electrical, corners, gatesim (24 of 24), power, rtl, mutants,
+  exceptions, constrained, sdc, levels, goals.
+
+The project's own checks of ``make signoff`` (scan shift, the four-state simulations, flat timing,
+SLVT share, slice geometry) were not run on this pass's netlists in this session; the IR maps were.
+
+Hold ECO on the top's routed database
+-------------------------------------
+
+Beside the signoff run, ``flow/common/hold_eco.tcl`` ran on a copy of this pass's routed database
+(4 threads, margin 10 ps at FF): it found 831 endpoints under the margin and added 1,107 cells, and
+the incremental global route of the 2,187 nets that they touched then ended with congestion
+(GRT-0116, "Global routing finished with congestion"), which stopped the stage before its
+detailed route. The new buffers sit where the routes are already full; the stage needs the
+incremental route to accept the overflow that the detailed router can clear, or the buffers
+placed away from the congestion.
+
+Next
+----
+
+- Hold: put the hold ECO into the chain once its detailed route is timed on the top, or repair hold
+  on the global route's parasitics.
+- Clocks: size the pad buffers of the early leaves on the global route's parasitics, or pad fewer
+  leaves, so that the merge's registers keep their estimate's spread; then port skew and the hold
+  paths into the merge follow.
+- Setup: the remaining paths are port paths (``cnt_valid``) and the merge's grant paths across the
+  strip.
