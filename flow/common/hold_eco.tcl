@@ -19,6 +19,9 @@ source $flow_dir/common/corners.tcl
 source $flow_dir/common/reports.tcl
 source $flow_dir/common/supply.tcl
 source $::env(LEVEL_HOOKS)
+if { [info exists ::env(ECO_SETTINGS)] && [file readable $::env(ECO_SETTINGS)] } {
+  source $::env(ECO_SETTINGS)
+}
 read_db $::env(LEVEL_DIR)/routed.odb
 set ::clock_tree_built 1
 source $flow_dir/common/constraints.tcl
@@ -63,19 +66,42 @@ proc net_pins { net } {
   }
   return [lsort $pins]
 }
+proc routed_net { net } {
+  return [expr { [$net getSigType] in {SIGNAL CLOCK} }]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
-  if { [$net getSigType] eq "SIGNAL" } {
+  if { [routed_net $net] } {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin -verbose
+
+# Clock balance on the routed wires (flow/common/clock_balance.tcl): pads
+# out of the chains ahead of late leaves, BUFx2 pads ahead of early ones
+if { [info exists ::env(CLOCK_LATE_PS)] } {
+  source $flow_dir/common/clock_balance.tcl
+  if { [catch { clock_balance::run $::env(CLOCK_LATE_PS) $::env(CLOCK_EARLY_PS) $::env(CLOCK_PAD_PS) } message] } {
+    utl::error FLW 913 "Clock balance failed: $message\n$::errorInfo"
+  }
+  reports::stage hold_eco_balanced
+}
+
+# Setup, then hold, on the same parasitics
+if { [info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR) } {
+  set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 0 }]
+  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
+  reports::stage hold_eco_setup
+}
+
+set setup_margin [expr { [info exists ::env(HOLD_ECO_SETUP_MARGIN_PS)] ? $::env(HOLD_ECO_SETUP_MARGIN_PS) : 0 }]
+repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose
+reports::stage hold_eco_repaired
 
 # Cells that kept their master stay where they are, whatever their status
 set changed {}
@@ -104,12 +130,17 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+if { [info exists ::env(HOLD_ECO_NO_ROUTE)] && $::env(HOLD_ECO_NO_ROUTE) } {
+  write_db $::env(LEVEL_DIR)/hold_eco_placed.odb
+  utl::info FLW 912 "Hold ECO: stopped before routing (HOLD_ECO_NO_ROUTE)."
+  exit
+}
 
 # The wires of every net whose pins changed, or that touches a new or moved
 # cell, go and are routed again
 set nets [dict create]
 foreach net [$block getNets] {
-  if { [$net getSigType] ne "SIGNAL" } {
+  if { ![routed_net $net] } {
     continue
   }
   set name [$net getName]
@@ -120,7 +151,7 @@ foreach net [$block getNets] {
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+    if { $net ne "NULL" && [routed_net $net] } {
       dict set nets [$net getName] $net
     }
   }
@@ -132,7 +163,7 @@ foreach net [dict values $nets] {
   }
 }
 utl::info FLW 908 "Hold ECO: [llength $changed] cells new, resized or moved; [dict size $nets] nets to route again."
-global_route -end_incremental -congestion_report_file $report_dir/hold_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/hold_eco_congestion.rpt
 
 global_connect
 level::check_supplies

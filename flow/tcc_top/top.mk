@@ -29,6 +29,7 @@ TOP_ORFS_RESULTS := $(TOP_DIR)/orfs/results/asap7/tcc_top/base
 TOP_ORFS_OBJECTS := $(TOP_DIR)/orfs/objects/asap7/tcc_top/base
 
 TOP_ENV = LEVEL_DIR=$(TOP_DIR) FLOW_VARS=$(TOP_DIR)/orfs_vars.tcl LEVEL_SETTINGS=$(TOP_SETTINGS) \
+  ECO_SETTINGS=$(CURDIR)/flow/tcc_top/eco_settings.tcl \
   FLOW_SDC=$(TOP_SDC) NUM_CORES=$(NUM_CORES) DESIGN_NAME=tcc_top REPO_DIR=$(CURDIR) \
   LEVEL_HOOKS=$(CURDIR)/flow/tcc_top/hooks.tcl
 TOP_RUN = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && \
@@ -131,16 +132,15 @@ $(TOP_DIR)/vt_eco.hash: $(TOP_DIR)/routed.odb FORCE
 $(TOP_DIR)/vt_eco_swaps.tcl: $(TOP_DIR)/vt_eco.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/vt_eco.log $(COMMON)/vt_eco.tcl
 
-# Hold ECO: hold buffers on the routed wires' parasitics, with the swaps
-# above applied, and a detailed route of the nets that they change.
-# Not yet in the chain to the final stage unless TOP_HOLD_ECO=1: its trial
-# on the slice's routed database, at a 25 ps margin, put in 1,568 buffers,
-# and its detailed route still had 528 violations in its third round when it
-# was stopped, 97 minutes after the stage began, on 4 threads.
-TOP_HOLD_ECO ?= 0
+# Hold ECO: clock balance of the leaves and hold buffers on the routed
+# wires' parasitics, with the swaps above applied, and a detailed route of
+# the nets that they change (flow/common/hold_eco.tcl, its settings in
+# flow/tcc_top/eco_settings.tcl, which no earlier stage reads).
+TOP_HOLD_ECO ?= 1
+TOP_ECO_SETTINGS := $(CURDIR)/flow/tcc_top/eco_settings.tcl
 $(TOP_DIR)/hold_eco.hash: $(TOP_DIR)/routed.odb $(TOP_DIR)/vt_eco_swaps.tcl FORCE
 	@flow/scripts/stamp.sh $@ $(TOP_DIR)/routed.odb $(TOP_DIR)/vt_eco_swaps.tcl $(TOP_STAGE_COMMON) \
-	  $(COMMON)/hold_eco.tcl
+	  $(COMMON)/hold_eco.tcl $(COMMON)/clock_balance.tcl $(TOP_ECO_SETTINGS)
 
 $(TOP_DIR)/hold_eco.odb: $(TOP_DIR)/hold_eco.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/hold_eco.log $(COMMON)/hold_eco.tcl
