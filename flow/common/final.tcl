@@ -21,6 +21,12 @@ proc level::swap_master { inst_name master_name } {
   $inst swapMaster $master
 }
 source $::env(LEVEL_DIR)/vt_eco_swaps.tcl
+# and those of a threshold-voltage ECO on a later routed database
+if { [info exists ::env(FINAL_EXTRA_SWAPS)] } {
+  foreach swaps $::env(FINAL_EXTRA_SWAPS) {
+    source $swaps
+  }
+}
 utl::info FLW 885 "VT ECO: swaps applied."
 
 # Fill the rows' gaps, connect the fill's supply pins and count them all

@@ -156,21 +156,133 @@ foreach inst $changed {
     }
   }
 }
+# The nets of the cells that abut a new or moved cell in its row go too:
+# the first routed trial stopped ten minutes into the detailed route with
+# DRT-1231 ("does not have access point") on the scan-enable pins of two
+# untouched flops beside new cells.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ne "CORE" && ![string match CORE_* [[$inst getMaster] getType]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set gap [ord::microns_to_dbu 0.2]
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  if { ![dict exists $rows [$box yMin]] } {
+    continue
+  }
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x0 x1 other
+    if { $other eq $inst || $x1 < [$box xMin] - $gap || $x0 > [$box xMax] + $gap } {
+      continue
+    }
+    incr neighbours
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [routed_net $net] } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+}
+# Pins that the detailed router found without access point in an earlier
+# run of this stage (ECO settings, HOLD_ECO_FREE_PINS): their nets go too.
+set free_pins [expr { [info exists ::env(HOLD_ECO_FREE_PINS)] ? $::env(HOLD_ECO_FREE_PINS) : {} }]
+foreach pin $free_pins {
+  set inst [$block findInst [file dirname $pin]]
+  set iterm [expr { $inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]] }]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    utl::error FLW 916 "Hold ECO: no pin $pin (HOLD_ECO_FREE_PINS)."
+  }
+  dict set nets [[$iterm getNet] getName] [$iterm getNet]
+}
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 908 "Hold ECO: [llength $changed] cells new, resized or moved; [dict size $nets] nets to route again."
+utl::info FLW 908 "Hold ECO: [llength $changed] cells new, resized or moved, $neighbours cells beside them; [dict size $nets] nets to route again."
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/hold_eco_congestion.rpt
 
 global_connect
 level::check_supplies
 set end_iteration [expr { [info exists ::env(DROUTE_END_ITER)] ? [list -droute_end_iter $::env(DROUTE_END_ITER)] : {} }]
-detailed_route {*}$end_iteration -output_drc $report_dir/hold_eco_route_drc.rpt \
-  -output_maze $::env(LEVEL_DIR)/logs/hold_eco_maze.log \
-  -save_guide_updates -drc_report_iter_step 5 -verbose 1
+
+# Should the router still stop on a pin without access point (DRT-1231),
+# the nets of the pins that it names in the log lose their wires as well
+# and the route starts again, at most three times.
+set log_file $::env(LEVEL_DIR)/logs/hold_eco.log
+
+# Access points of every instance's pins first. In its incremental mode the
+# router finds access only for the pins of the nets that it must route
+# (6,732 pins here), and it stopped in its second round on pins of untouched
+# nets that it had ripped up to clear violations.
+pin_access
+for { set attempt 1 } { 1 } { incr attempt } {
+  set failed [catch {
+    detailed_route {*}$end_iteration -output_drc $report_dir/hold_eco_route_drc.rpt \
+      -output_maze $::env(LEVEL_DIR)/logs/hold_eco_maze.log \
+      -save_guide_updates -drc_report_iter_step 5 -verbose 1
+  } message]
+  if { !$failed } {
+    break
+  }
+  set pins {}
+  if { [file readable $log_file] } {
+    set channel [open $log_file]
+    foreach line [split [read $channel] "\n"] {
+      if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] } {
+        lappend pins $pin
+      }
+    }
+    close $channel
+  }
+  # Only the pins whose nets still have their wires are new
+  set named [lsort -unique $pins]
+  set pins {}
+  foreach pin $named {
+    set inst [$block findInst [file dirname $pin]]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    set iterm [$inst findITerm [file tail $pin]]
+    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL" } {
+      lappend pins $pin
+    }
+  }
+  if { $attempt >= 5 } {
+    utl::error FLW 914 "Hold ECO detailed route stopped ($message) $attempt times."
+  }
+  if { [llength $pins] == 0 } {
+    # The log may not hold the router's messages yet: every signal net then
+    # loses its wires and is routed again on its guides
+    foreach net [$block getNets] {
+      if { [routed_net $net] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::warn FLW 917 "Hold ECO detailed route stopped ($message) on pins not named in the log; every net is routed again, attempt [expr { $attempt + 1 }]."
+    continue
+  }
+  set freed 0
+  foreach pin $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    set iterm [$inst findITerm [file tail $pin]]
+    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL" } {
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+      incr freed
+    }
+  }
+  utl::warn FLW 915 "Hold ECO detailed route stopped on pins without access point ($pins); $freed nets lose their wires, attempt [expr { $attempt + 1 }]."
+}
 set violations [detailed_route_num_drvs]
 utl::info FLW 909 "Hold ECO detailed route: $violations violations left."
 write_db $::env(LEVEL_DIR)/hold_eco.odb

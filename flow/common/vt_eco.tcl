@@ -19,7 +19,10 @@ set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/common/corners.tcl
 source $flow_dir/common/reports.tcl
 source $::env(LEVEL_HOOKS)
-read_db $::env(LEVEL_DIR)/routed.odb
+# The routed database, or a later routed one (VT_ECO_SOURCE) whose own
+# swaps are then named VT_ECO_NAME
+read_db [expr { [info exists ::env(VT_ECO_SOURCE)] ? $::env(VT_ECO_SOURCE) : "$::env(LEVEL_DIR)/routed.odb" }]
+set name [expr { [info exists ::env(VT_ECO_NAME)] ? $::env(VT_ECO_NAME) : "vt_eco" }]
 set ::clock_tree_built 1
 source $flow_dir/common/constraints.tcl
 set_propagated_clock [all_clocks]
@@ -30,11 +33,11 @@ set margin [expr { [info exists ::env(VT_ECO_MARGIN_PS)] ? $::env(VT_ECO_MARGIN_
 # stage extracts them
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(LEVEL_DIR)/vt_eco_input.spef
+write_spef $::env(LEVEL_DIR)/${name}_input.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(LEVEL_DIR)/vt_eco_input.spef
+  read_spef -corner $corner $::env(LEVEL_DIR)/${name}_input.spef
 }
-reports::stage vt_eco_input
+reports::stage ${name}_input
 
 set locations [dict create]
 foreach inst [$block getInsts] {
@@ -60,6 +63,7 @@ proc swap_to_slvt { inst } {
     return 0
   }
   # replace_cell keeps the timing graph and the parasitics in step
+  dict set ::vt_original [$inst getName] [[$inst getMaster] getName]
   replace_cell [$inst getName] [$twin getName]
   lappend ::vt_swaps [list [$inst getName] [$twin getName]]
   return 1
@@ -101,6 +105,7 @@ proc drives_clock { inst } {
 
 set swapped 0
 set ::vt_swaps {}
+set ::vt_original [dict create]
 for { set round 1 } { $round <= 20 } { incr round } {
   set path_ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 4 \
     -slack_max [expr { $margin * 1e-12 }] -sort_by_slack]
@@ -136,12 +141,40 @@ foreach inst [$block getInsts] {
 if { $moved > 0 } {
   utl::error FLW 882 "VT ECO: $moved cells moved."
 }
-reports::stage vt_eco
+# Where hold is to be kept (VT_ECO_KEEP_HOLD), a swapped cell on the data
+# part of a hold path under 0 ps goes back to its flavour
+if { [info exists ::env(VT_ECO_KEEP_HOLD)] && $::env(VT_ECO_KEEP_HOLD) } {
+  for { set round 1 } { $round <= 10 } { incr round } {
+    set reverted {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 4 -slack_max 0] {
+      foreach pin [data_pins $path_end] {
+        set inst_name [get_full_name [$pin instance]]
+        if { [dict exists $::vt_original $inst_name] } {
+          replace_cell $inst_name [dict get $::vt_original $inst_name]
+          dict unset ::vt_original $inst_name
+          lappend reverted $inst_name
+        }
+      }
+    }
+    if { [llength $reverted] == 0 } {
+      break
+    }
+    set kept {}
+    foreach swap $::vt_swaps {
+      if { [lindex $swap 0] ni $reverted } {
+        lappend kept $swap
+      }
+    }
+    set ::vt_swaps $kept
+    utl::info FLW 887 "VT ECO: round $round, [llength $reverted] swaps undone for hold."
+  }
+}
+reports::stage $name
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if { $hold < 0 } {
   utl::warn FLW 883 "VT ECO: hold slack [format %.1f $hold] ps after the swaps."
 }
-set out [open $::env(LEVEL_DIR)/vt_eco_swaps.tcl w]
+set out [open $::env(LEVEL_DIR)/${name}_swaps.tcl w]
 puts $out "# Written by flow/common/vt_eco.tcl: [llength $::vt_swaps] cells swapped to SLVT"
 foreach swap $::vt_swaps {
   lassign $swap inst master

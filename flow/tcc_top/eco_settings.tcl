@@ -32,3 +32,17 @@ set ::env(CLOCK_PAD_PS) 24
 set ::env(ECO_SETUP_REPAIR) 1
 set ::env(ECO_SETUP_MARGIN_PS) 10
 set ::env(HOLD_ECO_SETUP_MARGIN_PS) 5
+
+# Pins whose nets lose their wires before the detailed route, besides those
+# that the ECO changes. Runs of this stage on the eleventh pass stopped in
+# the detailed route with DRT-1231 ("does not have access point") on these
+# scan pins of flops that the ECO did not touch: the first two ten minutes
+# into the first round (twice, the second time with the nets of the 1,539
+# cells beside the new ones rerouted), the third in the first round and the
+# fourth in the third round of the next run. The names are the database's,
+# with the backslashes of the netlist's escaped names.
+set ::env(HOLD_ECO_FREE_PINS) [list \
+  {u_distributor/cin_data\[466\]$_DFF_P_/SE} \
+  {u_distributor/g_queue\[3\].g_entry\[1\].entry_value\[5\]$_DFF_P_/SE} \
+  {u_merge/skid_beat\[82\]$_DFFE_PP_/SI} \
+  {u_distributor/g_queue\[3\].g_entry\[5\].entry_value\[85\]$_DFF_P_/SI}]

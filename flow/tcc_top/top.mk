@@ -145,12 +145,27 @@ $(TOP_DIR)/hold_eco.hash: $(TOP_DIR)/routed.odb $(TOP_DIR)/vt_eco_swaps.tcl FORC
 $(TOP_DIR)/hold_eco.odb: $(TOP_DIR)/hold_eco.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/hold_eco.log $(COMMON)/hold_eco.tcl
 
+# Threshold-voltage ECO on the hold ECO's routed database: the new nets'
+# routed wires took setup from +6.2 ps on their estimate to -27.3 ps at the
+# final stage (paths from pk_ready into the merge's skid registers). Swaps
+# on hold paths under 0 ps are undone.
+$(TOP_DIR)/vt_eco_hold.hash: $(TOP_DIR)/hold_eco.odb FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/hold_eco.odb $(TOP_STAGE_COMMON) $(COMMON)/vt_eco.tcl
+
+$(TOP_DIR)/vt_eco_hold_swaps.tcl: export VT_ECO_SOURCE = $(TOP_DIR)/hold_eco.odb
+$(TOP_DIR)/vt_eco_hold_swaps.tcl: export VT_ECO_NAME = vt_eco_hold
+$(TOP_DIR)/vt_eco_hold_swaps.tcl: export VT_ECO_KEEP_HOLD = 1
+$(TOP_DIR)/vt_eco_hold_swaps.tcl: $(TOP_DIR)/vt_eco_hold.hash
+	$(TOP_RUN) -log $(TOP_DIR)/logs/vt_eco_hold.log $(COMMON)/vt_eco.tcl
+
 TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_HOLD_ECO)),$(TOP_DIR)/hold_eco.odb,$(TOP_DIR)/routed.odb)
-$(TOP_DIR)/final.hash: $(TOP_FINAL_SOURCE) $(TOP_DIR)/vt_eco_swaps.tcl FORCE
-	@flow/scripts/stamp.sh $@ $(TOP_FINAL_SOURCE) $(TOP_DIR)/vt_eco_swaps.tcl $(TOP_STAGE_COMMON) \
-	  $(COMMON)/final.tcl
+TOP_FINAL_SWAPS := $(if $(filter 1,$(TOP_HOLD_ECO)),$(TOP_DIR)/vt_eco_hold_swaps.tcl)
+$(TOP_DIR)/final.hash: $(TOP_FINAL_SOURCE) $(TOP_DIR)/vt_eco_swaps.tcl $(TOP_FINAL_SWAPS) FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_FINAL_SOURCE) $(TOP_DIR)/vt_eco_swaps.tcl $(TOP_FINAL_SWAPS) \
+	  $(TOP_STAGE_COMMON) $(COMMON)/final.tcl
 
 $(TOP_DIR)/final.odb: export FINAL_SOURCE = $(TOP_FINAL_SOURCE)
+$(TOP_DIR)/final.odb: export FINAL_EXTRA_SWAPS = $(TOP_FINAL_SWAPS)
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/final.log $(COMMON)/final.tcl
 
