@@ -13,7 +13,10 @@ The block is not signed off. The figures below come from the top's sixth pass
 (``tcc_top_signoff_6`` in ``runs/runs.csv``, record ``runs/tcc_top_pass_6.rst``) and the slice's
 fourth whole signoff run (``tcc_slice_signoff_4``, record ``runs/tcc_slice_signoff_4.rst``), unless
 a row names another source. A ``figure-source`` comment above each table of figures names its run, so
-that the table can be renewed from the release run.
+that the table can be renewed from the release run. The latest recorded top run is the twelfth
+pass's (``tcc_top_signoff_12``, record ``runs/tcc_top_pass_12.rst``): its timing and clock figures
+and the open items under Known limits come from it, and the tables that still name the sixth pass
+have not been renewed from it.
 
 Outline and pins
 ----------------
@@ -622,44 +625,22 @@ parasitics, and views written since read the final extraction for it (README, Cl
 
 Each open item stands in ``signoff/pending`` with its figure.
 
-.. figure-source: tcc_top_signoff_6
+.. figure-source: tcc_top_signoff_12
 
 .. list-table::
    :header-rows: 1
 
    * - Row
      - Open item
-   * - ``tcc_top:size``
-     - 57,266 cells of the top's own logic against the 36,000 that the check allowed in the sixth
-       pass. The four 16-beat counter queues alone hold 8,192 flops. The limits file has since been
-       renewed to 120,000 planned cells, and no run has read it yet.
-   * - ``tcc_slice:electrical``
-     - 43 pins over the 0.32 ns slew limit at FF, all loads of one net of 122 pins in the counter
-       store. The slice's flow constraints now bound fanout at 96 loads, and no slice pass has been
-       built on them yet.
-   * - ``tcc_top:slack``
-     - Setup -77.4 ps at SS on paths from the east FIFO through the merge's grant logic to the west
-       FIFO's occupancy count, launched 161 ps after their capture. Hold -17.9 ps on scan-shift
-       paths into FIFO flag registers.
-   * - ``tcc_top:clocks``
-     - Clock slew 186.3 ps on 194 pins and port skew 67.1 ps on 22 port registers, both on long
-       leaves of the tree and on the leaves that carried the FIFO macros' clock pins. The macros'
-       pins have a buffer of their own from the seventh pass on.
-   * - ``tcc_top:routing``
-     - 707 detailed-route violations, 686 over the FIFO macros and 505 inside the band that holds
-       the grid's M5-to-M8 via stacks.
-   * - ``tcc_top:lvs``
-     - 9 shorts from the same violations, one of them joining VDD, VSS and two clock nets.
-   * - ``tcc_top:drc``
-     - 12 of 15 rule items. M4.W.3 (1,442 markers) lies over the counter RAMs, which have no
-       layout, M7.W.2 (287) at the slices' bottom edge has no cause read yet, and the rest sit with
-       the routing violations.
-   * - ``tcc_top:macros``
-     - The sixth pass was placed on the slice LEF from its placed database, which differs from the
-       final LEF in its threshold-voltage obstructions. A pass built on the final views carries the
-       final LEF.
+   * - ``tcc_top:routing``, ``tcc_top:lvs``, ``tcc_top:parasitics``, ``tcc_top:drc:rule/M1.A.1``
+     - Four nets of the merge's fanout (``u_merge/net17066``, ``net15997``, ``net15998``,
+       ``u_merge/net20774``) do not reach a pin after the hold ECO's detailed route; two short to the
+       inside of a filler cell. Cause not read; the route fix stage is written and not yet run.
+   * - ``tcc_top:drc:rule/M4.W.3``
+     - 1,442 markers over the slices' counter RAMs, a tool item: signoff draws a RAM's LEF geometry
+       into the DRC windows only at the level that places it.
 
-The seventh pass, built with ``make top-gds`` on the slice's final views, passed the slice LEF check
-and read setup -63.6 ps, hold -29.0 ps and 880 route violations in a partial signoff run that was
-not recorded (``tcc_top_final_7`` in ``runs/runs.csv``). Its database was not kept, so the views and
-figures above remain those of the sixth pass. ``make signoff`` has not yet been run end to end.
+Timing and clocks pass in the twelfth pass's recorded run, every mode at SS, TT and FF: setup
++4.0 ps at SS, hold +1.6 ps at FF on paths from ``pk_ready``, port skew 40.1 ps against 44.45 ps,
+clock slew 59.3 ps against 60 ps. Static IR: VDD 1.59 %, VSS 1.93 %, VDD_SW 0.52 %; power 325.1 mW.
+``make signoff`` has not yet been run end to end.

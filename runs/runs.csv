@@ -92,3 +92,7 @@ tcc_top_grt_11,tcc_top,global_route,58c9843,-129.7,-9560.9,-64.3,0,,13687.9,-53.
 tcc_top_route_11,tcc_top,detail_route,58c9843,-87.3,-12646.9,-70.2,0,0,,0 violations after 8 rounds in 63 min on 12 threads (45087 8054 6166 371 76 5 5 0); figures on the extracted routed wires
 tcc_top_final_11,tcc_top,final,58c9843,-26.6,-170.1,-70.2,,0,13687.9,threshold-voltage ECO -87.3 to -26.6 ps (274 cells to SLVT); SLVT 15.9 %; hold ECO not in the chain; GDS merged
 tcc_top_signoff_11,tcc_top,signoff,6c0adea,-22.8,-144.0,-70.2,,0,13586.1,whole recorded run at -j 11 in 43 min on this session's slice build: SIGNOFF OPEN 26 passed none failed; open slack clocks drc (tool item M4.W.3); routing lvs ir pass; IR VDD 1.59 % VSS 1.93 % VDD_SW 0.52 %; port skew 57.6 ps; power 324.8 mW
+tcc_top_hold_eco_12,tcc_top,hold_eco,430dc3d,6.2,0.0,10.0,,0,13796.2,ECO on the eleventh pass's routed database: clock balance (26 changes; leaf means from -69.0/+70.3 to -20.9/+30.8 ps about the mean); setup repair (37 resized); hold repair (904 endpoints); 1458 new cells; slacks before routing on the new nets' estimate; detailed route of 4912 nets 0 violations after 9 rounds (8068 740 344 12 8 5 4 4 0) in 32 min on 12 threads after three runs stopped by DRT-1231
+tcc_top_vt_eco_hold_12,tcc_top,vt_eco,430dc3d,2.6,0.0,3.8,,,13796.2,threshold-voltage ECO on the hold ECO's routed database: -27.3 ps (TNS -1463.4 ps; pk_ready into the merge's skid registers) to +2.6 ps with 118 cells to SLVT; no swap undone for hold; 8 threads
+tcc_top_final_12,tcc_top,final,430dc3d,2.6,0.0,2.2,,0,13796.2,93285 cells; SLVT 15.8 %; extracted; GDS merged with the slices' GDS
+tcc_top_signoff_12,tcc_top,signoff,121fa25,4.0,0.0,1.6,,,,whole recorded run at -j 12 in 48 min: SIGNOFF FAIL 25 passed; failed routing drc lvs parasitics (4 nets open after the hold ECO's route; drc M1.A.1 on one of them and the tool item M4.W.3); slack passes in every mode and corner (setup +4.0 ps SS; hold +1.6 ps FF +9.5 TT +20.3 SS); clocks pass (port skew 40.1 ps SS against 44.45; clock slew 59.3 ps TT); IR VDD 1.59 % VSS 1.93 % VDD_SW 0.52 %; power 325.1 mW

@@ -9,10 +9,10 @@ always-on top (`tcc_top`) splits the stream, queues each slice's words in a FIFO
 register files, merges them, and holds the register port, the memory test and the isolation clamps.
 It is built in ASAP7 for 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
-![tcc_top GDS of the eleventh pass, layers up to M7: the four slices in a row over the always-on strip](runs/tcc_top_final_11.png)
+![tcc_top GDS of the twelfth pass, layers up to M7: the four slices in a row over the always-on strip](runs/tcc_top_final_12.png)
 
-The picture is the GDS of the top's eleventh pass with the slices' GDS merged in
-(runs/tcc_top_pass_11.rst; `flow/scripts/gds_picture.py`).
+The picture is the GDS of the top's twelfth pass with the slices' GDS merged in
+(runs/tcc_top_pass_12.rst; `flow/scripts/gds_picture.py`).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and formats are in
 [doc/interface.rst](doc/interface.rst), the design review is in
@@ -26,17 +26,18 @@ The design is not signed off. The slice is: its eighth pass, run B (flow of 27c0
 slew bounds in its flow constraints), gave SIGNOFF PASS in a whole recorded `signoff` run, 28 checks
 passed, setup +15.9 ps, hold +10.9 ps, no slew over the limit (runs/tcc_slice_pass_8.rst).
 
-The top's eleventh pass (RTL of 4e9a781, flow of 58c9843, runs/tcc_top_pass_11.rst) was built with
-the slice from an empty build folder; the slice came out as its run B and its own recorded run gave
-SIGNOFF PASS again. The pass keeps the grid's via stacks over each FIFO macro to four windows of
-1.62 um and moves each FIFO pair onto three M5 strap pairs, puts at most 16 registers on each clock
-gate or group buffer and eight of these on each leaf of the tree, and was routed to zero violations in 8 rounds. Its whole recorded
-`signoff` run gave SIGNOFF OPEN, 26 checks passed and none failed, open only on items in
-`signoff/pending`: setup -22.8 ps at SS (7 endpoints, `cnt_valid` into the distributor's window
-register), hold -70.2 ps at FF (289 endpoints, scan-in paths), port skew 57.6 ps against 44.45 ps
-(9 of 1,353 port registers), and the DRC tool item M4.W.3. Routing, LVS and static IR (VDD 1.59 %,
-VSS 1.93 %, VDD_SW 0.52 %) now pass; the tenth pass had 17 routing violations, 4 LVS shorts and VSS
-at 2.09 %. The figures here come from the commits that each row names; `runs/runs.csv` gives each
+The top's twelfth pass (runs/tcc_top_pass_12.rst) takes the eleventh pass's routed database (RTL of
+4e9a781, runs/tcc_top_pass_11.rst) through two new stages on the flow of 430dc3d: a hold ECO that
+first balances the clock tree's leaves on the routed wires (pads out of the chains ahead of late
+leaves, pads ahead of early ones, `flow/common/clock_balance.tcl`), then repairs setup and hold and
+routes the changed nets (0 violations after 9 rounds), and a second threshold-voltage ECO (118 cells
+to SLVT). Its whole recorded `signoff` run (at 121fa25) gave SIGNOFF FAIL, 25 checks passed. Slack
+passes in every mode at SS, TT and FF for the first time (setup +4.0 ps at SS, hold +1.6 ps at FF;
+the eleventh pass read -22.8 and -70.2 ps), and clocks pass (port skew 40.1 ps against 44.45 ps,
+clock slew 59.3 ps against 60 ps). Routing, LVS, parasitics and DRC (one M1.A.1 marker) fail on four
+nets whose wires the ECO's route left apart from their pins; DRC also stays open on the tool item
+M4.W.3. These are now rows of `signoff/pending`. Static IR passes (VDD 1.59 %, VSS 1.93 %, VDD_SW
+0.52 %). The figures here come from the commits that each row names; `runs/runs.csv` gives each
 run's commit, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
 RTL freeze: commit 433fec6, whose change registered every path between the register file and the
@@ -49,10 +50,10 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed (fifth recorded run, run B of the eighth pass) | runs/tcc_slice_pass_8.rst |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed, none failed; slack, clocks and drc (the tool item M4.W.3) open, each in signoff/pending (eleventh pass) | runs/tcc_top_pass_11.rst |
-| Clock, top, signoff | 889 ps at SS, every mode | eleventh pass: setup -22.8 ps (SS, 7 endpoints), hold -17.7 ps (SS), -70.2 ps (FF, 289 endpoints); tenth pass -16.0 ps (46 endpoints) and -51.3 ps (698) | runs/tcc_top_pass_11.rst |
-| BIST, top | passes in gate simulation | passed (signoff's gatesim on both final netlists of the eleventh pass, 24 of 24 items, every bench run included) | runs/tcc_top_pass_11.rst |
-| Power, top | | 324.8 mW with the slices over the workload's steady windows (eleventh pass, signoff's power) | runs/tcc_top_pass_11.rst |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed; routing, lvs, parasitics and drc fail on four nets left open by the hold ECO's route, drc also open on the tool item M4.W.3 (twelfth pass, recorded at 121fa25); the eleventh pass gave SIGNOFF OPEN, 26 passed | runs/tcc_top_pass_12.rst |
+| Clock, top, signoff | 889 ps at SS, every mode | twelfth pass: passes in func, slices_off, shift and bist; setup +4.0 ps (SS), hold +20.3 ps (SS), +9.5 ps (TT), +1.6 ps (FF). Eleventh pass: setup -22.8 ps, hold -70.2 ps (FF, 289 endpoints) | runs/tcc_top_pass_12.rst |
+| BIST, top | passes in gate simulation | passed (signoff's gatesim on both final netlists of the twelfth pass, 24 of 24 items, every bench run included) | runs/tcc_top_pass_12.rst |
+| Power, top | | 325.1 mW with the slices over the workload's steady windows (twelfth pass, signoff's power) | runs/tcc_top_pass_12.rst |
 | Clock, slice | 889 ps at SS, every mode | setup +15.9 ps (SS), hold +10.9 ps | runs/tcc_slice_pass_8.rst |
 | Slew, slice | 0.32 ns | no pin over (worst clock slew 41.5 ps); the fourth run had 21 pins over at SS and 43 at FF on one 122-pin net, and a fanout bound alone left 33 and 42 | runs/tcc_slice_pass_8.rst |
 | Slice flow, final | | setup +15.9 ps, hold +10.1 ps, 0 routing violations after eight rounds, 44,712 cells, no threshold-voltage swap | `tcc_slice_final_8b` in runs/runs.csv |
@@ -60,13 +61,13 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Static IR, slice | 0.4 % share | 0.154 % (1.08 mV, signoff's ir) | runs/tcc_slice_pass_8.rst |
 | Power, slice | | 57.02 mW over the workload's steady windows (signoff's power) | runs/tcc_slice_pass_8.rst |
 | Scan, slice | every chain shifts | 4 chains of 1,032 or 1,033 flops, all pass, alone and through the top (run B's netlist, `make scan-shift` with the tenth pass) | runs/tcc_top_pass_10.rst |
-| Clock, top (flow) | 889 ps at SS | eighth pass: placed +14.6 ps; after the tree -77.6 / -115.7 ps; global route after repair -127.8 / -77.4 ps; final -90.1 / -75.2 ps. Ninth pass: after the tree -134.6 / -108.0 ps; global route -146.4 / -99.0 ps, no detailed route. Tenth pass (b2362ed): placed +4.9 ps; after the tree -18.8 / -21.8 ps; global route after repair -45.1 / -61.8 ps; final -15.6 / -51.8 ps Eleventh pass (58c9843): placed +15.3 ps; after the tree -17.9 / +10.4 ps; global route after repair -129.7 / -64.3 ps; final -26.6 / -70.2 ps | `tcc_top_*_8`, `tcc_top_*_9*`, `tcc_top_*_10`, `tcc_top_*_11` in runs/runs.csv |
+| Clock, top (flow) | 889 ps at SS | eighth pass: placed +14.6 ps; after the tree -77.6 / -115.7 ps; global route after repair -127.8 / -77.4 ps; final -90.1 / -75.2 ps. Ninth pass: after the tree -134.6 / -108.0 ps; global route -146.4 / -99.0 ps, no detailed route. Tenth pass (b2362ed): placed +4.9 ps; after the tree -18.8 / -21.8 ps; global route after repair -45.1 / -61.8 ps; final -15.6 / -51.8 ps Eleventh pass (58c9843): placed +15.3 ps; after the tree -17.9 / +10.4 ps; global route after repair -129.7 / -64.3 ps; final -26.6 / -70.2 ps. Twelfth pass (430dc3d, on the eleventh's routed database): hold ECO +6.2 / +10.0 ps before routing; after it and the second threshold-voltage ECO, final +2.6 / +2.2 ps | `tcc_top_*_8`, `tcc_top_*_9*`, `tcc_top_*_10`, `tcc_top_*_11`, `tcc_top_*_12` in runs/runs.csv |
 | Clock balance, top | slices' flops with the top's | eighth pass, eight buffers behind the port: errors -1.5, -0.5, +13.1 and +5.5 ps; tenth pass, six buffers and clock nets on M5 to M7: +2.8, +5.2, +9.4 and -1.1 ps against 405.9, 408.0, 409.9 and 410.4 ps (SS, M5 estimate); at FF the east pin 278.6 ps against 219.1 to 250.5 ps for the others; eleventh pass: +3.6, -6.6, +5.2 and -7.1 ps against 440.5 to 444.1 ps | runs/tcc_top_pass_8.rst, runs/tcc_top_pass_10.rst |, runs/tcc_top_pass_11.rst
 | Hold buffers, top | | eighth pass 2,486 (RSZ-0064 at -114.3 ps); ninth pass 14,795, stopped by the buffer count (RSZ-0060) with 22,005 endpoints under the 25 ps margin; tenth pass 6,598 at a 15 ps margin, 7,376 endpoints, stopped at -17.3 ps on one scan input (RSZ-0064) | `tcc_top_cts_8`, `tcc_top_cts_9d`, `tcc_top_cts_10` |
 | Routing, top | no overflow before detailed route, no violation after | eleventh pass: no overflow by the router's own table, 0 violations after 8 rounds (63 min); signoff's routing and LVS pass. Tenth pass: 17 violations after 25 rounds | `tcc_top_route_11`, runs/tcc_top_pass_11.rst |
-| Static IR, top | 2.0 % share | eleventh pass (recorded run, the slices' power counted): VDD 1.59 %, VDD_SW 0.52 %, VSS 1.93 % (13.5 mV at `u_fifo2`'s inner macro); tenth pass VSS 2.09 % | runs/tcc_top_pass_11.rst, runs/tcc_top_ir_VDD.png, runs/tcc_top_ir_VDD_SW.png, runs/tcc_top_ir_VSS.png |
-| Scan, top | every chain shifts, `iso_en` at both values | 24 chains (slices' 1,032 or 1,033, top's 2,424 or 2,425 and 62 flops) pass at 4'b0000 and 4'b1111, on the final netlists of the tenth pass; the self-test's broken copies fail | runs/tcc_top_pass_10.rst |
-| Four-state, top | no unknown control output after reset; none with the slices unknown and clamped | both pass on the final netlists of the tenth pass; the clamps-open case fails as it must (1,104 failures) | runs/tcc_top_pass_10.rst |
+| Static IR, top | 2.0 % share | twelfth pass (recorded run, the slices' power counted): VDD 1.59 %, VDD_SW 0.52 %, VSS 1.93 % (13.5 mV at `u_fifo2`'s inner macro), as in the eleventh; tenth pass VSS 2.09 % | runs/tcc_top_pass_12.rst, runs/tcc_top_ir_VDD.png, runs/tcc_top_ir_VDD_SW.png, runs/tcc_top_ir_VSS.png |
+| Scan, top | every chain shifts, `iso_en` at both values | 24 chains (slices' 1,032 or 1,033, top's 2,424 or 2,425 and 62 flops) pass at 4'b0000 and 4'b1111, on the final netlists of the twelfth pass; the self-test's broken copies fail | runs/tcc_top_pass_12.rst |
+| Four-state, top | no unknown control output after reset; none with the slices unknown and clamped | both pass on the final netlists of the twelfth pass; the clamps-open case fails as it must (1,104 failures) | runs/tcc_top_pass_12.rst |
 | Throughput | 16 nets a cycle at records of 16 bits or less | 16.000000 at 15.08 bits a net over 64 windows | top bench `workload` |
 | Throughput at exactly 16 bits | bound 15.9377 (headers) | 15.9377 | top bench `exact16` |
 | One slice at 40 bits a net | bound 12.8 | 12.79 | top bench `heavy_slice` |
@@ -75,7 +76,7 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Cells, top | about 60,000 estimated at RTL freeze (doc/plan.rst, Sizes; limit file 120,000) | 70,771 synthesized at the tenth pass's RTL, 89,810 after routing; 72,061 synthesized at 4e9a781, 91,827 after routing (eleventh pass); whole block 223,669 synthesized against the requirements' 112,000 | `make top-synth`, `tcc_top_final_10` |
 | Outline, slice | 23,300 um2 at most (goal) | 180.036 x 128.79 um, 23,187 um2 | runs/tcc_slice_pass_8.rst |
 | Outline, top | 138,000 um2 at most (goal) | 760 x 181 um, 137,560 um2 (signoff goals pass) | runs/tcc_top_pass_8.rst |
-| SLVT share | 32 % of cells at most | slice 25.28 % (run B), top 14.20 % (tenth pass); the eleventh pass's final stage reads 15.9 % at the top (not yet measured by the script), `scripts/vt_share.py` on signoff's final netlists | runs/tcc_top_pass_10.rst |
+| SLVT share | 32 % of cells at most | slice 25.28 % (run B), top 15.77 % (twelfth pass, 93,285 cells), `scripts/vt_share.py` on signoff's final netlists | runs/tcc_top_pass_12.rst |
 | Mutants, coverage | 26 of 30, 14 of 20, 90 % | slice 30 of 30, 18 of 20, 99.6 % of lines; top 28 of 30, 18 of 20, 100 % of lines and of branches, over all twelve runs | CI `function_slice`, `function_top` |
 
 ![tcc_slice GDS of the eighth pass, run B, M1 to M6](runs/tcc_slice_final.png)
@@ -88,35 +89,38 @@ failing bench run), the self-checking benches (every run passing at both levels,
 coverage in CI), constraints for every mode, the signoff configurations, both levels placed on
 designed floorplans with their power grids, the hand-off views (`make views`), and the slice: clock
 tree, routing and GDS with a whole recorded `signoff` run that gives SIGNOFF PASS
-(runs/tcc_slice_pass_8.rst). The top has a routed database with no routing violation, GDS and a whole recorded `signoff` run of
-its eleventh pass (not signed off), in which routing, LVS, static IR, gatesim (the memory test and
-every bench run on both final netlists), electrical, levels, power and goals pass and nothing fails.
+(runs/tcc_slice_pass_8.rst). The top has a routed database, GDS and a whole recorded `signoff` run
+of its twelfth pass (not signed off), in which slack (every mode and corner), clocks (port skew and
+clock slew), static IR, gatesim (the memory test and every bench run on both final netlists),
+electrical, levels, power and goals pass.
 
 Open, each listed in `signoff/pending` with its figure where signoff judges it:
 
-- Top timing (`tcc_top:slack`): setup -22.8 ps at SS on 7 endpoints (`cnt_valid` into the
-  distributor's window register; 0.144 ns in all against 0.345 ns in the tenth pass); hold -17.7 ps
-  at SS, -51.2 ps at TT and -70.2 ps at FF (289 endpoints, scan-in paths inside the FIFOs and into
-  the merge). Hold is repaired after the tree only (+10.4 ps on its estimate) and read -64.3 ps at
-  global route, where the merge's and the FIFOs' leaves, padded on the estimate, came about 100 ps
-  apart. The hold ECO on the routed database (`flow/common/hold_eco.tcl`) is written but not in the
-  chain (`TOP_HOLD_ECO`): on the slice its detailed route still had 528 violations in its third
-  round, and on the top its incremental global route ended with congestion (GRT-0116).
-- Top clock tree (`tcc_top:clocks`): port skew 57.6 ps at SS against 44.45 ps on 9 of 1,353 port
-  registers (70.6 ps on 525 in the tenth pass), from the same late leaves; clock slew passes. The
-  slices' clock pins meet their targets within 7.1 ps at SS on the estimate.
-- Top DRC (`tcc_top:drc:rule/M4.W.3`), a tool item tried again in the eleventh pass: 1,442 markers
-  over the slices' counter RAMs, where signoff draws a RAM's LEF geometry into the DRC windows of
-  the level that places it (the slice's window over one RAM holds 46.3 um2 of M4 against 14.9 um2
-  in the slice's GDS) and not where the same RAM stands inside the slice at the top.
-- Own checks of `make signoff` were last run on the tenth pass's final netlists (with run B's
-  slice): scan shift (the slice's 4 chains alone, then the top's 24 at iso_en 4'b0000 and 4'b1111,
-  and the self-test's broken copies failing), both four-state simulations and the SLVT share (slice
-  25.28 %, top 14.20 %) passed; flat timing read -19.9 and -51.3 ps. On the eleventh pass only the
-  IR maps were drawn (from its recorded run). `make signoff` itself has not been run end to end from
-  a clean checkout; on this machine its steps ran one by one, each layout stage at its fixed thread
-  count (flow/threads.mk), and the slice rebuilt that way equals run B.
-- Weaknesses found: the fast-corner Liberty files of the cells (a later release than the slow ones)
+- Four nets left open by the hold ECO's detailed route (`tcc_top:routing`, `tcc_top:lvs`,
+  `tcc_top:parasitics`, `tcc_top:drc:rule/M1.A.1`): `u_merge/net17066`, `net15997`, `net15998` and
+  `u_merge/net20774` do not reach a pin, two of them short to the inside of a filler cell, with M1
+  spacing and minimum-area markers and one M1.A.1 marker on them. The router counted no violation on
+  them; the cause is not read. `flow/common/route_fix.tcl` routes them again and is not in the chain
+  (`TOP_ROUTE_FIX=0`) because its trial did not finish in the session. The hold ECO's route itself
+  stopped three times on DRT-1231 (pins without access point) before its fourth run, which frees the
+  nets of those four pins first.
+- Top DRC (`tcc_top:drc:rule/M4.W.3`), a tool item tried again with signoff 1.6d (twelfth pass and a
+  `--only drc` run on the eleventh pass's GDS): 1,442 markers over the slices' counter RAMs, where
+  signoff draws a RAM's LEF geometry into the DRC windows of the level that places it (the slice's
+  window over one RAM holds 46.3 um2 of M4 against 14.9 um2 in the slice's GDS) and not where the
+  same RAM stands inside the slice at the top.
+- Margins: hold +1.6 ps at FF (`pk_ready` into the merge), setup +4.0 ps at SS, clock slew 59.3 ps
+  against 60 ps, port skew 40.1 ps against 44.45 ps.
+- Own checks on the twelfth pass's netlists: scan shift (the slice's 4 chains alone, then the top's
+  24 at iso_en 4'b0000 and 4'b1111, and the self-test's broken copies failing), both four-state
+  simulations and the SLVT share (slice 25.28 %, top 15.77 %) pass; the IR maps were drawn from the
+  recorded run. Flat timing fails its own parasitics check on the same four nets (setup +7.2 ps at
+  slow, hold -15.0 ps at fast in func, -10.6 ps in slices_off; the sessions still running when the
+  work was landed were not read). `make signoff` itself has not been run end to end from a clean
+  checkout; on this machine its steps ran one by one, each layout stage at its fixed thread count
+  (flow/threads.mk), and the top's twelfth pass was built with `TOP_SLICE_VIEWS` at a copy of the
+  slice's final views of the same content.
+- Weaknesses found: the hold ECO times its new nets on the placement estimate, which read setup +6.2 ps where the extracted wires read -27.3 ps (the second threshold-voltage ECO mends it); the clock balance moves whole leaves by whole pads, so registers inside one leaf keep their spread (up to 43.8 ps before it); the fast-corner Liberty files of the cells (a later release than the slow ones)
   have arcs that the slow ones lack (STA-1111 warnings); one set of RC rules serves both corners;
   signoff's IR analysis is at 0.70 V, not the SS corner's 0.63 V; the slice's typical view that the
   sixth pass's signoff read was timed on placement parasitics (the view script now reads the final
@@ -163,7 +167,7 @@ levels, and ends with a line of passed and failed steps.
 | `make slice-views` | the slice's LEF and Liberty views for the top, one corner a session, from `final.odb` |
 | `make top-place` | the top through placement in `build/tcc_top/` |
 | `make top-ir` | static IR of the top's floorplan grid |
-| `make top-gds` | the top from its clock tree to GDS, with the slices' GDS merged; `TOP_HOLD_ECO=1` puts the hold ECO on the routed database (`flow/common/hold_eco.tcl`) ahead of the final stage, which no recorded pass has yet done |
+| `make top-gds` | the top from its clock tree to GDS, with the slices' GDS merged, through the hold ECO with its clock balance and a second threshold-voltage ECO on the routed database (`TOP_HOLD_ECO=1`, the default; `TOP_ROUTE_FIX=1` adds the route fix of four nets, not yet run to its end) |
 | `make views` | the hand-off views of both levels in `build/views/`, each checked against its final database ([doc/views.rst](doc/views.rst)) |
 | `make signoff` | both levels from a clean checkout to GDS, the hand-off views, `signoff run --record` on `tcc_slice` then `tcc_top`, then the own checks: scan shift, four-state simulations, flat timing, SLVT share, slice geometry, IR maps |
 | `python3 -m unittest discover -s model` | the reference model's tests |
