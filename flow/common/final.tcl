@@ -11,21 +11,28 @@ set ::clock_tree_built 1
 source $flow_dir/common/constraints.tcl
 set_propagated_clock [all_clocks]
 
-# The threshold-voltage ECO's swaps, each to a master of the same outline
+# The threshold-voltage ECOs' swaps, each to a master of the same outline.
+# FINAL_SWAPS names the scripts that apply to FINAL_SOURCE, by default the
+# ECO on the routed database. A database that a later ECO wrote already
+# holds the swaps that were applied before it: in the twelfth top pass the
+# first ECO's swaps went onto the hold ECO's database again, took three
+# buffers that its setup repair had sized up (BUFx12f, BUFx3) back to their
+# old drive, and left the wires of four nets short of the new pins.
 proc level::swap_master { inst_name master_name } {
   set inst [[ord::get_db_block] findInst $inst_name]
   set master [[ord::get_db] findMaster $master_name]
   if { $inst eq "NULL" || $master eq "NULL" } {
     utl::error FLW 884 "VT ECO: no instance $inst_name or master $master_name."
   }
+  set old [$inst getMaster]
+  if { [$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight] } {
+    utl::error FLW 886 "VT ECO: $inst_name is a [$old getName], whose outline $master_name does not share; the swap would move its pins off their wires."
+  }
   $inst swapMaster $master
 }
-source $::env(LEVEL_DIR)/vt_eco_swaps.tcl
-# and those of a threshold-voltage ECO on a later routed database
-if { [info exists ::env(FINAL_EXTRA_SWAPS)] } {
-  foreach swaps $::env(FINAL_EXTRA_SWAPS) {
-    source $swaps
-  }
+set swap_scripts [expr { [info exists ::env(FINAL_SWAPS)] ? $::env(FINAL_SWAPS) : [list $::env(LEVEL_DIR)/vt_eco_swaps.tcl] }]
+foreach swaps $swap_scripts {
+  source $swaps
 }
 utl::info FLW 885 "VT ECO: swaps applied."
 

@@ -46,9 +46,3 @@ set ::env(HOLD_ECO_FREE_PINS) [list \
   {u_distributor/g_queue\[3\].g_entry\[1\].entry_value\[5\]$_DFF_P_/SE} \
   {u_merge/skid_beat\[82\]$_DFFE_PP_/SI} \
   {u_distributor/g_queue\[3\].g_entry\[5\].entry_value\[85\]$_DFF_P_/SI}]
-
-# Nets routed again after the hold ECO (flow/common/route_fix.tcl): in the
-# twelfth pass the final extraction warned RCX-0114 on the first three, and
-# signoff's LVS found all four open and two of them shorted to the inside of
-# a filler cell (its parasitics check: partial parasitics).
-set ::env(ROUTE_FIX_NETS) {u_merge/net17066 net15997 net15998 u_merge/net20774}

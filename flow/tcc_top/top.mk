@@ -158,26 +158,16 @@ $(TOP_DIR)/vt_eco_hold_swaps.tcl: export VT_ECO_KEEP_HOLD = 1
 $(TOP_DIR)/vt_eco_hold_swaps.tcl: $(TOP_DIR)/vt_eco_hold.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/vt_eco_hold.log $(COMMON)/vt_eco.tcl
 
-# The nets that the hold ECO's route left open, routed again on their guides
-# (flow/common/route_fix.tcl, ROUTE_FIX_NETS in the ECO settings)
-$(TOP_DIR)/route_fix.hash: $(TOP_DIR)/hold_eco.odb FORCE
-	@flow/scripts/stamp.sh $@ $(TOP_DIR)/hold_eco.odb $(TOP_STAGE_COMMON) $(COMMON)/route_fix.tcl \
-	  $(TOP_ECO_SETTINGS)
-
-$(TOP_DIR)/route_fix.odb: $(TOP_DIR)/route_fix.hash
-	$(TOP_RUN) -log $(TOP_DIR)/logs/route_fix.log $(COMMON)/route_fix.tcl
-
-# Not yet in the chain unless TOP_ROUTE_FIX=1: it has not been run to its end.
-TOP_ROUTE_FIX ?= 0
-TOP_ECO_DB := $(if $(filter 1,$(TOP_ROUTE_FIX)),$(TOP_DIR)/route_fix.odb,$(TOP_DIR)/hold_eco.odb)
-TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_HOLD_ECO)),$(TOP_ECO_DB),$(TOP_DIR)/routed.odb)
-TOP_FINAL_SWAPS := $(if $(filter 1,$(TOP_HOLD_ECO)),$(TOP_DIR)/vt_eco_hold_swaps.tcl)
-$(TOP_DIR)/final.hash: $(TOP_FINAL_SOURCE) $(TOP_DIR)/vt_eco_swaps.tcl $(TOP_FINAL_SWAPS) FORCE
-	@flow/scripts/stamp.sh $@ $(TOP_FINAL_SOURCE) $(TOP_DIR)/vt_eco_swaps.tcl $(TOP_FINAL_SWAPS) \
+# The final stage applies the swaps of the ECO that follows its source: the
+# hold ECO's database already holds the first threshold-voltage ECO's swaps.
+TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_HOLD_ECO)),$(TOP_DIR)/hold_eco.odb,$(TOP_DIR)/routed.odb)
+TOP_FINAL_SWAPS := $(if $(filter 1,$(TOP_HOLD_ECO)),$(TOP_DIR)/vt_eco_hold_swaps.tcl,$(TOP_DIR)/vt_eco_swaps.tcl)
+$(TOP_DIR)/final.hash: $(TOP_FINAL_SOURCE) $(TOP_FINAL_SWAPS) FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_FINAL_SOURCE) $(TOP_FINAL_SWAPS) \
 	  $(TOP_STAGE_COMMON) $(COMMON)/final.tcl
 
 $(TOP_DIR)/final.odb: export FINAL_SOURCE = $(TOP_FINAL_SOURCE)
-$(TOP_DIR)/final.odb: export FINAL_EXTRA_SWAPS = $(TOP_FINAL_SWAPS)
+$(TOP_DIR)/final.odb: export FINAL_SWAPS = $(TOP_FINAL_SWAPS)
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/final.log $(COMMON)/final.tcl
 
