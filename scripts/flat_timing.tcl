@@ -207,23 +207,28 @@ if { [llength $loaded] > 0 || $partial > 0 } {
     $partial partially annotated"
 }
 
-# Report the corner's own check: setup at slow, hold at fast
-set side [expr { $corner eq "slow" ? "max" : "min" }]
-set check [expr { $corner eq "slow" ? "setup" : "hold" }]
-set worst [sta::worst_slack -$side]
-set total [sta::total_negative_slack -$side]
-set violating [sta::endpoint_violation_count $side]
+# Read setup and hold at every corner. A view of a block serves both checks
+# with one arc a corner, so the top's own timing can be optimistic where
+# the view's arc does not bound the path; here every path is the netlist's.
+set results {}
+foreach side {max min} {
+  set check [expr { $side eq "max" ? "setup" : "hold" }]
+  set worst [sta::worst_slack -$side]
+  set total [sta::total_negative_slack -$side]
+  set violating [sta::endpoint_violation_count $side]
+  lappend results [list $check $worst $total $violating]
 
-# Write the ten worst paths and every violating endpoint, up to 1000 a group
-set ends [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
-sta::redirect_file_begin $report_dir/paths.rpt
-sta::report_path_ends [lrange $ends 0 9]
-sta::redirect_file_end
+  # The ten worst paths and every violating endpoint, up to 1000 a group
+  set ends [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+  sta::redirect_file_begin $report_dir/paths_$check.rpt
+  sta::report_path_ends [lrange $ends 0 9]
+  sta::redirect_file_end
 
-sta::redirect_file_begin $report_dir/endpoints.rpt
-report_checks -path_delay $side -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack \
-  -slack_max 0.0 -format end
-sta::redirect_file_end
+  sta::redirect_file_begin $report_dir/endpoints_$check.rpt
+  report_checks -path_delay $side -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack \
+    -slack_max 0.0 -format end
+  sta::redirect_file_end
+}
 
 # Count the unconstrained endpoints
 log_begin $report_dir/check_setup.rpt
@@ -234,16 +239,25 @@ foreach line [warnings_in $report_dir/check_setup.rpt] {
   regexp {There are (\d+) unconstrained endpoints} $line -> unconstrained
 }
 
-# Print the summary line
-set summary [format "flat %-10s %-4s %-5s worst %9.1f ps  TNS %11.1f ps  violating %6d  unconstrained %6d  slices %d  sdc warnings %d  unannotated without load %d" \
-  $mode $corner $check $worst $total $violating $unconstrained [llength $slices] [llength $sdc_warnings] $dangling]
+# Print a summary line for each check, and fail on any negative slack
+set lines {}
+foreach result $results {
+  lassign $result check worst total violating
+  if { $worst < 0.0 } {
+    fail [format "%s at %s: worst slack %.1f ps, %d endpoints violating" $check $corner $worst $violating]
+  }
+  lappend lines [format "flat %-10s %-4s %-5s worst %9.1f ps  TNS %11.1f ps  violating %6d  unconstrained %6d  slices %d  sdc warnings %d  unannotated without load %d" \
+    $mode $corner $check $worst $total $violating $unconstrained [llength $slices] [llength $sdc_warnings] $dangling]
+}
 set summary_file [open $report_dir/summary.txt w]
-puts $summary_file $summary
+foreach line $lines {
+  puts $summary_file $line
+}
 foreach message $failures {
   puts $summary_file "FAIL $message"
 }
 close $summary_file
-puts $summary
+puts [join $lines "\n"]
 if { [llength $failures] > 0 } {
   exit 1
 }

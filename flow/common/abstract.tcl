@@ -54,6 +54,13 @@ set ::no_port_drivers 1
 read_sdc $::env(FLOW_SDC)
 source $::env(SET_RC_TCL)
 
+# Take the SDC's port loads out before anything is timed, because
+# write_timing_model counts the load on an output port into every value of
+# that output's arcs. With the slice's 10 fF, rec_data[55]'s arc at FF read
+# 212.6 ps at 1.44 fF against 199.8 ps without it; the top's own load on
+# the pin then came on top, and hold at the top read 12.8 ps late.
+set_load 0 [all_outputs]
+
 # Write the arcs without OCV derates, because the top's SDC derates the
 # block's arcs as cell delays and would count them twice. The RAMs keep
 # the part of their 10 % derate that the top's 5 % does not cover.
@@ -94,6 +101,85 @@ report_checks -path_delay min -group_path_count 3 -digits 1
 # Write the timing view of this corner
 set lib_file [file join $view_dir ${design}_$corner.lib]
 write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
+
+# write_timing_model gives each output one clock-to-output arc, from the
+# latest path. A corner's view serves both checks at the top, so the fast
+# and typical views, where hold is the closer check (the top's recorded
+# margins: hold +1.6 ps at FF and +9.5 ps at TT, setup +175.6 ps and
+# +117.3 ps), carry the earliest path instead: each output arc moves by the
+# output's min arrival less its max arrival at this corner, for rising and
+# falling outputs apart. The slow view keeps the latest path for setup.
+# At FF on the slice, rec_data[55] moved by -11.7 ps (min 187.2 ps, max
+# 198.9 ps); the top's flat timing of both netlists read hold there 15 ps
+# worse than the top did on the unshifted view.
+set hold_view [expr { $corner in {fast typical} }]
+if { $hold_view } {
+  set shifts [dict create]
+  foreach port [get_ports -quiet *] {
+    if { [get_property $port direction] ne "output" } {
+      continue
+    }
+    set name [get_full_name $port]
+    # Arrivals at the pin that drives the port, which STA keeps on paths
+    # that the SDC leaves unconstrained or false (the scan outputs) too
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if { $bterm eq "NULL" || [$bterm getNet] eq "NULL" } {
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet [[$bterm getNet] getName]] -filter "direction==output"]
+    if { [llength $drivers] != 1 } {
+      continue
+    }
+    foreach edge {rise fall} {
+      set latest [get_property $drivers arrival_max_$edge]
+      set earliest [get_property $drivers arrival_min_$edge]
+      if { [string is double -strict $latest] && [string is double -strict $earliest] &&
+           abs($latest) < 1e6 && abs($earliest) < 1e6 } {
+        dict set shifts $name $edge [expr { $earliest - $latest }]
+      }
+    }
+  }
+  set channel [open $lib_file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set pin ""
+  set clocked 0
+  set table ""
+  set moved 0
+  set largest 0.0
+  set kept {}
+  foreach line $lines {
+    if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
+      set clocked 0
+    } elseif { [regexp {^\s*timing\(\)} $line] } {
+      set clocked 0
+    } elseif { [regexp {timing_type : (rising_edge|falling_edge);} $line] } {
+      set clocked 1
+    } elseif { [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table] } {
+    } elseif { $clocked && $table in {cell_rise cell_fall} && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail] } {
+      set edge [expr { $table eq "cell_rise" ? "rise" : "fall" }]
+      if { ![dict exists $shifts $pin $edge] } {
+        utl::error FLW 766 "Views: no min and max path to output $pin ($edge) for its hold view."
+      }
+      set shift [dict get $shifts $pin $edge]
+      if { $shift > 0.0 } {
+        utl::error FLW 767 "Views: the earliest path to $pin ($edge) is later than the latest ($shift ps)."
+      }
+      set largest [expr { min($largest, $shift) }]
+      set shifted {}
+      foreach value [split $values ,] {
+        lappend shifted [format %.5f [expr { [string trim $value] + $shift }]]
+      }
+      set line "$head[join $shifted ,]$tail"
+      incr moved
+    }
+    lappend kept $line
+  }
+  set channel [open $lib_file w]
+  puts -nonewline $channel [join $kept "\n"]
+  close $channel
+  utl::info FLW 768 "Views: $moved clock-to-output tables moved to the earliest path, by up to [format %.1f $largest] ps."
+}
 
 # Drop the clock tree arcs from a view of a level without a tree. The model
 # writer takes them from the untreed clock net (over 1 ns), and the top then
