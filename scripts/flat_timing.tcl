@@ -210,15 +210,58 @@ if { [llength $loaded] > 0 || $partial > 0 } {
 # Read setup and hold at every corner. A view of a block serves both checks
 # with one arc a corner, so the top's own timing can be optimistic where
 # the view's arc does not bound the path; here every path is the netlist's.
+# Only paths from register to register are judged: a port's budget counts
+# from the mean clock arrival at the registers (the SDC's at_mean_arrival),
+# which here takes in the slices' own registers and lies about 45 ps
+# earlier at fast than at the top that signoff times, so a port path here
+# is not the one that signoff judges. Port paths are reported all the same.
+proc is_port { object } {
+  return [expr { [llength [get_ports -quiet [get_full_name $object]]] > 0 }]
+}
+set path_limit 5000
 set results {}
 foreach side {max min} {
   set check [expr { $side eq "max" ? "setup" : "hold" }]
-  set worst [sta::worst_slack -$side]
-  set total [sta::total_negative_slack -$side]
-  set violating [sta::endpoint_violation_count $side]
-  lappend results [list $check $worst $total $violating]
+  set worst_all [sta::worst_slack -$side]
+  set total_all [sta::total_negative_slack -$side]
+  set violating_all [sta::endpoint_violation_count $side]
+  # The worst path to each endpoint, worst first; those that start and end
+  # at a register, not at a port, are judged
+  set ends [find_timing_paths -path_delay $side -group_path_count $path_limit -endpoint_path_count 1 -sort_by_slack]
+  # Names and slacks are copied out at once: the next find_timing_paths
+  # frees these path ends
+  set internal {}
+  set worst ""
+  foreach end $ends {
+    if { [is_port [get_property $end startpoint]] || [is_port [get_property $end endpoint]] } {
+      continue
+    }
+    set slack [get_property $end slack]
+    if { $worst eq "" } {
+      set worst $slack
+    }
+    if { $slack < 0.0 } {
+      lappend internal [list $slack [get_full_name [get_property $end startpoint]] \
+        [get_full_name [get_property $end endpoint]]]
+    }
+  }
+  set last_slack [expr { [llength $ends] > 0 ? [get_property [lindex $ends end] slack] : 0.0 }]
+  set ends_count [llength $ends]
+  if { $worst eq "" } {
+    fail "$check at $corner: no path from register to register among the $path_limit worst"
+    set worst 0.0
+  }
+  if { $last_slack < 0.0 && $ends_count >= $path_limit } {
+    fail "$check at $corner: more than $path_limit violating endpoints, the count is a lower bound"
+  }
+  set total 0.0
+  foreach entry $internal {
+    set total [expr { $total + [lindex $entry 0] }]
+  }
+  lappend results [list $check $worst $total [llength $internal] $worst_all $total_all $violating_all]
 
-  # The ten worst paths and every violating endpoint, up to 1000 a group
+  # The ten worst paths, every violating endpoint, up to 1000 a group, and
+  # the violating register-to-register endpoints
   set ends [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
   sta::redirect_file_begin $report_dir/paths_$check.rpt
   sta::report_path_ends [lrange $ends 0 9]
@@ -228,6 +271,13 @@ foreach side {max min} {
   report_checks -path_delay $side -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack \
     -slack_max 0.0 -format end
   sta::redirect_file_end
+
+  set channel [open $report_dir/internal_$check.rpt w]
+  puts $channel "register-to-register endpoints under 0 ps ($check at $corner): [llength $internal]"
+  foreach entry $internal {
+    puts $channel [format "%9.2f  %s -> %s" {*}$entry]
+  }
+  close $channel
 }
 
 # Count the unconstrained endpoints
@@ -242,12 +292,12 @@ foreach line [warnings_in $report_dir/check_setup.rpt] {
 # Print a summary line for each check, and fail on any negative slack
 set lines {}
 foreach result $results {
-  lassign $result check worst total violating
+  lassign $result check worst total violating worst_all total_all violating_all
   if { $worst < 0.0 } {
-    fail [format "%s at %s: worst slack %.1f ps, %d endpoints violating" $check $corner $worst $violating]
+    fail [format "%s at %s: register to register worst slack %.1f ps, %d endpoints violating" $check $corner $worst $violating]
   }
-  lappend lines [format "flat %-10s %-4s %-5s worst %9.1f ps  TNS %11.1f ps  violating %6d  unconstrained %6d  slices %d  sdc warnings %d  unannotated without load %d" \
-    $mode $corner $check $worst $total $violating $unconstrained [llength $slices] [llength $sdc_warnings] $dangling]
+  lappend lines [format "flat %-10s %-4s %-5s worst %9.1f ps  TNS %11.1f ps  violating %6d  (with ports: %.1f ps, %d)  unconstrained %6d  slices %d  sdc warnings %d  unannotated without load %d" \
+    $mode $corner $check $worst $total $violating $worst_all $violating_all $unconstrained [llength $slices] [llength $sdc_warnings] $dangling]
 }
 set summary_file [open $report_dir/summary.txt w]
 foreach line $lines {

@@ -61,22 +61,6 @@ source $::env(SET_RC_TCL)
 # the pin then came on top, and hold at the top read 12.8 ps late.
 set_load 0 [all_outputs]
 
-# Write the arcs without OCV derates, because the top's SDC derates the
-# block's arcs as cell delays and would count them twice. The RAMs keep
-# the part of their 10 % derate that the top's 5 % does not cover.
-unset_timing_derate
-set macro_masters {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if { [[$inst getMaster] isBlock] && $master ni $partition_masters } {
-    lappend macro_masters $master
-  }
-}
-foreach master [lsort -unique $macro_masters] {
-  set_timing_derate -early -cell_delay [expr { 0.90 / 0.95 }] [get_lib_cells */$master]
-  set_timing_derate -late -cell_delay [expr { 1.10 / 1.05 }] [get_lib_cells */$master]
-}
-
 # Take wires from the final stage's extraction. It uses one model for every
 # corner and writes no typical file, so the typical view reads final.spef.
 # Earlier databases are timed on placement estimates.
@@ -91,6 +75,92 @@ if { $stage eq "final" } {
   read_spef $spef
 } else {
   estimate_parasitics -placement
+}
+
+# Setup and hold of each input, measured here. write_timing_model gives
+# each input one number for each check, and the top cannot derate a check
+# as it derates a delay arc: on the slice at FF its hold of cin_data[131]
+# read 79.3 ps, where the flat timing of both netlists (the top's 0.95 and
+# 1.05 derates on the slice's cells) put the flop's hold 15.8 ps later and
+# missed it at the top by 4.5 ps. So each check is timed from the input
+# at the clock port's edge, with the level's own derates (the top's are
+# the same), no uncertainty (the top gives its own) and the RAMs' wider
+# derate: hold is the latest capture less the earliest data, setup the
+# latest data less the earliest capture, for rising and falling data
+# apart, over every endpoint that the input reaches.
+set input_checks [dict create]
+set_clock_latency -source 0 [all_clocks]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+# Each input keeps the clock of its SDC input delay, at the clock's edge
+set launch_clocks [dict create]
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if { $name in $clock_ports } {
+    continue
+  }
+  set ends [find_timing_paths -path_delay max -from $port -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $ends] > 0 && [get_property [lindex $ends 0] startpoint_clock] ne "" } {
+    dict set launch_clocks $name [get_full_name [get_property [lindex $ends 0] startpoint_clock]]
+  } elseif { [llength [all_clocks]] == 1 } {
+    # An input that the SDC leaves free (the scan inputs in the flow's
+    # constraints) is timed at the level's one clock
+    dict set launch_clocks $name [get_full_name [lindex [all_clocks] 0]]
+  }
+}
+set_clock_uncertainty 0 [all_clocks]
+dict for { name clock } $launch_clocks {
+  set_input_delay 0 -clock [get_clocks $clock] [get_ports $name]
+}
+set period_of [dict create]
+foreach clock [all_clocks] {
+  dict set period_of [get_full_name $clock] [get_property $clock period]
+}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if { ![dict exists $launch_clocks $name] } {
+    continue
+  }
+  foreach edge {rise fall} {
+    foreach side {min max} {
+      set ends [find_timing_paths -path_delay $side -${edge}_from $port -group_path_count 1 -endpoint_path_count 1]
+      if { [llength $ends] == 0 } {
+        continue
+      }
+      set end [lindex $ends 0]
+      set slack [get_property $end slack]
+      if { ![string is double -strict $slack] || abs($slack) > 1e6 } {
+        continue
+      }
+      if { $side eq "min" } {
+        dict set input_checks $name hold $edge [expr { -$slack }]
+      } else {
+        set clock [get_full_name [get_property $end endpoint_clock]]
+        dict set input_checks $name setup $edge [expr { [dict get $period_of $clock] - $slack }]
+      }
+    }
+  }
+}
+utl::info FLW 769 "Views: setup and hold of [dict size $input_checks] inputs measured with the level's derates."
+
+# Write the arcs without OCV derates, because the top's SDC derates the
+# block's arcs as cell delays and would count them twice. The RAMs keep
+# the part of their 10 % derate that the top's 5 % does not cover.
+unset_timing_derate
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [[$inst getMaster] isBlock] && $master ni $partition_masters } {
+    lappend macro_masters $master
+  }
+}
+foreach master [lsort -unique $macro_masters] {
+  set_timing_derate -early -cell_delay [expr { 0.90 / 0.95 }] [get_lib_cells */$master]
+  set_timing_derate -late -cell_delay [expr { 1.10 / 1.05 }] [get_lib_cells */$master]
 }
 
 # Keep the source latency out of the model, the top gives its own
@@ -113,8 +183,8 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
 # 198.9 ps); the top's flat timing of both netlists read hold there 15 ps
 # worse than the top did on the unshifted view.
 set hold_view [expr { $corner in {fast typical} }]
+set shifts [dict create]
 if { $hold_view } {
-  set shifts [dict create]
   foreach port [get_ports -quiet *] {
     if { [get_property $port direction] ne "output" } {
       continue
@@ -139,24 +209,38 @@ if { $hold_view } {
       }
     }
   }
-  set channel [open $lib_file]
-  set lines [split [read $channel] "\n"]
-  close $channel
-  set pin ""
-  set clocked 0
-  set table ""
-  set moved 0
-  set largest 0.0
-  set kept {}
-  foreach line $lines {
-    if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
-      set clocked 0
-    } elseif { [regexp {^\s*timing\(\)} $line] } {
-      set clocked 0
-    } elseif { [regexp {timing_type : (rising_edge|falling_edge);} $line] } {
-      set clocked 1
-    } elseif { [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table] } {
-    } elseif { $clocked && $table in {cell_rise cell_fall} && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail] } {
+}
+
+# Rewrite the view: the moved output tables, and each input's checks as
+# measured above. An input check that no path measured (an input that the
+# SDC leaves false) keeps the model's number.
+set channel [open $lib_file]
+set lines [split [read $channel] "\n"]
+close $channel
+set pin ""
+set kind ""
+set table ""
+set moved 0
+set largest 0.0
+set checks_set 0
+set checks_kept 0
+set kept_pins {}
+set kept {}
+foreach line $lines {
+  if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
+    set kind ""
+  } elseif { [regexp {^\s*timing\(\)} $line] } {
+    set kind ""
+  } elseif { [regexp {timing_type : (\w+);} $line -> type] } {
+    set kinds {rising_edge launch falling_edge launch setup_rising setup recovery_rising setup
+      hold_rising hold removal_rising hold}
+    set kind [expr { [dict exists $kinds $type] ? [dict get $kinds $type] : "other" }]
+  } elseif { [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(([^)]*)\)} $line -> table template] } {
+    if { $kind in {setup hold} && $template ne "scalar" } {
+      utl::error FLW 770 "Views: the $kind check of $pin is a table ($template), not one number."
+    }
+  } elseif { [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail] } {
+    if { $hold_view && $kind eq "launch" && $table in {cell_rise cell_fall} } {
       set edge [expr { $table eq "cell_rise" ? "rise" : "fall" }]
       if { ![dict exists $shifts $pin $edge] } {
         utl::error FLW 766 "Views: no min and max path to output $pin ($edge) for its hold view."
@@ -172,14 +256,26 @@ if { $hold_view } {
       }
       set line "$head[join $shifted ,]$tail"
       incr moved
+    } elseif { $kind in {setup hold} && $table in {rise_constraint fall_constraint} } {
+      set edge [expr { $table eq "rise_constraint" ? "rise" : "fall" }]
+      if { [dict exists $input_checks $pin $kind $edge] } {
+        set line "$head[format %.5f [dict get $input_checks $pin $kind $edge]]$tail"
+        incr checks_set
+      } else {
+        incr checks_kept
+        lappend kept_pins $pin
+      }
     }
-    lappend kept $line
   }
-  set channel [open $lib_file w]
-  puts -nonewline $channel [join $kept "\n"]
-  close $channel
+  lappend kept $line
+}
+set channel [open $lib_file w]
+puts -nonewline $channel [join $kept "\n"]
+close $channel
+if { $hold_view } {
   utl::info FLW 768 "Views: $moved clock-to-output tables moved to the earliest path, by up to [format %.1f $largest] ps."
 }
+utl::info FLW 771 "Views: $checks_set input checks set as measured, $checks_kept kept from the model (no path: [lsort -unique $kept_pins])."
 
 # Drop the clock tree arcs from a view of a level without a tree. The model
 # writer takes them from the untreed clock net (over 1 ns), and the top then

@@ -410,12 +410,13 @@ proc tree_taps { root_net } {
 }
 
 # Number of buffers in a chain from a tap at the given distance (um) whose
-# predicted arrival at the pin comes closest to the goal (ps): at least one
-# buffer every BALANCE_SEGMENT_UM, more where the pin needs more delay.
+# predicted arrival at the pin comes closest to the goal (ps): one at each
+# end and one every BALANCE_SEGMENT_UM between, more where the pin needs
+# more delay.
 # Each buffer counts at BALANCE_BUFFER_PS and the repeated wire at
 # BALANCE_PS_PER_UM.
 proc chain_length { arrival distance goal } {
-  set least [expr { max(1, int(ceil($distance / $::env(BALANCE_SEGMENT_UM)))) }]
+  set least [expr { max(1, int(ceil($distance / $::env(BALANCE_SEGMENT_UM))) + 1) }]
   set wire [expr { $distance * $::env(BALANCE_PS_PER_UM) }]
   set count [expr { round(($goal - $arrival - $wire) / double($::env(BALANCE_BUFFER_PS))) }]
   set count [expr { min(max($count, $least), $::env(BALANCE_MAX_BUFFERS)) }]
@@ -448,10 +449,15 @@ proc best_tap { taps x y goal max_distance } {
 }
 
 # Build a chain of buffers from a tap to a block's clock pin: the first
-# beside the tap's driver, so that the tap carries one more input, the others
-# spread evenly along the path, first in x at the driver's row, then in y,
-# kept below the pin by BALANCE_PIN_CLEARANCE_UM. The chain's cells and nets
-# are named after the pin's index.
+# beside the tap's driver, so that the tap carries one more input, the last
+# at the pin, and the others spread evenly between them, first in x at the
+# driver's row, then in y, kept below the pin by BALANCE_PIN_CLEARANCE_UM.
+# With the last buffer a segment short of the pin (the thirteenth pass), the
+# east slice's pin was driven over 62.6 um of wire at a 79 ps slew (SS),
+# which the slice's view, timed at a sharp edge, does not see: inside that
+# slice the registers clocked about 15 ps later than the view gave, and the
+# flat timing of both netlists missed hold by 4.5 ps on its inputs. The
+# chain's cells and nets are named after the pin's index.
 proc build_chain { index tap iterm } {
   set block $::block
   set buffer_master $::buffer_master
@@ -465,7 +471,7 @@ proc build_chain { index tap iterm } {
   set length [expr { abs($dx) + abs($dy) }]
   set input_net $net
   for { set k 0 } { $k < $count } { incr k } {
-    set along [expr { $length * $k / double($count) }]
+    set along [expr { $count > 1 ? $length * $k / double($count - 1) : 0.0 }]
     if { $along <= abs($dx) } {
       set x [expr { $bx + ($dx < 0 ? -$along : $along) }]
       set y $by
@@ -567,7 +573,7 @@ if { [llength $balanced] > 0 } {
       lassign $tap tap_net tap_driver count
       lassign [[$tap_driver getInst] getLocation] bx by
       set distance [expr { (abs($bx - $px) + abs($by - $py)) / 1000.0 }]
-      set least [expr { max(1, int(ceil($distance / $::env(BALANCE_SEGMENT_UM)))) }]
+      set least [expr { max(1, int(ceil($distance / $::env(BALANCE_SEGMENT_UM))) + 1) }]
       set trimmed [expr { $count - round($error / double($::env(BALANCE_BUFFER_PS))) }]
       if { $trimmed == $count } {
         break
