@@ -96,3 +96,5 @@ tcc_top_hold_eco_12,tcc_top,hold_eco,430dc3d,6.2,0.0,10.0,,0,13796.2,ECO on the 
 tcc_top_vt_eco_hold_12,tcc_top,vt_eco,430dc3d,2.6,0.0,3.8,,,13796.2,threshold-voltage ECO on the hold ECO's routed database: -27.3 ps (TNS -1463.4 ps; pk_ready into the merge's skid registers) to +2.6 ps with 118 cells to SLVT; no swap undone for hold; 8 threads
 tcc_top_final_12,tcc_top,final,430dc3d,2.6,0.0,2.2,,0,13796.2,93285 cells; SLVT 15.8 %; extracted; GDS merged with the slices' GDS
 tcc_top_signoff_12,tcc_top,signoff,121fa25,4.0,0.0,1.6,,,,whole recorded run at -j 12 in 48 min: SIGNOFF FAIL 25 passed; failed routing drc lvs parasitics (4 nets open after the hold ECO's route; drc M1.A.1 on one of them and the tool item M4.W.3); slack passes in every mode and corner (setup +4.0 ps SS; hold +1.6 ps FF +9.5 TT +20.3 SS); clocks pass (port skew 40.1 ps SS against 44.45; clock slew 59.3 ps TT); IR VDD 1.59 % VSS 1.93 % VDD_SW 0.52 %; power 325.1 mW
+tcc_top_final_13,tcc_top,final,36aa1b6,2.6,0.0,3.8,,0,,the twelfth pass's hold ECO database through the final stage with only the second threshold-voltage ECO's swaps (the first ECO's swaps had been applied twice and shrank three upsized buffers); 93285 cells; no RCX-0114; GDS merged with the slices' GDS
+tcc_top_signoff_13,tcc_top,signoff,32fb447,4.0,0.0,3.2,,,13694.4,whole recorded run at -j 9 in 47 min: SIGNOFF OPEN 28 passed; open drc (the tool item M4.W.3 only); routing lvs parasitics pass; slack passes in every mode and corner on the slices' views (setup +4.0 ps SS; hold +3.2 ps FF +11.2 TT +20.3 SS); clocks pass (port skew 40.1 ps SS; clock slew 59.3 ps TT); IR VDD 1.59 % VSS 1.93 % VDD_SW 0.52 %; power 325.1 mW; the flat timing of both netlists reads hold -15.0 ps at fast (345 endpoints) where the views passed: the views were optimistic (fixed in 17d8561 and 9bec14d)

@@ -29,12 +29,12 @@ tcc_top,bench_nets_per_cycle_slice_at_40_bits,12.79
 tcc_top,bench_peak_end_ns,34209.6
 tcc_top,bench_peak_start_ns,31542.6
 tcc_top,bench_record_bits_per_net,14.9885
-tcc_top,cell_area_um2,13694
+tcc_top,cell_area_um2,13694.4
 tcc_top,core_area_um2,135070
 tcc_top,die_area_um2,137560
 tcc_top,excepted_endpoints,636
 tcc_top,exceptions,22
-tcc_top,hold_slack_ns,0.001631
+tcc_top,hold_slack_ns,0.003196
 tcc_top,max_delays_ns,8.32247
 tcc_top,period_ns,0.889
 tcc_top,power_mw,325.065

@@ -9,10 +9,10 @@ always-on top (`tcc_top`) splits the stream, queues each slice's words in a FIFO
 register files, merges them, and holds the register port, the memory test and the isolation clamps.
 It is built in ASAP7 for 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
-![tcc_top GDS of the twelfth pass, layers up to M7: the four slices in a row over the always-on strip](runs/tcc_top_final_12.png)
+![tcc_top GDS of the thirteenth pass, layers up to M7: the four slices in a row over the always-on strip](runs/tcc_top_final_13.png)
 
-The picture is the GDS of the top's twelfth pass with the slices' GDS merged in
-(runs/tcc_top_pass_12.rst; `flow/scripts/gds_picture.py`).
+The picture is the GDS of the top's thirteenth pass with the slices' GDS merged in
+(runs/tcc_top_pass_13.rst; `flow/scripts/gds_picture.py`).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and formats are in
 [doc/interface.rst](doc/interface.rst), the design review is in
@@ -26,19 +26,29 @@ The design is not signed off. The slice is: its eighth pass, run B (flow of 27c0
 slew bounds in its flow constraints), gave SIGNOFF PASS in a whole recorded `signoff` run, 28 checks
 passed, setup +15.9 ps, hold +10.9 ps, no slew over the limit (runs/tcc_slice_pass_8.rst).
 
-The top's twelfth pass (runs/tcc_top_pass_12.rst) takes the eleventh pass's routed database (RTL of
-4e9a781, runs/tcc_top_pass_11.rst) through two new stages on the flow of 430dc3d: a hold ECO that
-first balances the clock tree's leaves on the routed wires (pads out of the chains ahead of late
-leaves, pads ahead of early ones, `flow/common/clock_balance.tcl`), then repairs setup and hold and
-routes the changed nets (0 violations after 9 rounds), and a second threshold-voltage ECO (118 cells
-to SLVT). Its whole recorded `signoff` run (at 121fa25) gave SIGNOFF FAIL, 25 checks passed. Slack
-passes in every mode at SS, TT and FF for the first time (setup +4.0 ps at SS, hold +1.6 ps at FF;
-the eleventh pass read -22.8 and -70.2 ps), and clocks pass (port skew 40.1 ps against 44.45 ps,
-clock slew 59.3 ps against 60 ps). Routing, LVS, parasitics and DRC (one M1.A.1 marker) fail on four
-nets whose wires the ECO's route left apart from their pins; DRC also stays open on the tool item
-M4.W.3. These are now rows of `signoff/pending`. Static IR passes (VDD 1.59 %, VSS 1.93 %, VDD_SW
-0.52 %). The figures here come from the commits that each row names; `runs/runs.csv` gives each
-run's commit, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
+The top's thirteenth pass (runs/tcc_top_pass_13.rst) is the twelfth pass's hold ECO database
+(runs/tcc_top_pass_12.rst: clock balance of the leaves on the routed wires, setup and hold repair,
+a second threshold-voltage ECO) through a corrected final stage (36aa1b6). The final stage had
+applied the first threshold-voltage ECO's swaps a second time and shrunk three buffers that the ECO
+had sized up, which left four nets' wires beside their pins (the twelfth pass's routing, LVS and
+parasitics misses). Its whole recorded `signoff` run (at 32fb447) gave SIGNOFF OPEN, 28 checks
+passed, open only on the DRC tool item M4.W.3 (`signoff/pending`): setup +4.0 ps at SS, hold +3.2 ps
+at FF, port skew 40.1 ps against 44.45 ps, clock slew 59.3 ps against 60 ps, static IR VDD 1.59 %,
+VSS 1.93 %, VDD_SW 0.52 %.
+
+The top is still not closed. Signoff times the slices by the project's Liberty views, and the flat
+timing of both netlists read hold -15.0 ps at fast on 345 endpoints where those views passed:
+mostly the FIFOs' `data_q` registers that capture a slice's `rec_data`, and 52 registers of the
+east slice that the distributor feeds. The view script counted the slice SDC's 10 fF output load
+into every output arc, wrote the latest clock-to-output path at every corner, and kept
+`write_timing_model`'s input checks, which leave out the level's derates; and the top drove the
+east slice's clock pin over 62.6 um of wire at a 79 ps slew. All four are fixed (17d8561, 9bec14d):
+the fast and typical views carry the earliest clock-to-output path, every input's setup and hold is
+measured with the level's derates, and each slice's clock chain ends at its pin. On the thirteenth
+pass's database the corrected views read -16.2 ps where the flat timing reads -15.0 ps. A `make
+signoff` from an empty build folder at 9bec14d, which builds both levels on them, has been started
+and has not finished. The figures here come from the commits that each row names; `runs/runs.csv`
+gives each run's commit, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
 RTL freeze: commit 433fec6, whose change registered every path between the register file and the
 strip (the top's timing after placement, `tcc_top_place_grid` in runs/runs.csv, missed on such a
@@ -50,10 +60,10 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed (fifth recorded run, run B of the eighth pass) | runs/tcc_slice_pass_8.rst |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed; routing, lvs, parasitics and drc fail on four nets left open by the hold ECO's route, drc also open on the tool item M4.W.3 (twelfth pass, recorded at 121fa25); the eleventh pass gave SIGNOFF OPEN, 26 passed | runs/tcc_top_pass_12.rst |
-| Clock, top, signoff | 889 ps at SS, every mode | twelfth pass: passes in func, slices_off, shift and bist; setup +4.0 ps (SS), hold +20.3 ps (SS), +9.5 ps (TT), +1.6 ps (FF). Eleventh pass: setup -22.8 ps, hold -70.2 ps (FF, 289 endpoints) | runs/tcc_top_pass_12.rst |
-| BIST, top | passes in gate simulation | passed (signoff's gatesim on both final netlists of the twelfth pass, 24 of 24 items, every bench run included) | runs/tcc_top_pass_12.rst |
-| Power, top | | 325.1 mW with the slices over the workload's steady windows (twelfth pass, signoff's power) | runs/tcc_top_pass_12.rst |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, open only on the drc tool item M4.W.3 (thirteenth pass, recorded at 32fb447), with the slices timed by views now known to be optimistic for hold (see Status); the twelfth pass gave SIGNOFF FAIL, 25 passed | runs/tcc_top_pass_13.rst |
+| Clock, top, signoff | 889 ps at SS, every mode | thirteenth pass: passes in func, slices_off, shift and bist on the slices' old views; setup +4.0 ps (SS), hold +20.3 ps (SS), +11.2 ps (TT), +3.2 ps (FF). Flat timing of both netlists: hold -15.0 ps at fast (345 endpoints), setup +8.4 ps at slow. Twelfth pass: hold +1.6 ps (FF). Eleventh pass: setup -22.8 ps, hold -70.2 ps (FF, 289 endpoints) | runs/tcc_top_pass_13.rst |
+| BIST, top | passes in gate simulation | passed (signoff's gatesim on both final netlists of the thirteenth pass, 24 of 24 items, every bench run included) | runs/tcc_top_pass_13.rst |
+| Power, top | | 325.1 mW with the slices over the workload's steady windows (thirteenth pass, signoff's power) | runs/tcc_top_pass_13.rst |
 | Clock, slice | 889 ps at SS, every mode | setup +15.9 ps (SS), hold +10.9 ps | runs/tcc_slice_pass_8.rst |
 | Slew, slice | 0.32 ns | no pin over (worst clock slew 41.5 ps); the fourth run had 21 pins over at SS and 43 at FF on one 122-pin net, and a fanout bound alone left 33 and 42 | runs/tcc_slice_pass_8.rst |
 | Slice flow, final | | setup +15.9 ps, hold +10.1 ps, 0 routing violations after eight rounds, 44,712 cells, no threshold-voltage swap | `tcc_slice_final_8b` in runs/runs.csv |
@@ -61,11 +71,11 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Static IR, slice | 0.4 % share | 0.154 % (1.08 mV, signoff's ir) | runs/tcc_slice_pass_8.rst |
 | Power, slice | | 57.02 mW over the workload's steady windows (signoff's power) | runs/tcc_slice_pass_8.rst |
 | Scan, slice | every chain shifts | 4 chains of 1,032 or 1,033 flops, all pass, alone and through the top (run B's netlist, `make scan-shift` with the tenth pass) | runs/tcc_top_pass_10.rst |
-| Clock, top (flow) | 889 ps at SS | eighth pass: placed +14.6 ps; after the tree -77.6 / -115.7 ps; global route after repair -127.8 / -77.4 ps; final -90.1 / -75.2 ps. Ninth pass: after the tree -134.6 / -108.0 ps; global route -146.4 / -99.0 ps, no detailed route. Tenth pass (b2362ed): placed +4.9 ps; after the tree -18.8 / -21.8 ps; global route after repair -45.1 / -61.8 ps; final -15.6 / -51.8 ps Eleventh pass (58c9843): placed +15.3 ps; after the tree -17.9 / +10.4 ps; global route after repair -129.7 / -64.3 ps; final -26.6 / -70.2 ps. Twelfth pass (430dc3d, on the eleventh's routed database): hold ECO +6.2 / +10.0 ps before routing; after it and the second threshold-voltage ECO, final +2.6 / +2.2 ps | `tcc_top_*_8`, `tcc_top_*_9*`, `tcc_top_*_10`, `tcc_top_*_11`, `tcc_top_*_12` in runs/runs.csv |
+| Clock, top (flow) | 889 ps at SS | eighth pass: placed +14.6 ps; after the tree -77.6 / -115.7 ps; global route after repair -127.8 / -77.4 ps; final -90.1 / -75.2 ps. Ninth pass: after the tree -134.6 / -108.0 ps; global route -146.4 / -99.0 ps, no detailed route. Tenth pass (b2362ed): placed +4.9 ps; after the tree -18.8 / -21.8 ps; global route after repair -45.1 / -61.8 ps; final -15.6 / -51.8 ps Eleventh pass (58c9843): placed +15.3 ps; after the tree -17.9 / +10.4 ps; global route after repair -129.7 / -64.3 ps; final -26.6 / -70.2 ps. Twelfth pass (430dc3d, on the eleventh's routed database): hold ECO +6.2 / +10.0 ps before routing; after it and the second threshold-voltage ECO, final +2.6 / +2.2 ps. Thirteenth pass (36aa1b6, the final stage again): +2.6 / +3.8 ps | `tcc_top_*_8`, `tcc_top_*_9*`, `tcc_top_*_10`, `tcc_top_*_11`, `tcc_top_*_12`, `tcc_top_final_13` in runs/runs.csv |
 | Clock balance, top | slices' flops with the top's | eighth pass, eight buffers behind the port: errors -1.5, -0.5, +13.1 and +5.5 ps; tenth pass, six buffers and clock nets on M5 to M7: +2.8, +5.2, +9.4 and -1.1 ps against 405.9, 408.0, 409.9 and 410.4 ps (SS, M5 estimate); at FF the east pin 278.6 ps against 219.1 to 250.5 ps for the others; eleventh pass: +3.6, -6.6, +5.2 and -7.1 ps against 440.5 to 444.1 ps | runs/tcc_top_pass_8.rst, runs/tcc_top_pass_10.rst |, runs/tcc_top_pass_11.rst
 | Hold buffers, top | | eighth pass 2,486 (RSZ-0064 at -114.3 ps); ninth pass 14,795, stopped by the buffer count (RSZ-0060) with 22,005 endpoints under the 25 ps margin; tenth pass 6,598 at a 15 ps margin, 7,376 endpoints, stopped at -17.3 ps on one scan input (RSZ-0064) | `tcc_top_cts_8`, `tcc_top_cts_9d`, `tcc_top_cts_10` |
 | Routing, top | no overflow before detailed route, no violation after | eleventh pass: no overflow by the router's own table, 0 violations after 8 rounds (63 min); signoff's routing and LVS pass. Tenth pass: 17 violations after 25 rounds | `tcc_top_route_11`, runs/tcc_top_pass_11.rst |
-| Static IR, top | 2.0 % share | twelfth pass (recorded run, the slices' power counted): VDD 1.59 %, VDD_SW 0.52 %, VSS 1.93 % (13.5 mV at `u_fifo2`'s inner macro), as in the eleventh; tenth pass VSS 2.09 % | runs/tcc_top_pass_12.rst, runs/tcc_top_ir_VDD.png, runs/tcc_top_ir_VDD_SW.png, runs/tcc_top_ir_VSS.png |
+| Static IR, top | 2.0 % share | thirteenth pass (recorded run, the slices' power counted): VDD 1.59 %, VDD_SW 0.52 %, VSS 1.93 % (13.5 mV at `u_fifo2`'s inner macro), as in the eleventh and twelfth; tenth pass VSS 2.09 % | runs/tcc_top_pass_13.rst, runs/tcc_top_ir_VDD.png, runs/tcc_top_ir_VDD_SW.png, runs/tcc_top_ir_VSS.png |
 | Scan, top | every chain shifts, `iso_en` at both values | 24 chains (slices' 1,032 or 1,033, top's 2,424 or 2,425 and 62 flops) pass at 4'b0000 and 4'b1111, on the final netlists of the twelfth pass; the self-test's broken copies fail | runs/tcc_top_pass_12.rst |
 | Four-state, top | no unknown control output after reset; none with the slices unknown and clamped | both pass on the final netlists of the twelfth pass; the clamps-open case fails as it must (1,104 failures) | runs/tcc_top_pass_12.rst |
 | Throughput | 16 nets a cycle at records of 16 bits or less | 16.000000 at 15.08 bits a net over 64 windows | top bench `workload` |
@@ -90,36 +100,34 @@ coverage in CI), constraints for every mode, the signoff configurations, both le
 designed floorplans with their power grids, the hand-off views (`make views`), and the slice: clock
 tree, routing and GDS with a whole recorded `signoff` run that gives SIGNOFF PASS
 (runs/tcc_slice_pass_8.rst). The top has a routed database, GDS and a whole recorded `signoff` run
-of its twelfth pass (not signed off), in which slack (every mode and corner), clocks (port skew and
-clock slew), static IR, gatesim (the memory test and every bench run on both final netlists),
-electrical, levels, power and goals pass.
+of its thirteenth pass (not signed off), in which every check but DRC passes: slack (every mode
+and corner, on the slices' views), clocks (port skew and clock slew), routing, LVS, parasitics,
+static IR, gatesim (the memory test and every bench run on both final netlists), electrical,
+levels, power and goals.
 
 Open, each listed in `signoff/pending` with its figure where signoff judges it:
 
-- Four nets left open by the hold ECO's detailed route (`tcc_top:routing`, `tcc_top:lvs`,
-  `tcc_top:parasitics`, `tcc_top:drc:rule/M1.A.1`): `u_merge/net17066`, `net15997`, `net15998` and
-  `u_merge/net20774` do not reach a pin, two of them short to the inside of a filler cell, with M1
-  spacing and minimum-area markers and one M1.A.1 marker on them. The router counted no violation on
-  them; the cause is not read. `flow/common/route_fix.tcl` routes them again and is not in the chain
-  (`TOP_ROUTE_FIX=0`) because its trial did not finish in the session. The hold ECO's route itself
-  stopped three times on DRT-1231 (pins without access point) before its fourth run, which frees the
-  nets of those four pins first.
-- Top DRC (`tcc_top:drc:rule/M4.W.3`), a tool item tried again with signoff 1.6d (twelfth pass and a
-  `--only drc` run on the eleventh pass's GDS): 1,442 markers over the slices' counter RAMs, where
-  signoff draws a RAM's LEF geometry into the DRC windows of the level that places it (the slice's
-  window over one RAM holds 46.3 um2 of M4 against 14.9 um2 in the slice's GDS) and not where the
-  same RAM stands inside the slice at the top.
-- Margins: hold +1.6 ps at FF (`pk_ready` into the merge), setup +4.0 ps at SS, clock slew 59.3 ps
-  against 60 ps, port skew 40.1 ps against 44.45 ps.
-- Own checks on the twelfth pass's netlists: scan shift (the slice's 4 chains alone, then the top's
-  24 at iso_en 4'b0000 and 4'b1111, and the self-test's broken copies failing), both four-state
-  simulations and the SLVT share (slice 25.28 %, top 15.77 %) pass; the IR maps were drawn from the
-  recorded run. Flat timing fails its own parasitics check on the same four nets (setup +7.2 ps at
-  slow, hold -15.0 ps at fast in func, -10.6 ps in slices_off; the sessions still running when the
-  work was landed were not read). `make signoff` itself has not been run end to end from a clean
-  checkout; on this machine its steps ran one by one, each layout stage at its fixed thread count
-  (flow/threads.mk), and the top's twelfth pass was built with `TOP_SLICE_VIEWS` at a copy of the
-  slice's final views of the same content.
+- Hold across the slices' edges. The thirteenth pass was built and signed off on slice views that
+  were optimistic for hold; the flat timing of both netlists reads hold -15.0 ps at fast on 312
+  register-to-register endpoints (func; -9.0 ps in slices_off, -7.7 ps in shift), while signoff on
+  the views passes with +3.2 ps. The views are corrected (17d8561, 9bec14d) and the build on them
+  has not finished (runs/tcc_top_pass_13.rst). Signoff cannot see this item, since it times the
+  slices by the views; `make flat-timing` fails on it.
+- Top DRC (`tcc_top:drc:rule/M4.W.3`), a tool item tried again with signoff 1.6d (thirteenth pass,
+  twelfth pass, and a `--only drc` run on the eleventh pass's GDS): 1,442 markers over the slices'
+  counter RAMs, where signoff draws a RAM's LEF geometry into the DRC windows of the level that
+  places it (the slice's window over one RAM holds 46.3 um2 of M4 against 14.9 um2 in the slice's
+  GDS) and not where the same RAM stands inside the slice at the top.
+- Margins: hold +3.2 ps at FF (`pk_ready` into the merge), setup +4.0 ps at SS, clock slew 59.3 ps
+  against 60 ps, port skew 40.1 ps against 44.45 ps (thirteenth pass).
+- Own checks: scan shift (the slice's 4 chains alone, then the top's 24 at iso_en 4'b0000 and
+  4'b1111, and the self-test's broken copies failing), both four-state simulations and the SLVT
+  share (slice 25.28 %, top 15.77 %) pass on the twelfth pass's netlists, whose logic the thirteenth
+  pass keeps (it changes the masters of three buffers); they were not run on the thirteenth pass.
+  The IR maps were drawn from the twelfth pass's recorded run, whose IR figures the thirteenth
+  repeats. Flat timing fails on the thirteenth pass (above). `make signoff` has not yet run end to
+  end from a clean checkout; the run at 9bec14d is the first, and at eight hours or more it takes
+  longer than one session on this machine.
 - Weaknesses found: the hold ECO times its new nets on the placement estimate, which read setup +6.2 ps where the extracted wires read -27.3 ps (the second threshold-voltage ECO mends it); the clock balance moves whole leaves by whole pads, so registers inside one leaf keep their spread (up to 43.8 ps before it); the fast-corner Liberty files of the cells (a later release than the slow ones)
   have arcs that the slow ones lack (STA-1111 warnings); one set of RC rules serves both corners;
   signoff's IR analysis is at 0.70 V, not the SS corner's 0.63 V; the slice's typical view that the
@@ -127,7 +135,10 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   extraction for it); the Liberty models give the supply pins as plain inputs, not as pg_pin; the
   shift mode's written SDC takes its reference pins from OpenSTA's view of a clock gate with its
   test enable held at 1, so they differ from signoff's; the flat timing script is pessimistic in bist
-  mode and repeats the RAM's 10 % derate; the slice bench's admission model repeats the rule's
+  mode and repeats the RAM's 10 % derate, and judges only register-to-register paths, since its port
+  budgets count from a mean clock arrival that the slices' registers move; the slices' views are
+  timed at a sharp clock edge, and each input's checks and each output's arc are single numbers
+  or load tables, not slew tables; the slice bench's admission model repeats the rule's
   constants; the top bench cannot see a slice's port timing, so a mutant of the slice's admission
   rule that only moves `cin_ready` by a cycle can survive at the top, where only the slice bench
   checks `cin_ready` against the rule; the RAM and register file views are typical only, so every figure through them is an
@@ -167,7 +178,7 @@ levels, and ends with a line of passed and failed steps.
 | `make slice-views` | the slice's LEF and Liberty views for the top, one corner a session, from `final.odb` |
 | `make top-place` | the top through placement in `build/tcc_top/` |
 | `make top-ir` | static IR of the top's floorplan grid |
-| `make top-gds` | the top from its clock tree to GDS, with the slices' GDS merged, through the hold ECO with its clock balance and a second threshold-voltage ECO on the routed database (`TOP_HOLD_ECO=1`, the default; `TOP_ROUTE_FIX=1` adds the route fix of four nets, not yet run to its end) |
+| `make top-gds` | the top from its clock tree to GDS, with the slices' GDS merged, through the hold ECO with its clock balance and a second threshold-voltage ECO on the routed database (`TOP_HOLD_ECO=1`, the default) |
 | `make views` | the hand-off views of both levels in `build/views/`, each checked against its final database ([doc/views.rst](doc/views.rst)) |
 | `make signoff` | both levels from a clean checkout to GDS, the hand-off views, `signoff run --record` on `tcc_slice` then `tcc_top`, then the own checks: scan shift, four-state simulations, flat timing, SLVT share, slice geometry, IR maps |
 | `python3 -m unittest discover -s model` | the reference model's tests |
