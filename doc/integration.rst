@@ -13,10 +13,10 @@ The block is not signed off. The figures below come from the top's sixth pass
 (``tcc_top_signoff_6`` in ``runs/runs.csv``, record ``runs/tcc_top_pass_6.rst``) and the slice's
 fourth whole signoff run (``tcc_slice_signoff_4``, record ``runs/tcc_slice_signoff_4.rst``), unless
 a row names another source. A ``figure-source`` comment above each table of figures names its run, so
-that the table can be renewed from the release run. The latest recorded top run is the twelfth
-pass's (``tcc_top_signoff_12``, record ``runs/tcc_top_pass_12.rst``): its timing and clock figures
-and the open items under Known limits come from it, and the tables that still name the sixth pass
-have not been renewed from it.
+that the table can be renewed from the release run. The latest recorded top run is the thirteenth
+pass's (``tcc_top_signoff_13``, record ``runs/tcc_top_pass_13.rst``): the figures and open items
+under Known limits come from it, and the tables that still name the sixth pass have not been
+renewed from it.
 
 Outline and pins
 ----------------
@@ -625,22 +625,27 @@ parasitics, and views written since read the final extraction for it (README, Cl
 
 Each open item stands in ``signoff/pending`` with its figure.
 
-.. figure-source: tcc_top_signoff_12
+.. figure-source: tcc_top_signoff_13
 
 .. list-table::
    :header-rows: 1
 
    * - Row
      - Open item
-   * - ``tcc_top:routing``, ``tcc_top:lvs``, ``tcc_top:parasitics``, ``tcc_top:drc:rule/M1.A.1``
-     - Four nets of the merge's fanout (``u_merge/net17066``, ``net15997``, ``net15998``,
-       ``u_merge/net20774``) do not reach a pin after the hold ECO's detailed route; two short to the
-       inside of a filler cell. Cause not read; the route fix stage is written and not yet run.
    * - ``tcc_top:drc:rule/M4.W.3``
      - 1,442 markers over the slices' counter RAMs, a tool item: signoff draws a RAM's LEF geometry
        into the DRC windows only at the level that places it.
 
-Timing and clocks pass in the twelfth pass's recorded run, every mode at SS, TT and FF: setup
-+4.0 ps at SS, hold +1.6 ps at FF on paths from ``pk_ready``, port skew 40.1 ps against 44.45 ps,
-clock slew 59.3 ps against 60 ps. Static IR: VDD 1.59 %, VSS 1.93 %, VDD_SW 0.52 %; power 325.1 mW.
-``make signoff`` has not yet been run end to end.
+Signoff cannot see one more open item, because it times the slices by their views: the thirteenth
+pass was built and signed off on slice views that were optimistic for hold, and the flat timing of
+both netlists (``make flat-timing``) reads hold -15.0 ps at fast on paths from the slices into the
+FIFOs and from the distributor into the east slice. The views are corrected (clock-to-output from
+the earliest path at fast and typical, every input's checks measured with the slice's derates, see
+:doc:`views`), and the block built on them has not finished. Until it has, treat the timing
+figures below as those of a block that misses hold across the slices' edges.
+
+Every other check passes in the thirteenth pass's recorded run, every mode at SS, TT and FF on the
+slices' views: setup +4.0 ps at SS, hold +3.2 ps at FF on paths from ``pk_ready``, port skew
+40.1 ps against 44.45 ps, clock slew 59.3 ps against 60 ps; routing, LVS and parasitics. Static IR:
+VDD 1.59 %, VSS 1.93 %, VDD_SW 0.52 %; power 325.1 mW. ``make signoff`` has not yet been run end to
+end.

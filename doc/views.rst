@@ -43,9 +43,23 @@ How they are written
 The timing models and the LEF come from ``flow/common/abstract.tcl``, the same script that writes
 the slice's views for the top's flow (``make slice-views``). Each corner is written in an OpenROAD
 session of its own, because with several corners loaded the fast model takes the slow corner's
-clock-to-output. The flow constraints are read without port drivers, since the model writer would
-count the clock port's driver into every arc. The models carry no OCV derate, except that the
-macros with a typical view only keep the part of their 10 % that the reader's 5 % does not cover.
+clock-to-output. The flow constraints are read without port drivers and with no load on the
+outputs, since the model writer would count the clock port's driver and an output's load into
+every arc of the port. The delay arcs carry no OCV derate, because the reader derates a block's arcs
+as cell delays, except that the macros with a typical view only keep the part of their 10 % that
+the reader's 5 % does not cover.
+
+The model writer gives each output one clock-to-output arc, from the latest path. The slow view
+keeps it, for setup. The typical and fast views, where hold is the reader's closer check, carry
+the earliest path: each output's tables move by its min less its max arrival at that corner,
+rising and falling apart (log line FLW-0768). The model writer also gives each input one number for
+setup and one for hold, without the level's derates, which the reader cannot apply to a check. So
+every input's setup and hold is measured in the same session, from a zero input delay at its
+clock's edge with the level's derates and no uncertainty, over every register that the input
+reaches, and written into the view (FLW-0769, FLW-0771). An input that the constraints leave free
+is timed at the level's only clock where it has one; the log names any check kept from the model.
+The views are timed at a sharp edge on the clock pin, so a reader should drive that pin from a
+buffer beside it (the top's tree does, ``flow/common/cts.tcl``).
 The top's models read the slice's model of the same corner, so ``tcc_top`` is timed with
 ``build/views/tcc_slice/`` and not with the views its flow started from.
 
