@@ -181,10 +181,13 @@ set ::env(MACRO_CLOCK_PINS) {wclk rclk}
 set ::env(MACRO_CLOCK_BUFFER) BUFx12f_ASAP7_75t_L
 set ::env(CTS_BUFFERS) {BUFx12f_ASAP7_75t_L}
 set ::env(CTS_ROOT_BUFFER) BUFx12f_ASAP7_75t_L
-# Clock gates and group buffers each take up to 16 registers within 30 um.
+# Clock gates and group buffers each take up to 14 registers within 30 um.
 # With 20, the tenth pass's signoff read clock slew 61.0 ps at TT against
-# 60 ps on 4 pins of one gate's group in the distributor.
-set ::env(CTS_CLUSTER_SIZE) 16
+# 60 ps on 4 pins of one gate's group in the distributor. With 16, the
+# thirteenth pass's read 59.3 ps at TT; the flow's timing at SS put all of
+# the 400 slowest clock pins (83.4 ps down) behind split clock gates
+# (ICGx3) that drive 16 registers each.
+set ::env(CTS_CLUSTER_SIZE) 14
 set ::env(CTS_CLUSTER_DIAMETER) 30
 # The tree builder clusters its sinks, the gates and group buffers, onto
 # leaf buffers by eight. It reports its clusters within the diameter
