@@ -9,14 +9,14 @@ VDD_SW, which your board removes when tracing stops. The rest of the block, with
 register port and isolation clamps, stays on VDD. The ports, registers and formats are defined in
 :doc:`interface` and the architecture in :doc:`plan`.
 
-The block is not signed off. The figures below come from the top's sixth pass
-(``tcc_top_signoff_6`` in ``runs/runs.csv``, record ``runs/tcc_top_pass_6.rst``) and the slice's
-fourth whole signoff run (``tcc_slice_signoff_4``, record ``runs/tcc_slice_signoff_4.rst``), unless
-a row names another source. A ``figure-source`` comment above each table of figures names its run, so
-that the table can be renewed from the release run. The latest recorded top run is the thirteenth
-pass's (``tcc_top_signoff_13``, record ``runs/tcc_top_pass_13.rst``): the figures and open items
-under Known limits come from it, and the tables that still name the sixth pass have not been
-renewed from it.
+The block is not signed off. A ``figure-source`` comment above each table of figures names the run
+that it came from, so that the table can be renewed from the release run. The outline, pin, supply
+and scan tables were read from the final database and netlists of the top's thirteenth pass
+(``tcc_top_final_13`` in ``runs/runs.csv``, record ``runs/tcc_top_pass_13.rst``). The power, clock
+and results tables of the top and the table of open items under Known limits come from that pass's
+recorded signoff run (``tcc_top_signoff_13``). The slice's results table is still that of its
+fourth whole signoff run (``tcc_slice_signoff_4``, record ``runs/tcc_slice_signoff_4.rst``) and
+has not been renewed. A row or sentence that names another run comes from that run.
 
 Outline and pins
 ----------------
@@ -27,7 +27,7 @@ always-on strip below them is 52.21 um tall. Slices 2 and 3 are mirrored (MY), s
 turns its record pins towards the merge at the centre. The top routes signals on M1 to M7, and over
 the slices only on M7. M8 and M9 carry the supplies (``signoff/tcc_top.limits.toml``).
 
-.. figure-source: tcc_top_final_6
+.. figure-source: tcc_top_final_13
 
 .. list-table::
    :header-rows: 1
@@ -39,11 +39,12 @@ the slices only on M7. M8 and M9 carry the supplies (``signoff/tcc_top.limits.to
      - 0, 0 to 760, 181
      - final DEF
    * - ``u_slice0`` to ``u_slice3`` (180.036 x 128.79 each)
-     - x = 4.800, 194.928, 385.044 (MY), 575.172 (MY), y = 52.21, 10.08 apart
-     - floorplan log (FLW-0810, FLW-0813), slice LEF
+     - x = 4.800, 194.928, 385.044 (MY), 575.172 (MY), y = 52.21, with 10.092, 10.080 and 10.092
+       between them
+     - final DEF, floorplan log (FLW-0810, FLW-0813), slice LEF
    * - Record FIFO macros (two ``fakeregfile_64x64`` a slice)
      - y = 15.552, under each slice's record pins
-     - floorplan log (FLW-0814)
+     - final DEF, floorplan log (FLW-0814)
 
 The signal pins are on the south and west edges, and the north and east edges have none. The south
 pins are on M5 (0.024 x 0.192 um) and the west pins on M4 (0.192 x 0.024 um). The 917 signal pins
@@ -51,7 +52,7 @@ were read from the final DEF, and ``flow/tcc_top/floorplan.tcl`` places them (lo
 group below runs in ascending bit order, from west to east on the south edge and from south to north
 on the west edge. Positions are pin centres.
 
-.. figure-source: tcc_top_final_6
+.. figure-source: tcc_top_final_13
 
 .. list-table::
    :header-rows: 1
@@ -96,23 +97,26 @@ order.
 Supplies and bumps
 ------------------
 
-.. figure-source: tcc_top_final_6
+.. figure-source: tcc_top_final_13
 
 .. list-table::
    :header-rows: 1
 
    * - Supply
      - Feeds
-     - Pins in the LEF and DEF
+     - M9 pins in the final DEF
    * - VDD
      - The strip: distributor, FIFOs, merge, register port, memory test, clamps
-     - 142 M9 stripes over the strip (y = 2.15 to 51.21 um)
+     - 142, one on each VDD stripe over the strip (y = 2.15 to 51.21 um)
    * - VDD_SW
      - The four slices, switched off the die by the board
-     - 132 M9 stripes over the slices (y = 52.38 to 180.90 um)
+     - 132. The 129 stripes over the slices (y = 52.38 to 181.00 um) have pins 0.04 um tall at the
+       north edge (y = 180.96 to 181.00 um). The 3 stripes in the channels between the slices have
+       pins along their length (y = 52.38 to 180.90 um).
    * - VSS
      - Both, joined in metal
-     - 274 M9 stripes over the whole die
+     - 274. The 142 stripes over the strip have pins along their length (y = 2.15 to 51.38 um), and
+       the 132 over the slices have pins as on VDD_SW.
 
 The M9 mesh is 1.6 um stripes every 2.64 um, VSS on even and the supply on odd stripes, so that
 a bump lands on stripes of its net whatever its column (``scripts/bump_map.py``, header of
@@ -146,15 +150,15 @@ named net on each site. Columns are at x = 30 + 50 c um for c = 0 to 14.
 
 That gives VDD 8 sites, VDD_SW 15 and VSS 22. Sign-off models each pad as feed points on the M9
 stripes under it, 66 on VDD, 108 on VDD_SW and 171 on VSS, after the grid script left out the 30
-points that land on no stripe of their net (``flow/tcc_top/pdn.tcl``, FLW-0848 in the sixth pass's
-grid log).
+points that land on no stripe of their net (``flow/tcc_top/pdn.tcl``, FLW-0848 in the grid log of
+the thirteenth pass's build).
 
 The IR limit of the requirements is 3 % at 1.25 times peak power, which is 2.4 % at peak because
 static drop is linear in current. The top takes 2.0 % of it and the slice 0.4 % (:doc:`plan`,
 Power). Sign-off treats the bumps as ideal sources, so the drop in your package and bumps comes on
 top of these figures.
 
-.. figure-source: tcc_top_signoff_6
+.. figure-source: tcc_top_signoff_13
 
 .. list-table::
    :header-rows: 1
@@ -165,25 +169,26 @@ top of these figures.
      - VSS
      - Source
    * - Static IR drop, top (share 2.0 %)
-     - 1.43 % (10.0 mV)
-     - 0.39 % (2.73 mV)
-     - 1.75 % (12.3 mV)
-     - ``tcc_top_signoff_6``
+     - 1.59 % (11.1 mV)
+     - 0.52 % (3.61 mV)
+     - 1.93 % (13.5 mV)
+     - ``tcc_top_signoff_13``
    * - Static IR drop, slice (share 0.4 %)
      -
-     - 0.14 % (0.96 mV)
-     - 0.14 % (0.98 mV)
-     - ``tcc_slice_signoff_4``
+     - 0.121 % (0.846 mV)
+     - 0.154 % (1.08 mV)
+     - the recorded signoff run of ``tcc_slice_final_12``, which ``tcc_top_signoff_13`` read
    * - Power on the peak workload, TT
-     - about 88 mW
-     - about 228 mW (4 x 57.05 mW)
-     - 316.5 mW in all
-     - ``tcc_top_signoff_6``, ``tcc_slice_signoff_4``
+     - about 97 mW
+     - about 228 mW (4 x 57.02 mW)
+     - 325.1 mW in all
+     - ``tcc_top_signoff_13``
 
 The total (``power_mw`` in ``runs/signoff.csv``) is measured over the peak phase of the top
 testbench's ``workload`` run (31,542.6 to 34,209.6 ns), with all four slices on incompressible
-counters and the output streaming. The split between VDD and VDD_SW is derived here from the slices'
-57.05 mW each. Both power and IR drop are estimates, for the reasons under Known limits.
+counters and the output streaming. The split between VDD and VDD_SW is derived here from the
+57.02 mW that signoff counts for each slice. Both power and IR drop are estimates, for the reasons
+under Known limits.
 
 Clocks and resets
 -----------------
@@ -220,9 +225,9 @@ first beat accepted after ``core_rst_n`` is beat 0 of window 0.
 Each port budget counts from the mean clock arrival at the block's port registers, not from the
 clock pin (``source /opt/signoff/sdc.tcl`` and ``at_mean_arrival`` in
 ``constraints/tcc_top_ports.sdc``). Balance your tree so that the neighbours' registers see the
-clock edge at that arrival. The figures are from the clocks check of the sixth pass.
+clock edge at that arrival. The figures are from the clocks check of the thirteenth pass.
 
-.. figure-source: tcc_top_signoff_6
+.. figure-source: tcc_top_signoff_13
 
 .. list-table::
    :header-rows: 1
@@ -232,13 +237,13 @@ clock edge at that arrival. The figures are from the clocks check of the sixth p
      - Port registers
      - Skew at the port registers (limit)
    * - ``core_clk``
-     - 631.1 / 496.9 / 423.1 ps
-     - 1,073
-     - 67.1 ps at SS (44.45 ps, open)
+     - 737.0 / 571.2 / 477.8 ps
+     - 1,353 (1,362 in ``shift``)
+     - 40.1 ps at SS (44.45 ps)
    * - ``reg_clk``
-     - 61.8 / 46.2 / 37.4 ps
+     - 58.5 / 43.8 / 35.5 ps
      - 60
-     - 1.3 ps (500 ps)
+     - 1.1 ps (500 ps)
 
 Port budgets
 ------------
@@ -362,13 +367,14 @@ and ``rec_zero_ref``, and on the output it follows a header with ``restart`` = 1
 and ``window`` set to the number that ``STATUS[31:16]`` showed (:doc:`interface`, Output stream and
 headers). Your receiver must decode that window against zero. The top testbench's ``power`` run
 checks this sequence with beats offered throughout, and signoff's gate simulation passes it on the
-final netlist (``tcc_top_signoff_6``).
+final netlist (``tcc_top_signoff_13``).
 
 Keep ``test_mode`` at 0 while VDD_SW is off. The clamp enable of slice s is ``iso_en[s]`` and not
 ``test_mode`` (``rtl/top/tcc_isolation.sv``), so ``test_mode`` = 1 opens the clamps and lets the
 unknown slice outputs into the strip. With the clamps engaged and the slices' outputs unknown, the
-four-state simulation of the sixth pass's netlists (``make xprop``) shows no unknown at any top
-output or always-on flop.
+four-state simulation of the twelfth pass's netlists (``make xprop``, ``runs/tcc_top_pass_12.rst``)
+shows no unknown at any top output or always-on flop. It was not run on the thirteenth pass, whose
+netlist differs from the twelfth pass's only in the masters of three buffers.
 
 Writing ``POWER`` while the block is not idle sets ``ERROR.power_not_idle``, loses the words in
 flight in that slice, and gives an undefined record stream from a slice clamped without a reset
@@ -415,10 +421,10 @@ has 24 chains at its pins. Chains 0 to 15 are the four chains of each slice, sti
 (``flow/tcc_slice/place.tcl``) and passed through the clamps. Chains 16 to 22 hold the top's
 ``core_clk`` flops and chain 23 the ``reg_clk`` flops, stitched by clock net and location
 (``flow/tcc_top/place.tcl``). No chain mixes clocks or crosses the power boundary. The lengths and
-inversions below were traced through the sixth pass's final netlists with the tracer of
+inversions below were traced through the thirteenth pass's final netlists with the tracer of
 ``scripts/scan_shift.py``.
 
-.. figure-source: tcc_top_final_6
+.. figure-source: tcc_top_final_13
 
 .. list-table::
    :header-rows: 1
@@ -437,22 +443,23 @@ inversions below were traced through the sixth pass's final netlists with the tr
      - inverted
    * - 16, 17, 19, 21
      - ``core_clk``
-     - 2,210
+     - 2,436
      - equal
    * - 18, 20, 22
      - ``core_clk``
-     - 2,211
+     - 2,437
      - inverted
    * - 23
      - ``reg_clk``
      - 62
      - equal
 
-That is 4,129 flops in each slice and 15,535 in the top. Chains 0 to 15 pass through the slices, so
+That is 4,129 flops in each slice and 17,117 in the top. Chains 0 to 15 pass through the slices, so
 VDD_SW must be on for them to shift. ``make scan-shift`` also shifts each slice's four chains in the
-slice netlist alone, so its log lists 28 chains. On the sixth pass's final netlists the four slice
-chains shift alone, and the 24 chains of the top shift with ``iso_en`` forced to 4'b0000 and to
-4'b1111 (``runs/tcc_top_pass_6.rst``).
+slice netlist alone, so its log lists 28 chains. It was last run on the twelfth pass's final
+netlists, where the four slice chains shift alone and the 24 chains of the top shift with
+``iso_en`` forced to 4'b0000 and to 4'b1111 (``runs/tcc_top_pass_12.rst``). It was not run on the
+thirteenth pass.
 
 Memory test
 -----------
@@ -461,8 +468,8 @@ The memory test runs March C- (Functional RAM Testing, the March tests section) 
 checkerboard background. It tests both FIFO macros of each slice and the eight counter RAMs of
 each slice that is released and unclamped, all in parallel. The FIFOs take 2 x 10 x 64 operations,
 one a cycle, and a slice takes 5,121 cycles (``bench_bist_cycles`` of the slice testbench in
-``runs/signoff.csv``, ``tcc_slice_signoff_4``). The slices therefore set the length of a test, about
-4.6 us at 889 ps.
+``runs/signoff.csv``, from the recorded signoff run of ``tcc_slice_final_12``). The slices therefore
+set the length of a test, about 4.6 us at 889 ps.
 
 .. list-table::
    :header-rows: 1
@@ -494,8 +501,8 @@ A start while the block is not idle, during a test or in the cycle after one is 
 ``ERROR.bist_refused``. ``cnt_ready`` is 0 while the test runs. A slice whose ``POWER`` bits change
 during its test counts as failed. The first window of each tested slice after the test is coded
 against zero and follows a restart header, as after power-up. BIST passes in signoff's gate
-simulation of the final netlists of both levels (``tcc_top_signoff_6``, 22 of 22 runs, and
-``tcc_slice_signoff_4``, 24 of 24).
+simulation of the final netlists of both levels, where every one of the 24 gate-level runs of each
+level passes (``tcc_top_signoff_13`` and the recorded signoff run of ``tcc_slice_final_12``).
 
 Views
 -----
@@ -543,9 +550,9 @@ so each port delay names its reference pin and needs no helper script.
 Results
 -------
 
-.. figure-source: tcc_top_signoff_6
+.. figure-source: tcc_top_signoff_13
 
-.. list-table:: ``tcc_top``, sixth pass (``tcc_top_signoff_6``)
+.. list-table:: ``tcc_top``, thirteenth pass (``tcc_top_signoff_13``)
    :header-rows: 1
 
    * - Check
@@ -553,34 +560,34 @@ Results
      - Result
    * - Verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL, 21 checks passed, ``macros`` failed, the rest open (next section)
+     - SIGNOFF OPEN, 28 checks passed, ``drc`` open on the tool item M4.W.3 (next section)
    * - Setup, ``func``, ``slices_off`` and ``bist``
      - 0 ps at SS, TT, FF
-     - -77.4 ps at SS (57 endpoints), +119.3 ps at TT, +174.8 ps at FF
+     - +4.0 ps at SS, +117.2 ps at TT, +175.6 ps at FF
    * - Setup, ``shift``
      - 0 ps
-     - +687.1 ps at SS
+     - +672.3 ps at SS
    * - Hold, every mode
      - 0 ps
-     - -17.9 ps at SS, -15.0 ps at TT, -17.5 ps at FF (135 endpoints)
+     - +20.3 ps at SS, +11.2 ps at TT, +3.2 ps at FF, on the slices' views (next section)
    * - Clock slew at TT
      - 60 ps
-     - 186.3 ps on 194 of 15,539 pins
+     - 59.3 ps, no pin over (17,121 register clock pins)
    * - Slew
      - 0.32 ns
-     - pass, worst 0.304 ns at SS
+     - pass, worst 0.3045 ns at SS
    * - Detailed-route violations
      - 0
-     - 707
+     - 0
    * - Static IR, power, BIST
      - as above
-     - pass, 316.5 mW, 22 of 22 gate runs
+     - pass, 325.1 mW, 24 of 24 gate runs
    * - SLVT share
      - 32 %
-     - 18.71 % (``make vt-share``)
-   * - Cells of the top's own logic
-     - 36,000 in that run
-     - 57,266
+     - 15.77 % of 93,285 cells (``scripts/vt_share.py`` on this pass's final netlist)
+   * - Cells of the top's own logic, buffers and ties aside
+     - 180,000 (120,000 planned)
+     - 64,748
 
 .. figure-source: tcc_slice_signoff_4
 
@@ -636,13 +643,14 @@ Each open item stands in ``signoff/pending`` with its figure.
      - 1,442 markers over the slices' counter RAMs, a tool item: signoff draws a RAM's LEF geometry
        into the DRC windows only at the level that places it.
 
-Signoff cannot see one more open item, because it times the slices by their views: the thirteenth
-pass was built and signed off on slice views that were optimistic for hold, and the flat timing of
-both netlists (``make flat-timing``) reads hold -15.0 ps at fast on paths from the slices into the
-FIFOs and from the distributor into the east slice. The views are corrected (clock-to-output from
-the earliest path at fast and typical, every input's checks measured with the slice's derates, see
+Signoff cannot see one more open item, because it times the slices by their views. It stands in
+``signoff/pending`` under the key ``flat-timing``: the thirteenth pass was built and signed off on
+slice views that were optimistic for hold, and the flat timing of both netlists
+(``make flat-timing``) reads hold -15.0 ps at fast on paths from the slices into the FIFOs and from
+the distributor into the east slice. The views are corrected (clock-to-output from the earliest
+path at fast and typical, every input's checks measured with the slice's derates, see
 :doc:`views`), and the block built on them has not finished. Until it has, treat the timing
-figures below as those of a block that misses hold across the slices' edges.
+figures in this guide as those of a block that misses hold across the slices' edges.
 
 Every other check passes in the thirteenth pass's recorded run, every mode at SS, TT and FF on the
 slices' views: setup +4.0 ps at SS, hold +3.2 ps at FF on paths from ``pk_ready``, port skew

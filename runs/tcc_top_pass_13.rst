@@ -55,7 +55,7 @@ keeps only the M4.W.3 tool row::
   not applicable: frozen, antenna, rebuilt, faults, record
 
 - routing, lvs and parasitics pass (they failed on the four nets in the twelfth pass).
-- slack: 81 of 81. Setup +4.0 ps at SS (``cnt_valid`` to ``u_distributor/window[14]``), +117.3 ps
+- slack: 81 of 81. Setup +4.0 ps at SS (``cnt_valid`` to ``u_distributor/window[14]``), +117.2 ps
   at TT, +175.6 ps at FF; hold +20.3 ps at SS, +11.2 ps at TT and +3.2 ps at FF (``pk_ready`` to
   ``u_merge/out_beat[38]``). Signoff notes that it times the slices by the project's Liberty views,
   not flat, which the next section shows to be optimistic for hold.
