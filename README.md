@@ -76,7 +76,7 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Hold buffers, top | | eighth pass 2,486 (RSZ-0064 at -114.3 ps); ninth pass 14,795, stopped by the buffer count (RSZ-0060) with 22,005 endpoints under the 25 ps margin; tenth pass 6,598 at a 15 ps margin, 7,376 endpoints, stopped at -17.3 ps on one scan input (RSZ-0064) | `tcc_top_cts_8`, `tcc_top_cts_9d`, `tcc_top_cts_10` |
 | Routing, top | no overflow before detailed route, no violation after | eleventh pass: no overflow by the router's own table, 0 violations after 8 rounds (63 min); signoff's routing and LVS pass. Tenth pass: 17 violations after 25 rounds | `tcc_top_route_11`, runs/tcc_top_pass_11.rst |
 | Static IR, top | 2.0 % share | thirteenth pass (recorded run, the slices' power counted): VDD 1.59 %, VDD_SW 0.52 %, VSS 1.93 % (13.5 mV at `u_fifo2`'s inner macro), as in the eleventh and twelfth; tenth pass VSS 2.09 % | runs/tcc_top_pass_13.rst, runs/tcc_top_ir_VDD.png, runs/tcc_top_ir_VDD_SW.png, runs/tcc_top_ir_VSS.png |
-| Scan, top | every chain shifts, `iso_en` at both values | 24 chains pass at 4'b0000 and 4'b1111, on the final netlists of the twelfth pass; traced on the thirteenth pass's netlists (same flops), the slices' chains hold 1,032 or 1,033 flops and the top's 2,436 or 2,437 and 62 (17,117 in all, as the scan log's FLW-0702), where this row gave 2,424 or 2,425 before; the self-test's broken copies fail | runs/tcc_top_pass_12.rst |
+| Scan, top | every chain shifts, `iso_en` at both values | 24 chains pass at 4'b0000 and 4'b1111, on the final netlists of the twelfth pass; traced on the thirteenth pass's netlists (same flops), the slices' chains hold 1,032 or 1,033 flops and the top's 2,436 or 2,437 and 62 (17,117 in all, as the scan log's FLW-0702); the self-test's broken copies fail | runs/tcc_top_pass_12.rst |
 | Four-state, top | no unknown control output after reset; none with the slices unknown and clamped | both pass on the final netlists of the twelfth pass; the clamps-open case fails as it must (1,104 failures) | runs/tcc_top_pass_12.rst |
 | Throughput | 16 nets a cycle at records of 16 bits or less | 16.000000 at 15.08 bits a net over 64 windows | top bench `workload` |
 | Throughput at exactly 16 bits | bound 15.9377 (headers) | 15.9377 | top bench `exact16` |
