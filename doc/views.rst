@@ -58,6 +58,8 @@ every input's setup and hold is measured in the same session, from a zero input 
 clock's edge with the level's derates and no uncertainty, over every register that the input
 reaches, and written into the view (FLW-0769, FLW-0771). An input that the constraints leave free
 is timed at the level's only clock where it has one; the log names any check kept from the model.
+In ``tcc_top``, which has two clocks, those are the checks of ``scan_in``, ``scan_en`` and
+``test_mode`` (56 of 2,219 on the thirteenth pass's database at FF).
 The views are timed at a sharp edge on the clock pin, so a reader should drive that pin from a
 buffer beside it (the top's tree does, ``flow/common/cts.tcl``).
 The top's models read the slice's model of the same corner, so ``tcc_top`` is timed with
