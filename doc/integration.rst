@@ -14,9 +14,8 @@ that it came from, so that the table can be renewed from the release run. The ou
 and scan tables were read from the final database and netlists of the top's thirteenth pass
 (``tcc_top_final_13`` in ``runs/runs.csv``, record ``runs/tcc_top_pass_13.rst``). The power, clock
 and results tables of the top and the table of open items under Known limits come from that pass's
-recorded signoff run (``tcc_top_signoff_13``). The slice's results table is still that of its
-fourth whole signoff run (``tcc_slice_signoff_4``, record ``runs/tcc_slice_signoff_4.rst``) and
-has not been renewed. A row or sentence that names another run comes from that run.
+recorded signoff run (``tcc_top_signoff_13``). The slice's results table is that of its
+eighth pass's run B (``tcc_slice_signoff_5``, record ``runs/tcc_slice_pass_8.rst``). A row or sentence that names another run comes from that run.
 
 Outline and pins
 ----------------
@@ -589,9 +588,9 @@ Results
      - 180,000 (120,000 planned)
      - 64,748
 
-.. figure-source: tcc_slice_signoff_4
+.. figure-source: tcc_slice_signoff_5
 
-.. list-table:: ``tcc_slice``, fourth whole signoff run (``tcc_slice_signoff_4``)
+.. list-table:: ``tcc_slice``, eighth pass, run B (``tcc_slice_signoff_5``)
    :header-rows: 1
 
    * - Check
@@ -599,25 +598,28 @@ Results
      - Result
    * - Verdict
      - SIGNOFF PASS
-     - SIGNOFF OPEN, 27 checks passed, ``electrical`` open
+     - SIGNOFF PASS, 28 checks passed
    * - Setup, ``func`` and ``bist``
      - 0 ps
-     - +7.3 ps at SS
+     - +15.9 ps and +20.6 ps at SS
    * - Hold, every mode
      - 0 ps
-     - +11.8 ps at FF
+     - +10.9 ps at FF
    * - Slew
      - 0.32 ns
-     - 21 pins over at SS, 43 at FF (worst 0.339 ns), one net
+     - no pin over (worst 0.146 ns at SS), clock slew 41.5 ps
    * - Static IR, power
      - 0.4 %
-     - 0.14 %, 57.05 mW
+     - 0.154 %, 57.02 mW
    * - Outline, cells
      - 23,300 um2 (goal in the limits file)
-     - 180.036 x 128.79 um (23,186.8 um2), 43,978 cells
+     - 180.036 x 128.79 um (23,186.8 um2), 44,712 cells
    * - SLVT share
      - 32 %
-     - 25.23 % (``make vt-share`` on the sixth pass)
+     - 25.28 % (``make vt-share`` on run B's final netlist)
+
+The slice that the thirteenth top pass carries, and the one that ``make signoff`` rebuilt at
+9bec14d, have run B's final netlist.
 
 Known limits
 ------------
