@@ -618,8 +618,9 @@ Results
      - 32 %
      - 25.28 % (``make vt-share`` on run B's final netlist)
 
-The slice that the thirteenth top pass carries, and the one that ``make signoff`` rebuilt at
-9bec14d, have run B's final netlist.
+The slice that the thirteenth top pass carries (``tcc_slice_final_12``) gave run B's figures in its
+own recorded signoff run, and the slice that ``make signoff`` rebuilt at 9bec14d has the same final
+netlist as it.
 
 Known limits
 ------------
