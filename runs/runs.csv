@@ -98,3 +98,9 @@ tcc_top_final_12,tcc_top,final,430dc3d,2.6,0.0,2.2,,0,13796.2,93285 cells; SLVT 
 tcc_top_signoff_12,tcc_top,signoff,121fa25,4.0,0.0,1.6,,,,whole recorded run at -j 12 in 48 min: SIGNOFF FAIL 25 passed; failed routing drc lvs parasitics (4 nets open after the hold ECO's route; drc M1.A.1 on one of them and the tool item M4.W.3); slack passes in every mode and corner (setup +4.0 ps SS; hold +1.6 ps FF +9.5 TT +20.3 SS); clocks pass (port skew 40.1 ps SS against 44.45; clock slew 59.3 ps TT); IR VDD 1.59 % VSS 1.93 % VDD_SW 0.52 %; power 325.1 mW
 tcc_top_final_13,tcc_top,final,36aa1b6,2.6,0.0,3.8,,0,,the twelfth pass's hold ECO database through the final stage with only the second threshold-voltage ECO's swaps (the first ECO's swaps had been applied twice and shrank three upsized buffers); 93285 cells; no RCX-0114; GDS merged with the slices' GDS
 tcc_top_signoff_13,tcc_top,signoff,32fb447,4.0,0.0,3.2,,,13694.4,whole recorded run at -j 9 in 47 min: SIGNOFF OPEN 28 passed; open drc (the tool item M4.W.3 only); routing lvs parasitics pass; slack passes in every mode and corner on the slices' views (setup +4.0 ps SS; hold +3.2 ps FF +11.2 TT +20.3 SS); clocks pass (port skew 40.1 ps SS; clock slew 59.3 ps TT); IR VDD 1.59 % VSS 1.93 % VDD_SW 0.52 %; power 325.1 mW; the flat timing of both netlists reads hold -15.0 ps at fast (345 endpoints) where the views passed: the views were optimistic (fixed in 17d8561 and 9bec14d)
+tcc_slice_final_14,tcc_slice,final,9bec14d,15.9,0.0,10.1,,0,5489.2,make signoff from an empty folder at 6 threads: final netlist identical to the one the twelfth and thirteenth top passes carry; views with the earliest clock-to-output at fast and typical (284 tables moved by up to -15.3 ps at FF) and all 179 inputs' checks measured with derates
+tcc_top_place_14,tcc_top,place,95468c0,21.0,0.0,-2.6,,,12004.8,make signoff from an empty folder (clone moved from 9bec14d to 95468c0 before any top stage); first top on the corrected slice views; 75019 cells
+tcc_top_cts_14,tcc_top,cts,95468c0,-24.9,-141.2,9.1,,,13665.4,clock gates and group buffers of up to 14 registers; slice clock chains end at the pins (errors -3.5 to +5.5 ps); 91357 cells
+tcc_top_grt_14,tcc_top,global_route,95468c0,-55.2,-6055.1,-38.9,0,,13702.2,after repair; -45.2 ps before; router's table 0/0/0 overflow; 972987 um
+tcc_top_route_14,tcc_top,route,95468c0,,,,,0,,12 rounds to 0 violations in 60 min on 12 threads (46066 8496 6375 335 49 27 25 25 3 2 2 0)
+tcc_top_vt_eco_14,tcc_top,vt_eco,95468c0,-19.7,-74.6,-51.5,,,13702.2,on the routed wires -48.7 ps (TNS -8500.4 ps); 351 cells to SLVT

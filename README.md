@@ -46,8 +46,11 @@ east slice's clock pin over 62.6 um of wire at a 79 ps slew. All four are fixed 
 the fast and typical views carry the earliest clock-to-output path, every input's setup and hold is
 measured with the level's derates, and each slice's clock chain ends at its pin. On the thirteenth
 pass's database the corrected views read -16.2 ps where the flat timing reads -15.0 ps. A `make
-signoff` from an empty build folder at 9bec14d, which builds both levels on them, has been started
-and has not finished. The figures here come from the commits that each row names; `runs/runs.csv`
+signoff` from an empty build folder at 9bec14d (moved to 95468c0, which changes only the top's
+tree settings, before the top's stages ran) builds both levels on them and has not finished
+(runs/tcc_top_pass_14.rst). The slice came out with run B's final netlist; the top reached zero
+routing violations, and its hold ECO read setup +1.6 ps and hold +10.0 ps before its own route,
+against -26.6 and -70.2 ps at the same point of the twelfth pass. The figures here come from the commits that each row names; `runs/runs.csv`
 gives each run's commit, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
 RTL freeze: commit 433fec6, whose change registered every path between the register file and the
