@@ -104,3 +104,4 @@ tcc_top_cts_14,tcc_top,cts,95468c0,-24.9,-141.2,9.1,,,13665.4,clock gates and gr
 tcc_top_grt_14,tcc_top,global_route,95468c0,-55.2,-6055.1,-38.9,0,,13702.2,after repair; -45.2 ps before; router's table 0/0/0 overflow; 972987 um
 tcc_top_route_14,tcc_top,route,95468c0,,,,,0,,12 rounds to 0 violations in 60 min on 12 threads (46066 8496 6375 335 49 27 25 25 3 2 2 0)
 tcc_top_vt_eco_14,tcc_top,vt_eco,95468c0,-19.7,-74.6,-51.5,,,13702.2,on the routed wires -48.7 ps (TNS -8500.4 ps); 351 cells to SLVT
+tcc_top_hold_eco_14,tcc_top,hold_eco,95468c0,1.6,0.0,10.0,,,13852.3,before its route (estimate on the new nets): clock balance -19.7/-51.5 to -9.7/-27.8 ps; setup repair to +1.6 ps; hold repair to +10.0 ps; 93684 cells; 6438 nets freed; detailed route stopped on DRT-1231 (a scan enable of an untouched flop) and the retry fell back to rerouting every net; not finished when the session was landed

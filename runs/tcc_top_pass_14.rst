@@ -54,6 +54,13 @@ hold ECO then read, before its own route::
 against the twelfth pass's -26.6 / -70.2 ps at its input and 93,285 cells after it. The new
 cells are the hold buffers on the paths across the slices' edges that the corrected views show.
 
+The ECO then freed 6,438 nets (2,057 cells new, resized or moved, 2,332 beside them). Its detailed
+route stopped in the first round with DRT-1231 on
+``u_distributor/g_queue[2].g_entry[6].entry_value[74]/SE``, a scan enable of a flop that the ECO
+did not touch, and the stage's retry did not find a pin to free in its log (FLW-0917), so it
+removed every signal net's wires and began the whole detailed route again (46,500 violations in
+its first round). That route had not ended when the session was landed.
+
 A trial of the same views and settings to global route (``NUM_CORES=8`` throughout, on the
 thirteenth pass's synthesized netlist, not recorded) read -40.6 ps after the tree and -163.9 ps
 (TNS -40,878 ps) at global route, most of it on ``pk_ready`` into the merge's output, skid and spare
@@ -62,4 +69,9 @@ registers; the run above, at the flow's pinned thread counts, placed differently
 Not run yet
 -----------
 
-Detailed route onward, the views, both recorded signoff runs and the own checks.
+The rest of the hold ECO, the second threshold-voltage ECO, the final stage and GDS, the views,
+both recorded signoff runs and the own checks. The next invocation of ``make signoff`` in the same
+build folder starts again from the hold ECO, whose database was not written.
+
+Open from this part: the hold ECO's retry does not free the pins that the router names when its
+own log does not yet hold them, and then reroutes the whole top, about an hour more.

@@ -50,7 +50,8 @@ signoff` from an empty build folder at 9bec14d (moved to 95468c0, which changes 
 tree settings, before the top's stages ran) builds both levels on them and has not finished
 (runs/tcc_top_pass_14.rst). The slice came out with run B's final netlist; the top reached zero
 routing violations, and its hold ECO read setup +1.6 ps and hold +10.0 ps before its own route,
-against -26.6 and -70.2 ps at the same point of the twelfth pass. The figures here come from the commits that each row names; `runs/runs.csv`
+against -26.6 and -70.2 ps at the same point of the twelfth pass. That route stopped on a pin
+without access point (DRT-1231) and was restarting over every net when the session ended. The figures here come from the commits that each row names; `runs/runs.csv`
 gives each run's commit, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
 RTL freeze: commit 433fec6, whose change registered every path between the register file and the
