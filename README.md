@@ -130,8 +130,11 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   pass keeps (it changes the masters of three buffers); they were not run on the thirteenth pass.
   The IR maps were drawn from the twelfth pass's recorded run, whose IR figures the thirteenth
   repeats. Flat timing fails on the thirteenth pass (above). `make signoff` has not yet run end to
-  end from a clean checkout; the run at 9bec14d is the first, and at eight hours or more it takes
-  longer than one session on this machine.
+  end from a clean checkout. The run at 9bec14d (runs/tcc_top_pass_14.rst) is the first; it reached
+  the top's hold ECO in about three and a half hours and takes longer than one session on this
+  machine, so it goes on from its stamps in the same build folder.
+- The hold ECO's detailed route can stop on a pin without access point (DRT-1231) that its retry
+  does not find in its own log; it then reroutes every net, about an hour more (fourteenth build).
 - Weaknesses found: the slice's flow from an empty folder gave 44,714 cells (setup +18.2 ps at its final stage) at 32fb447 and 44,712 cells (+15.9 ps, a final netlist identical to the eighth pass's run B) at 9bec14d, at 6 threads both times, and the two trees differed only in code of the tree stage that the slice does not run, so the flow is not always repeatable at a fixed thread count (their placed databases were identical, their final netlists were not); the hold ECO times its new nets on the placement estimate, which read setup +6.2 ps where the extracted wires read -27.3 ps (the second threshold-voltage ECO mends it); the clock balance moves whole leaves by whole pads, so registers inside one leaf keep their spread (up to 43.8 ps before it); the fast-corner Liberty files of the cells (a later release than the slow ones)
   have arcs that the slow ones lack (STA-1111 warnings); one set of RC rules serves both corners;
   signoff's IR analysis is at 0.70 V, not the SS corner's 0.63 V; the slice's typical view that the
