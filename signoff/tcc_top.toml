@@ -57,6 +57,16 @@ from = ["u_reg_port*ack_core"]
 reason = "register acknowledge from core_clk into two flops on reg_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port*core_ready"]
+reason = "the core side's ready flag, which the reg_clk side needs before it takes an acknowledge, from core_clk into two flops on reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_reset*u_stage1"]
+reason = "the reg_clk side's synchronized reset, which holds the core side of the register port out of service, from reg_clk into two flops on core_clk"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_reg_port*host_write", "u_reg_port*host_address", "u_reg_port*host_write_data"]
 reason = "access fields, held on reg_clk from the request until the acknowledge, taken on core_clk once the synchronized request is seen"
