@@ -144,6 +144,9 @@ module tcc_cnt_distributor (
     logic         dropping;
     logic         window_ended;
     logic         flush_due;
+    logic         running_before;
+    logic         kept_since_flush;
+    logic         flush_pending;
     logic [1:0]   slot_state;
     logic [15:0]  slot_window;
     logic [2:0]   sent_history;
@@ -307,10 +310,13 @@ module tcc_cnt_distributor (
     assign have_head = (count != 5'd0);
     assign have_next = (count > 5'd1);
 
-    // Flush once the stream has stopped behind a window that this slice
-    // has received to its end. The stream stops only at a window boundary,
-    // so no beat can still be on its way once the window's last net is sent.
-    assign flush_due = window_ended && !running_local && !have_head;
+    // A stop of the stream behind beats that this queue kept makes a flush
+    // pending, and the flush goes out right after the stopped window's last
+    // transfer, ahead of any beat of the next window. The stream stops only
+    // at a window boundary, so the beats kept before the stop end a window.
+    // The flag holds the stop even if the enable is set again before the
+    // queue has sent that window's last transfer.
+    assign flush_due = window_ended && flush_pending;
 
     always_comb begin
       transfer_valid = 1'b0;
@@ -361,6 +367,26 @@ module tcc_cnt_distributor (
           window_ended <= ends_window;
         end else begin
           count <= count_kept;
+        end
+      end
+    end
+
+    // Track the stop and the beats kept since the last flush
+    always_ff @(posedge clk) begin
+      if (!queue_rst_n || discard) begin
+        running_before <= 1'b0;
+        kept_since_flush <= 1'b0;
+        flush_pending <= 1'b0;
+      end else begin
+        running_before <= running_local;
+        if (send && transfer_flush) begin
+          kept_since_flush <= keep;
+          flush_pending <= 1'b0;
+        end else begin
+          kept_since_flush <= kept_since_flush || keep;
+          if (running_before && !running_local && (kept_since_flush || keep)) begin
+            flush_pending <= 1'b1;
+          end
         end
       end
     end
@@ -439,15 +465,16 @@ module tcc_cnt_distributor (
       end
     end
 
-    // Report the queue empty once no beat, window end or transfer of it is
-    // left. A window end counts as pending from its last transfer until the
-    // flush, even while the stream runs, because the flush falls due only a
-    // cycle after the stream stops and the flag must not rise in between.
+    // Report the queue empty once no beat, window end, pending flush or
+    // transfer of it is left. A window end counts as pending from its last
+    // transfer until the next transfer, even while the stream runs, because
+    // the stop reaches the queue a cycle after the stream stops and the flag
+    // must not rise in between.
     always_ff @(posedge clk) begin
       if (!queue_rst_n) begin
         queue_empty[s] <= 1'b1;
       end else begin
-        queue_empty[s] <= (count == 5'd0) && !accept_local && !window_ended && !cin_valid[s] && (sent_history == 3'd0);
+        queue_empty[s] <= (count == 5'd0) && !accept_local && !window_ended && !flush_pending && !cin_valid[s] && (sent_history == 3'd0);
       end
     end
   end
