@@ -214,9 +214,22 @@ level::check_supplies
 set end_iteration [expr { [info exists ::env(DROUTE_END_ITER)] ? [list -droute_end_iter $::env(DROUTE_END_ITER)] : {} }]
 
 # Should the router still stop on a pin without access point (DRT-1231),
-# the nets of the pins that it names in the log lose their wires as well
-# and the route starts again, at most three times.
+# the nets of the cells that it names lose their wires as well and the
+# route starts again, at most four times.
 set log_file $::env(LEVEL_DIR)/logs/hold_eco.log
+
+# Find a pin's cell by the name that the router prints, with or without
+# the escapes in front of brackets
+proc find_pin_inst { block pin } {
+  set cell [file dirname $pin]
+  foreach name [list $cell [string map {\\ {}} $cell]] {
+    set inst [$block findInst $name]
+    if { $inst ne "NULL" } {
+      return $inst
+    }
+  }
+  return NULL
+}
 
 # Access points of every instance's pins first. In its incremental mode the
 # router finds access only for the pins of the nets that it must route
@@ -232,56 +245,51 @@ for { set attempt 1 } { 1 } { incr attempt } {
   if { !$failed } {
     break
   }
-  set pins {}
+  # Take the pins from the error itself and from the log, which the
+  # tool may not have flushed yet
+  set text $message
   if { [file readable $log_file] } {
     set channel [open $log_file]
-    foreach line [split [read $channel] "\n"] {
-      if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] } {
-        lappend pins $pin
-      }
-    }
+    append text "\n" [read $channel]
     close $channel
   }
-  # Only the pins whose nets still have their wires are new
-  set named [lsort -unique $pins]
-  set pins {}
-  foreach pin $named {
-    set inst [$block findInst [file dirname $pin]]
+  set named [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $text]]
+  # Free every net of each named pin's cell, since its neighbours' new
+  # wires may block any of its pins
+  set freed 0
+  set cells {}
+  foreach phrase $named {
+    set pin [lindex [split $phrase " "] 1]
+    set inst [find_pin_inst $block $pin]
     if { $inst eq "NULL" } {
+      utl::warn FLW 918 "Hold ECO: the router's pin $pin names no cell."
       continue
     }
-    set iterm [$inst findITerm [file tail $pin]]
-    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL" } {
-      lappend pins $pin
+    lappend cells [$inst getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [routed_net $net] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
     }
   }
   if { $attempt >= 5 } {
     utl::error FLW 914 "Hold ECO detailed route stopped ($message) $attempt times."
   }
-  if { [llength $pins] == 0 } {
-    # The log may not hold the router's messages yet: every signal net then
-    # loses its wires and is routed again on its guides
+  if { $freed == 0 } {
+    # No named pin has a routed net left: every signal net then loses its
+    # wires and is routed again on its guides
     foreach net [$block getNets] {
       if { [routed_net $net] && [$net getWire] ne "NULL" } {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    utl::warn FLW 917 "Hold ECO detailed route stopped ($message) on pins not named in the log; every net is routed again, attempt [expr { $attempt + 1 }]."
+    utl::warn FLW 917 "Hold ECO detailed route stopped ($message) on pins whose nets have no wires left; every net is routed again, attempt [expr { $attempt + 1 }]."
     continue
   }
-  set freed 0
-  foreach pin $pins {
-    set inst [$block findInst [file dirname $pin]]
-    if { $inst eq "NULL" } {
-      continue
-    }
-    set iterm [$inst findITerm [file tail $pin]]
-    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL" } {
-      odb::dbWire_destroy [[$iterm getNet] getWire]
-      incr freed
-    }
-  }
-  utl::warn FLW 915 "Hold ECO detailed route stopped on pins without access point ($pins); $freed nets lose their wires, attempt [expr { $attempt + 1 }]."
+  set pins $cells
+  utl::warn FLW 915 "Hold ECO detailed route stopped on pins without access point (cells $pins); $freed nets lose their wires, attempt [expr { $attempt + 1 }]."
 }
 set violations [detailed_route_num_drvs]
 utl::info FLW 909 "Hold ECO detailed route: $violations violations left."
