@@ -304,7 +304,7 @@ In normal operation all four slices are released and unclamped and ``CONTROL.ena
 ``cnt_ready`` is 0 while any slice is held in reset or clamped, so the stream runs only with all four
 slices on. VDD_SW feeds the four slices together, so they also go down and up together. Each write
 below is one register access on the register port (:doc:`interface`, Register port). An access
-takes about eight ``reg_clk`` cycles to acknowledge and two more to complete (:doc:`plan`,
+takes about five ``reg_clk`` cycles to acknowledge and one more to complete (:doc:`plan`,
 Registers, resets and power control). The specification sets no wait between the writes other than
 the poll of ``STATUS.idle``.
 

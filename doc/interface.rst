@@ -47,22 +47,31 @@ A reset of one domain acts as follows.
   ``POWER`` returns to all slices held and clamped, and every slice is then held in reset through
   ``slice_rst_n``. ``cnt_ready`` falls in the first cycle of the reset, because it is gated by the
   synchronized reset after its flop. ``pk_valid`` is 0 from the first edge of the reset. The port
-  does not acknowledge a register access while ``core_clk`` logic is in reset. A request that is
-  pending when the reset ends is served after the release.
-* ``reg_rst_n`` resets only the ``reg_clk`` side of the register port. ``reg_ack`` falls and
-  ``reg_rdata`` reads 0. The core side completes its half of an access that was in flight when it sees
-  the request fall, and no register changes because of the reset. The host must start a new access
-  only after the reset ends.
+  performs no register access while ``core_clk`` logic is in reset. An access in flight is
+  acknowledged exactly once. If its acknowledge reaches the ``reg_clk`` side within three
+  ``reg_clk`` cycles of the reset, the access took effect before the reset. Otherwise the port
+  performs it after the release, so a write cut off this way can take effect both before and after
+  the reset. A ``reg_ack`` that is already 1 stays 1 until ``reg_req`` falls.
+* ``reg_rst_n`` resets only the ``reg_clk`` side of the register port. ``reg_ack`` and ``reg_rdata``
+  fall at the first ``reg_clk`` edge of the reset. An access that the reset cuts off before
+  ``reg_ack`` rises takes effect whole or not at all. Read the register to learn which. No register
+  changes because of the reset. The host must start a new access only after the reset ends.
 * ``slice_rst_n`` (through ``POWER.slice_reset``) resets one slice. The top discards that slice's
   queued beats, and after the release it sends the slice nothing until the next window of the
   counter stream starts, so the slice's net count always matches the stream. Its first window is
   coded against zero. Words already in the slice's record FIFO are kept. If the slice is reset again
-  before the restart header of its previous reset has left the output, delivery restarts with the
-  first window that starts after that header has left. The skipped windows are not delivered, and the
+  after the restart word of its previous reset has entered the record FIFO but before that word's
+  header has left the output, delivery restarts with the first window that starts after that header
+  has left. A reset before that word has entered the FIFO restarts delivery as a single reset does. The skipped windows are not delivered, and the
   next restart header gives the window at which delivery resumed.
 
-No port accepts a transfer while the logic behind it is in reset. ``cnt_ready`` and ``reg_ack`` are 0
-during a reset and in the first cycle after it. ``cin_ready`` is 0 from the first edge of a slice
+The core side of the register port serves no request until it has seen the ``reg_clk`` side out of
+reset with its request low, so the resets can be released in either order at power-up and no register
+changes without a request.
+
+No port accepts a transfer while the logic behind it is in reset. ``cnt_ready`` is 0 during a core
+reset, ``reg_ack`` from the first ``reg_clk`` edge of a register port reset, and both in the first
+cycle after it. ``cin_ready`` is 0 from the first edge of a slice
 reset to the end of the first cycle after it, and the slice ignores ``cin_valid`` in any cycle that
 does not follow a cycle with ``cin_ready`` at 1.
 
@@ -208,7 +217,7 @@ Slice ports
    * - ``rec_idle``
      - out
      - 1
-     - No net or flush is in the slice and its packer holds no bits.
+     - No net or flush is in the slice and its packer holds no bits. 0 while ``slice_rst_n`` is low.
    * - ``bist_start``
      - in
      - 1
@@ -245,8 +254,10 @@ beats that may still arrive. The source may change ``cnt_data`` and ``cnt_valid`
 which no beat is accepted. The enable takes effect at a window boundary. When software clears it,
 the top accepts the rest of the current window and ``cnt_ready`` is 0 from the cycle after beat 511
 is accepted. When software sets it while the stream is stopped, acceptance resumes with beat 0 of
-the next window. After the last transfer of a stopped window has reached a slice, the top sends that
-slice a flush.
+the next window. If the enable is cleared again before beat 0 of the next window is accepted, the
+stream stops with no beat taken. After the last transfer of a stopped window has reached a slice, the
+top sends that slice a flush, ahead of any transfer of the next window, even when the enable has been
+set again by then.
 
 Record stream
 -------------
@@ -281,7 +292,7 @@ code if the window ends with zero nets. A run never spans two windows. The end-o
 the records of net 2,047.
 
 The previous counters of a window are the current counters of the window before it. The first window
-after ``slice_rst_n`` and the first window after a memory test are coded against zero, and the word in
+after ``slice_rst_n`` and the first window after a memory test of that slice are coded against zero, and the word in
 which that window begins carries ``rec_restart`` and ``rec_zero_ref``.
 
 An end-of-window code that straddles two words counts in ``rec_eow_count`` of the word that holds
@@ -319,7 +330,8 @@ beat. Slot 0 is filled first, so ``pk_keep`` is never 2'b10. Each slice's words 
 how the slices' words interleave is free. A receiver splits the stream by ``pk_slice`` and parses each
 slice's record words as one bit stream, using ``pk_header`` to tell headers from records.
 
-While ``pk_valid`` is 0, ``pk_keep``, ``pk_slice``, ``pk_header`` and ``pk_data`` are 0. In an empty
+While ``pk_valid`` is 1 and ``pk_ready`` is 0, every ``pk_`` output holds. While ``pk_valid`` is 0,
+``pk_keep``, ``pk_slice``, ``pk_header`` and ``pk_data`` are 0. In an empty
 slot 1, ``pk_slice[3:2]`` and ``pk_header[1]`` are 0 as well.
 
 The merge puts a window header into a slice's slot just before each word that carries
@@ -369,8 +381,11 @@ Register port
 An access is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` stable. The port performs the access on ``core_clk`` and raises
 ``reg_ack``, with ``reg_rdata`` valid after a read. The host then lowers ``reg_req``, and the port
-lowers ``reg_ack``. The request and the acknowledge each cross through a two-flop synchronizer. An
-access takes effect at one ``core_clk`` edge. A read returns the register as it was before that
+lowers ``reg_ack``. The request and the acknowledge each cross through a two-flop synchronizer.
+``reg_ack`` rises at the fourth or fifth ``reg_clk`` edge after the edge that first samples ``reg_req``
+at 1, and falls at the first edge that samples ``reg_req`` at 0. A new request is served once the
+previous acknowledge has fallen on the core side, two or three ``reg_clk`` cycles later. An access
+takes effect at one ``core_clk`` edge. A read returns the register as it was before that
 edge. Unmapped addresses read 0 and ignore writes. Bits not listed read 0 and ignore writes.
 
 .. list-table::
@@ -400,7 +415,8 @@ edge. Unmapped addresses read 0 and ignore writes. Bits not listed read 0 and ig
      - ``STATUS``
      - read
      - 0x0000FF01
-     - [0] ``idle``. [1] ``running``: the enable is in effect. [2] ``bist_busy``. [7:4] slice
+     - [0] ``idle``. [1] ``running``: the enable is in effect (0 while a memory test runs).
+       [2] ``bist_busy``. [7:4] slice
        idle (``rec_idle`` after the clamp). [11:8] queue empty. [15:12] FIFO empty. [31:16] number
        of the window that the next accepted beat belongs to
    * - 0x0010
@@ -413,21 +429,23 @@ edge. Unmapped addresses read 0 and ignore writes. Bits not listed read 0 and ig
      - read
      - 0
      - [0] ``busy``. [1] ``done``: a test has ended since reset. [2] ``pass``: the last test found no
-       fault. [7:4] slice tested. [11:8] slice failed. [15:12] FIFO of slice s failed
+       fault. [7:4] slice tested. [11:8] slice failed. [15:12] FIFO of slice s failed. While ``busy``
+       is 1, ``tested`` and the failed bits describe the running test, and ``done`` and ``pass`` the
+       previous one
    * - 0x0018
      - ``ERROR``
      - read, write 1 to clear
      - 0
      - [0] ``bist_refused``: a start while not idle. [1] ``power_not_idle``: an ``iso_en`` or
-       ``slice_reset`` bit was set while not idle
+       ``slice_reset`` bit changed from 0 to 1 while not idle
 
 ``STATUS.idle`` is 1 when the enable is not in effect, every flush has been sent, every slice queue,
 top-to-slice transfer and record FIFO is empty, every slice that is released and unclamped shows
 ``rec_idle``, and the merge holds no granted beat and its output and skid registers are empty.
 
 The fields of ``STATUS`` other than ``bist_busy`` show the block as it was up to three ``core_clk``
-cycles before the read. ``idle`` is 0 from the cycle after the enable is set, or after a test ends
-with the enable set, so the delay never lets it read 1 while anything is in flight.
+cycles before the read. ``idle`` is 0 from the cycle after the enable is set, or, while a memory test
+runs, from the cycle after it ends, so the delay never lets it read 1 while anything is in flight.
 
 A memory test runs March C- with a solid background (all zeros) and a checkerboard background
 (0x5555... at even addresses and 0xAAAA... at odd ones) on the eight counter RAMs of every slice that
@@ -456,7 +474,8 @@ Where requests meet
    * - ``POWER`` change of a slice under test
      - The slice counts as failed.
    * - Slice reset while words of that slice wait in its FIFO
-     - The words are kept and sent. The next header of that slice is a restart header.
+     - The words are kept and sent with their headers. The first header after them is a restart
+       header.
    * - Counter beat and enable clear in the same cycle
      - The beat is accepted if ``cnt_ready`` was 1. The stream stops at the end of its window.
    * - Words of several slices ready in one beat

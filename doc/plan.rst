@@ -387,10 +387,20 @@ Registers, resets and power control
 
 The register port is a four-phase handshake on ``reg_clk``, and the registers live on ``core_clk``.
 The request and the acknowledge each cross through a two-flop synchronizer while the address, data
-and read data are held stable, so the fields cross as qualified data. An access takes about eight
-``reg_clk`` cycles to acknowledge and two more to complete. The crossing request rises only after
-the previous acknowledge has fallen, so a reset of either side cannot leave a stale acknowledge that
-completes a new access early.
+and read data are held stable, so the fields cross as qualified data. An access takes about five
+``reg_clk`` cycles to acknowledge and one more to complete. The crossing request rises only after
+the previous acknowledge has fallen.
+
+Each side also tells the other whether it can take part, through two more flops in each direction.
+The core side sees the ``reg_clk`` side's synchronized reset, and the ``reg_clk`` side sees a ready
+flag from the core side. The core side clears ready in its own reset and while the ``reg_clk`` side
+is in reset, and sets it only once it sees the request low, so it never serves a request that was up
+when it lost its state, and at power-up it serves nothing before the ``reg_clk`` side has been reset.
+The ``reg_clk`` side takes an acknowledge only while ready is 1. If ready falls under an outstanding
+request, it lowers the request and raises it again once ready is back and the old acknowledge has
+fallen. Every acknowledge is thus tied to the access that it answers, and a reset of either side
+cannot leave a stale acknowledge that completes a new access early. The read data has no reset, so
+a core reset cannot change it while the ``reg_clk`` side takes it.
 
 Each reset is asserted asynchronously and released by a synchronizer on the kit's asynchronous flop
 (``tcc_reset_sync``), which ``test_mode`` bypasses so that the scan tester controls the reset. Every
