@@ -254,10 +254,20 @@ one that the flop allows at c+1. The ready loop therefore costs three beats, and
 while its count plus the committed beat is at most the depth less three.
 
 Each queue must also hold the lag that a slice builds. An incompressible net record is 44 bits, so
-the packer takes 128 / 44 = 2.91 nets a cycle. A burst of B incompressible beats takes 1.375 B cycles
-to pack, during which 1.375 B beats arrive, so the queue peaks at 0.375 B beats. Afterwards the slice
-wins back (5 - 4) / 4 = 0.25 beats a cycle while the following nets average at most 128 / 5 = 25.6
-bits.
+the packer takes 128 / 44 = 2.91 nets a cycle, and a burst of B incompressible beats takes 1.375 B
+cycles to pack while 1.375 B beats arrive. The queue goes on growing after the slice has taken the
+burst, because the admission rule counts each transfer at 220 bits until its lengths are known, so
+the slice takes the unchanged nets behind the burst at the packer's rate for several more cycles.
+The queue therefore peaks at up to 0.375 B + 2.5 beats (11 beats for B = 24 and 14 for B = 31),
+highest when the burst ends in the last beats of a window and the packer's offset at its start lies
+late in a word. Afterwards the slice wins back (5 - 4) / 4 = 0.25 beats a cycle while the following
+nets average at most 128 / 5 = 25.6 bits.
+
+The table gives the longest burst that the queue holds without a stall at every start position in
+a window. It was measured by ``tests/burst/run.sh`` with the source always valid, ``pk_ready`` always
+1 and every slice bursting at once, over all 512 starts at eight packer offsets each (depth 12 is
+emulated by its room limit). At depth 16, bursts of 31 beats stalled only when they ended within two
+beats of the window's end, and bursts of 32 beats stalled at up to 429 of 512 starts.
 
 .. list-table::
    :header-rows: 1
@@ -267,10 +277,10 @@ bits.
      - Incompressible burst held without a stall
    * - 12
      - 9 beats
-     - 24 beats
+     - 18 beats
    * - 16
      - 13 beats
-     - 34 beats
+     - 30 beats
 
 A depth of 12 lost 6 cycles in 32,768 on the sustained workload of the top testbench (15.997 nets a
 cycle), at a time when the counter store still lost about three cycles at every window boundary. The
@@ -381,6 +391,11 @@ cycle, which is 32 bits a net at four nets a cycle. A slice at 40 bits a net the
 to 16 x 32 / 40 = 12.8 nets a cycle (DR-5). At exactly 32 bits the slice has no slack left, so any
 cycle it lost could not be won back. The counter store loses none at the window boundary, and the
 slice takes 4.000 nets a cycle at 32-bit records in the slice testbench's ``rates`` run.
+
+16 nets a cycle therefore needs the records to average at most 15.9375 bits a net over the block in
+every window, and each slice's records to stay at or under 32 bits a net except in incompressible
+bursts of at most 30 beats (120 of its nets), which a queue's room for lag holds (Counter
+distributor).
 
 Registers, resets and power control
 -----------------------------------

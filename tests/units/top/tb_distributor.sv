@@ -41,6 +41,11 @@ module tb_distributor;
   logic [10:0] expected_net [0:3];
   logic [15:0] expected_window [0:3];
   logic [3:0]  flush_expected = '0;
+  logic [3:0]  flush_owed = '0;
+  int          owed_cycles [0:3] = '{0, 0, 0, 0};
+  int          flush_wait [0:3] = '{0, 0, 0, 0};
+  int          ready_hold [0:3] = '{0, 0, 0, 0};
+  logic [3:0]  next_window_first = '0;
   logic [3:0]  resyncing = 4'hF;
   logic [3:0]  awaiting_beat0 = 4'h0;
   logic [15:0] first_beat0_window [0:3];
@@ -142,6 +147,7 @@ module tb_distributor;
         if (!enable) begin
           stopped[source_window % 1024] = 1'b1;
           expect_stop_ready_low = 1'b1;
+          flush_owed = flush_owed | ~resyncing;
         end
         source_window++;
       end
@@ -175,6 +181,7 @@ module tb_distributor;
             fail($sformatf("slice %0d unexpected flush", s));
           end
           flush_expected[s] = 1'b0;
+          flush_owed[s] = 1'b0;
         end else begin
           int count;
           count = cin_count[3*s +: 3];
@@ -184,6 +191,7 @@ module tb_distributor;
           if (flush_expected[s]) begin
             fail($sformatf("slice %0d nets where a flush was due", s));
             flush_expected[s] = 1'b0;
+            flush_owed[s] = 1'b0;
           end
           if (resyncing[s]) begin
             logic [31:0] first;
@@ -214,6 +222,8 @@ module tb_distributor;
             if (expected_net[s] == 11'd0) begin
               if (stopped[expected_window[s] % 1024]) begin
                 flush_expected[s] = 1'b1;
+                next_window_first[s] = (source_window != expected_window[s] + 16'd1) || (source_beat != 9'd0);
+                ready_hold[s] = flush_wait[s];
               end
               expected_window[s]++;
             end
@@ -227,13 +237,32 @@ module tb_distributor;
       if (slice_reset[s]) begin
         resyncing[s] = 1'b1;
         flush_expected[s] = 1'b0;
+        flush_owed[s] = 1'b0;
       end
     end
+
+    // Check that a queue never reports empty while it owes a flush. The
+    // flag may lag the accept of beat 511 by the three cycles that the
+    // accept takes to reach the queue and the flag its register.
+    for (int s = 0; s < 4; s++) begin
+      owed_cycles[s] = flush_owed[s] ? owed_cycles[s] + 1 : 0;
+      if (owed_cycles[s] > 3 && queue_empty[s]) begin
+        fail($sformatf("slice %0d queue empty while its flush is pending", s));
+      end
+    end
+
     ready_previous = cin_ready;
     held_previous = slice_reset | iso_en;
     #0.1;
+    // Space the ready pulses of a slice that delays its flush, so that it
+    // sees each transfer of the stopped window before it allows the next
     for (int s = 0; s < 4; s++) begin
-      cin_ready[s] = ($urandom_range(99) < ready_percent[s]);
+      logic spaced;
+      spaced = (flush_wait[s] != 0) && stopped[expected_window[s] % 1024] && !resyncing[s] && (cycles % 4 != 0);
+      cin_ready[s] = ($urandom_range(99) < ready_percent[s]) && (ready_hold[s] == 0) && !spaced;
+      if (ready_hold[s] != 0) begin
+        ready_hold[s]--;
+      end
     end
   end
 
@@ -306,6 +335,8 @@ module tb_distributor;
   initial begin
     int start_accepted;
     int start_cycles;
+    int flushes_before [0:3];
+    logic [15:0] stop_window;
     for (int w = 0; w < 1024; w++) begin
       stopped[w] = 1'b0;
     end
@@ -423,6 +454,117 @@ module tb_distributor;
     end
     valid_percent = 100;
     enable = 1'b1;
+    wait_windows(1);
+
+    $display("distributor: set the enable again while two queues hold the stopped window");
+    for (int s = 0; s < 4; s++) begin
+      flushes_before[s] = flush_count[s];
+    end
+    while (source_beat != 9'd480) begin
+      @(posedge clk);
+    end
+    ready_percent[0] = 10;
+    ready_percent[2] = 10;
+    stop_window = source_window;
+    enable = 1'b0;
+    wait (!running);
+    for (int s = 0; s < 4; s += 2) begin
+      if (expected_window[s] != stop_window) begin
+        fail($sformatf("slice %0d drained window %0d before the enable was set again", s, stop_window));
+      end
+    end
+    enable = 1'b1;
+    for (int s = 0; s < 4; s += 2) begin
+      next_window_first[s] = 1'b0;
+    end
+    while (expected_window[0] == stop_window || expected_window[2] == stop_window || resyncing[0] || resyncing[2]
+           || expected_net[0] < 11'd64 || expected_net[2] < 11'd64) begin
+      @(posedge clk);
+    end
+    for (int s = 0; s < 4; s += 2) begin
+      if (!next_window_first[s]) begin
+        fail($sformatf("slice %0d sent its last transfer before the next window came", s));
+      end
+    end
+    ready_percent[0] = 100;
+    ready_percent[2] = 100;
+    wait_windows(1);
+    for (int s = 0; s < 4; s++) begin
+      if (flush_count[s] != flushes_before[s] + 1 || flush_expected[s] || flush_owed[s]) begin
+        fail($sformatf("slice %0d saw %0d flushes for a stop with the enable set again", s, flush_count[s] - flushes_before[s]));
+      end
+    end
+
+    // Slice 0 holds its ready low after the stopped window's last transfer,
+    // so its queue sits with no beat while the flush waits
+    $display("distributor: stop while a queue drops the rest of its window after a slice reset");
+    for (int s = 0; s < 4; s++) begin
+      flushes_before[s] = flush_count[s];
+    end
+    flush_wait[0] = 20;
+    while (source_beat != 9'd100) begin
+      @(posedge clk);
+    end
+    power(4'b1000, 4'h0);
+    repeat (20) @(posedge clk);
+    power(4'h0, 4'h0);
+    stop_window = source_window;
+    enable = 1'b0;
+    wait (!running);
+    repeat (100) @(posedge clk);
+    if (source_window != stop_window + 16'd1 || source_beat != 9'd0) begin
+      fail("stream did not stop at the end of the reset window");
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (flush_count[s] != flushes_before[s] + ((s == 3) ? 0 : 1) || flush_expected[s] || flush_owed[s]) begin
+        fail($sformatf("slice %0d saw %0d flushes for a stop while slice 3 dropped", s, flush_count[s] - flushes_before[s]));
+      end
+      if (!queue_empty[s]) begin
+        fail($sformatf("slice %0d queue not empty after a stop while slice 3 dropped", s));
+      end
+    end
+    flush_wait[0] = 0;
+    enable = 1'b1;
+    wait (resyncing[3] == 1'b0);
+    if (restart_seen_window[3] != stop_window + 16'd1) begin
+      fail($sformatf("slice 3 restarted at window %0d, expected %0d", restart_seen_window[3], stop_window + 16'd1));
+    end
+    wait_windows(1);
+
+    $display("distributor: reset a slice while its queue owes a flush");
+    for (int s = 0; s < 4; s++) begin
+      flushes_before[s] = flush_count[s];
+    end
+    while (source_beat != 9'd480) begin
+      @(posedge clk);
+    end
+    ready_percent[2] = 10;
+    stop_window = source_window;
+    enable = 1'b0;
+    while (source_window == stop_window) begin
+      @(posedge clk);
+    end
+    if (expected_window[2] != stop_window) begin
+      fail("slice 2 drained its window before the reset");
+    end
+    power(4'b0100, 4'h0);
+    repeat (20) @(posedge clk);
+    power(4'h0, 4'h0);
+    ready_percent[2] = 100;
+    repeat (100) @(posedge clk);
+    for (int s = 0; s < 4; s++) begin
+      if (flush_count[s] != flushes_before[s] + ((s == 2) ? 0 : 1) || flush_expected[s] || flush_owed[s]) begin
+        fail($sformatf("slice %0d saw %0d flushes for a stop with slice 2 reset behind it", s, flush_count[s] - flushes_before[s]));
+      end
+      if (!queue_empty[s]) begin
+        fail($sformatf("slice %0d queue not empty after a stop with slice 2 reset behind it", s));
+      end
+    end
+    enable = 1'b1;
+    wait (resyncing[2] == 1'b0);
+    if (restart_seen_window[2] != stop_window + 16'd1) begin
+      fail($sformatf("slice 2 restarted at window %0d, expected %0d", restart_seen_window[2], stop_window + 16'd1));
+    end
     wait_windows(1);
 
     $display("distributor: slice reset in mid-window");
