@@ -70,14 +70,14 @@
       "+test=workload",
       "+test=exact16",
       "+test=backpressure +seed=3",
-      "+test=backpressure +seed=11",
+      "+test=backpressure,restart_early +seed=11",
       "+test=long_stall",
       "+test=zero_windows",
       "+test=heavy_slice +seed=2",
-      "+test=resets +seed=5",
+      "+test=resets,reg_resets +seed=5",
       "+test=reset_again +seed=6",
       "+test=power +seed=7",
-      "+test=registers",
+      "+test=power_up,registers +reg_phase_ns=1.52",
       "+test=bist"
     ]
   },

@@ -251,6 +251,27 @@ package tcc_bench_pkg;
     return previous;
   endfunction
 
+  // Net whose two fields are each shortest to longest bits long
+  function automatic net_counters_t make_net_fields(net_counters_t previous, int shortest, int longest);
+    logic [15:0] value_a;
+    logic [15:0] value_b;
+    repeat (8) begin
+      if (make_field(previous[15:0], random_between(shortest, longest), value_a)
+          && make_field(previous[31:16], random_between(shortest, longest), value_b)) begin
+        return {value_b, value_a};
+      end
+    end
+    generator_misses++;
+    for (int length_a = longest; length_a >= shortest; length_a--) begin
+      for (int length_b = longest; length_b >= shortest; length_b--) begin
+        if (make_field(previous[15:0], length_a, value_a) && make_field(previous[31:16], length_b, value_b)) begin
+          return {value_b, value_a};
+        end
+      end
+    end
+    return make_net_near(previous, 10 + shortest + longest);
+  endfunction
+
   // Generators
   function automatic counter_window make_zero_window(counter_window previous);
     return previous.copy();

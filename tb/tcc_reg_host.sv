@@ -45,6 +45,14 @@ module tcc_reg_host (
     reg_req = 1'b1;
   endtask
 
+  // Raise a request at once, as a host does that turns around within the cycle
+  task automatic raise_now(input bit write, input logic [15:0] address, input logic [31:0] data);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+  endtask
+
   // Wait for the acknowledge, then close the handshake
   task automatic complete(output logic [31:0] rdata);
     int waited;
@@ -52,7 +60,9 @@ module tcc_reg_host (
     rdata = 32'h0;
     while (!reg_ack) begin
       @(negedge reg_clk);
-      if (!reg_rst_n) begin
+
+      // Take an acknowledge that rose before the reset, since its access is complete
+      if (!reg_rst_n && reg_ack !== 1'b1) begin
         reg_req = 1'b0;
         return;
       end
@@ -70,6 +80,31 @@ module tcc_reg_host (
       if (waited > ack_limit)
         fail($sformatf("acknowledge stays high (addr 0x%04h)", reg_addr));
     end
+  endtask
+
+  // Close the handshake as a host built of reg_clk flops does. Each decision takes reg_ack as it was
+  // before an edge and acts just after that edge, a cycle later than complete.
+  task automatic complete_registered(output logic [31:0] rdata);
+    bit seen;
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      seen = reg_ack === 1'b1;
+      rdata = reg_rdata;
+      @(posedge reg_clk);
+      #1;
+      waited++;
+      if (waited > ack_limit)
+        fail($sformatf("no acknowledge within %0d cycles (addr 0x%04h)", ack_limit, reg_addr));
+    end while (!seen);
+    reg_req = 1'b0;
+    do begin
+      @(negedge reg_clk);
+      seen = reg_ack === 1'b1;
+      @(posedge reg_clk);
+      #1;
+    end while (seen);
   endtask
 
   // Raise a request and wait for its acknowledge, keeping the request up
@@ -111,6 +146,98 @@ module tcc_reg_host (
   always @(posedge reg_clk)
     reset_edges = reg_rst_n ? 0 : reset_edges + 1;
 
+  // Handshake state at each reg_clk edge
+  bit edge_request = 1'b0;
+  bit edge_request_before = 1'b0;
+  bit edge_reg_reset = 1'b0;
+  bit reg_reset_since_edge = 1'b0;
+  bit core_reset_since_edge = 1'b0;
+  realtime edge_time = 0.0;
+  bit ack_before = 1'b0;
+  int request_edges = 0;
+  int request_acks = 0;
+  bit request_reset = 1'b0;
+  bit request_quiet = 1'b0;
+  int quiet_edges = 0;
+  int gap_edges = 1000;
+
+  // Figures that tests read
+  int acknowledges = 0;
+  int requests = 0;
+  realtime ack_rise_time = 0.0;
+  int latency_checked = 0;
+  int latency_seen [8];
+
+  initial
+    foreach (latency_seen[i])
+      latency_seen[i] = 0;
+
+  always @(negedge reg_rst_n)
+    reg_reset_since_edge = 1'b1;
+
+  always @(negedge core_rst_n)
+    core_reset_since_edge = 1'b1;
+
+  // Sample the request at the edge, and number the edges of each request
+  always @(posedge reg_clk) begin
+    edge_time = $realtime;
+    edge_request_before = edge_request;
+    edge_request = reg_req;
+    edge_reg_reset = reg_reset_since_edge || !reg_rst_n;
+    if (edge_reg_reset || core_reset_since_edge || !core_rst_n)
+      quiet_edges = 0;
+    else if (quiet_edges < 1000)
+      quiet_edges++;
+    if (gap_edges < 1000)
+      gap_edges++;
+    if (edge_request && !edge_request_before) begin
+      requests++;
+      request_edges = 0;
+      request_acks = 0;
+      request_reset = edge_reg_reset;
+      request_quiet = quiet_edges >= 8 && gap_edges >= 3;
+    end else if (edge_request) begin
+      request_edges++;
+      if (edge_reg_reset)
+        request_reset = 1'b1;
+      if (quiet_edges == 0)
+        request_quiet = 1'b0;
+    end else if (edge_request_before && request_acks == 0 && !request_reset && !edge_reg_reset) begin
+      fail("reg_req fell before its acknowledge");
+    end
+    reg_reset_since_edge = !reg_rst_n;
+    core_reset_since_edge = !core_rst_n;
+  end
+
+  // Check what the edge did to reg_ack. The flop changes only at the rising edge, so its value here
+  // is the one that the edge loaded.
+  always @(negedge reg_clk) begin
+    bit ack_now;
+    ack_now = reg_ack === 1'b1;
+    if (ack_before && !ack_now && edge_request && !edge_reg_reset)
+      fail("reg_ack fell while reg_req was 1");
+    if (ack_before && ack_now && !edge_request && !edge_reg_reset)
+      fail("reg_ack stayed 1 at an edge that sampled reg_req at 0");
+    if (ack_before && !ack_now)
+      gap_edges = 0;
+    if (!ack_before && ack_now) begin
+      if (!edge_request)
+        fail("reg_ack rose at an edge that sampled reg_req at 0");
+      if (request_acks != 0)
+        fail($sformatf("second acknowledge of one request (addr 0x%04h)", reg_addr));
+      request_acks++;
+      acknowledges++;
+      ack_rise_time = edge_time;
+      if (request_quiet) begin
+        latency_checked++;
+        latency_seen[request_edges < 7 ? request_edges : 7]++;
+        if (request_edges < 4 || request_edges > 5)
+          fail($sformatf("reg_ack rose at edge %0d of the request, not the fourth or fifth", request_edges));
+      end
+    end
+    ack_before = ack_now;
+  end
+
   // Check the port on every cycle
   always @(negedge reg_clk) begin
     if (!reg_rst_n) begin
@@ -129,10 +256,10 @@ module tcc_reg_host (
         if (core_reset_cycles > 2)
           fail("reg_ack rises while the core is in reset");
       end
-      if (reg_ack === 1'b0 && ack_seen && reg_req && req_seen)
-        fail("reg_ack falls before reg_req");
       if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
         fail("reg_ack is unknown");
+      if (reg_ack === 1'b1 && !write_seen && $isunknown(reg_rdata))
+        fail("reg_rdata is unknown in a read acknowledge");
       if ((reg_ack !== 1'b1 || write_seen) && reg_rdata !== 32'h0)
         fail($sformatf("reg_rdata is 0x%08h outside a read acknowledge", reg_rdata));
       if (released_cycles < 1000)

@@ -20,7 +20,7 @@ module tcc_top_tb;
   localparam logic [31:0] ID_VALUE = 32'h54434301;
   localparam logic [31:0] POWER_RESET = 32'h00000F0F;
 
-  typedef enum int {P_ZERO, P_INCOMP, P_EXACT16, P_HEAVY, P_CLUSTER, P_LIGHT, P_MIXED, P_SPARSE, P_TAIL} profile_t;
+  typedef enum int {P_ZERO, P_INCOMP, P_EXACT16, P_HEAVY, P_CLUSTER, P_LIGHT, P_MIXED, P_SPARSE, P_TAIL, P_WIDE} profile_t;
   typedef enum int {R_HIGH, R_LOW, R_RANDOM, R_TOGGLE, R_HOLD_RESTART} ready_mode_t;
 
   typedef struct packed {
@@ -104,6 +104,7 @@ module tcc_top_tb;
 
   // Run state
   string test_name = "workload";
+  string tests [$];
   int seed = 1;
   int cycle = 0;
   int cycle_limit = 200000;
@@ -119,6 +120,7 @@ module tcc_top_tb;
   logic [1:0] stall_header;
   int reset_edges = 0;
   int settle_edges = 3;
+  int reg_edges = 0;
   int out_beats = 0;
   int out_full_beats = 0;
   int out_headers = 0;
@@ -176,6 +178,7 @@ module tcc_top_tb;
   record_parser parser [SLICES];
   bit check_clean [SLICES];
   int dec_windows [SLICES];
+  logic [127:0] restart_log [SLICES][$];
 
   // Reporting
   function automatic void fail(input string reason);
@@ -242,8 +245,12 @@ module tcc_top_tb;
       current = new();
       segment = 0;
       backlog[s] += 8;
-      for (int n = 0; n < NETS; n++)
-        current.net[n] = make_net_near(previous.net[n], pick_bits(s, n, next_profile[s], segment));
+      for (int n = 0; n < NETS; n++) begin
+        if (next_profile[s] == P_WIDE)
+          current.net[n] = make_net_fields(previous.net[n], 8, MAX_FIELD);
+        else
+          current.net[n] = make_net_near(previous.net[n], pick_bits(s, n, next_profile[s], segment));
+      end
       win_bits[window % HISTORY][s] = window_bits(previous, current);
       gen_cur[s] = current;
       sent[window % HISTORY][s] = current;
@@ -378,8 +385,10 @@ module tcc_top_tb;
       hold_release[s] = 1'b1;
       note($sformatf("restart header of slice %0d window %0d leaves the output", s, held_window[s]));
     end
-    if (header_restart(header))
+    if (header_restart(header)) begin
       restart_expected(s, 16'(header_window(header)), header_zero_ref(header));
+      restart_log[s].push_back(header);
+    end
     parser[s].push_header(header, s, -1);
     parser_errors(s);
     out_headers++;
@@ -425,6 +434,7 @@ module tcc_top_tb;
       restart_hold[s] = 1'b0;
       hold_release[s] = 1'b0;
       gen_zero[s] = 1'b1;
+      restart_log[s].delete();
     end
   endfunction
 
@@ -778,11 +788,15 @@ module tcc_top_tb;
   task automatic bist_wait(output logic [31:0] status);
     int reads;
     int start;
+    bit ready_before;
     reads = 0;
     start = cycle;
     do begin
+      // Take cnt_ready as seen only before the read is raised. The read samples busy at one core_clk
+      // edge and returns some 30 cycles later, and the stream may start right after the test ends.
+      ready_before = bist_ready_seen;
       host.read(A_BIST_STATUS, status);
-      if (status[0] && bist_ready_seen)
+      if (status[0] && ready_before)
         fail("cnt_ready rose while the memory test runs");
       reads++;
       if (reads > 2000)
@@ -805,7 +819,7 @@ module tcc_top_tb;
     int full_before;
     warm = 4;
     measured = 64;
-    cycle_limit = 60000;
+    cycle_limit = cycle + 60000;
     hot_pct = '{20, 19, 18, 17};
     warm_pct = '{34, 36, 38, 40};
     set_profile_all(P_CLUSTER);
@@ -896,7 +910,7 @@ module tcc_top_tb;
     int first;
     int measured;
     real record_bits_net;
-    cycle_limit = 40000;
+    cycle_limit = cycle + 40000;
     measured = 16;
     set_profile_all(P_EXACT16);
     power_up();
@@ -925,7 +939,7 @@ module tcc_top_tb;
   endtask
 
   task automatic test_backpressure();
-    cycle_limit = 30000;
+    cycle_limit = cycle + 30000;
     set_profiles(P_MIXED, P_MIXED, P_CLUSTER, P_MIXED);
     hot_pct = '{30, 30, 30, 30};
     warm_pct = '{30, 30, 30, 30};
@@ -954,7 +968,7 @@ module tcc_top_tb;
 
   task automatic test_long_stall();
     int stall_start;
-    cycle_limit = 40000;
+    cycle_limit = cycle + 40000;
     set_profile_all(P_INCOMP);
     power_up();
     ready_mode = R_HIGH;
@@ -991,7 +1005,7 @@ module tcc_top_tb;
 
   task automatic test_zero_windows();
     int zero_windows;
-    cycle_limit = 200000;
+    cycle_limit = cycle + 200000;
     zero_windows = 8;
     set_profile_all(P_ZERO);
     power_up();
@@ -1053,7 +1067,7 @@ module tcc_top_tb;
 
   task automatic test_heavy_slice();
     int heavy;
-    cycle_limit = 30000;
+    cycle_limit = cycle + 30000;
     heavy = seed % SLICES;
     set_profile_all(P_LIGHT);
     next_profile[heavy] = P_HEAVY;
@@ -1096,7 +1110,7 @@ module tcc_top_tb;
   task automatic test_reset_again();
     int victim;
     int start;
-    cycle_limit = 40000;
+    cycle_limit = cycle + 40000;
     victim = seed % SLICES;
     sparse_nets = 8;
     set_profile_all(P_SPARSE);
@@ -1168,7 +1182,7 @@ module tcc_top_tb;
     logic [31:0] data;
     int victim;
     int wait_phase;
-    cycle_limit = 40000;
+    cycle_limit = cycle + 40000;
     hot_pct = '{25, 25, 25, 25};
     warm_pct = '{30, 30, 30, 30};
     set_profile_all(P_MIXED);
@@ -1288,7 +1302,7 @@ module tcc_top_tb;
   task automatic test_power();
     logic [31:0] data;
     int victim;
-    cycle_limit = 40000;
+    cycle_limit = cycle + 40000;
     hot_pct = '{25, 20, 15, 30};
     warm_pct = '{30, 35, 35, 30};
     set_profile_all(P_CLUSTER);
@@ -1337,7 +1351,7 @@ module tcc_top_tb;
   task automatic test_registers();
     logic [31:0] data;
     logic [15:0] unmapped [12];
-    cycle_limit = 30000;
+    cycle_limit = cycle + 30000;
 
     // Reset values
     reg_expect(A_ID, ID_VALUE, 32'hFFFFFFFF, "ID");
@@ -1440,7 +1454,7 @@ module tcc_top_tb;
     logic [31:0] status;
     logic [31:0] data;
     int window;
-    cycle_limit = 120000;
+    cycle_limit = cycle + 120000;
 
     // A test right after core reset skips the clamped slices
     note("memory test with every slice clamped");
@@ -1561,6 +1575,356 @@ module tcc_top_tb;
     stop_and_drain("memory test sweep");
   endtask
 
+  // Register reads that must hold no unknown bit
+  task automatic reg_expect_known(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ($isunknown(data) || data !== expected)
+      fail($sformatf("%s: register 0x%04h reads %08h, expected %08h", what, address, data, expected));
+  endtask
+
+  task automatic expect_reset_values(input string what);
+    if (host.acknowledges != 0 && host.acknowledges != host.requests)
+      fail($sformatf("%s: %0d acknowledges for %0d requests", what, host.acknowledges, host.requests));
+    reg_expect_known(A_POWER, POWER_RESET, {what, ", POWER"});
+    reg_expect_known(A_CONTROL, 32'h0, {what, ", CONTROL"});
+    reg_expect_known(A_STATUS, 32'h0000FF01, {what, ", STATUS"});
+    reg_expect_known(A_ID, ID_VALUE, {what, ", ID"});
+    reg_expect_known(A_BIST_STATUS, 32'h0, {what, ", BIST_STATUS"});
+    reg_expect_known(A_ERROR, 32'h0, {what, ", ERROR"});
+  endtask
+
+  // Assert both resets together and release them in the given order
+  task automatic both_resets(input bit core_first, input real apart_ns);
+    @(posedge core_clk);
+    #(period_ns * 0.3);
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reset_model();
+    #(40.0);
+    if (core_first) begin
+      core_rst_n = 1'b1;
+      #(apart_ns);
+      reg_rst_n = 1'b1;
+    end else begin
+      reg_rst_n = 1'b1;
+      #(apart_ns);
+      core_rst_n = 1'b1;
+    end
+  endtask
+
+  // Power-up, core_rst_n released before the first edge of reg_clk
+  task automatic test_power_up();
+    logic [31:0] data;
+    cycle_limit = cycle + 20000;
+    #(2.4);
+    if (reg_edges != 0)
+      fail("reg_clk rose before core_rst_n was released; give +reg_phase_ns above -2.6");
+    core_rst_n = 1'b1;
+    note($sformatf("power-up: core_rst_n released at 2.4 ns, reg_clk first rises at %0.2f ns, reg_rst_n released at 18 ns",
+                   reg_phase_ns + 5.0));
+    #(18.0 - 2.4);
+    reg_rst_n = 1'b1;
+    wait_cycles(60);
+    if (host.requests != 0 || host.acknowledges != 0)
+      fail("the port saw a request or an acknowledge at power-up");
+    expect_reset_values("after power-up with core_rst_n released first");
+
+    // Repeat both resets in each order, with an access as the later one ends
+    for (int order = 0; order < 3; order++) begin
+      note(order == 0 ? "both resets, reg_rst_n released 15.7 ns ahead" :
+           order == 1 ? "both resets, core_rst_n released 13.3 ns ahead" : "both resets, released together");
+      both_resets(order == 1, order == 0 ? 15.7 : order == 1 ? 13.3 : 0.0);
+      host.read(A_POWER, data);
+      if ($isunknown(data) || data !== POWER_RESET)
+        fail($sformatf("first read after both resets returns POWER %08h", data));
+      wait_cycles(30);
+      expect_reset_values("after both resets");
+    end
+  endtask
+
+  // One point of the core reset sweep. Variant 0 reads ID across the reset and then POWER, variant 1
+  // reads ID and then writes POWER, and variant 2 writes POWER across the reset. Variants 3 and 4
+  // repeat 0 and 1 with a host built of flops.
+  task automatic core_reset_point(input int variant, input real offset);
+    logic [31:0] data;
+    logic [31:0] expected;
+    realtime reset_time;
+    int acks_before;
+    bit registered;
+    registered = variant >= 3;
+    acks_before = host.acknowledges;
+    if (variant == 2) begin
+      host.raise(1'b1, A_POWER, 32'h0000000F);
+    end else if (registered) begin
+      @(posedge reg_clk);
+      #1;
+      host.raise_now(1'b0, A_ID, 32'h0);
+    end else begin
+      host.raise(1'b0, A_ID, 32'h0);
+    end
+    fork
+      begin
+        #(offset);
+        reset_time = $realtime;
+        core_rst_n = 1'b0;
+        reset_model();
+        power_pending = variant == 2;
+        #(2.0 * period_ns);
+        core_rst_n = 1'b1;
+      end
+      if (registered)
+        host.complete_registered(data);
+      else
+        host.complete(data);
+    join
+    if (host.acknowledges != acks_before + 1)
+      fail($sformatf("%0d acknowledges for one access across a core reset", host.acknowledges - acks_before));
+    if (variant != 2 && data !== ID_VALUE)
+      fail($sformatf("read of ID across a core reset %0.1f ns into the access returns %08h", offset, data));
+    // Start the next access in the cycle in which reg_ack is seen low
+    case (variant)
+      0, 3: begin
+        host.raise_now(1'b0, A_POWER, 32'h0);
+        if (registered)
+          host.complete_registered(data);
+        else
+          host.complete(data);
+        if ($isunknown(data) || data !== POWER_RESET)
+          fail($sformatf("POWER read right after an access across a core reset returns %08h", data));
+      end
+      1, 4: begin
+        host.raise_now(1'b1, A_POWER, 32'h0000000F);
+        if (registered)
+          host.complete_registered(data);
+        else
+          host.complete(data);
+        power_model = 32'h0000000F;
+        reg_expect_known(A_POWER, 32'h0000000F, "POWER written right after an access across a core reset");
+      end
+      default: begin
+        // An acknowledge within three reg_clk cycles of the reset belongs to a write that the reset then undid
+        expected = (host.ack_rise_time - reset_time <= 30.0) ? POWER_RESET : 32'h0000000F;
+        reg_expect_known(A_POWER, expected,
+                         $sformatf("POWER after a write acknowledged %0.1f ns after a core reset", host.ack_rise_time - reset_time));
+        power_model = expected;
+        power_pending = 1'b0;
+      end
+    endcase
+  endtask
+
+  // One point of the register port reset sweep. Variant 0 reads ID and variant 1 writes POWER.
+  task automatic port_reset_point(input int variant, input real offset);
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] target;
+    logic [31:0] result;
+    int acks_before;
+    bit acked;
+    previous = power_model;
+    target = previous == POWER_RESET ? 32'h0000050A : POWER_RESET;
+    acks_before = host.acknowledges;
+    if (variant == 1) begin
+      power_pending = 1'b1;
+      host.raise(1'b1, A_POWER, target);
+    end else begin
+      host.raise(1'b0, A_ID, 32'h0);
+    end
+    fork
+      begin
+        #(offset);
+        reg_rst_n = 1'b0;
+        host.drop();
+        #(25.0);
+        reg_rst_n = 1'b1;
+      end
+      host.complete(data);
+    join
+    acked = host.acknowledges != acks_before;
+    if (variant == 0 && acked && data !== ID_VALUE)
+      fail($sformatf("read of ID acknowledged before a reg_rst_n returns %08h", data));
+
+    // Read POWER in the first cycle after the reset
+    host.read(A_POWER, result);
+    if ($isunknown(result))
+      fail("POWER read after reg_rst_n has unknown bits");
+    if (variant == 0 && result !== previous)
+      fail($sformatf("POWER reads %08h after a read of ID cut off by reg_rst_n %0.1f ns into it, expected %08h",
+                     result, offset, previous));
+    if (variant == 1 && acked && result !== target)
+      fail($sformatf("POWER reads %08h after its write was acknowledged, expected %08h", result, target));
+    if (variant == 1 && result !== target && result !== previous)
+      fail($sformatf("POWER reads %08h after a write of %08h cut off by reg_rst_n %0.1f ns into it, from %08h",
+                     result, target, offset, previous));
+    power_model = result;
+    power_pending = 1'b0;
+  endtask
+
+  // Keep the request up for four cycles after the acknowledge, with a core reset in the second
+  task automatic hold_after_ack(input bit write, input bit core_reset);
+    logic [31:0] data;
+    logic [31:0] held;
+    host.raise_until_ack(write, write ? A_CONTROL : A_ID, 32'h1, data);
+    if (!write && data !== ID_VALUE)
+      fail($sformatf("read of ID returns %08h", data));
+    for (int i = 0; i < 4; i++) begin
+      if (core_reset && i == 1) begin
+        core_rst_n = 1'b0;
+        reset_model();
+        #(2.0 * period_ns);
+        core_rst_n = 1'b1;
+      end
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b1)
+        fail("reg_ack fell while reg_req was held");
+      if (reg_rdata !== data)
+        fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack was held", data, reg_rdata));
+    end
+    host.complete(held);
+    if (held !== data)
+      fail($sformatf("read data changed from %08h to %08h while reg_ack was held", data, held));
+    if (write)
+      reg_expect_known(A_CONTROL, core_reset ? 32'h0 : 32'h1, "CONTROL after a write held past its acknowledge");
+  endtask
+
+  task automatic test_reg_resets();
+    int points;
+    real step;
+    real first;
+    cycle_limit = cycle + 150000;
+    // Start the sweeps 4.2 ns after the request, so that no point falls on a clock edge, where the
+    // outcome would rest on the order of simulation events
+    points = 40;
+    step = 1.5;
+    first = 4.2;
+
+    // Start from POWER at its reset value, with every slice held and clamped
+    note("core reset before the sweeps");
+    @(posedge core_clk);
+    #(period_ns * 0.25);
+    core_rst_n = 1'b0;
+    reset_model();
+    #(2.0 * period_ns);
+    core_rst_n = 1'b1;
+    wait_cycles(20);
+    reg_expect_known(A_POWER, POWER_RESET, "POWER before the core reset sweep");
+
+    // Move a core reset of two cycles across an access
+    for (int variant = 0; variant < 5; variant++) begin
+      note(variant == 0 ? "core reset sweep: read of ID, then read of POWER" :
+           variant == 1 ? "core reset sweep: read of ID, then write of POWER" :
+           variant == 2 ? "core reset sweep: write of POWER" :
+           variant == 3 ? "core reset sweep, host of flops: read of ID, then read of POWER" :
+           "core reset sweep, host of flops: read of ID, then write of POWER");
+      for (int i = 0; i < points; i++)
+        core_reset_point(variant, first + step * real'(i));
+    end
+
+    // Move reg_rst_n across an access
+    for (int variant = 0; variant < 2; variant++) begin
+      note(variant == 0 ? "reg_rst_n sweep: read of ID, then read of POWER" : "reg_rst_n sweep: write of POWER, then read of POWER");
+      for (int i = 0; i < points; i++)
+        port_reset_point(variant, first + step * real'(i));
+    end
+    reg_expect_known(A_CONTROL, 32'h0, "CONTROL after the sweeps");
+    reg_expect_known(A_ERROR, 32'h0, "ERROR after the sweeps");
+
+    // Hold reg_req after reg_ack, which must hold reg_ack and the read data, across a core reset too
+    note("reg_req held after reg_ack, with and without a core reset meanwhile");
+    for (int i = 0; i < 4; i++)
+      hold_after_ack(i >= 2, i % 2 == 1);
+    reg_write(A_CONTROL, 32'h0);
+    note($sformatf("%0d requests, %0d acknowledges; of %0d quiet accesses %0d rose at the fourth edge and %0d at the fifth",
+                   host.requests, host.acknowledges, host.latency_checked, host.latency_seen[4], host.latency_seen[5]));
+
+    // Stream a window to show that the block still works
+    set_profile_all(P_MIXED);
+    power_up();
+    ready_mode = R_RANDOM;
+    ready_pct = 70;
+    start_stream();
+    wait_beat(0, 200, 4000);
+    stop_and_drain("reg_resets");
+  endtask
+
+  // Enable set again while the queues still hold the last beats of a stopped window
+  task automatic test_restart_early();
+    int waits [3];
+    int window;
+    logic [127:0] header;
+    cycle_limit = cycle + 40000;
+    waits = '{3, 8, 16};
+    set_profile_all(P_WIDE);
+    src_valid_pct = 100;
+    src_junk = 1'b0;
+    power_up();
+    ready_mode = R_RANDOM;
+    ready_pct = 60;
+    start_stream();
+    for (int i = 0; i < 3; i++) begin
+      window = i + 1;
+      wait_beat(window, 100, 8000);
+      reg_write(A_CONTROL, 32'h0);
+      note($sformatf("enable cleared in window %0d, now at beat %0d", window, src_beat));
+      wait_beat(window + 1, 0, 8000);
+      while (ready_low_run < waits[i])
+        wait_cycles(1);
+      note($sformatf("enable set again %0d cycles after beat 511 of window %0d", ready_low_run, window));
+      reg_write(A_CONTROL, 32'h1);
+    end
+    wait_beat(4, 100, 8000);
+    stop_and_drain("restart_early");
+
+    // Check that every slice restarted at each window after a stop, without a zero reference
+    for (int s = 0; s < SLICES; s++) begin
+      if (restart_log[s].size() != 4)
+        fail($sformatf("slice %0d has %0d restart headers, expected 4", s, restart_log[s].size()));
+      for (int i = 0; i < 4; i++) begin
+        header = restart_log[s][i];
+        if (header_window(header) != i + (i == 0 ? 0 : 1) || header_zero_ref(header) != (i == 0))
+          fail($sformatf("slice %0d restart header %0d gives window %0d and zero_ref %0d", s, i, header_window(header),
+                         header_zero_ref(header)));
+      end
+    end
+    note("every slice restarted after each stop, with padded flush words");
+  endtask
+
+  // Core reset between the tests of one run
+  task automatic next_test(input string name);
+    note($sformatf("core reset before test %s", name));
+    @(posedge core_clk);
+    #(period_ns * 0.25);
+    core_rst_n = 1'b0;
+    reset_model();
+    src_on = 1'b0;
+    src_valid_pct = 100;
+    src_junk = 1'b0;
+    ready_mode = R_HIGH;
+    #(40.0);
+    core_rst_n = 1'b1;
+    wait_cycles(4);
+  endtask
+
+  task automatic run_test(input string name);
+    test_name = name;
+    case (name)
+      "workload": test_workload();
+      "exact16": test_exact16();
+      "backpressure": test_backpressure();
+      "long_stall": test_long_stall();
+      "zero_windows": test_zero_windows();
+      "heavy_slice": test_heavy_slice();
+      "resets": test_resets();
+      "reset_again": test_reset_again();
+      "power": test_power();
+      "registers": test_registers();
+      "bist": test_bist();
+      "reg_resets": test_reg_resets();
+      "restart_early": test_restart_early();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // Main sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1578,30 +1942,39 @@ module tcc_top_tb;
     end
     reset_model();
 
-    // Both resets at the start, released apart
-    #(30.0);
-    note($sformatf("seed %0d, core_clk period %0.3f ns", seed, period_ns));
-    reg_rst_n = 1'b1;
-    #(7.3);
-    @(posedge core_clk);
-    #(period_ns * 0.25);
-    core_rst_n = 1'b1;
-    wait_cycles(4);
+    // Split the list of tests, which run one after another
+    tests.delete();
+    begin
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    end
+    test_name = tests[0];
 
-    case (test_name)
-      "workload": test_workload();
-      "exact16": test_exact16();
-      "backpressure": test_backpressure();
-      "long_stall": test_long_stall();
-      "zero_windows": test_zero_windows();
-      "heavy_slice": test_heavy_slice();
-      "resets": test_resets();
-      "reset_again": test_reset_again();
-      "power": test_power();
-      "registers": test_registers();
-      "bist": test_bist();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Both resets at the start, released apart, unless the power-up itself is the test
+    if (tests[0] == "power_up") begin
+      test_power_up();
+    end else begin
+      #(30.0);
+      note($sformatf("seed %0d, core_clk period %0.3f ns", seed, period_ns));
+      reg_rst_n = 1'b1;
+      #(7.3);
+      @(posedge core_clk);
+      #(period_ns * 0.25);
+      core_rst_n = 1'b1;
+      wait_cycles(4);
+      run_test(tests[0]);
+    end
+    for (int i = 1; i < tests.size(); i++) begin
+      if (tests[i - 1] != "power_up")
+        next_test(tests[i]);
+      run_test(tests[i]);
+    end
 
     if (!failed) begin
       note($sformatf("%0d cycles, %0d output beats, %0d headers", cycle, out_beats, out_headers));
@@ -1625,13 +1998,17 @@ module tcc_top_tb;
   initial begin
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    reg_phase_ns = 1.0 + real'((seed * 373) % 700) / 100.0;
+    if (!$value$plusargs("reg_phase_ns=%f", reg_phase_ns))
+      reg_phase_ns = 1.0 + real'((seed * 373) % 700) / 100.0;
     #(reg_phase_ns);
     forever begin
       #(5.0) reg_clk = 1'b1;
       #(5.0) reg_clk = 1'b0;
     end
   end
+
+  always @(posedge reg_clk)
+    reg_edges++;
 
   // Time limit as a last resort
   initial begin
