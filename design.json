@@ -69,7 +69,7 @@
     "plusargs": [
       "+test=workload",
       "+test=exact16",
-      "+test=backpressure +seed=3",
+      "+test=backpressure,one_slice +seed=3",
       "+test=backpressure,restart_early +seed=11",
       "+test=long_stall",
       "+test=zero_windows",

@@ -20,8 +20,8 @@ module tcc_top_tb;
   localparam logic [31:0] ID_VALUE = 32'h54434301;
   localparam logic [31:0] POWER_RESET = 32'h00000F0F;
 
-  typedef enum int {P_ZERO, P_INCOMP, P_EXACT16, P_HEAVY, P_CLUSTER, P_LIGHT, P_MIXED, P_SPARSE, P_TAIL, P_WIDE} profile_t;
-  typedef enum int {R_HIGH, R_LOW, R_RANDOM, R_TOGGLE, R_HOLD_RESTART} ready_mode_t;
+  typedef enum int {P_ZERO, P_INCOMP, P_EXACT16, P_HEAVY, P_CLUSTER, P_LIGHT, P_MIXED, P_SPARSE, P_TAIL, P_WIDE, P_ALIGNED} profile_t;
+  typedef enum int {R_HIGH, R_LOW, R_RANDOM, R_TOGGLE, R_HOLD_RESTART, R_STEER} ready_mode_t;
 
   typedef struct packed {
     logic [31:0] window;
@@ -129,6 +129,13 @@ module tcc_top_tb;
   int last_ready_cycle = 0;
   int ready_low_run = 0;
 
+  // Output steering onto the end-of-window words of slice 0
+  int steer_words = 0;
+  int steer_open = 0;
+  int steer_quiet = 0;
+  int steer_pulses = 0;
+  int steer_releases = 0;
+
   // Counter source
   bit src_on = 1'b0;
   int src_valid_pct = 100;
@@ -192,6 +199,22 @@ module tcc_top_tb;
     $display("[%0d] %s: %s", cycle, test_name, text);
   endfunction
 
+  // Net lengths of a window that fills exactly window_total bits, all active nets at its start
+  localparam int ALIGNED_BITS = 10 * WORD_BITS;
+  localparam int ALIGNED_FIRST_BITS = 11 * WORD_BITS;
+
+  function automatic int aligned_bits(input int n, input int window_total);
+    int active;
+    int nets;
+    active = window_total - RUN_BITS - EOW_BITS;
+    nets = (active + 43) / 44;
+    if (n < nets - 1)
+      return 44;
+    if (n == nets - 1)
+      return active - 44 * (nets - 1);
+    return 0;
+  endfunction
+
   // Record length of one net under a profile
   function automatic int pick_bits(input int s, input int n, input profile_t profile, inout int segment);
     int roll;
@@ -202,6 +225,7 @@ module tcc_top_tb;
       P_HEAVY: return heavy_bits;
       P_SPARSE: return n % (NETS / sparse_nets) == NETS / sparse_nets / 2 ? 44 : 0;
       P_TAIL: return n >= NETS - 4 * tail_beats ? 44 : 0;
+      P_ALIGNED: return aligned_bits(n, gen_zero[s] ? ALIGNED_FIRST_BITS : ALIGNED_BITS);
       default: begin
         // Segments of 16 nets (8 for the mixed profile) share one kind of activity
         if (n % (profile == P_MIXED ? 8 : 16) == 0) begin
@@ -399,6 +423,8 @@ module tcc_top_tb;
   function automatic void take_word(input int s, input logic [127:0] word);
     int restarts;
     restarts = parser[s].restarts;
+    if (s == 0)
+      steer_words++;
     parser[s].push_stream_word(word);
     parser_errors(s);
     if (parser[s].restarts != restarts && check_clean[s]
@@ -462,6 +488,64 @@ module tcc_top_tb;
     end
   endfunction
 
+  // Slice 0 word that holds an end-of-window code, for a stream that started at window 0 after a core reset
+  function automatic bit steer_eow_word(input int word);
+    longint bits;
+    bits = 0;
+    for (int w = 0; w < src_window + int'(gen_done) && w < HISTORY; w++) begin
+      bits += win_bits[w][0];
+      if ((bits - 1) / WORD_BITS == word)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // First word of the beat after one that starts at word, with slice 0 alone and its ring full
+  function automatic int steer_next_start(input int word);
+    if (steer_eow_word(word) || steer_eow_word(word + 1))
+      return word + 1;
+    return word + 2;
+  endfunction
+
+  // Step the output of slice 0 one beat at a time while it stalls, and release it when the
+  // fourth word at the head of its FIFO holds an end-of-window code. The merge then looks
+  // past a take that has not landed yet, and the header must still come before that word.
+  // The ring of five head slots is indexed by word number, so only every fifth word counts.
+  // Beats granted while the ring ran short hold single words, so three steps must first
+  // replace the output, skid and spare beats before the head can be predicted.
+  function automatic bit steer_ready();
+    int head;
+    if (steer_open > 0) begin
+      steer_open--;
+      if (steer_open == 0)
+        steer_quiet = 12;
+      return 1'b1;
+    end
+    if (steer_quiet > 0) begin
+      steer_quiet--;
+      return 1'b0;
+    end
+    if (pk_valid !== 1'b1)
+      return 1'b0;
+
+    // Find the FIFO head behind the output, skid and spare beats
+    head = steer_words;
+    repeat (3)
+      head = steer_next_start(head);
+
+    if (steer_pulses >= 3 && head % 5 == 2 && steer_eow_word(head + 3)
+        && !steer_eow_word(head) && !steer_eow_word(head + 1) && !steer_eow_word(head + 2)) begin
+      steer_releases++;
+      steer_pulses = 0;
+      steer_open = 3;
+      note($sformatf("slice 0 released with end-of-window word %0d fourth in its FIFO", head + 3));
+    end else begin
+      steer_pulses++;
+      steer_quiet = 8;
+    end
+    return 1'b1;
+  endfunction
+
   // Per-cycle checks and drive, at the falling edge
   function automatic void check_outputs();
     bit must_be_low;
@@ -522,6 +606,7 @@ module tcc_top_tb;
       R_HIGH: ready_next = 1'b1;
       R_LOW: ready_next = 1'b0;
       R_RANDOM: ready_next = random_percent(ready_pct);
+      R_STEER: ready_next = steer_ready();
       R_HOLD_RESTART: begin
         ready_next = 1'b1;
         if (pk_valid === 1'b1 && core_rst_n && restart_header_out(hold_slice)) begin
@@ -731,6 +816,7 @@ module tcc_top_tb;
     bist_active = 1'b0;
     stream_idle = 1'b0;
     accept_cycle.delete();
+    steer_words = 0;
   endfunction
 
   task automatic set_profiles(input profile_t p0, input profile_t p1, input profile_t p2, input profile_t p3);
@@ -1086,6 +1172,33 @@ module tcc_top_tb;
     note($sformatf("slice %0d at 40 bits a net", heavy));
     measure_rate(7, 4, "nets_per_cycle_slice_at_40_bits", 0.01);
     stop_and_drain("heavy_slice");
+  endtask
+
+  // Slice 0 alone fills its FIFO, then its output is released beat by beat so that the merge
+  // takes two words a beat while a word with an end code waits fourth in line
+  task automatic test_one_slice();
+    cycle_limit = cycle + 20000;
+    set_profiles(P_ALIGNED, P_ZERO, P_ZERO, P_ZERO);
+    power_up();
+    ready_mode = R_LOW;
+    start_stream();
+    for (int round = 0; round < 2; round++) begin
+      wait_beat(src_window + 4, 1, 6000);
+      note("slice 0 output stepped one beat at a time");
+      steer_open = 0;
+      steer_quiet = 0;
+      steer_pulses = 0;
+      ready_mode = R_STEER;
+      wait_cycles(300);
+      ready_mode = R_LOW;
+    end
+    for (int w = 0; w < src_window; w++)
+      if (win_bits[w][0] != (w == 0 ? ALIGNED_FIRST_BITS : ALIGNED_BITS))
+        fail($sformatf("slice 0 window %0d has %0d record bits, not whole words", w, win_bits[w][0]));
+    note($sformatf("%0d releases with an end-of-window word fourth in line", steer_releases));
+    if (steer_releases < 2)
+      fail("the output was released fewer than twice at an end-of-window word");
+    stop_and_drain("one_slice");
   endtask
 
   // Reset slice s again while the restart header of its previous reset has not left the output
@@ -1921,6 +2034,7 @@ module tcc_top_tb;
       "bist": test_bist();
       "reg_resets": test_reg_resets();
       "restart_early": test_restart_early();
+      "one_slice": test_one_slice();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
