@@ -105,3 +105,8 @@ tcc_top_grt_14,tcc_top,global_route,95468c0,-55.2,-6055.1,-38.9,0,,13702.2,after
 tcc_top_route_14,tcc_top,route,95468c0,,,,,0,,12 rounds to 0 violations in 60 min on 12 threads (46066 8496 6375 335 49 27 25 25 3 2 2 0)
 tcc_top_vt_eco_14,tcc_top,vt_eco,95468c0,-19.7,-74.6,-51.5,,,13702.2,on the routed wires -48.7 ps (TNS -8500.4 ps); 351 cells to SLVT
 tcc_top_hold_eco_14,tcc_top,hold_eco,95468c0,1.6,0.0,10.0,,,13852.3,before its route (estimate on the new nets): clock balance -19.7/-51.5 to -9.7/-27.8 ps; setup repair to +1.6 ps; hold repair to +10.0 ps; 93684 cells; 6438 nets freed; detailed route stopped on DRT-1231 (a scan enable of an untouched flop) and the retry fell back to rerouting every net; not finished when the session was landed
+tcc_slice_final_15,tcc_slice,final,9b1e76a,18.2,0.0,11.7,,0,,empty build folder at 6 threads; 44714 cells and SLVT 25.3 % as the start of the fourteenth build at 32fb447 gave (not run B's 44712); views: 284 clock-to-output tables moved by up to -15.3 ps at FF; 706 input checks measured
+tcc_slice_signoff_15,tcc_slice,signoff,146befe,16.8,0.0,11.3,,,5436.1,whole recorded run at -j 4 in 25 min: SIGNOFF PASS 28 passed; power 57.02 mW
+tcc_top_place_15,tcc_top,place,146befe,25.8,0.0,-1.7,,,,register port with ready flags and distributor with the pending-flush flag; 73828 cells
+tcc_top_cts_15,tcc_top,cts,146befe,-21.5,-2562.0,10.6,,,,89937 cells; slice clock pins at 435.0 to 437.2 ps slow
+tcc_top_grt_15,tcc_top,global_route,146befe,-52.6,-7137.9,-50.3,0,,,before repair; the first route needed all 30 extra rounds to reach 0 overflow (2337 before them: 1916 on M6; around the merge and FIFO 2); after repair_design (349 buffers) the incremental route was still in its maze rounds after 90 min; not finished when the session was landed

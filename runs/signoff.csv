@@ -10,18 +10,18 @@ tcc_slice,bench_steady_from_ns,630.7
 tcc_slice,bench_steady_to_ns,2507.4
 tcc_slice,bench_workload_nets_per_cycle,2.909
 tcc_slice,bench_workload_words_per_cycle,1
-tcc_slice,cell_area_um2,5435.91
+tcc_slice,cell_area_um2,5436.05
 tcc_slice,core_area_um2,21656.3
 tcc_slice,die_area_um2,23186.8
 tcc_slice,excepted_endpoints,16
 tcc_slice,exceptions,9
-tcc_slice,hold_slack_ns,0.010897
+tcc_slice,hold_slack_ns,0.011281
 tcc_slice,period_ns,0.889
-tcc_slice,power_mw,57.0212
-tcc_slice,setup_slack_ns,0.015871
+tcc_slice,power_mw,57.021
+tcc_slice,setup_slack_ns,0.016831
 tcc_slice,synth_cells,37902
 tcc_slice,timed_endpoints,26986
-tcc_slice,wire_length_um,307276
+tcc_slice,wire_length_um,307322
 tcc_top,bench_nets_per_cycle,16
 tcc_top,bench_nets_per_cycle_at_16_bits,15.9377
 tcc_top,bench_nets_per_cycle_slice_at_32_bits,16

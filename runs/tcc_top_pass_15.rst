@@ -1,0 +1,75 @@
+Both levels from an empty build folder with the register port and distributor mended (first part)
+==================================================================================================
+
+The build folder was empty at the start of the session, so both levels were built again from
+committed files, in a clean clone with its own build folder. The slice's stages ran at 9b1e76a
+from 21:30 (``make slice-gds slice-views``); the slice's inputs are the same at 146befe, to which
+the clone was moved before the top's stages began (``make top-gds`` from 23:07). 146befe carries
+the register port's ready flags and the distributor's pending-flush flag (03b4e9c, 8f56a46), and
+the hold ECO's retry that takes the pins without access point from the router's error (f1b3a6f).
+``make signoff-slice SIGNOFF_JOBS=4`` ran beside the top's stages. The session ended before the
+top's stages did, so this record covers what finished.
+
+Slice
+-----
+
+The slice's final stage read setup +18.2 ps, hold +11.7 ps, 44,714 cells and 25.3 % SLVT, the
+netlist that the start of the fourteenth build at 32fb447 gave, not run B's 44,712 cells (README,
+weaknesses). The views moved 284 clock-to-output tables by up to -15.3 ps at FF and set all 706
+input checks as measured (FLW-0768, FLW-0771).
+
+Its recorded ``signoff`` run (at 146befe, ``-j 4``, 25 minutes) passed every check::
+
+  PASS  slack        54 of 54 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed
+  SIGNOFF PASS tcc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +16.8 ps, hold +11.3 ps, 57.02 mW and 23 figures written to runs/signoff.csv.
+
+Top
+---
+
+From the stage logs (setup at SS, hold at FF; the fourteenth build in brackets)::
+
+  place                  setup  +25.8 ps,                 hold  -1.7 ps, 73,828 cells  (+21.0, -2.6)
+  cts                    setup  -21.5 ps (TNS -2,562.0),  hold +10.6 ps, 89,937 cells  (-24.9 / -141.2, +9.1)
+  global_route           setup  -52.6 ps (TNS -7,137.9),  hold -50.3 ps                (-45.2 / -4,228.7, -32.8)
+
+The first global route needed all 30 of its extra rounds to clear its overflow (0 / 0 / 0 in its
+own table, 993,261 um in 11 min 18 s). repair_design then found 253 slew violations, resized 32
+cells and inserted 349 buffers, and the incremental route after the legalization was still in the
+global router's maze rounds (``FastRouteCore::mazeRouteMSMD`` under ``endIncremental``, read from
+the running process) more than 70 minutes later.
+
+Diagnosis of the global route
+-----------------------------
+
+A separate global route of the same clock-tree database, with no congestion round
+(``global_route -congestion_iterations 0 -allow_congestion``, a scratch session, not recorded in
+runs.csv), reads where the first route had to work::
+
+  Layer   Resource   Demand   Usage   Max H / Max V / Total Overflow
+  M2        804684   324005   40.26%      2 /  0 /  150
+  M4       1265881   479467   37.88%      5 /  0 /  254
+  M6        925103    95064   10.28%      8 /  0 / 1916
+  Total    6347076  1365928   21.52%     16 /  7 / 2337
+
+711 of its 718 congested gcell groups are horizontal, all in the strip below the slices, in a band
+at y = 20 to 40 um, and the sources that the report names are mostly in the merge (2,595), FIFO 2
+(1,392) and FIFO 1 (660). Cell density in 20 um tiles there is at most 52 %, and the tiles with no
+cells in that band are the FIFO macros, so the horizontal wires that cross the macros' rows must
+pass over them, where M6 is the first horizontal layer free of the macros' obstructions. M5 and M7
+carry 6.5 % and 0.3 %. The cause is thus the floorplan of the strip, not the cells' density; the
+fourteenth build routed the same floorplan, from another placement, in 17 minutes, so the band is
+at the edge of what routes. The next change is to give the band horizontal room over or between the
+FIFO macros (their rows and spacing in the strip), checked at global route.
+
+Not run
+-------
+
+The rest of the global-route stage, detailed route, both threshold-voltage ECOs, the hold ECO
+with its new retry, the final stage and GDS, the top's views, the top's recorded signoff and the
+own checks. The build folder is kept at the end of the session, and ``make signoff`` restarts from
+the last stamp whose inputs are unchanged (the clock-tree database).

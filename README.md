@@ -24,7 +24,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and form
 
 The design is not signed off. The slice is: its eighth pass, run B (flow of 27c0b12: fanout and
 slew bounds in its flow constraints), gave SIGNOFF PASS in a whole recorded `signoff` run, 28 checks
-passed, setup +15.9 ps, hold +10.9 ps, no slew over the limit (runs/tcc_slice_pass_8.rst).
+passed, setup +15.9 ps, hold +10.9 ps, no slew over the limit (runs/tcc_slice_pass_8.rst), and the
+same flow from an empty folder at 146befe gave SIGNOFF PASS again, 28 passed, setup +16.8 ps, hold
++11.3 ps (runs/tcc_top_pass_15.rst).
 
 The top's thirteenth pass (runs/tcc_top_pass_13.rst) is the twelfth pass's hold ECO database
 (runs/tcc_top_pass_12.rst: clock balance of the leaves on the routed wires, setup and hold repair,
@@ -37,22 +39,17 @@ at FF, port skew 40.1 ps against 44.45 ps, clock slew 59.3 ps against 60 ps, sta
 VSS 1.93 %, VDD_SW 0.52 %.
 
 The top is still not closed. Signoff times the slices by the project's Liberty views, and the flat
-timing of both netlists read hold -15.0 ps at fast on 345 endpoints where those views passed:
-mostly the FIFOs' `data_q` registers that capture a slice's `rec_data`, and 52 registers of the
-east slice that the distributor feeds. The view script counted the slice SDC's 10 fF output load
-into every output arc, wrote the latest clock-to-output path at every corner, and kept
-`write_timing_model`'s input checks, which leave out the level's derates; and the top drove the
-east slice's clock pin over 62.6 um of wire at a 79 ps slew. All four are fixed (17d8561, 9bec14d):
-the fast and typical views carry the earliest clock-to-output path, every input's setup and hold is
-measured with the level's derates, and each slice's clock chain ends at its pin. On the thirteenth
-pass's database the corrected views read -16.2 ps where the flat timing reads -15.0 ps. A `make
-signoff` from an empty build folder at 9bec14d (moved to 95468c0, which changes only the top's
-tree settings, before the top's stages ran) builds both levels on them and has not finished
-(runs/tcc_top_pass_14.rst). The slice came out with run B's final netlist; the top reached zero
-routing violations, and its hold ECO read setup +1.6 ps and hold +10.0 ps before its own route,
-against -26.6 and -70.2 ps at the same point of the twelfth pass. That route stopped on a pin
-without access point (DRT-1231) and was restarting over every net when the session ended. The figures here come from the commits that each row names; `runs/runs.csv`
-gives each run's commit, and `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
+timing of both netlists read hold -15.0 ps at fast on 345 endpoints where those views passed. The
+views are corrected (17d8561, 9bec14d: the earliest clock-to-output path at fast and typical, every
+input's checks measured with the level's derates, each slice's clock chain ending at its pin), and
+on the thirteenth pass's database they read -16.2 ps where the flat timing reads -15.0 ps. No top
+has yet been built to the end on them. The first build (runs/tcc_top_pass_14.rst) reached the hold
+ECO, whose route stopped on a pin without access point (DRT-1231). The second, at 146befe with the
+register port and distributor mended (runs/tcc_top_pass_15.rst), rebuilt the slice from an empty
+folder, which gave SIGNOFF PASS again in a whole recorded `signoff` run (28 passed, setup
++16.8 ps, hold +11.3 ps), and had not finished the top's stages when the session ended. The figures
+here come from the commits that each row names; `runs/runs.csv` gives each run's commit, and
+`runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
 RTL freeze: commit 433fec6, whose change registered every path between the register file and the
 strip (the top's timing after placement, `tcc_top_place_grid` in runs/runs.csv, missed on such a
@@ -63,7 +60,7 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed (fifth recorded run, run B of the eighth pass) | runs/tcc_slice_pass_8.rst |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, setup +16.8 ps, hold +11.3 ps (the slice rebuilt from an empty folder in the fifteenth build, recorded at 146befe); before it run B of the eighth pass, also 28 passed | runs/tcc_top_pass_15.rst, runs/tcc_slice_pass_8.rst |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, open only on the drc tool item M4.W.3 (thirteenth pass, recorded at 32fb447), with the slices timed by views now known to be optimistic for hold (see Status); the twelfth pass gave SIGNOFF FAIL, 25 passed | runs/tcc_top_pass_13.rst |
 | Clock, top, signoff | 889 ps at SS, every mode | thirteenth pass: passes in func, slices_off, shift and bist on the slices' old views; setup +4.0 ps (SS), hold +20.3 ps (SS), +11.2 ps (TT), +3.2 ps (FF). Flat timing of both netlists: hold -15.0 ps at fast (345 endpoints), setup +8.4 ps at slow. Twelfth pass: hold +1.6 ps (FF). Eleventh pass: setup -22.8 ps, hold -70.2 ps (FF, 289 endpoints) | runs/tcc_top_pass_13.rst |
 | BIST, top | passes in gate simulation | passed (signoff's gatesim on both final netlists of the thirteenth pass, 24 of 24 items, every bench run included) | runs/tcc_top_pass_13.rst |
@@ -91,7 +88,7 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Outline, slice | 23,300 um2 at most (goal) | 180.036 x 128.79 um, 23,187 um2 | runs/tcc_slice_pass_8.rst |
 | Outline, top | 138,000 um2 at most (goal) | 760 x 181 um, 137,560 um2 (signoff goals pass) | runs/tcc_top_pass_8.rst |
 | SLVT share | 32 % of cells at most | slice 25.28 % (run B), top 15.77 % (twelfth pass, 93,285 cells), `scripts/vt_share.py` on signoff's final netlists | runs/tcc_top_pass_12.rst |
-| Mutants, coverage | 26 of 30, 14 of 20, 90 % | slice 30 of 30, 18 of 20, 99.6 % of lines; top 28 of 30, 18 of 20, 100 % of lines and of branches, over all twelve runs | CI `function_slice`, `function_top` |
+| Mutants, coverage | 26 of 30, 14 of 20, 90 % | slice 30 of 30, 18 of 20, 99.6 % of lines; top 28 of 30, 19 of 20, 100 % of lines (1,240) and of branches (484), over all twelve runs (survivors 7 and 12 of all and 102 of control, see the weaknesses) | CI `function_slice`, `function_top` |
 
 ![tcc_slice GDS of the eighth pass, run B, M1 to M6](runs/tcc_slice_final.png)
 
@@ -99,7 +96,9 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 
 Closed: the specification and interface, the reference model, the RTL of both levels (frozen at
 433fec6, changed since in the top's merge, distributor and record FIFO for timing reports and a
-failing bench run), the self-checking benches (every run passing at both levels, with mutants and
+failing bench run, and in the register port and distributor for two faults found by simulation at
+the top's ports: a stale acknowledge after a reset of one side, and a flush lost when the enable
+was set again early), the self-checking benches (every run passing at both levels, with mutants and
 coverage in CI), constraints for every mode, the signoff configurations, both levels placed on
 designed floorplans with their power grids, the hand-off views (`make views`), and the slice: clock
 tree, routing and GDS with a whole recorded `signoff` run that gives SIGNOFF PASS
@@ -114,8 +113,8 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
 - Hold across the slices' edges. The thirteenth pass was built and signed off on slice views that
   were optimistic for hold; the flat timing of both netlists reads hold -15.0 ps at fast on 312
   register-to-register endpoints (func; -9.0 ps in slices_off, -7.7 ps in shift), while signoff on
-  the views passes with +3.2 ps. The views are corrected (17d8561, 9bec14d) and the build on them
-  has not finished (runs/tcc_top_pass_13.rst). Signoff cannot see this item, since it times the
+  the views passes with +3.2 ps. The views are corrected (17d8561, 9bec14d) and no build on them
+  has finished (runs/tcc_top_pass_14.rst, runs/tcc_top_pass_15.rst). Signoff cannot see this item, since it times the
   slices by the views; `make flat-timing` fails on it.
 - Top DRC (`tcc_top:drc:rule/M4.W.3`), a tool item tried again with signoff 1.6d (thirteenth pass,
   twelfth pass, and a `--only drc` run on the eleventh pass's GDS): 1,442 markers over the slices'
@@ -130,11 +129,18 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   pass keeps (it changes the masters of three buffers); they were not run on the thirteenth pass.
   The IR maps were drawn from the twelfth pass's recorded run, whose IR figures the thirteenth
   repeats. Flat timing fails on the thirteenth pass (above). `make signoff` has not yet run end to
-  end from a clean checkout. The run at 9bec14d (runs/tcc_top_pass_14.rst) is the first; it reached
-  the top's hold ECO in about three and a half hours and takes longer than one session on this
-  machine, so it goes on from its stamps in the same build folder.
-- The hold ECO's detailed route can stop on a pin without access point (DRT-1231) that its retry
-  does not find in its own log; it then reroutes every net, about an hour more (fourteenth build).
+  end from a clean checkout. The run at 9bec14d (runs/tcc_top_pass_14.rst) reached the top's hold
+  ECO in about three and a half hours, and the build folder did not survive to the next session.
+  The build at 146befe (runs/tcc_top_pass_15.rst) passed the slice's signoff and stalled in the
+  top's global route: after repair_design the incremental route stayed in its maze rounds for over
+  90 minutes, where the first route had needed all 30 of its extra rounds to clear 2,337 gcells of
+  overflow (1,916 on M6), in the strip's band at y = 20 to 40 um, most around the merge and FIFO 2.
+  The top's floorplan or placement density around the merge must give that band more horizontal
+  room before the top can be built in one session.
+- The hold ECO's detailed route can stop on a pin without access point (DRT-1231). Its retry
+  missed the pin in its own unflushed log in the fourteenth build and rerouted every net; it now
+  reads the pin from the router's error as well and frees every net of that cell (f1b3a6f), which
+  has not yet run on a build.
 - Weaknesses found: the slice's flow from an empty folder gave 44,714 cells (setup +18.2 ps at its final stage) at 32fb447 and 44,712 cells (+15.9 ps, a final netlist identical to the eighth pass's run B) at 9bec14d, at 6 threads both times, and the two trees differed only in code of the tree stage that the slice does not run, so the flow is not always repeatable at a fixed thread count (their placed databases were identical, their final netlists were not); the hold ECO times its new nets on the placement estimate, which read setup +6.2 ps where the extracted wires read -27.3 ps (the second threshold-voltage ECO mends it); the clock balance moves whole leaves by whole pads, so registers inside one leaf keep their spread (up to 43.8 ps before it); the fast-corner Liberty files of the cells (a later release than the slow ones)
   have arcs that the slow ones lack (STA-1111 warnings); one set of RC rules serves both corners;
   signoff's IR analysis is at 0.70 V, not the SS corner's 0.63 V; the slice's typical view that the
@@ -159,9 +165,25 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   throughout (doc/plan.rst, Clocking, gives the reason); the distributor's next window register is
   checked against the window only in the distributor's unit bench;
   the slice's typical Liberty written in the rebuild differs from run B's (an output pin capacitance
-  of 0.2227 fF against 0), cause not read; a 32-beat burst drove a
-  distributor queue to 14 beats in a bench trace, above its room limit of 13, so the plan's figure of
-  34 beats held without a stall is not checked by any test; hold repair stopped (RSZ-3009) where a
+  of 0.2227 fF against 0), cause not read; the burst limits of the
+  distributor's queues (30 beats at depth 16, 18 at depth 12, `tests/burst/run.sh`) were measured
+  at every start position but only at eight packer offsets each, and near the window's end a start
+  met about 30 of the 128 offsets, so an untried pair of start and offset could stall a shorter
+  burst; the distributor's unit bench does not catch a queue-empty flag that leaves out only the
+  pending flush, since the window-end term covers every gap that it can make; signoff's mutant 102
+  (`discard` held at 0 in the distributor's `keep`) survives, and no output can differ, because every
+  register that `keep` drives is cleared by `discard` at the same edge and the entry it writes is
+  written again before it is read; mutant 12 (slice 0's clamp inverted on `scan_out[3]`) survives
+  because the slice's RTL ties its scan outputs to 0 until scan insertion, so only the scan shift
+  simulation of the netlists can see it; mutant 7 (slice 1's `young_ready` bound moved by 8 bits)
+  only moves the cycles in which the slice raises `cin_ready`, which the top bench cannot see;
+  the top bench's `one_slice` test, which kills mutant 31 (a record FIFO's `fourth_flags`), steers
+  `pk_ready` from its own model of the merge's five-word ring and three output registers, so a
+  change of either can leave the case unreached, and its check counts releases, not hits; the top bench's `power_up` test runs in Verilator, which starts
+  every register at 0, so only the register port's unit bench (Icarus, four-state) shows power-up
+  from unknown state; `restart_early` relies on the queues still holding the stopped window's last
+  beats when the enable returns (23 to 47 cycles after the stop), which the failure on the previous
+  distributor shows but no check asserts; hold repair stopped (RSZ-3009) where a
   scan chain's last flop drove only a port buffer kept from repair, which the tree stage now frees
   for hold repair alone.
 
