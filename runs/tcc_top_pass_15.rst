@@ -71,5 +71,5 @@ Not run
 
 The rest of the global-route stage, detailed route, both threshold-voltage ECOs, the hold ECO
 with its new retry, the final stage and GDS, the top's views, the top's recorded signoff and the
-own checks. The build folder is kept at the end of the session, and ``make signoff`` restarts from
-the last stamp whose inputs are unchanged (the clock-tree database).
+own checks. If the build folder survives into the next session, ``make signoff`` restarts from the last
+stage whose inputs are unchanged (the clock tree's database).
