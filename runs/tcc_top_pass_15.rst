@@ -41,7 +41,7 @@ The first global route needed all 30 of its extra rounds to clear its overflow (
 own table, 993,261 um in 11 min 18 s). repair_design then found 253 slew violations, resized 32
 cells and inserted 349 buffers, and the incremental route after the legalization was still in the
 global router's maze rounds (``FastRouteCore::mazeRouteMSMD`` under ``endIncremental``, read from
-the running process) more than 70 minutes later.
+the running process) more than 70 minutes later, and still at 02:03, when it was stopped.
 
 Diagnosis of the global route
 -----------------------------
@@ -66,10 +66,27 @@ fourteenth build routed the same floorplan, from another placement, in 17 minute
 at the edge of what routes. The next change is to give the band horizontal room over or between the
 FIFO macros (their rows and spacing in the strip), checked at global route.
 
+A second scratch session from the same clock-tree database ran the stage's own script with each
+incremental route after a repair replaced by a whole route with the same 30 congestion rounds. It
+repeated the first route to the figure (0 overflow after 30 rounds, 11 min 51 s) and the same
+repair_design (253 slew violations, 32 cells resized, 349 buffers), and the whole route after it
+ended with overflow left::
+
+  M5       1135232    98112    8.64%      1 /  1 /    6
+  M6        925103    97370   10.53%      3 /  0 / 1040
+  M7       1092260     9695    0.89%      0 /  1 /    1
+  Total    6346201  1394961   21.98%      4 /  2 / 1047
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+So the repaired placement does not route within the stage's rounds, and the incremental route
+would at best have ended on the stage's overflow error. The run was stopped at 02:03, 2 h 10 min
+into the stage.
+
 Not run
 -------
 
 The rest of the global-route stage, detailed route, both threshold-voltage ECOs, the hold ECO
 with its new retry, the final stage and GDS, the top's views, the top's recorded signoff and the
 own checks. If the build folder survives into the next session, ``make signoff`` restarts from the last
-stage whose inputs are unchanged (the clock tree's database).
+stage whose inputs are unchanged (the clock tree's database), but the global route must first be
+given room in the band above.

@@ -47,7 +47,9 @@ has yet been built to the end on them. The first build (runs/tcc_top_pass_14.rst
 ECO, whose route stopped on a pin without access point (DRT-1231). The second, at 146befe with the
 register port and distributor mended (runs/tcc_top_pass_15.rst), rebuilt the slice from an empty
 folder, which gave SIGNOFF PASS again in a whole recorded `signoff` run (28 passed, setup
-+16.8 ps, hold +11.3 ps), and had not finished the top's stages when the session ended. The figures
++16.8 ps, hold +11.3 ps). Its top did not pass global route: after repair_design the placement no
+longer routed without overflow on M6 in the strip beside the FIFO macros and the merge, so the run
+was stopped (open items). The figures
 here come from the commits that each row names; `runs/runs.csv` gives each run's commit, and
 `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
@@ -133,8 +135,9 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   ECO in about three and a half hours, and the build folder did not survive to the next session.
   The build at 146befe (runs/tcc_top_pass_15.rst) passed the slice's signoff and stalled in the
   top's global route: after repair_design the incremental route stayed in its maze rounds for over
-  90 minutes, where the first route had needed all 30 of its extra rounds to clear 2,337 gcells of
-  overflow (1,916 on M6), in the strip's band at y = 20 to 40 um, most around the merge and FIFO 2.
+  two hours and was stopped, where the first route had needed all 30 of its extra rounds to clear
+  2,337 gcells of overflow (1,916 on M6), in the strip's band at y = 20 to 40 um, most around the
+  merge and FIFO 2. A whole route of the repaired placement ended with 1,047 left (1,040 on M6).
   The top's floorplan or placement density around the merge must give that band more horizontal
   room before the top can be built in one session.
 - The hold ECO's detailed route can stop on a pin without access point (DRT-1231). Its retry
