@@ -63,8 +63,8 @@ cells in that band are the FIFO macros, so the horizontal wires that cross the m
 pass over them, where M6 is the first horizontal layer free of the macros' obstructions. M5 and M7
 carry 6.5 % and 0.3 %. The cause is thus the floorplan of the strip, not the cells' density; the
 fourteenth build routed the same floorplan, from another placement, in 17 minutes, so the band is
-at the edge of what routes. The next change is to give the band horizontal room over or between the
-FIFO macros (their rows and spacing in the strip), checked at global route.
+at the edge of what routes. The band needs more horizontal room over the FIFO macros, which the
+last trials below give by taking the reserve off M6.
 
 A second scratch session from the same clock-tree database ran the stage's own script with each
 incremental route after a repair replaced by a whole route with the same 30 congestion rounds. It
@@ -82,11 +82,22 @@ So the repaired placement does not route within the stage's rounds, and the incr
 would at best have ended on the stage's overflow error. The run was stopped at 02:03, 2 h 10 min
 into the stage.
 
+Two more scratch sessions from the same database took M6's capacity adjustment from 0.10 to 0,
+since M6 is the first horizontal layer over the FIFO macros and carries 10 % of the demand. With
+whole routes after each repair, the first route ended without overflow after 12 rounds (2 min
+46 s), repair_design found 181 slew violations (211 buffers) and every route after it ended without
+overflow. With the stage's own incremental routes, the whole stage ended without overflow in
+14 minutes::
+
+  global_route           setup -59.3 ps (TNS -10,225.5 ps), hold -17.4 ps
+  global_route_repaired  setup -56.0 ps (TNS -12,968.9 ps), hold -12.4 ps, 90,148 cells
+
+against -55.2 / -38.9 ps in the fourteenth build. The top's settings now leave M6 at 0; the detailed router has not yet run on such a route.
+
 Not run
 -------
 
 The rest of the global-route stage, detailed route, both threshold-voltage ECOs, the hold ECO
 with its new retry, the final stage and GDS, the top's views, the top's recorded signoff and the
 own checks. If the build folder survives into the next session, ``make signoff`` restarts from the last
-stage whose inputs are unchanged (the clock tree's database), but the global route must first be
-given room in the band above.
+stage whose inputs are unchanged (the clock tree's database), and the global route then runs with M6 at 0.

@@ -106,7 +106,13 @@ set ::env(MIN_CLOCK_ROUTING_LAYER) M5
 # 50 um window of the strip, 0.45 on M2 and 0.35 on M3 left 13 % fewer
 # violations after the router's first round than 0.2 on both, and 28 %
 # fewer after its second.
-set ::env(GRT_LAYER_ADJUSTMENTS) {M2 0.45 M3 0.35 M4-M7 0.10}
+# M6 keeps its whole capacity: over the FIFO macros it is the first
+# horizontal layer that they leave free, and the fifteenth build's first
+# route needed all 30 rounds to clear 1,916 gcells of overflow on it; after
+# repair_design the placement no longer routed (1,040 left on M6). With
+# M6 at 0 the same tree routed in 12 rounds and the stage ended without
+# overflow in 14 minutes.
+set ::env(GRT_LAYER_ADJUSTMENTS) {M2 0.45 M3 0.35 M4-M5 0.10 M6 0.0 M7 0.10}
 # Global route must end without overflow, as counted by the router's own
 # table; the detailed router starts only from such a route. The fourth to
 # seventh passes allowed up to 300 gcells, left 0 to 15 by that table, and

@@ -138,8 +138,9 @@ Open, each listed in `signoff/pending` with its figure where signoff judges it:
   two hours and was stopped, where the first route had needed all 30 of its extra rounds to clear
   2,337 gcells of overflow (1,916 on M6), in the strip's band at y = 20 to 40 um, most around the
   merge and FIFO 2. A whole route of the repaired placement ended with 1,047 left (1,040 on M6).
-  The top's floorplan or placement density around the merge must give that band more horizontal
-  room before the top can be built in one session.
+  A trial from the same tree with M6's routing reserve taken off (M6 is the first horizontal layer
+  over the FIFO macros) ended the global-route stage without overflow in 14 minutes, setup -56.0 ps
+  and hold -12.4 ps; the top's settings now do so, and detailed routing has not yet run on it.
 - The hold ECO's detailed route can stop on a pin without access point (DRT-1231). Its retry
   missed the pin in its own unflushed log in the fourteenth build and rerouted every net; it now
   reads the pin from the router's error as well and frees every net of that cell (f1b3a6f), which
