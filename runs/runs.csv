@@ -110,3 +110,4 @@ tcc_slice_signoff_15,tcc_slice,signoff,146befe,16.8,0.0,11.3,,,5436.1,whole reco
 tcc_top_place_15,tcc_top,place,146befe,25.8,0.0,-1.7,,,,register port with ready flags and distributor with the pending-flush flag; 73828 cells
 tcc_top_cts_15,tcc_top,cts,146befe,-21.5,-2562.0,10.6,,,,89937 cells; slice clock pins at 435.0 to 437.2 ps slow
 tcc_top_grt_15,tcc_top,global_route,146befe,-52.6,-7137.9,-50.3,0,,,before repair; the first route needed all 30 extra rounds to reach 0 overflow (2337 before them: 1916 on M6; around the merge and FIFO 2); after repair_design (349 buffers) the incremental route was still in its maze rounds after 2 h 10 min and was stopped; a whole route of the repaired placement in a scratch session ended with 1047 overflow (1040 on M6, GRT-0116)
+tcc_top_grt_15_m6,tcc_top,global_route,363453c,-56.0,-12968.9,-12.4,0,,,scratch session from tcc_top_cts_15 with M6 adjustment 0 (stage script otherwise unchanged): first route cleared in 12 rounds; repair_design 181 slew violations, 211 buffers; whole stage without overflow in 14 min; 90148 cells; no detailed route
