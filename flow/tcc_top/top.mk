@@ -158,10 +158,29 @@ $(TOP_DIR)/vt_eco_hold_swaps.tcl: export VT_ECO_KEEP_HOLD = 1
 $(TOP_DIR)/vt_eco_hold_swaps.tcl: $(TOP_DIR)/vt_eco_hold.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/vt_eco_hold.log $(COMMON)/vt_eco.tcl
 
+# Setup ECO on the hold ECO's database with the swaps above: pads ahead of
+# register groups at the ports that are early against the port registers'
+# mean, setup repair by sizing on the same parasitics, the new cells
+# legalized alone and their nets routed (flow/common/setup_eco.tcl)
+TOP_SETUP_ECO ?= 1
+$(TOP_DIR)/setup_eco.hash: $(TOP_DIR)/hold_eco.odb $(TOP_DIR)/vt_eco_hold_swaps.tcl FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/hold_eco.odb $(TOP_DIR)/vt_eco_hold_swaps.tcl $(TOP_STAGE_COMMON) \
+	  $(COMMON)/setup_eco.tcl $(COMMON)/eco_procs.tcl
+
+$(TOP_DIR)/setup_eco.odb: export SETUP_ECO_SOURCE = $(TOP_DIR)/hold_eco.odb
+$(TOP_DIR)/setup_eco.odb: export SETUP_ECO_SWAPS = $(TOP_DIR)/vt_eco_hold_swaps.tcl
+$(TOP_DIR)/setup_eco.odb: export SETUP_ECO_SPEF = $(TOP_DIR)/vt_eco_hold_input.spef
+$(TOP_DIR)/setup_eco.odb: export SETUP_ECO_MARGIN_PS = 10
+$(TOP_DIR)/setup_eco.odb: export SETUP_ECO_EARLY_PS = 20
+$(TOP_DIR)/setup_eco.odb: export SETUP_ECO_PAD_PS = 24
+$(TOP_DIR)/setup_eco.odb: $(TOP_DIR)/setup_eco.hash
+	$(TOP_RUN) -log $(TOP_DIR)/logs/setup_eco.log $(COMMON)/setup_eco.tcl
+
 # The final stage applies the swaps of the ECO that follows its source: the
-# hold ECO's database already holds the first threshold-voltage ECO's swaps.
-TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_HOLD_ECO)),$(TOP_DIR)/hold_eco.odb,$(TOP_DIR)/routed.odb)
-TOP_FINAL_SWAPS := $(if $(filter 1,$(TOP_HOLD_ECO)),$(TOP_DIR)/vt_eco_hold_swaps.tcl,$(TOP_DIR)/vt_eco_swaps.tcl)
+# hold ECO's database already holds the first threshold-voltage ECO's swaps,
+# and the setup ECO's holds both.
+TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_HOLD_ECO)),$(if $(filter 1,$(TOP_SETUP_ECO)),$(TOP_DIR)/setup_eco.odb,$(TOP_DIR)/hold_eco.odb),$(TOP_DIR)/routed.odb)
+TOP_FINAL_SWAPS := $(if $(filter 1,$(TOP_HOLD_ECO)),$(if $(filter 1,$(TOP_SETUP_ECO)),,$(TOP_DIR)/vt_eco_hold_swaps.tcl),$(TOP_DIR)/vt_eco_swaps.tcl)
 $(TOP_DIR)/final.hash: $(TOP_FINAL_SOURCE) $(TOP_FINAL_SWAPS) FORCE
 	@flow/scripts/stamp.sh $@ $(TOP_FINAL_SOURCE) $(TOP_FINAL_SWAPS) \
 	  $(TOP_STAGE_COMMON) $(COMMON)/final.tcl
