@@ -176,11 +176,21 @@ $(TOP_DIR)/setup_eco.odb: export SETUP_ECO_PAD_PS = 24
 $(TOP_DIR)/setup_eco.odb: $(TOP_DIR)/setup_eco.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/setup_eco.log $(COMMON)/setup_eco.tcl
 
+# Threshold-voltage ECO of the registers of setup paths still under 0 ps
+# on the setup ECO's extracted wires (flow/common/register_vt_eco.tcl)
+$(TOP_DIR)/register_vt_eco.hash: $(TOP_DIR)/setup_eco.odb FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/setup_eco.odb $(TOP_STAGE_COMMON) $(COMMON)/register_vt_eco.tcl
+
+$(TOP_DIR)/register_vt_eco_swaps.tcl: export REGISTER_VT_ECO_SOURCE = $(TOP_DIR)/setup_eco.odb
+$(TOP_DIR)/register_vt_eco_swaps.tcl: export REGISTER_VT_ECO_MARGIN_PS = 5
+$(TOP_DIR)/register_vt_eco_swaps.tcl: $(TOP_DIR)/register_vt_eco.hash
+	$(TOP_RUN) -log $(TOP_DIR)/logs/register_vt_eco.log $(COMMON)/register_vt_eco.tcl
+
 # The final stage applies the swaps of the ECO that follows its source: the
 # hold ECO's database already holds the first threshold-voltage ECO's swaps,
-# and the setup ECO's holds both.
+# and the setup ECO's holds the second's too.
 TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_HOLD_ECO)),$(if $(filter 1,$(TOP_SETUP_ECO)),$(TOP_DIR)/setup_eco.odb,$(TOP_DIR)/hold_eco.odb),$(TOP_DIR)/routed.odb)
-TOP_FINAL_SWAPS := $(if $(filter 1,$(TOP_HOLD_ECO)),$(if $(filter 1,$(TOP_SETUP_ECO)),,$(TOP_DIR)/vt_eco_hold_swaps.tcl),$(TOP_DIR)/vt_eco_swaps.tcl)
+TOP_FINAL_SWAPS := $(if $(filter 1,$(TOP_HOLD_ECO)),$(if $(filter 1,$(TOP_SETUP_ECO)),$(TOP_DIR)/register_vt_eco_swaps.tcl,$(TOP_DIR)/vt_eco_hold_swaps.tcl),$(TOP_DIR)/vt_eco_swaps.tcl)
 $(TOP_DIR)/final.hash: $(TOP_FINAL_SOURCE) $(TOP_FINAL_SWAPS) FORCE
 	@flow/scripts/stamp.sh $@ $(TOP_FINAL_SOURCE) $(TOP_FINAL_SWAPS) \
 	  $(TOP_STAGE_COMMON) $(COMMON)/final.tcl
