@@ -67,7 +67,8 @@ global_route -start_incremental
 # branch of the fifth level with no pad, 67 ps ahead of the port
 # registers' mean at SS, where signoff allows 44.45 ps. A group early by
 # more than SETUP_ECO_EARLY_PS against that mean gets BUFx2 pads of about
-# SETUP_ECO_PAD_PS each between its buffer and its registers.
+# SETUP_ECO_PAD_PS each between its buffer and its registers, and as many
+# on the data input of each of its registers behind an input port.
 source $flow_dir/common/tree_structure.tcl
 # Registers whose data input an input port reaches through logic (the D
 # pin only: scan_en reaches every register's SE pin), and registers that
@@ -100,6 +101,7 @@ proc port_register_insts { block } {
         if { $register } {
           if { [[$iterm getMTerm] getName] eq "D" } {
             dict set insts [$inst getName] $inst
+            set ::input_registers([$inst getName]) $iterm
           }
         } else {
           foreach out [$inst getITerms] {
@@ -122,6 +124,31 @@ proc port_register_insts { block } {
     }
   }
   return $insts
+}
+# Put count buffers between a load pin and its net, beside the pin's cell
+proc delay_pin { iterm count master_name } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set input_net [$iterm getNet]
+  set base "[$input_net getName]_port_hold"
+  for { set k 0 } { $k < $count } { incr k } {
+    set index 0
+    while { [$block findInst ${base}_buffer$index] ne "NULL" } {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master ${base}_buffer$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input_net
+    set output_net [odb::dbNet_create $block ${base}$index]
+    [$buffer findITerm Y] connect $output_net
+    set input_net $output_net
+  }
+  $iterm disconnect
+  $iterm connect $input_net
+  global_connect
 }
 set port_clock_pins {}
 foreach inst [dict values [port_register_insts $block]] {
@@ -165,6 +192,16 @@ foreach net [$block getNets] {
   }
   set count [expr { int(round(($port_mean - $mean) / double($::env(SETUP_ECO_PAD_PS)))) }]
   tree::delay_net $net $count $::env(TREE_PAD_BUFFER)
+  # The same pads on the data input of each register behind an input port
+  # keep the input's hold where it was: with the clock pads alone, hold
+  # from cnt_data into four of these registers read -6.7 ps at FF in
+  # signoff, which counts the input's budget from the mean arrival
+  foreach iterm $sinks {
+    set name [[$iterm getInst] getName]
+    if { [info exists ::input_registers($name)] } {
+      delay_pin $::input_registers($name) $count $::env(TREE_PAD_BUFFER)
+    }
+  }
   incr padded_groups
   utl::info FLW 952 "Setup ECO: [$net getName], $ports of [llength $sinks] registers at ports, mean [format %.1f $mean] ps: $count pads."
 }
