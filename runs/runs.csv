@@ -109,5 +109,18 @@ tcc_slice_final_15,tcc_slice,final,9b1e76a,18.2,0.0,11.7,,0,,empty build folder 
 tcc_slice_signoff_15,tcc_slice,signoff,146befe,16.8,0.0,11.3,,,5436.1,whole recorded run at -j 4 in 25 min: SIGNOFF PASS 28 passed; power 57.02 mW
 tcc_top_place_15,tcc_top,place,146befe,25.8,0.0,-1.7,,,,register port with ready flags and distributor with the pending-flush flag; 73828 cells
 tcc_top_cts_15,tcc_top,cts,146befe,-21.5,-2562.0,10.6,,,,89937 cells; slice clock pins at 435.0 to 437.2 ps slow
-tcc_top_grt_15,tcc_top,global_route,146befe,-52.6,-7137.9,-50.3,0,,,before repair; the first route needed all 30 extra rounds to reach 0 overflow (2337 before them: 1916 on M6; around the merge and FIFO 2); after repair_design (349 buffers) the incremental route was still in its maze rounds after 2 h 10 min and was stopped; a whole route of the repaired placement in a scratch session ended with 1047 overflow (1040 on M6, GRT-0116)
-tcc_top_grt_15_m6,tcc_top,global_route,363453c,-56.0,-12968.9,-12.4,0,,,scratch session from tcc_top_cts_15 with M6 adjustment 0 (stage script otherwise unchanged): first route cleared in 12 rounds; repair_design 181 slew violations, 211 buffers; whole stage without overflow in 14 min; 90148 cells; no detailed route
+tcc_top_grt_15,tcc_top,global_route,146befe,-52.6,-7137.9,-50.3,0,,,before repair; the first route needed all 30 extra rounds to reach 0 overflow (2337 before them: 1916 on M6; around the merge and FIFO 2); after repair_design (349 buffers) the incremental route was still in its maze rounds after 2 h 10 min and was stopped; a whole route of the repaired placement in a scratch session ended with 1047 overflow (1040 on M6; GRT-0116)
+tcc_top_grt_15_m6,tcc_top,global_route,363453c,-56.0,-12968.9,-12.4,0,,,scratch session from tcc_top_cts_15 with M6 adjustment 0 (stage script otherwise unchanged): first route cleared in 12 rounds; repair_design 181 slew violations; 211 buffers; whole stage without overflow in 14 min; 90148 cells; no detailed route
+tcc_slice_signoff_16,tcc_slice,signoff,49ff066,16.8,0.0,11.3,,,5436.1,whole recorded run at -j 3 in 34 min beside the top's first stages: SIGNOFF PASS 28 passed; the same 23 figures as tcc_slice_signoff_15
+tcc_top_place_16,tcc_top,place,49ff066,25.8,0.0,-1.7,,,,restarted at the floorplan (the settings file is an input of every stage); 73828 cells as tcc_top_place_15
+tcc_top_cts_16,tcc_top,cts,49ff066,-21.5,-2562.0,10.6,,,,89937 cells as tcc_top_cts_15
+tcc_top_grt_16,tcc_top,global_route,49ff066,-56.0,-12968.9,-12.4,0,,,M6 adjustment 0: no overflow; before repair -59.3 / -17.4 ps; 90148 cells (as tcc_top_grt_15_m6)
+tcc_top_route_16,tcc_top,detail_route,49ff066,,,,,0,,66 min at 12 threads; 0 violations after eight iterations (46027 8085 6017 293 27 7 7 0)
+tcc_top_vt_eco_16,tcc_top,vt_eco,49ff066,-15.7,-354.7,-26.2,,,,routed wires' parasitics: -63.9 ps (TNS -17272.0) before 346 swaps to SLVT
+tcc_top_hold_eco_16,tcc_top,hold_eco,49ff066,8.8,0.0,10.0,,0,,before its route: 4 leaf changes of the clock balance; setup repair to +10.2 ps then hold repair; 91615 cells; 4738 nets routed again in 29 min with 0 violations and no DRT-1231
+tcc_top_final_16,tcc_top,final,49ff066,-5.5,-5.5,2.6,,,,after the second VT ECO (-14.5 ps before it); signoff (stopped at 42 min): setup -5.481 ps on iso_en[3] to rec_idle_status[3] and port skew 67.3 ps (9 of 1353 port registers on one register group); hold +2.6 ps FF passed
+tcc_top_setup_eco_16,tcc_top,setup_eco,febc5c6,4.5,0.0,2.6,,0,,flow estimate before routing: 2 clock pads on core_clk_register_group5 (9 port registers 56 ps early by the stage's estimate) then sizing and 3 pin swaps (30 resized); 31 cells changed; 128 nets routed again in 35 min with 0 violations; the final stage on it read -3.7 / +2.6 ps
+tcc_top_register_vt_eco_16,tcc_top,register_vt_eco,9dcb690,5.8,0.0,2.6,,,,extracted setup ECO wires: -3.7 ps before; 2 registers to SLVT (u_regfile/iso_en[3] and rec_idle_status[3]); 0 undone for hold
+tcc_top_final_16b,tcc_top,final,9dcb690,5.8,0.0,2.6,,,,setup ECO database with the register swaps; 91617 cells; SLVT 15.0 %
+tcc_top_signoff_16,tcc_top,signoff,9dcb690,11.5,0.0,-6.7,,1442,13651.7,whole recorded run at -j 10 in 55 min: SIGNOFF FAIL 26 passed; failed slack (hold -6.73 ps FF on 4 cnt_data inputs into the padded group) and levels (no slice run in that build folder); drc open on M4.W.3 (tool); port skew and clock slew pass; flat timing between registers +7.2 / +2.6 ps
+tcc_top_setup_eco_16b,tcc_top,setup_eco,627e8f6,4.5,0.0,2.6,,,,pads on the padded registers' data inputs too (20 cells; 49 changed; 182 nets); killed by the memory limit in its detailed route while a top signoff ran beside it; no database
