@@ -8,8 +8,9 @@
 //
 // The core side serves a request only while ready. It clears ready in its
 // own reset and while the reg side is in reset, and sets it again only once
-// it sees the request low, so it never serves the request that was up when
-// it lost its state. The reg side takes an acknowledge only while the core
+// it sees the request low and the reg side's view of ready low, so it never
+// serves the request that was up when it lost its state, nor one that the
+// reg side raised before it saw ready fall. The reg side takes an acknowledge only while the core
 // side shows ready. When ready falls under an outstanding request, the reg
 // side lowers the request and raises it again once ready is back and the
 // old acknowledge has fallen, so the access is served after the release
@@ -46,6 +47,7 @@ module tcc_reg_port (
 
   logic        request_sync;
   logic        reg_up_sync;
+  logic        ready_echo;
   logic        core_ready;
   logic        captured;
   logic        ack_core;
@@ -125,15 +127,24 @@ module tcc_reg_port (
     .data_out (reg_up_sync)
   );
 
-  // Become ready once the reg side is out of reset and no request is up.
-  // Then capture the held fields, perform the access, and acknowledge.
+  // Return the reg side's view of ready, so that a short core reset is seen
+  // there before the core side serves again
+  tcc_sync u_ready_echo_sync (
+    .clk      (core_clk),
+    .data_in  (ready_sync),
+    .data_out (ready_echo)
+  );
+
+  // Become ready once the reg side is out of reset, has seen ready low, and
+  // no request is up. Then capture the held fields, perform the access, and
+  // acknowledge.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || !reg_up_sync) begin
       core_ready <= 1'b0;
       captured <= 1'b0;
       ack_core <= 1'b0;
     end else if (!core_ready) begin
-      core_ready <= !request_sync;
+      core_ready <= !request_sync && !ready_echo;
     end else if (!request_sync) begin
       captured <= 1'b0;
       ack_core <= 1'b0;
