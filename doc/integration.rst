@@ -217,9 +217,9 @@ Clocks and resets
 Hold each reset low for at least two cycles of its clock with the clock running (:doc:`interface`,
 Clocks and resets). ``test_mode`` bypasses both synchronizers, so keep it at 0 outside scan test.
 ``core_rst_n`` resets the register file, so after it ``POWER`` reads 0x00000F0F and all slices are
-held and clamped. ``cnt_ready`` and ``reg_ack`` stay 0 during a reset and in the first cycle after
-it. The stream starts only after you power up the slices and set the enable (next section), and the
-first beat accepted after ``core_rst_n`` is beat 0 of window 0.
+held and clamped. ``cnt_ready`` is 0 during a core reset and in the first cycle after it. The
+stream starts only after you power up the slices and set the enable (next section), and the first
+beat accepted after ``core_rst_n`` is beat 0 of window 0.
 
 Each port budget counts from the mean clock arrival at the block's port registers, not from the
 clock pin (``source /opt/signoff/sdc.tcl`` and ``at_mean_arrival`` in
@@ -375,9 +375,9 @@ four-state simulation of the twelfth pass's netlists (``make xprop``, ``runs/tcc
 shows no unknown at any top output or always-on flop. It was not run on the thirteenth pass, whose
 netlist differs from the twelfth pass's only in the masters of three buffers.
 
-Writing ``POWER`` while the block is not idle sets ``ERROR.power_not_idle``, loses the words in
-flight in that slice, and gives an undefined record stream from a slice clamped without a reset
-until its next slice reset (:doc:`interface`, Where requests meet).
+Setting an ``iso_en`` or ``slice_reset`` bit that was 0 while the block is not idle sets
+``ERROR.power_not_idle``, loses the words in flight in that slice, and gives an undefined record
+stream from a slice clamped without a reset until its next slice reset (:doc:`interface`, Where requests meet).
 
 Modes
 -----

@@ -382,11 +382,13 @@ An access is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` 
 ``reg_addr`` and ``reg_wdata`` stable. The port performs the access on ``core_clk`` and raises
 ``reg_ack``, with ``reg_rdata`` valid after a read. The host then lowers ``reg_req``, and the port
 lowers ``reg_ack``. The request and the acknowledge each cross through a two-flop synchronizer.
-``reg_ack`` rises at the fourth or fifth ``reg_clk`` edge after the edge that first samples ``reg_req``
-at 1, and falls at the first edge that samples ``reg_req`` at 0. A new request is served once the
-previous acknowledge has fallen on the core side, two or three ``reg_clk`` cycles later. An access
-takes effect at one ``core_clk`` edge. A read returns the register as it was before that
-edge. Unmapped addresses read 0 and ignore writes. Bits not listed read 0 and ignore writes.
+Away from resets, ``reg_ack`` rises at the fourth or fifth ``reg_clk`` edge after the edge that first
+samples ``reg_req`` at 1. A request that is up when ``core_rst_n`` or ``reg_rst_n`` is released, or
+that rises in the first ``reg_clk`` cycle after the release, is acknowledged by the ninth
+``reg_clk`` edge after the release. ``reg_ack`` falls at the first edge that samples ``reg_req`` at 0.
+A new request is served once the previous acknowledge has fallen on the core side, two or three
+``reg_clk`` cycles later. An access takes effect at one ``core_clk`` edge. A read returns the
+register as it was before that edge. Unmapped addresses read 0 and ignore writes. Bits not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1

@@ -292,9 +292,10 @@ After a slice reset the distributor discards that slice's queued beats and keeps
 Once the slice is released and unclamped, it drops the slice's beats until the next window starts,
 records the number of that window for the merge's restart header, and then delivers normally (SR-4).
 It resynchronizes a slice again only after the restart header of its previous reset has left the
-output, that is after the edge at which ``pk_valid`` and ``pk_ready`` take that header. Until then a
-second reset drops the slice's windows, and delivery restarts with the first window whose beat 0 is
-accepted at a later edge (MR-7).
+output, that is after the edge at which ``pk_valid`` and ``pk_ready`` take that header. A second
+reset before the restart word has entered the record FIFO frees the slot, and delivery restarts as
+after a single reset. Otherwise a second reset drops the slice's windows, and delivery restarts with
+the first window whose beat 0 is accepted at a later edge (MR-7).
 
 Record FIFO
 ~~~~~~~~~~~
@@ -409,8 +410,10 @@ the previous acknowledge has fallen.
 Each side also tells the other whether it can take part, through two more flops in each direction.
 The core side sees the ``reg_clk`` side's synchronized reset, and the ``reg_clk`` side sees a ready
 flag from the core side. The core side clears ready in its own reset and while the ``reg_clk`` side
-is in reset, and sets it only once it sees the request low, so it never serves a request that was up
-when it lost its state, and at power-up it serves nothing before the ``reg_clk`` side has been reset.
+is in reset, and sets it only once it sees the request low and the ``reg_clk`` side's view of ready,
+returned through two more flops, low. It thus never serves a request that was up when it lost its
+state, nor one that the ``reg_clk`` side raised before it saw ready fall, and at power-up it serves
+nothing before the ``reg_clk`` side has been reset.
 The ``reg_clk`` side takes an acknowledge only while ready is 1. If ready falls under an outstanding
 request, it lowers the request and raises it again once ready is back and the old acknowledge has
 fallen. Every acknowledge is thus tied to the access that it answers, and a reset of either side
