@@ -74,7 +74,7 @@
       "+test=long_stall",
       "+test=zero_windows",
       "+test=heavy_slice +seed=2",
-      "+test=resets,reg_resets +seed=5",
+      "+test=resets,reg_resets,short_resets +seed=5",
       "+test=reset_again +seed=6",
       "+test=power +seed=7",
       "+test=power_up,registers +reg_phase_ns=1.52",

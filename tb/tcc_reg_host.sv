@@ -167,6 +167,15 @@ module tcc_reg_host (
   realtime ack_rise_time = 0.0;
   int latency_checked = 0;
   int latency_seen [8];
+  int release_checked = 0;
+  int release_latest = 0;
+
+  // Acknowledge bound after a reset
+  localparam int RELEASE_ACK_EDGES = 9;
+  int release_edges = 1000;
+  string release_pin = "";
+  bit release_watch = 1'b0;
+  int release_request_edge = 0;
 
   initial
     foreach (latency_seen[i])
@@ -177,6 +186,26 @@ module tcc_reg_host (
 
   always @(negedge core_rst_n)
     core_reset_since_edge = 1'b1;
+
+  // Number the reg_clk edges from the release of the later reset pin
+  function automatic void start_release(input string pin);
+    release_edges = 0;
+    release_pin = pin;
+    release_watch = 1'b0;
+  endfunction
+
+  always @(posedge core_rst_n)
+    if (reg_rst_n)
+      start_release("core_rst_n");
+
+  always @(posedge reg_rst_n)
+    if (core_rst_n)
+      start_release("reg_rst_n");
+
+  always @(negedge core_rst_n or negedge reg_rst_n) begin
+    release_edges = 1000;
+    release_watch = 1'b0;
+  end
 
   // Sample the request at the edge, and number the edges of each request
   always @(posedge reg_clk) begin
@@ -204,6 +233,17 @@ module tcc_reg_host (
         request_quiet = 1'b0;
     end else if (edge_request_before && request_acks == 0 && !request_reset && !edge_reg_reset) begin
       fail("reg_req fell before its acknowledge");
+    end
+
+    // Watch a request that the first or second edge after the release samples at 1, which is one
+    // that was up at the release or rose in the cycle after it
+    if (release_edges < 1000)
+      release_edges++;
+    if (!edge_request)
+      release_watch = 1'b0;
+    else if (release_edges <= 2 && !ack_before && !release_watch) begin
+      release_watch = 1'b1;
+      release_request_edge = release_edges;
     end
     reg_reset_since_edge = !reg_rst_n;
     core_reset_since_edge = !core_rst_n;
@@ -234,6 +274,17 @@ module tcc_reg_host (
         if (request_edges < 4 || request_edges > 5)
           fail($sformatf("reg_ack rose at edge %0d of the request, not the fourth or fifth", request_edges));
       end
+    end
+
+    // Check the acknowledge bound after a reset
+    if (release_watch && ack_now) begin
+      release_watch = 1'b0;
+      release_checked++;
+      if (release_edges > release_latest)
+        release_latest = release_edges;
+    end else if (release_watch && release_edges >= RELEASE_ACK_EDGES) begin
+      fail($sformatf("no reg_ack by reg_clk edge %0d after %s rose, for a request first sampled at edge %0d (addr 0x%04h)",
+                     RELEASE_ACK_EDGES, release_pin, release_request_edge, reg_addr));
     end
     ack_before = ack_now;
   end

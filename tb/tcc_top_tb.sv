@@ -1949,6 +1949,8 @@ module tcc_top_tb;
     reg_write(A_CONTROL, 32'h0);
     note($sformatf("%0d requests, %0d acknowledges; of %0d quiet accesses %0d rose at the fourth edge and %0d at the fifth",
                    host.requests, host.acknowledges, host.latency_checked, host.latency_seen[4], host.latency_seen[5]));
+    note($sformatf("%0d requests up at a reset release or raised in the cycle after it, latest reg_ack at edge %0d",
+                   host.release_checked, host.release_latest));
 
     // Stream a window to show that the block still works
     set_profile_all(P_MIXED);
@@ -1958,6 +1960,69 @@ module tcc_top_tb;
     start_stream();
     wait_beat(0, 200, 4000);
     stop_and_drain("reg_resets");
+  endtask
+
+  // One point of the short core reset sweep. The memory test start is the one write whose repetition
+  // shows at the ports, because a second start meets the running test.
+  task automatic short_reset_point(input int cycles, input real release_offset, input real delay);
+    logic [31:0] data;
+    string point;
+    point = $sformatf("%0d-cycle core reset released %0.3f ns after a reg_clk edge, start raised %0.1f ns later",
+                      cycles, release_offset, delay);
+
+    // Pulse core_rst_n on a quiet port, released the given time after a reg_clk edge
+    repeat (3) @(posedge reg_clk);
+    #(20.0 + release_offset - real'(cycles) * period_ns);
+    core_rst_n = 1'b0;
+    reset_model();
+    #(real'(cycles) * period_ns);
+    core_rst_n = 1'b1;
+
+    // Start the memory test, every slice held and clamped
+    #(delay);
+    host.raise_now(1'b1, A_BIST_CONTROL, 32'h1);
+    host.complete(data);
+
+    // Check that the start was performed once
+    reg_read(A_ERROR, data);
+    if (data[0])
+      fail($sformatf("ERROR.bist_refused is set after a single memory test start, which was performed twice (%s)",
+                     point));
+    if (data !== 32'h0)
+      fail($sformatf("ERROR reads %08h after a single memory test start (%s)", data, point));
+    reg_read(A_BIST_STATUS, data);
+    if (data[0] !== 1'b1)
+      fail($sformatf("BIST_STATUS reads %08h, the memory test did not start (%s)", data, point));
+  endtask
+
+  task automatic test_short_resets();
+    int lengths [4];
+    int checked_before;
+    logic [31:0] status;
+    cycle_limit = cycle + 40000;
+    lengths = '{2, 3, 6, 11};
+    checked_before = host.release_checked;
+    host.release_latest = 0;
+    foreach (lengths[i]) begin
+      note($sformatf("core resets of %0d cycles, each followed by a memory test start", lengths[i]));
+
+      // Step the release across the cycle
+      for (int k = 0; k < 4; k++)
+        short_reset_point(lengths[i], 0.375 + 1.75 * real'(k), 9.0 - 1.5 * real'(k));
+
+      // Step it finely over the last 3 ns before an edge, with the start raised at the release or 1 ns
+      // after it. A release there leaves ready low at that edge, so the reg side sees ready fall only
+      // after it has raised the crossing request.
+      for (int k = 0; k < 12; k++)
+        short_reset_point(lengths[i], 7.125 + 0.25 * real'(k), k % 2 == 0 ? 0.0 : 1.0);
+    end
+    note($sformatf("%0d starts raised in the first cycle after a release, the latest reg_ack at edge %0d",
+                   host.release_checked - checked_before, host.release_latest));
+
+    // Let the last memory test end
+    bist_wait(status);
+    if (status[15:0] != 16'h0006)
+      fail($sformatf("BIST_STATUS after the short core reset sweep reads %08h", status));
   endtask
 
   // Enable set again while the queues still hold the last beats of a stopped window
@@ -2033,6 +2098,7 @@ module tcc_top_tb;
       "registers": test_registers();
       "bist": test_bist();
       "reg_resets": test_reg_resets();
+      "short_resets": test_short_resets();
       "restart_early": test_restart_early();
       "one_slice": test_one_slice();
       default: fail($sformatf("unknown test %s", name));
