@@ -63,6 +63,11 @@ reason = "the core side's ready flag, which the reg_clk side needs before it tak
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_reg_port*u_ready_sync*data_out*"]
+reason = "the reg_clk side's view of the ready flag, returned so that the core side sets ready only after a low ready has been seen, from reg_clk into two flops on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_reg_reset*u_stage1"]
 reason = "the reg_clk side's synchronized reset, which holds the core side of the register port out of service, from reg_clk into two flops on core_clk"
 
