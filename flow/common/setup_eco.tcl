@@ -221,6 +221,47 @@ reports::stage setup_eco_repaired
 
 set changed [eco::legalize $block $before]
 set nets [eco::nets_to_route $block $pins_before $changed]
+
+# Route again the signal nets of any violation that the source stage's
+# detailed route left. Each such net is disconnected and connected again at
+# one pin, so that the incremental global route gives it new guides: the
+# seventeenth build's hold ECO, routed again whole on its saved guides
+# after a stop on a pin without access point, kept 353 violations through
+# its last 17 rounds.
+set source_drc $report_dir/[file rootname [file tail $::env(SETUP_ECO_SOURCE)]]_route_drc.rpt
+if { ![file readable $source_drc] } {
+  utl::error FLW 955 "Setup ECO: missing violation report $source_drc of the source stage."
+}
+set channel [open $source_drc]
+set violation_nets [dict create]
+foreach line [split [read $channel] "\n"] {
+  if { ![regexp {^\s*srcs:(.*)$} $line -> sources] } {
+    continue
+  }
+  foreach source [regexp -all -inline {net:\S+} $sources] {
+    set name [string range $source 4 end]
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if { $net eq "NULL" } {
+      utl::error FLW 957 "Setup ECO: the violation report names no net $name."
+    }
+    if { [eco::routed_net $net] } {
+      dict set violation_nets [$net getName] $net
+    }
+  }
+}
+close $channel
+foreach net [dict values $violation_nets] {
+  set iterm [lindex [$net getITerms] 0]
+  if { $iterm ne "" } {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict set nets [$net getName] $net
+}
+utl::info FLW 956 "Setup ECO: [dict size $violation_nets] nets of the source's routing violations to route again."
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
