@@ -222,54 +222,48 @@ reports::stage setup_eco_repaired
 set changed [eco::legalize $block $before]
 set nets [eco::nets_to_route $block $pins_before $changed]
 
-# Route again the signal nets of any violation that the source stage's
-# detailed route left. Each such net is disconnected and connected again at
-# one pin, so that the incremental global route gives it new guides: the
-# seventeenth build's hold ECO, routed again whole on its saved guides
-# after a stop on a pin without access point, kept 353 violations through
-# its last 17 rounds.
+# Violations that the source stage's detailed route left
 set source_drc $report_dir/[file rootname [file tail $::env(SETUP_ECO_SOURCE)]]_route_drc.rpt
 if { ![file readable $source_drc] } {
   utl::error FLW 955 "Setup ECO: missing violation report $source_drc of the source stage."
 }
 set channel [open $source_drc]
-set violation_nets [dict create]
-foreach line [split [read $channel] "\n"] {
-  if { ![regexp {^\s*srcs:(.*)$} $line -> sources] } {
-    continue
-  }
-  foreach source [regexp -all -inline {net:\S+} $sources] {
-    set name [string range $source 4 end]
-    set net [$block findNet $name]
-    if { $net eq "NULL" } {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if { $net eq "NULL" } {
-      utl::error FLW 957 "Setup ECO: the violation report names no net $name."
-    }
-    if { [eco::routed_net $net] } {
-      dict set violation_nets [$net getName] $net
-    }
-  }
-}
+set source_violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
-foreach net [dict values $violation_nets] {
-  set iterm [lindex [$net getITerms] 0]
-  if { $iterm ne "" } {
-    $iterm disconnect
-    $iterm connect $net
+
+if { $source_violations == 0 } {
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
   }
-  dict set nets [$net getName] $net
-}
-utl::info FLW 956 "Setup ECO: [dict size $violation_nets] nets of the source's routing violations to route again."
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
+  utl::info FLW 947 "Setup ECO: [llength $changed] cells new, resized or moved; [dict size $nets] nets to route again."
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/setup_eco_congestion.rpt
+} else {
+  # Route the whole block again from a new global route. The seventeenth
+  # build's hold ECO stopped on a pin without access point (DRT-1231) whose
+  # net had no wires left, routed every net again on its saved guides and
+  # kept 353 violations through its last 17 rounds. Routing only their nets
+  # again stopped on three more such pins, while a route of every net found
+  # access for them all.
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/setup_eco_congestion.rpt
+  set freed 0
+  foreach net [$block getNets] {
+    if { [eco::routed_net $net] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
   }
+  utl::info FLW 956 "Setup ECO: the source left $source_violations routing violations; [llength $changed] cells changed, and all $freed routed nets are routed again from a new global route."
+  if { [info exists ::env(GRT_LAYER_ADJUSTMENTS)] } {
+    foreach { layers adjustment } $::env(GRT_LAYER_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layers $adjustment
+    }
+  }
+  global_route -congestion_iterations 30 -verbose \
+    -congestion_report_file $report_dir/setup_eco_global_route_congestion.rpt
 }
-utl::info FLW 947 "Setup ECO: [llength $changed] cells new, resized or moved; [dict size $nets] nets to route again."
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/setup_eco_congestion.rpt
 global_connect
 level::check_supplies
 
