@@ -124,3 +124,17 @@ tcc_top_register_vt_eco_16,tcc_top,register_vt_eco,9dcb690,5.8,0.0,2.6,,,,extrac
 tcc_top_final_16b,tcc_top,final,9dcb690,5.8,0.0,2.6,,,,setup ECO database with the register swaps; 91617 cells; SLVT 15.0 %
 tcc_top_signoff_16,tcc_top,signoff,9dcb690,11.5,0.0,-6.7,,1442,13651.7,whole recorded run at -j 10 in 55 min: SIGNOFF FAIL 26 passed; failed slack (hold -6.73 ps FF on 4 cnt_data inputs into the padded group) and levels (no slice run in that build folder); drc open on M4.W.3 (tool); port skew and clock slew pass; flat timing between registers +7.2 / +2.6 ps
 tcc_top_setup_eco_16b,tcc_top,setup_eco,627e8f6,4.5,0.0,2.6,,,,pads on the padded registers' data inputs too (20 cells; 49 changed; 182 nets); killed by the memory limit in its detailed route while a top signoff ran beside it; no database
+tcc_top_setup_eco_16c,tcc_top,setup_eco,627e8f6,4.5,0.0,2.6,,0,,run to the end at 3d58c09 alone on the machine: 2 clock pads and 20 data-input pads on core_clk_register_group5; 49 cells changed; 182 nets routed again in 32 min with 0 violations (peak 26.1 GB)
+tcc_top_final_16c,tcc_top,final,627e8f6,6.4,0.0,2.6,,,,after the register VT ECO (-3.7 ps before; 2 registers to SLVT); 91635 cells; SLVT 15.0 %; signoff --only slack (not recorded): 81 of 81 passed; setup +11.3 ps; hold +2.55 ps
+tcc_slice_signoff_17,tcc_slice,signoff,058feac,16.8,0.0,11.3,,,5436.1,whole recorded run in the seventeenth build's folder at -j 4: SIGNOFF PASS 28 passed; slice stages copied from the sixteenth build (inputs unchanged)
+tcc_top_place_17,tcc_top,place,058feac,13.2,0.0,-1.8,,,,ready return of the register port; synthesized again; 73724 cells
+tcc_top_cts_17,tcc_top,cts,058feac,7.0,0.0,8.0,,,,88891 cells
+tcc_top_grt_17,tcc_top,global_route,058feac,-23.2,-1122.5,-3.1,0,,,after repair; -29.7 ps before it; 89062 cells
+tcc_top_route_17,tcc_top,detail_route,058feac,,,,,0,,58 min at 12 threads; 0 violations after eight iterations; peak 32.1 GB
+tcc_top_vt_eco_17,tcc_top,vt_eco,058feac,-14.9,-40.8,-31.5,,,,routed wires' -35.5 ps before; 255 cells to SLVT
+tcc_top_hold_eco_17,tcc_top,hold_eco,058feac,10.3,0.0,10.0,,353,,before its route: 6 leaf changes; 1671 cells changed; 4499 nets freed; route stopped on DRT-1231 (a scan enable whose net had no wires) and routed every net again on saved guides: 353 violations left after 24 iterations
+tcc_top_vt_eco_hold_17,tcc_top,vt_eco_hold,058feac,7.4,0.0,0.1,,,,hold ECO's extracted wires (with its 353 violations); no swap
+tcc_top_setup_eco_17a,tcc_top,setup_eco,e5925e8,10.6,0.0,0.1,,,,routing only the 296 signal nets of the hold ECO's violations again stopped on DRT-1231 on three more scan-enable pins whose nets had just lost their wires; no database
+tcc_top_setup_eco_17,tcc_top,setup_eco,dbecad1,10.6,0.0,0.1,0,0,,no group to pad; 2 cells resized; every routed net (92190) routed again from a new global route: 0 violations after eight iterations in 80 min (peak 25.7 GB)
+tcc_top_final_17,tcc_top,final,dbecad1,5.3,0.0,-11.9,,,,register VT ECO found no path under 5 ps; 90716 cells; SLVT 14.4 %; hold misses on 25 endpoints (23 scan inputs in u_fifo1 and u_fifo2)
+tcc_top_signoff_17,tcc_top,signoff,dbecad1,5.3,0.0,-11.9,,1442,13559.0,whole recorded run at -j 12 in 44 min in the slice's build folder: SIGNOFF FAIL 27 passed; failed slack (hold -11.86 ps FF on 24 endpoints in every mode; -0.66 ps TT on one); drc open on M4.W.3 (tool); levels; crossings; gatesim; clocks; routing and LVS pass; power 324.9 mW

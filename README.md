@@ -9,11 +9,10 @@ always-on top (`tcc_top`) splits the stream, queues each slice's words in a FIFO
 register files, merges them, and holds the register port, the memory test and the isolation clamps.
 It is built in ASAP7 for 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
-![tcc_top GDS of the sixteenth build, layers up to M7: the four slices in a row over the always-on strip](runs/tcc_top_final_16.png)
+![tcc_top GDS of the seventeenth build, layers up to M7: the four slices in a row over the always-on strip](runs/tcc_top_final_17.png)
 
-The picture is the GDS of the top's sixteenth build with the slices' GDS merged in
-(runs/tcc_top_pass_16.rst, the database with the register ECO of 9dcb690;
-`flow/scripts/gds_picture.py`).
+The picture is the GDS of the top's seventeenth build with the slices' GDS merged in
+(runs/tcc_top_pass_17.rst, the database of dbecad1; `flow/scripts/gds_picture.py`).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and formats are in
 [doc/interface.rst](doc/interface.rst), the design review is in
@@ -27,37 +26,38 @@ The design is not signed off. The slice is: its eighth pass, run B (flow of 27c0
 slew bounds in its flow constraints), gave SIGNOFF PASS in a whole recorded `signoff` run, 28 checks
 passed, setup +15.9 ps, hold +10.9 ps, no slew over the limit (runs/tcc_slice_pass_8.rst), and the
 same flow from an empty folder at 146befe gave SIGNOFF PASS again, 28 passed, setup +16.8 ps, hold
-+11.3 ps (runs/tcc_top_pass_15.rst), and so did its recorded run at 49ff066, with the same figures
-(runs/tcc_top_pass_16.rst).
++11.3 ps (runs/tcc_top_pass_15.rst), and so did its recorded runs at 49ff066 and 058feac, with the
+same figures (runs/tcc_top_pass_16.rst, runs/tcc_top_pass_17.rst).
 
-The top's sixteenth build (runs/tcc_top_pass_16.rst) took the mended register port and
-distributor through the whole layout at 49ff066, with M6's global-route reserve taken off: global
-route without overflow, detailed route with 0 violations in 66 minutes, and the hold ECO routed
-with 0 violations. Two new scripted stages on the routed database followed the first signoff run:
-a setup ECO that pads register groups at the ports that are early against the port registers'
-mean and repairs setup by sizing and pin swaps (flow/common/setup_eco.tcl), and a
-threshold-voltage ECO of the registers of setup paths under 5 ps (flow/common/register_vt_eco.tcl).
-On the database that these stages wrote at 9dcb690 (the setup ECO's pads on the clock alone), the
-whole recorded `signoff` run gave SIGNOFF FAIL, 26 checks passed: setup
-+11.5 ps at SS, port skew and clock slew, routing, LVS, parasitics, IR, gate simulation and
-mutants all pass. It failed on hold, -6.7 ps at FF on four paths from `cnt_data` into the padded
-register group (in every mode), and on levels, since the slice's own recorded run had been made
-in another build folder and this folder held none. DRC stays open on the tool item M4.W.3 (the
-same 1,442 markers). The flat timing of both netlists on this database passes between registers
-in all four modes, setup +7.2 ps at slow and hold +2.6 ps at fast; it read -15.0 ps on the
-thirteenth pass. Scan shift, both four-state simulations, the SLVT share and the slice geometry
-pass on it.
+The top's seventeenth build (runs/tcc_top_pass_17.rst) took the register port's ready return
+(058feac: the core side sets its ready flag again only once the `reg_clk` side has seen it low, so
+that a write raised just after a short core reset is performed once) through the whole layout from
+synthesis, with the slice's stages of the sixteenth
+build and its recorded run made again in the same build folder (SIGNOFF PASS, 28 passed, setup
++16.8 ps, hold +11.3 ps). Placement, the tree and global route (no overflow, setup -23.2 ps after
+repair) came out better than in the sixteenth build, and the detailed route ended with 0 violations
+in 58 minutes. The hold ECO's route then stopped on a scan-enable pin without access point
+(DRT-1231) whose net had already lost its wires, routed every net again on its saved guides and
+kept 353 violations. The setup ECO now routes the whole block again from a new global route when
+its source left violations (dbecad1): 0 violations after eight iterations in 80 minutes, but flow
+hold -11.9 ps at FF, on 25 endpoints, 23 of them scan inputs in `u_fifo1` and `u_fifo2`, and no
+stage after it repairs hold. The whole recorded `signoff` run on this database at dbecad1 gave
+SIGNOFF FAIL, 27 checks passed: hold -11.9 ps at FF on 24 endpoints in every mode (setup
++5.3 ps), while levels (the slice's run in the same folder), clocks, routing, LVS, IR, gate simulation (the new
+`short_resets` run included), crossings (with the ready return declared) and mutants pass, and DRC
+stays open on the tool item M4.W.3 only. So the top is not signed off. These figures are of
+dbecad1; the commits after it change only the run records, the pending list and this file.
 
-The hold miss has a change in the tree but no database: 627e8f6 puts the same pads on the data
-input of each padded register behind an input port. Its run reached the setup ECO's detailed
-route (49 cells changed, 182 nets, flow setup +4.5 ps and hold +2.6 ps before routing) and was
-killed by the machine's memory limit while the signoff run above was reading the database.
-So the top is not signed off, and `make top-gds` at HEAD runs a setup ECO that has not yet been
-taken to the end.
+The sixteenth build's setup ECO of 627e8f6, which puts the port pads on the padded registers' data
+inputs too, was taken to the end at 3d58c09 on the RTL before the ready return: 0 routing
+violations, flow setup +6.4 ps and hold +2.6 ps, and `signoff run --only slack` passed 81 of 81
+items, setup +11.3 ps and hold +2.6 ps (not a whole signoff run; runs/tcc_top_pass_17.rst). The
+whole recorded run on the sixteenth build at 9dcb690 had failed on that hold (-6.7 ps at the
+`cnt_data` inputs) and on levels (runs/tcc_top_pass_16.rst).
 
 The thirteenth pass (runs/tcc_top_pass_13.rst) gave SIGNOFF OPEN at 32fb447 on slice views that
-were optimistic for hold; they are corrected (17d8561, 9bec14d), and the sixteenth build is the
-first top built to the end on them. The figures here come from the commits that each row names;
+were optimistic for hold; they are corrected (17d8561, 9bec14d), and the sixteenth and seventeenth
+builds are built to the end on them. The figures here come from the commits that each row names;
 `runs/runs.csv` gives each run's commit, and `runs/signoff.csv` holds the figures that `signoff run
 --record` wrote.
 
@@ -70,11 +70,11 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, setup +16.8 ps, hold +11.3 ps (the slice rebuilt from an empty folder in the fifteenth build, recorded at 146befe); before it run B of the eighth pass, also 28 passed | runs/tcc_top_pass_15.rst, runs/tcc_slice_pass_8.rst |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed; failed on slack (hold -6.7 ps at FF, four `cnt_data` inputs) and levels (no slice run in that build folder); drc open on the tool item M4.W.3 (sixteenth build, recorded at 9dcb690). Thirteenth pass: SIGNOFF OPEN, 28 passed, on the slices' old views | runs/tcc_top_pass_16.rst, runs/tcc_top_pass_13.rst |
-| Clock, top, signoff | 889 ps at SS, every mode | sixteenth build: setup +11.5 ps (SS), hold -6.7 ps (FF, 4 endpoints from `cnt_data`, every mode), port skew and clock slew pass; flat timing of both netlists between registers: setup +7.2 ps at slow, hold +2.6 ps at fast (func, slices_off). Thirteenth pass on the slices' old views: setup +4.0 ps, hold +3.2 ps (FF), flat hold -15.0 ps | runs/tcc_top_pass_16.rst, runs/tcc_top_pass_13.rst |
-| BIST, top | passes in gate simulation | passed (signoff's gatesim on both final netlists of the sixteenth build, 24 of 24 items, every bench run included; also on the thirteenth pass) | runs/tcc_top_pass_16.rst |
-| Power, top | | 325.1 mW with the slices over the workload's steady windows (thirteenth pass, signoff's power); the sixteenth build's run read 97.2 mW, in which the slices count only by their Liberty views, since their own run was not found (levels) | runs/tcc_top_pass_13.rst |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, setup +16.8 ps, hold +11.3 ps (recorded at 058feac in the seventeenth build's folder, and at 146befe and 49ff066 before it); before them run B of the eighth pass, also 28 passed | runs/tcc_top_pass_17.rst, runs/tcc_top_pass_15.rst, runs/tcc_slice_pass_8.rst |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed; failed on slack (hold -11.9 ps at FF on 24 endpoints after the setup ECO's whole route); drc open on the tool item M4.W.3 (seventeenth build, recorded at dbecad1). Sixteenth build at 9dcb690: SIGNOFF FAIL, 26 passed, on hold at the `cnt_data` inputs and on levels | runs/tcc_top_pass_17.rst, runs/tcc_top_pass_16.rst |
+| Clock, top, signoff | 889 ps at SS, every mode | seventeenth build: setup +5.3 ps (SS), hold -11.9 ps (FF, 24 endpoints, every mode; -0.7 ps at TT on one), port skew and clock slew pass; flat timing of both netlists between registers: setup +5.3 ps at slow, hold -11.9 ps at fast. Sixteenth build's last setup ECO (627e8f6, the RTL before the ready return), `--only slack`: setup +11.3 ps, hold +2.6 ps | runs/tcc_top_pass_17.rst |
+| BIST, top | passes in gate simulation | passed (signoff's gatesim on both final netlists of the seventeenth build, every bench run included; also on the sixteenth and thirteenth) | runs/tcc_top_pass_17.rst |
+| Power, top | | 324.9 mW with the slices over the workload's steady windows (seventeenth build, signoff's power, the slice's run found in the same folder); 325.1 mW on the thirteenth pass | runs/tcc_top_pass_17.rst, runs/tcc_top_pass_13.rst |
 | Clock, slice | 889 ps at SS, every mode | setup +15.9 ps (SS), hold +10.9 ps | runs/tcc_slice_pass_8.rst |
 | Slew, slice | 0.32 ns | no pin over (worst clock slew 41.5 ps); the fourth run had 21 pins over at SS and 43 at FF on one 122-pin net, and a fanout bound alone left 33 and 42 | runs/tcc_slice_pass_8.rst |
 | Slice flow, final | | setup +15.9 ps, hold +10.1 ps, 0 routing violations after eight rounds, 44,712 cells, no threshold-voltage swap | `tcc_slice_final_8b` in runs/runs.csv |
@@ -82,13 +82,13 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Static IR, slice | 0.4 % share | 0.154 % (1.08 mV, signoff's ir) | runs/tcc_slice_pass_8.rst |
 | Power, slice | | 57.02 mW over the workload's steady windows (signoff's power) | runs/tcc_slice_pass_8.rst |
 | Scan, slice | every chain shifts | 4 chains of 1,032 or 1,033 flops, all pass, alone and through the top (run B's netlist, `make scan-shift` with the tenth pass) | runs/tcc_top_pass_10.rst |
-| Clock, top (flow) | 889 ps at SS | eighth pass: placed +14.6 ps; after the tree -77.6 / -115.7 ps; global route after repair -127.8 / -77.4 ps; final -90.1 / -75.2 ps. Ninth pass: after the tree -134.6 / -108.0 ps; global route -146.4 / -99.0 ps, no detailed route. Tenth pass (b2362ed): placed +4.9 ps; after the tree -18.8 / -21.8 ps; global route after repair -45.1 / -61.8 ps; final -15.6 / -51.8 ps Eleventh pass (58c9843): placed +15.3 ps; after the tree -17.9 / +10.4 ps; global route after repair -129.7 / -64.3 ps; final -26.6 / -70.2 ps. Twelfth pass (430dc3d, on the eleventh's routed database): hold ECO +6.2 / +10.0 ps before routing; after it and the second threshold-voltage ECO, final +2.6 / +2.2 ps. Thirteenth pass (36aa1b6, the final stage again): +2.6 / +3.8 ps. Sixteenth build (49ff066): placed +25.8 ps; after the tree -21.5 / +10.6 ps; global route after repair -56.0 / -12.4 ps; hold ECO +8.8 / +10.0 ps before routing; final -5.5 / +2.6 ps; after the setup ECO (febc5c6) -3.7 / +2.6 ps; after the register ECO (9dcb690) +5.8 / +2.6 ps | `tcc_top_*_8`, `tcc_top_*_9*`, `tcc_top_*_10`, `tcc_top_*_11`, `tcc_top_*_12`, `tcc_top_final_13`, `tcc_top_*_16` in runs/runs.csv |
+| Clock, top (flow) | 889 ps at SS | eighth pass: placed +14.6 ps; after the tree -77.6 / -115.7 ps; global route after repair -127.8 / -77.4 ps; final -90.1 / -75.2 ps. Ninth pass: after the tree -134.6 / -108.0 ps; global route -146.4 / -99.0 ps, no detailed route. Tenth pass (b2362ed): placed +4.9 ps; after the tree -18.8 / -21.8 ps; global route after repair -45.1 / -61.8 ps; final -15.6 / -51.8 ps Eleventh pass (58c9843): placed +15.3 ps; after the tree -17.9 / +10.4 ps; global route after repair -129.7 / -64.3 ps; final -26.6 / -70.2 ps. Twelfth pass (430dc3d, on the eleventh's routed database): hold ECO +6.2 / +10.0 ps before routing; after it and the second threshold-voltage ECO, final +2.6 / +2.2 ps. Thirteenth pass (36aa1b6, the final stage again): +2.6 / +3.8 ps. Sixteenth build (49ff066): placed +25.8 ps; after the tree -21.5 / +10.6 ps; global route after repair -56.0 / -12.4 ps; hold ECO +8.8 / +10.0 ps before routing; final -5.5 / +2.6 ps; after the setup ECO (febc5c6) -3.7 / +2.6 ps; after the register ECO (9dcb690) +5.8 / +2.6 ps; its setup ECO of 627e8f6, final +6.4 / +2.6 ps. Seventeenth build (058feac): placed +13.2 ps; after the tree +7.0 / +8.0 ps; global route after repair -23.2 / -3.1 ps; hold ECO +10.3 / +10.0 ps before routing; after its route +7.4 / +0.1 ps; after the setup ECO's whole route (dbecad1), final +5.3 / -11.9 ps | `tcc_top_*_8`, `tcc_top_*_9*`, `tcc_top_*_10`, `tcc_top_*_11`, `tcc_top_*_12`, `tcc_top_final_13`, `tcc_top_*_16`, `tcc_top_*_16c`, `tcc_top_*_17` in runs/runs.csv |
 | Clock balance, top | slices' flops with the top's | eighth pass, eight buffers behind the port: errors -1.5, -0.5, +13.1 and +5.5 ps; tenth pass, six buffers and clock nets on M5 to M7: +2.8, +5.2, +9.4 and -1.1 ps against 405.9, 408.0, 409.9 and 410.4 ps (SS, M5 estimate); at FF the east pin 278.6 ps against 219.1 to 250.5 ps for the others; eleventh pass: +3.6, -6.6, +5.2 and -7.1 ps against 440.5 to 444.1 ps | runs/tcc_top_pass_8.rst, runs/tcc_top_pass_10.rst |, runs/tcc_top_pass_11.rst
 | Hold buffers, top | | eighth pass 2,486 (RSZ-0064 at -114.3 ps); ninth pass 14,795, stopped by the buffer count (RSZ-0060) with 22,005 endpoints under the 25 ps margin; tenth pass 6,598 at a 15 ps margin, 7,376 endpoints, stopped at -17.3 ps on one scan input (RSZ-0064) | `tcc_top_cts_8`, `tcc_top_cts_9d`, `tcc_top_cts_10` |
-| Routing, top | no overflow before detailed route, no violation after | sixteenth build: no overflow with M6's reserve off, 0 violations after eight iterations (66 min), hold ECO and setup ECO routes 0 violations; signoff's routing and LVS pass. Eleventh pass: 0 violations after 8 rounds (63 min). Fifteenth build: global route did not converge with M6's reserve at 0.10 | `tcc_top_route_16`, runs/tcc_top_pass_16.rst |
+| Routing, top | no overflow before detailed route, no violation after | seventeenth build: no overflow, 0 violations after eight iterations (58 min); the hold ECO's route left 353 violations after a stop on DRT-1231, and the setup ECO's route of every net from a new global route ended with 0 after eight (80 min); signoff's routing and LVS pass. Sixteenth build: no overflow with M6's reserve off, 0 violations after eight iterations (66 min), hold ECO and setup ECO routes 0 violations; signoff's routing and LVS pass. Eleventh pass: 0 violations after 8 rounds (63 min). Fifteenth build: global route did not converge with M6's reserve at 0.10 | `tcc_top_route_17`, `tcc_top_setup_eco_17`, runs/tcc_top_pass_17.rst, `tcc_top_route_16` |
 | Static IR, top | 2.0 % share | thirteenth pass (recorded run, the slices' power counted): VDD 1.59 %, VDD_SW 0.52 %, VSS 1.93 % (13.5 mV at `u_fifo2`'s inner macro), as in the eleventh and twelfth; tenth pass VSS 2.09 % | runs/tcc_top_pass_13.rst, runs/tcc_top_ir_VDD.png, runs/tcc_top_ir_VDD_SW.png, runs/tcc_top_ir_VSS.png |
-| Scan, top | every chain shifts, `iso_en` at both values | 24 chains pass at 4'b0000 and 4'b1111 on the final netlists of the sixteenth build (9dcb690), and the self-test's broken copies fail; also on the twelfth pass | runs/tcc_top_pass_16.rst |
-| Four-state, top | no unknown control output after reset; none with the slices unknown and clamped | both pass on the final netlists of the sixteenth build (9dcb690); the clamps-open case fails as it must (1,104 failures) | runs/tcc_top_pass_16.rst |
+| Scan, top | every chain shifts, `iso_en` at both values | 24 chains pass at 4'b0000 and 4'b1111 on the final netlists of the seventeenth build (dbecad1), and the self-test's broken copies fail; also on the sixteenth and twelfth | runs/tcc_top_pass_17.rst |
+| Four-state, top | no unknown control output after reset; none with the slices unknown and clamped | both pass on the final netlists of the seventeenth build (dbecad1); the clamps-open case fails as it must (1,104 failures) | runs/tcc_top_pass_17.rst |
 | Throughput | 16 nets a cycle at records of 16 bits or less | 16.000000 at 15.08 bits a net over 64 windows | top bench `workload` |
 | Throughput at exactly 16 bits | bound 15.9377 (headers) | 15.9377 | top bench `exact16` |
 | One slice at 40 bits a net | bound 12.8 | 12.79 | top bench `heavy_slice` |
@@ -97,7 +97,7 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Cells, top | about 60,000 estimated at RTL freeze (doc/plan.rst, Sizes; limit file 120,000) | 70,771 synthesized at the tenth pass's RTL, 89,810 after routing; 72,061 synthesized at 4e9a781, 91,827 after routing (eleventh pass); whole block 223,669 synthesized against the requirements' 112,000 | `make top-synth`, `tcc_top_final_10` |
 | Outline, slice | 23,300 um2 at most (goal) | 180.036 x 128.79 um, 23,187 um2 | runs/tcc_slice_pass_8.rst |
 | Outline, top | 138,000 um2 at most (goal) | 760 x 181 um, 137,560 um2 (signoff goals pass) | runs/tcc_top_pass_8.rst |
-| SLVT share | 32 % of cells at most | slice 25.28 %, top 15.01 % (sixteenth build, 91,617 cells; twelfth pass 15.77 %), `scripts/vt_share.py` on signoff's final netlists | runs/tcc_top_pass_16.rst |
+| SLVT share | 32 % of cells at most | slice 25.28 %, top 14.40 % (seventeenth build, 90,716 cells; sixteenth 15.01 %), `scripts/vt_share.py` on signoff's final netlists | runs/tcc_top_pass_17.rst |
 | Mutants, coverage | 26 of 30, 14 of 20, 90 % | slice 30 of 30, 18 of 20, 99.6 % of lines; top 28 of 30, 19 of 20, 100 % of lines (1,240) and of branches (484), over all twelve runs (survivors 7 and 12 of all and 102 of control, see the weaknesses) | CI `function_slice`, `function_top` |
 
 ![tcc_slice GDS of the eighth pass, run B, M1 to M6](runs/tcc_slice_final.png)
@@ -108,53 +108,56 @@ Closed: the specification and interface, the reference model, the RTL of both le
 433fec6, changed since in the top's merge, distributor and record FIFO for timing reports and a
 failing bench run, and in the register port and distributor for two faults found by simulation at
 the top's ports: a stale acknowledge after a reset of one side, and a flush lost when the enable
-was set again early), the self-checking benches (every run passing at both levels, with mutants and
+was set again early, and in the register port again for a write performed twice when the host
+raised it just after a short core reset, found by a sweep of the port alone), the self-checking benches (every run passing at both levels, with mutants and
 coverage in CI), constraints for every mode, the signoff configurations, both levels placed on
 designed floorplans with their power grids, the hand-off views (`make views`), and the slice: clock
 tree, routing and GDS with a whole recorded `signoff` run that gives SIGNOFF PASS
 (runs/tcc_slice_pass_8.rst, and again at 49ff066). The top has a routed database and GDS of the
-mended RTL with a whole recorded `signoff` run (sixteenth build, at 9dcb690, not signed off), in
+RTL at HEAD with a whole recorded `signoff` run (seventeenth build, at dbecad1, not signed off), in
 which setup, clocks (port skew and clock slew), routing, LVS, parasitics, static IR, gatesim (the
-memory test and every bench run on both final netlists), electrical, power, mutants and goals
-pass, and hold (four input paths) and levels fail. The flat timing of both netlists passes between
-registers on it.
+memory test and every bench run on both final netlists), crossings, electrical, power, mutants,
+levels and goals pass, and hold (24 endpoints after the whole route of the setup ECO) fails.
 
-Open (the tool item is listed in `signoff/pending`):
+Open (each miss is listed in `signoff/pending`):
 
-- Hold at the counter inputs. The setup ECO's two clock pads on the register group
-  `core_clk_register_group5` (nine `u_distributor/pin_data` registers) mended its port skew
-  (67.3 ps against 44.45 ps before) but moved their clock later, and signoff reads hold -6.7 ps at
-  FF from `cnt_data[8]` and three more inputs into them (4 of 37,343 endpoints, -18.5 ps in all,
-  every mode). 627e8f6 puts the same pads on those registers' data inputs; its build was killed by
-  the machine's memory limit in the setup ECO's detailed route and has not produced a database
-  (runs/tcc_top_pass_16.rst).
-- Levels. The top's recorded run at 9dcb690 found no run of the slice in its own build folder
-  (the slice's recorded run at 49ff066, SIGNOFF PASS, was made in the build folder of the earlier
-  stages), so it failed levels and counted the slices' power only by their Liberty views (97.2 mW
-  in all). `make signoff` runs both levels in one folder.
-- Top DRC (`tcc_top:drc:rule/M4.W.3`), a tool item tried again with signoff 1.6d (sixteenth build,
+- Hold after the setup ECO's whole route (seventeenth build). Signoff reads hold -11.9 ps at FF
+  on 24 endpoints in every mode (-0.7 ps at TT on one), the worst
+  `u_fifo2/slot_data[3][117]` to `u_fifo2/slot_data[3][122]/SI`; the flow's own final stage read
+  the same 25 endpoints, 23 of them scan inputs in `u_fifo1` and `u_fifo2`, with
+  `u_fifo2/u_ram_high/u_macro/ren_in` at -5.4 ps. They come from the new wires of the whole route,
+  which no later stage repairs. The next step is a hold repair of these endpoints on the setup ECO's
+  routed database, routed by the ECO's own net-by-net route, then the final stage and signoff again.
+- The hold ECO's route (DRT-1231). In the seventeenth build the router stopped on a scan-enable
+  pin whose net the ECO had freed, so its retry had no wire to free, routed every net again on the
+  saved guides and kept 353 violations; the setup ECO's route of only those violations' nets
+  stopped on three more such pins. Only a route of every net from a new global route cleared them.
+  Why the router finds no access point for an untouched flop's scan enable in its incremental mode
+  was not found.
+- Top DRC (`tcc_top:drc:rule/M4.W.3`), a tool item tried again with signoff 1.6d (seventeenth and sixteenth builds,
   thirteenth pass, twelfth pass, and a `--only drc` run on the eleventh pass's GDS): 1,442 markers
   over the slices' counter RAMs, where signoff draws a RAM's LEF geometry into the DRC windows of
   the level that places it (the slice's window over one RAM holds 46.3 um2 of M4 against 14.9 um2
   in the slice's GDS) and not where the same RAM stands inside the slice at the top.
-- Margins (sixteenth build): hold at FF +2.6 ps between registers, both in signoff and in the flat
-  timing; the flat timing's own port budgets, which count from a mean clock arrival, read hold
-  -23.9 ps at fast on 192 port paths (a weakness of that script, below).
-- Own checks on the sixteenth build (the database of 9dcb690): flat timing passes in all four modes
-  (between registers: setup +7.2 ps at slow, hold +2.6 ps at fast in func, slices_off and bist,
-  +3.7 ps in shift). Scan shift passes (the slice's 4 chains alone; the top's 24 chains at iso_en
-  4'b0000 and 4'b1111; the self-test's broken copies fail). Both four-state simulations pass and the clamps-open case
-  fails as it must (1,104 failures). SLVT share: slice 25.28 %, top 15.01 % (91,617 cells). The
-  slice geometry passes (6 of 6). The IR maps were not drawn from this run. `make signoff` has not yet run end to end from a
-  clean checkout: the fourteenth build reached the hold ECO, the fifteenth stalled in global route
-  (M6's reserve, since taken off), and the sixteenth ran its stages in two build folders, with the
-  top's signoff beside its ECO runs.
-- The hold ECO's detailed route can stop on a pin without access point (DRT-1231). Its retry
-  missed the pin in its own unflushed log in the fourteenth build and rerouted every net; it now
-  reads the pin from the router's error as well and frees every net of that cell (f1b3a6f). In the
-  sixteenth build the route found access for every pin first and did not stop, so the retry has
-  still not run on a build; the setup ECO's route uses the same retry (flow/common/eco_procs.tcl).
-- Weaknesses found: the setup ECO traces port registers on the database (a register's D behind an
+- Own checks on the seventeenth build (the database of dbecad1): flat timing between registers
+  passes at slow in every mode (setup +5.3 ps, hold +11.8 ps) and fails at fast on the same hold
+  misses as signoff (-11.9 ps on 24 endpoints in func, slices_off and bist, -6.3 ps on 5 in shift).
+  Scan shift passes (the slice's 4 chains alone; the top's 24 chains at iso_en 4'b0000 and
+  4'b1111; the self-test's broken copies fail). Both four-state simulations pass and the
+  clamps-open case fails as it must (1,104 failures). SLVT share: slice 25.28 %, top 14.40 %
+  (90,716 cells). The slice geometry passes (6 of 6). The IR maps and the top's views were not
+  made from this run. `make signoff` has not yet run end to end from a clean checkout: the
+  seventeenth build ran from synthesis in one build folder, but its setup ECO was changed twice
+  while it ran and the stage was started again from the hold ECO's database.
+- Weaknesses found: the top bench sees a write performed twice only through a memory test start
+  (`short_resets`), since a repeated write of an equal value leaves no trace at the ports and
+  signoff's design check keeps the bench out of the design; `short_resets` steps the release
+  across a `reg_clk` cycle but leaves the `core_clk` phase to the run's sequence; the latest
+  acknowledge after a reset that any run has shown is at the ninth `reg_clk` edge, the bound that
+  the interface gives, so the bound has no margin in the design; the hold ECO's retry, when the
+  pin that stops its route has no wire left, routes every net again on its saved guides, which
+  left 353 violations in the seventeenth build; the setup ECO's whole route of the block changes
+  every wire after the last hold repair; the setup ECO traces port registers on the database (a register's D behind an
   input port, or a register in front of an output port) and finds 2,400 where signoff counts 1,353,
   so its mean arrival (751.0 ps at SS by its estimate) is not signoff's (717.5 ps); its hold repair
   runs at the flow's constraints, which did not show the input hold miss that signoff found after
@@ -227,7 +230,7 @@ levels, and ends with a line of passed and failed steps.
 | `make slice-views` | the slice's LEF and Liberty views for the top, one corner a session, from `final.odb` |
 | `make top-place` | the top through placement in `build/tcc_top/` |
 | `make top-ir` | static IR of the top's floorplan grid |
-| `make top-gds` | the top from its clock tree to GDS, with the slices' GDS merged, through the hold ECO with its clock balance, a second threshold-voltage ECO and the setup ECO (pads for early register groups at the ports, sizing) on the routed database (`TOP_HOLD_ECO=1` and `TOP_SETUP_ECO=1`, the defaults) |
+| `make top-gds` | the top from its clock tree to GDS, with the slices' GDS merged, through the hold ECO with its clock balance, a second threshold-voltage ECO and the setup ECO (pads for early register groups at the ports, sizing, and a route of the whole block again when the hold ECO's route left violations) on the routed database (`TOP_HOLD_ECO=1` and `TOP_SETUP_ECO=1`, the defaults) |
 | `make views` | the hand-off views of both levels in `build/views/`, each checked against its final database ([doc/views.rst](doc/views.rst)) |
 | `make signoff` | both levels from a clean checkout to GDS, the hand-off views, `signoff run --record` on `tcc_slice` then `tcc_top`, then the own checks: scan shift, four-state simulations, flat timing, SLVT share, slice geometry, IR maps |
 | `python3 -m unittest discover -s model` | the reference model's tests |
