@@ -104,7 +104,19 @@ end-of-line keep-outs, 24 spacing, 21 others, spread over the whole strip; peak 
 
 e5925e8 makes the setup ECO, which follows, read its source stage's violation report, disconnect
 and connect again one pin of each signal net named there, so that the incremental global route gives
-it new guides, and route those nets with its own.
+it new guides, and route those nets with its own. Its first run freed 296 such nets and 14 more,
+and its detailed route stopped at once on three more scan-enable pins whose nets had just lost
+their wires::
+
+  [ERROR DRT-1231] Pin u_distributor/cin_data\[196\]$_DFF_P_/SE does not have access point
+  [ERROR DRT-1231] Pin u_fifo1/data_q\[72\]$_SDFF_PN0_/SE does not have access point
+  [ERROR FLW-0942] Setup ECO: detailed route stopped (DRT-1231) at attempt 1, 0 nets freed.
+
+The flops are SDFHx1 in MX orientation and were not moved by either ECO. A hold buffer stands
+0.16 um west of the first, and the second has an unchanged neighbour one site away, so the cause
+is not a new neighbour alone; it was not found. The route of every net had found access for all
+of them, so dbecad1 makes the setup ECO route the whole block again from a new global route, with
+the global-route stage's layer adjustments, whenever its source left violations.
 
 The second run of the setup ECO (dbecad1) found no register group to pad (2,401 port registers,
 clock mean 733.1 ps at SS) and resized 2 cells (flow setup +7.4 -> +10.6 ps, hold +0.1 ps). It
