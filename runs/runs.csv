@@ -134,7 +134,7 @@ tcc_top_route_17,tcc_top,detail_route,058feac,,,,,0,,58 min at 12 threads; 0 vio
 tcc_top_vt_eco_17,tcc_top,vt_eco,058feac,-14.9,-40.8,-31.5,,,,routed wires' -35.5 ps before; 255 cells to SLVT
 tcc_top_hold_eco_17,tcc_top,hold_eco,058feac,10.3,0.0,10.0,,353,,before its route: 6 leaf changes; 1671 cells changed; 4499 nets freed; route stopped on DRT-1231 (a scan enable whose net had no wires) and routed every net again on saved guides: 353 violations left after 24 iterations
 tcc_top_vt_eco_hold_17,tcc_top,vt_eco_hold,058feac,7.4,0.0,0.1,,,,hold ECO's extracted wires (with its 353 violations); no swap
-tcc_top_setup_eco_17a,tcc_top,setup_eco,e5925e8,10.6,0.0,0.1,,,,routing only the 296 signal nets of the hold ECO's violations again stopped on DRT-1231 on three more scan-enable pins whose nets had just lost their wires; no database
+tcc_top_setup_eco_17a,tcc_top,setup_eco,e5925e8,10.6,0.0,0.1,,,,routing only the 296 signal nets of the hold ECO's violations again stopped on DRT-1231 on two more scan-enable pins whose nets had just lost their wires; no database
 tcc_top_setup_eco_17,tcc_top,setup_eco,dbecad1,10.6,0.0,0.1,0,0,,no group to pad; 2 cells resized; every routed net (92190) routed again from a new global route: 0 violations after eight iterations in 80 min (peak 25.7 GB)
 tcc_top_final_17,tcc_top,final,dbecad1,5.3,0.0,-11.9,,,,register VT ECO found no path under 5 ps; 90716 cells; SLVT 14.4 %; hold misses on 25 endpoints (23 scan inputs in u_fifo1 and u_fifo2)
 tcc_top_signoff_17,tcc_top,signoff,dbecad1,5.3,0.0,-11.9,,1442,13559.0,whole recorded run at -j 12 in 44 min in the slice's build folder: SIGNOFF FAIL 27 passed; failed slack (hold -11.86 ps FF on 24 endpoints in every mode; -0.66 ps TT on one); drc open on M4.W.3 (tool); levels; crossings; gatesim; clocks; routing and LVS pass; power 324.9 mW

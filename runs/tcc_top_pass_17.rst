@@ -105,7 +105,7 @@ end-of-line keep-outs, 24 spacing, 21 others, spread over the whole strip; peak 
 e5925e8 makes the setup ECO, which follows, read its source stage's violation report, disconnect
 and connect again one pin of each signal net named there, so that the incremental global route gives
 it new guides, and route those nets with its own. Its first run freed 296 such nets and 14 more,
-and its detailed route stopped at once on three more scan-enable pins whose nets had just lost
+and its detailed route stopped at once on two more scan-enable pins whose nets had just lost
 their wires::
 
   [ERROR DRT-1231] Pin u_distributor/cin_data\[196\]$_DFF_P_/SE does not have access point

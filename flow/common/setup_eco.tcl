@@ -245,7 +245,7 @@ if { $source_violations == 0 } {
   # build's hold ECO stopped on a pin without access point (DRT-1231) whose
   # net had no wires left, routed every net again on its saved guides and
   # kept 353 violations through its last 17 rounds. Routing only their nets
-  # again stopped on three more such pins, while a route of every net found
+  # again stopped on two more such pins, while a route of every net found
   # access for them all.
   global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/setup_eco_congestion.rpt
   set freed 0

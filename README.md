@@ -46,7 +46,8 @@ SIGNOFF FAIL, 27 checks passed: hold -11.9 ps at FF on 24 endpoints in every mod
 +5.3 ps), while levels (the slice's run in the same folder), clocks, routing, LVS, IR, gate simulation (the new
 `short_resets` run included), crossings (with the ready return declared) and mutants pass, and DRC
 stays open on the tool item M4.W.3 only. So the top is not signed off. These figures are of
-dbecad1; the commits after it change only the run records, the pending list and this file.
+dbecad1; the commits after it change only the run records, the pending list, this file and a
+comment in flow/common/setup_eco.tcl.
 
 The sixteenth build's setup ECO of 627e8f6, which puts the port pads on the padded registers' data
 inputs too, was taken to the end at 3d58c09 on the RTL before the ready return: 0 routing
@@ -131,7 +132,7 @@ Open (each miss is listed in `signoff/pending`):
 - The hold ECO's route (DRT-1231). In the seventeenth build the router stopped on a scan-enable
   pin whose net the ECO had freed, so its retry had no wire to free, routed every net again on the
   saved guides and kept 353 violations; the setup ECO's route of only those violations' nets
-  stopped on three more such pins. Only a route of every net from a new global route cleared them.
+  stopped on two more such pins. Only a route of every net from a new global route cleared them.
   Why the router finds no access point for an untouched flop's scan enable in its incremental mode
   was not found.
 - Top DRC (`tcc_top:drc:rule/M4.W.3`), a tool item tried again with signoff 1.6d (seventeenth and sixteenth builds,
