@@ -186,11 +186,43 @@ $(TOP_DIR)/register_vt_eco_swaps.tcl: export REGISTER_VT_ECO_MARGIN_PS = 5
 $(TOP_DIR)/register_vt_eco_swaps.tcl: $(TOP_DIR)/register_vt_eco.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/register_vt_eco.log $(COMMON)/register_vt_eco.tcl
 
+# Hold ECO on the setup ECO's routed database with the register swaps:
+# hold buffers on the extracted wires, the new cells legalized alone
+# (flow/common/routed_hold_eco.tcl), then a detailed route of their nets,
+# each attempt in a session of its own (flow/common/eco_route.tcl, which
+# ends with code 3 when it has freed nets for another attempt)
+TOP_ROUTED_HOLD_ECO ?= 1
+$(TOP_DIR)/routed_hold_eco.hash: $(TOP_DIR)/setup_eco.odb $(TOP_DIR)/register_vt_eco_swaps.tcl FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/setup_eco.odb $(TOP_DIR)/register_vt_eco_swaps.tcl $(TOP_STAGE_COMMON) \
+	  $(COMMON)/routed_hold_eco.tcl $(COMMON)/eco_route.tcl $(COMMON)/eco_procs.tcl
+
+$(TOP_DIR)/routed_hold_eco.odb: export ROUTED_HOLD_ECO_SOURCE = $(TOP_DIR)/setup_eco.odb
+$(TOP_DIR)/routed_hold_eco.odb: export ROUTED_HOLD_ECO_SWAPS = $(TOP_DIR)/register_vt_eco_swaps.tcl
+$(TOP_DIR)/routed_hold_eco.odb: export ROUTED_HOLD_ECO_SPEF = $(TOP_DIR)/register_vt_eco_input.spef
+$(TOP_DIR)/routed_hold_eco.odb: export ROUTED_HOLD_ECO_MARGIN_PS = 4
+$(TOP_DIR)/routed_hold_eco.odb: export ROUTED_HOLD_ECO_SETUP_MARGIN_PS = 2
+$(TOP_DIR)/routed_hold_eco.odb: export ECO_ROUTE_NAME = Routed hold ECO
+$(TOP_DIR)/routed_hold_eco.odb: export ECO_ROUTE_WORK = $(TOP_DIR)/routed_hold_eco_work.odb
+$(TOP_DIR)/routed_hold_eco.odb: export ECO_ROUTE_OUT = $(TOP_DIR)/routed_hold_eco.odb
+$(TOP_DIR)/routed_hold_eco.odb: export ECO_ROUTE_DRC = $(TOP_DIR)/reports/routed_hold_eco_route_drc.rpt
+$(TOP_DIR)/routed_hold_eco.odb: export ECO_ROUTE_RADIUS_UM = 2
+$(TOP_DIR)/routed_hold_eco.odb: $(TOP_DIR)/routed_hold_eco.hash
+	$(TOP_RUN) -log $(TOP_DIR)/logs/routed_hold_eco.log $(COMMON)/routed_hold_eco.tcl
+	cp $(TOP_DIR)/routed_hold_eco_placed.odb $(TOP_DIR)/routed_hold_eco_work.odb
+	status=3; attempt=0; \
+	while [ $$status -eq 3 ] && [ $$attempt -lt 5 ]; do \
+	  attempt=$$((attempt + 1)); status=0; \
+	  log=$(TOP_DIR)/logs/routed_hold_eco_route$$attempt.log; \
+	  ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_LOG=$$log $(TOP_RUN) -log $$log $(COMMON)/eco_route.tcl || status=$$?; \
+	done; \
+	test $$status -eq 0
+	rm -f $(TOP_DIR)/routed_hold_eco_work.odb
+
 # The final stage applies the swaps of the ECO that follows its source: the
 # hold ECO's database already holds the first threshold-voltage ECO's swaps,
-# and the setup ECO's holds the second's too.
-TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_HOLD_ECO)),$(if $(filter 1,$(TOP_SETUP_ECO)),$(TOP_DIR)/setup_eco.odb,$(TOP_DIR)/hold_eco.odb),$(TOP_DIR)/routed.odb)
-TOP_FINAL_SWAPS := $(if $(filter 1,$(TOP_HOLD_ECO)),$(if $(filter 1,$(TOP_SETUP_ECO)),$(TOP_DIR)/register_vt_eco_swaps.tcl,$(TOP_DIR)/vt_eco_hold_swaps.tcl),$(TOP_DIR)/vt_eco_swaps.tcl)
+# the setup ECO's holds the second's too, and the routed hold ECO's all.
+TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_HOLD_ECO)),$(if $(filter 1,$(TOP_SETUP_ECO)),$(if $(filter 1,$(TOP_ROUTED_HOLD_ECO)),$(TOP_DIR)/routed_hold_eco.odb,$(TOP_DIR)/setup_eco.odb),$(TOP_DIR)/hold_eco.odb),$(TOP_DIR)/routed.odb)
+TOP_FINAL_SWAPS := $(if $(filter 1,$(TOP_HOLD_ECO)),$(if $(filter 1,$(TOP_SETUP_ECO)),$(if $(filter 1,$(TOP_ROUTED_HOLD_ECO)),,$(TOP_DIR)/register_vt_eco_swaps.tcl),$(TOP_DIR)/vt_eco_hold_swaps.tcl),$(TOP_DIR)/vt_eco_swaps.tcl)
 $(TOP_DIR)/final.hash: $(TOP_FINAL_SOURCE) $(TOP_FINAL_SWAPS) FORCE
 	@flow/scripts/stamp.sh $@ $(TOP_FINAL_SOURCE) $(TOP_FINAL_SWAPS) \
 	  $(TOP_STAGE_COMMON) $(COMMON)/final.tcl
