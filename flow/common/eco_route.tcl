@@ -14,6 +14,7 @@
 # 353 violations and ended with the same 353 after 17 rounds.
 
 set flow_dir [file normalize [file dirname [info script]]/..]
+source $flow_dir/common/corners.tcl
 source $flow_dir/common/supply.tcl
 source $flow_dir/common/eco_procs.tcl
 source $::env(LEVEL_HOOKS)
