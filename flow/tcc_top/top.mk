@@ -194,26 +194,32 @@ $(TOP_DIR)/register_vt_eco_swaps.tcl: $(TOP_DIR)/register_vt_eco.hash
 TOP_ROUTED_HOLD_ECO ?= 1
 $(TOP_DIR)/routed_hold_eco.hash: $(TOP_DIR)/setup_eco.odb $(TOP_DIR)/register_vt_eco_swaps.tcl FORCE
 	@flow/scripts/stamp.sh $@ $(TOP_DIR)/setup_eco.odb $(TOP_DIR)/register_vt_eco_swaps.tcl $(TOP_STAGE_COMMON) \
-	  $(COMMON)/routed_hold_eco.tcl $(COMMON)/eco_route.tcl $(COMMON)/eco_procs.tcl
+	  $(COMMON)/routed_hold_eco.tcl $(COMMON)/eco_procs.tcl
 
-$(TOP_DIR)/routed_hold_eco.odb: export ROUTED_HOLD_ECO_SOURCE = $(TOP_DIR)/setup_eco.odb
-$(TOP_DIR)/routed_hold_eco.odb: export ROUTED_HOLD_ECO_SWAPS = $(TOP_DIR)/register_vt_eco_swaps.tcl
-$(TOP_DIR)/routed_hold_eco.odb: export ROUTED_HOLD_ECO_SPEF = $(TOP_DIR)/register_vt_eco_input.spef
-$(TOP_DIR)/routed_hold_eco.odb: export ROUTED_HOLD_ECO_MARGIN_PS = 4
-$(TOP_DIR)/routed_hold_eco.odb: export ROUTED_HOLD_ECO_SETUP_MARGIN_PS = 2
+$(TOP_DIR)/routed_hold_eco_placed.odb: export ROUTED_HOLD_ECO_SOURCE = $(TOP_DIR)/setup_eco.odb
+$(TOP_DIR)/routed_hold_eco_placed.odb: export ROUTED_HOLD_ECO_SWAPS = $(TOP_DIR)/register_vt_eco_swaps.tcl
+$(TOP_DIR)/routed_hold_eco_placed.odb: export ROUTED_HOLD_ECO_SPEF = $(TOP_DIR)/register_vt_eco_input.spef
+$(TOP_DIR)/routed_hold_eco_placed.odb: export ROUTED_HOLD_ECO_MARGIN_PS = 4
+$(TOP_DIR)/routed_hold_eco_placed.odb: export ROUTED_HOLD_ECO_SETUP_MARGIN_PS = 2
+$(TOP_DIR)/routed_hold_eco_placed.odb: $(TOP_DIR)/routed_hold_eco.hash
+	$(TOP_RUN) -log $(TOP_DIR)/logs/routed_hold_eco.log $(COMMON)/routed_hold_eco.tcl
+
+$(TOP_DIR)/routed_hold_eco_route.hash: $(TOP_DIR)/routed_hold_eco_placed.odb FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/routed_hold_eco_placed.odb $(TOP_STAGE_COMMON) \
+	  $(COMMON)/eco_route.tcl $(COMMON)/eco_procs.tcl
+
 $(TOP_DIR)/routed_hold_eco.odb: export ECO_ROUTE_NAME = Routed hold ECO
 $(TOP_DIR)/routed_hold_eco.odb: export ECO_ROUTE_WORK = $(TOP_DIR)/routed_hold_eco_work.odb
 $(TOP_DIR)/routed_hold_eco.odb: export ECO_ROUTE_OUT = $(TOP_DIR)/routed_hold_eco.odb
 $(TOP_DIR)/routed_hold_eco.odb: export ECO_ROUTE_DRC = $(TOP_DIR)/reports/routed_hold_eco_route_drc.rpt
 $(TOP_DIR)/routed_hold_eco.odb: export ECO_ROUTE_RADIUS_UM = 2
-$(TOP_DIR)/routed_hold_eco.odb: $(TOP_DIR)/routed_hold_eco.hash
-	$(TOP_RUN) -log $(TOP_DIR)/logs/routed_hold_eco.log $(COMMON)/routed_hold_eco.tcl
+$(TOP_DIR)/routed_hold_eco.odb: $(TOP_DIR)/routed_hold_eco_route.hash
 	cp $(TOP_DIR)/routed_hold_eco_placed.odb $(TOP_DIR)/routed_hold_eco_work.odb
 	status=3; attempt=0; \
 	while [ $$status -eq 3 ] && [ $$attempt -lt 5 ]; do \
 	  attempt=$$((attempt + 1)); status=0; \
-	  log=$(TOP_DIR)/logs/routed_hold_eco_route$$attempt.log; \
-	  ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_LOG=$$log $(TOP_RUN) -log $$log $(COMMON)/eco_route.tcl || status=$$?; \
+	  export ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_LOG=$(TOP_DIR)/logs/routed_hold_eco_route$$attempt.log; \
+	  $(TOP_RUN) -log $$ECO_ROUTE_LOG $(COMMON)/eco_route.tcl || status=$$?; \
 	done; \
 	test $$status -eq 0
 	rm -f $(TOP_DIR)/routed_hold_eco_work.odb
