@@ -5,13 +5,21 @@
 # ECO_ROUTE_OUT and the router's violation report ECO_ROUTE_DRC.
 #
 # Should the router stop on a pin without access point (DRT-1231), the
-# nets of that pin's cell lose their wires; where they have none left, the
-# signal nets of every cell within ECO_ROUTE_RADIUS_UM times the attempt
-# number of it lose theirs. A new global route gives them guides, the
-# database goes back to ECO_ROUTE_WORK, and the session ends with code 3,
-# so that the next attempt starts in a new session. In the seventeenth
-# build a second attempt in the same session began with the first one's
-# 353 violations and ended with the same 353 after 17 rounds.
+# next attempt routes more of the block again: after the first stop every
+# signal net loses its wires and the clock nets keep theirs, so that the
+# tree's arrivals, on which the hold repair was timed, stay; after the
+# second every net loses its wires. A new global route gives them guides,
+# the database goes back to ECO_ROUTE_WORK, and the session ends with
+# code 3, so that the next attempt starts in a new session. In the
+# seventeenth build a second attempt in the same session began with the
+# first one's 353 violations and ended with the same 353 after 17 rounds.
+#
+# Freeing only the nets of the pin's cell, or of the cells around it, does
+# not serve: the hold ECO's route of that build stopped on a scan-enable
+# pin whose net it had freed itself, and the first attempt of the routed
+# hold ECO stopped on the same pin again, 10 to 20 % into the router's first
+# round, far from any changed net. After pin_access every pin of the
+# block had a preferred access point in the database.
 
 set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/common/corners.tcl
@@ -56,68 +64,33 @@ if { !$failed } {
   exit 0
 }
 
-# The pins that the router names, from the error and from the log, which
-# the tool may not have flushed yet
-set text $message
-if { [info exists ::env(ECO_ROUTE_LOG)] && [file readable $::env(ECO_ROUTE_LOG)] } {
-  set channel [open $::env(ECO_ROUTE_LOG)]
-  append text "\n" [read $channel]
-  close $channel
-}
-set phrases [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $text]]
-if { [llength $phrases] == 0 } {
+if { [string first DRT-1231 $message] < 0 } {
   utl::error FLW 984 "$name route stopped: $message"
+}
+if { $attempt >= 3 } {
+  utl::error FLW 985 "$name route stopped on a pin without access point (DRT-1231) with every net routed again."
 }
 # The router writes its wires to the database only at its end, so the
 # database in memory is still the one that was read
-global_route -start_incremental
-set radius [ord::microns_to_dbu [expr { $::env(ECO_ROUTE_RADIUS_UM) * $attempt }]]
 set freed 0
-set cells {}
-foreach phrase $phrases {
-  set inst [eco::find_pin_inst $block [lindex [split $phrase " "] 1]]
-  if { $inst eq "NULL" } {
-    utl::error FLW 985 "$name route: the router's pin in '$phrase' names no cell."
-  }
-  lappend cells [$inst getName]
-  set own 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [eco::routed_net $net] && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr own
-    }
-  }
-  incr freed $own
-  if { $own > 0 } {
+foreach net [$block getNets] {
+  if { ![eco::routed_net $net] || [$net getWire] eq "NULL" } {
     continue
   }
-  # The cell's own nets have no wires: free the signal nets around it
-  set box [$inst getBBox]
-  set x0 [expr { [$box xMin] - $radius }]
-  set x1 [expr { [$box xMax] + $radius }]
-  set y0 [expr { [$box yMin] - $radius }]
-  set y1 [expr { [$box yMax] + $radius }]
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if { [$other_box xMax] < $x0 || [$other_box xMin] > $x1 ||
-         [$other_box yMax] < $y0 || [$other_box yMin] > $y1 } {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr freed
-      }
-    }
+  if { $attempt == 1 && [$net getSigType] eq "CLOCK" } {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr freed
+}
+if { [info exists ::env(GRT_LAYER_ADJUSTMENTS)] } {
+  foreach { layers adjustment } $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $adjustment
   }
 }
-if { $freed == 0 } {
-  utl::error FLW 986 "$name route stopped on pins without access point (cells $cells), and no net around them has wires left to free."
-}
-global_route -end_incremental -allow_congestion
+global_route -congestion_iterations 30 -verbose
 global_connect
 write_db $::env(ECO_ROUTE_WORK)
-utl::warn FLW 987 "$name route stopped on pins without access point (cells $cells); $freed nets lose their wires for attempt [expr { $attempt + 1 }]."
+set kept [expr { $attempt == 1 ? "clock nets keep their wires" : "clock nets too" }]
+utl::warn FLW 987 "$name route stopped on a pin without access point (DRT-1231); $freed nets lose their wires ($kept) and have a new global route, for attempt [expr { $attempt + 1 }]."
 exit 3

@@ -212,11 +212,10 @@ $(TOP_DIR)/routed_hold_eco.odb: export ECO_ROUTE_NAME = Routed hold ECO
 $(TOP_DIR)/routed_hold_eco.odb: export ECO_ROUTE_WORK = $(TOP_DIR)/routed_hold_eco_work.odb
 $(TOP_DIR)/routed_hold_eco.odb: export ECO_ROUTE_OUT = $(TOP_DIR)/routed_hold_eco.odb
 $(TOP_DIR)/routed_hold_eco.odb: export ECO_ROUTE_DRC = $(TOP_DIR)/reports/routed_hold_eco_route_drc.rpt
-$(TOP_DIR)/routed_hold_eco.odb: export ECO_ROUTE_RADIUS_UM = 2
 $(TOP_DIR)/routed_hold_eco.odb: $(TOP_DIR)/routed_hold_eco_route.hash
 	cp $(TOP_DIR)/routed_hold_eco_placed.odb $(TOP_DIR)/routed_hold_eco_work.odb
 	status=3; attempt=0; \
-	while [ $$status -eq 3 ] && [ $$attempt -lt 5 ]; do \
+	while [ $$status -eq 3 ] && [ $$attempt -lt 3 ]; do \
 	  attempt=$$((attempt + 1)); status=0; \
 	  export ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_LOG=$(TOP_DIR)/logs/routed_hold_eco_route$$attempt.log; \
 	  $(TOP_RUN) -log $$ECO_ROUTE_LOG $(COMMON)/eco_route.tcl || status=$$?; \
