@@ -223,11 +223,24 @@ $(TOP_DIR)/routed_hold_eco.odb: $(TOP_DIR)/routed_hold_eco_route.hash
 	test $$status -eq 0
 	rm -f $(TOP_DIR)/routed_hold_eco_work.odb
 
+# Threshold-voltage ECO on the routed hold ECO's database: swaps to SLVT on
+# setup paths under 5 ps on its extracted wires, undone where they leave a
+# hold path under 0 ps, written as a script that the final stage applies
+$(TOP_DIR)/vt_eco_routed_hold.hash: $(TOP_DIR)/routed_hold_eco.odb FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/routed_hold_eco.odb $(TOP_STAGE_COMMON) $(COMMON)/vt_eco.tcl
+
+$(TOP_DIR)/vt_eco_routed_hold_swaps.tcl: export VT_ECO_SOURCE = $(TOP_DIR)/routed_hold_eco.odb
+$(TOP_DIR)/vt_eco_routed_hold_swaps.tcl: export VT_ECO_NAME = vt_eco_routed_hold
+$(TOP_DIR)/vt_eco_routed_hold_swaps.tcl: export VT_ECO_KEEP_HOLD = 1
+$(TOP_DIR)/vt_eco_routed_hold_swaps.tcl: $(TOP_DIR)/vt_eco_routed_hold.hash
+	$(TOP_RUN) -log $(TOP_DIR)/logs/vt_eco_routed_hold.log $(COMMON)/vt_eco.tcl
+
 # The final stage applies the swaps of the ECO that follows its source: the
 # hold ECO's database already holds the first threshold-voltage ECO's swaps,
-# the setup ECO's holds the second's too, and the routed hold ECO's all.
+# the setup ECO's holds the second's too, and the routed hold ECO's the
+# register ECO's.
 TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_HOLD_ECO)),$(if $(filter 1,$(TOP_SETUP_ECO)),$(if $(filter 1,$(TOP_ROUTED_HOLD_ECO)),$(TOP_DIR)/routed_hold_eco.odb,$(TOP_DIR)/setup_eco.odb),$(TOP_DIR)/hold_eco.odb),$(TOP_DIR)/routed.odb)
-TOP_FINAL_SWAPS := $(if $(filter 1,$(TOP_HOLD_ECO)),$(if $(filter 1,$(TOP_SETUP_ECO)),$(if $(filter 1,$(TOP_ROUTED_HOLD_ECO)),,$(TOP_DIR)/register_vt_eco_swaps.tcl),$(TOP_DIR)/vt_eco_hold_swaps.tcl),$(TOP_DIR)/vt_eco_swaps.tcl)
+TOP_FINAL_SWAPS := $(if $(filter 1,$(TOP_HOLD_ECO)),$(if $(filter 1,$(TOP_SETUP_ECO)),$(if $(filter 1,$(TOP_ROUTED_HOLD_ECO)),$(TOP_DIR)/vt_eco_routed_hold_swaps.tcl,$(TOP_DIR)/register_vt_eco_swaps.tcl),$(TOP_DIR)/vt_eco_hold_swaps.tcl),$(TOP_DIR)/vt_eco_swaps.tcl)
 $(TOP_DIR)/final.hash: $(TOP_FINAL_SOURCE) $(TOP_FINAL_SWAPS) FORCE
 	@flow/scripts/stamp.sh $@ $(TOP_FINAL_SOURCE) $(TOP_FINAL_SWAPS) \
 	  $(TOP_STAGE_COMMON) $(COMMON)/final.tcl
