@@ -138,3 +138,7 @@ tcc_top_setup_eco_17a,tcc_top,setup_eco,e5925e8,10.6,0.0,0.1,,,,routing only the
 tcc_top_setup_eco_17,tcc_top,setup_eco,dbecad1,10.6,0.0,0.1,0,0,,no group to pad; 2 cells resized; every routed net (92190) routed again from a new global route: 0 violations after eight iterations in 80 min (peak 25.7 GB)
 tcc_top_final_17,tcc_top,final,dbecad1,5.3,0.0,-11.9,,,,register VT ECO found no path under 5 ps; 90716 cells; SLVT 14.4 %; hold misses on 25 endpoints (23 scan inputs in u_fifo1 and u_fifo2)
 tcc_top_signoff_17,tcc_top,signoff,dbecad1,5.3,0.0,-11.9,,1442,13559.0,whole recorded run at -j 12 in 44 min in the slice's build folder: SIGNOFF FAIL 27 passed; failed slack (hold -11.86 ps FF on 24 endpoints in every mode; -0.66 ps TT on one); drc open on M4.W.3 (tool); levels; crossings; gatesim; clocks; routing and LVS pass; power 324.9 mW
+tcc_top_routed_hold_eco_18,tcc_top,routed_hold_eco,6ee523a,5.3,0.0,4.0,,,,on the setup ECO's database of the seventeenth build (hold -11.9 ps on its extracted wires): 49 endpoints under 4 ps; 52 hold buffers legalized alone with a free site on each side; 104 nets freed; estimate before routing
+tcc_top_routed_hold_route_18,tcc_top,eco_route,1c6f99c,,,,0,0,,attempt 1 (104 nets) stopped on DRT-1231 at three untouched u_distributor register pins; attempt 2: 88924 signal nets freed with the clock wires kept; new global route without overflow; 0 violations after eight iterations in 70 min at 12 threads (peak 24.4 GB)
+tcc_top_vt_eco_routed_hold_18,tcc_top,vt_eco_routed_hold,3feaa4e,7.0,0.0,1.1,,,,extracted wires of the routed hold ECO: -2.8 ps before; 4 cells in u_merge to SLVT; none undone for hold
+tcc_top_final_18,tcc_top,final,3feaa4e,7.0,0.0,1.1,,,,90768 cells; SLVT 14.4 %

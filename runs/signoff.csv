@@ -29,16 +29,16 @@ tcc_top,bench_nets_per_cycle_slice_at_40_bits,12.7651
 tcc_top,bench_peak_end_ns,34199.8
 tcc_top,bench_peak_start_ns,31532.8
 tcc_top,bench_record_bits_per_net,14.9885
-tcc_top,cell_area_um2,13558.5
+tcc_top,cell_area_um2,13562.3
 tcc_top,core_area_um2,135070
 tcc_top,die_area_um2,137560
 tcc_top,excepted_endpoints,658
 tcc_top,exceptions,22
-tcc_top,hold_slack_ns,-0.011859
-tcc_top,max_delays_ns,8.28072
+tcc_top,hold_slack_ns,0.001095
+tcc_top,max_delays_ns,8.27903
 tcc_top,period_ns,0.889
-tcc_top,power_mw,324.874
-tcc_top,setup_slack_ns,0.005322
+tcc_top,power_mw,324.823
+tcc_top,setup_slack_ns,0.00331
 tcc_top,synth_cells,70821
 tcc_top,timed_endpoints,149947
-tcc_top,wire_length_um,816552
+tcc_top,wire_length_um,813646

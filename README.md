@@ -9,10 +9,10 @@ always-on top (`tcc_top`) splits the stream, queues each slice's words in a FIFO
 register files, merges them, and holds the register port, the memory test and the isolation clamps.
 It is built in ASAP7 for 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
-![tcc_top GDS of the seventeenth build, layers up to M7: the four slices in a row over the always-on strip](runs/tcc_top_final_17.png)
+![tcc_top GDS of the eighteenth build, layers up to M7: the four slices in a row over the always-on strip](runs/tcc_top_final_18.png)
 
-The picture is the GDS of the top's seventeenth build with the slices' GDS merged in
-(runs/tcc_top_pass_17.rst, the database of dbecad1; `flow/scripts/gds_picture.py`).
+The picture is the GDS of the top's eighteenth build with the slices' GDS merged in
+(runs/tcc_top_pass_18.rst, the database of 3feaa4e; `flow/scripts/gds_picture.py`).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, registers and formats are in
 [doc/interface.rst](doc/interface.rst), the design review is in
@@ -29,25 +29,22 @@ same flow from an empty folder at 146befe gave SIGNOFF PASS again, 28 passed, se
 +11.3 ps (runs/tcc_top_pass_15.rst), and so did its recorded runs at 49ff066 and 058feac, with the
 same figures (runs/tcc_top_pass_16.rst, runs/tcc_top_pass_17.rst).
 
-The top's seventeenth build (runs/tcc_top_pass_17.rst) took the register port's ready return
-(058feac: the core side sets its ready flag again only once the `reg_clk` side has seen it low, so
-that a write raised just after a short core reset is performed once) through the whole layout from
-synthesis, with the slice's stages of the sixteenth
-build and its recorded run made again in the same build folder (SIGNOFF PASS, 28 passed, setup
-+16.8 ps, hold +11.3 ps). Placement, the tree and global route (no overflow, setup -23.2 ps after
-repair) came out better than in the sixteenth build, and the detailed route ended with 0 violations
-in 58 minutes. The hold ECO's route then stopped on a scan-enable pin without access point
-(DRT-1231) whose net had already lost its wires, routed every net again on its saved guides and
-kept 353 violations. The setup ECO now routes the whole block again from a new global route when
-its source left violations (dbecad1): 0 violations after eight iterations in 80 minutes, but flow
-hold -11.9 ps at FF, on 25 endpoints, 23 of them scan inputs in `u_fifo1` and `u_fifo2`, and no
-stage after it repairs hold. The whole recorded `signoff` run on this database at dbecad1 gave
-SIGNOFF FAIL, 27 checks passed: hold -11.9 ps at FF on 24 endpoints in every mode (setup
-+5.3 ps), while levels (the slice's run in the same folder), clocks, routing, LVS, IR, gate simulation (the new
-`short_resets` run included), crossings (with the ready return declared) and mutants pass, and DRC
-stays open on the tool item M4.W.3 only. So the top is not signed off. These figures are of
-dbecad1; the commits after it change only the run records, the pending list, this file and a
-comment in flow/common/setup_eco.tcl.
+The top's eighteenth build (runs/tcc_top_pass_18.rst) is the seventeenth build's layout
+(runs/tcc_top_pass_17.rst: the register port's ready return of 058feac, laid out from synthesis,
+with the slice's recorded run in the same build folder, SIGNOFF PASS, 28 passed, setup +16.8 ps,
+hold +11.3 ps) with a hold repair on its routed database. The seventeenth build's setup ECO had
+routed every net again from a new global route, which moved the clock leaves and left hold at
+-11.9 ps at FF on 24 endpoints. The routed hold ECO (6ee523a) put 52 hold buffers on the 49
+endpoints under 4 ps on the extracted wires and freed only their 104 nets. The router's first
+attempt stopped on pins without access point (DRT-1231) of three untouched registers, and the
+second (1c6f99c) routed every signal net again from a new global route with the clock wires kept:
+0 violations after eight iterations in 70 minutes. A threshold-voltage ECO on that database
+(3feaa4e) swapped 4 cells to SLVT, and the final stage read setup +7.0 ps and hold +1.1 ps. The
+whole recorded `signoff` run at e6d3ffb gave SIGNOFF OPEN, 28 checks passed: setup +3.3 ps (SS),
+hold +1.1 ps (FF), static IR 1.93 % at most, power 324.8 mW, and every check but DRC passes, which
+stays open on the tool item M4.W.3 alone. So the top is not signed off: SIGNOFF OPEN is not
+SIGNOFF PASS. These figures are of e6d3ffb; the commits after it change only the run records, the
+pending list and this file.
 
 The sixteenth build's setup ECO of 627e8f6, which puts the port pads on the padded registers' data
 inputs too, was taken to the end at 3d58c09 on the RTL before the ready return: 0 routing
@@ -72,10 +69,10 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, setup +16.8 ps, hold +11.3 ps (recorded at 058feac in the seventeenth build's folder, and at 146befe and 49ff066 before it); before them run B of the eighth pass, also 28 passed | runs/tcc_top_pass_17.rst, runs/tcc_top_pass_15.rst, runs/tcc_slice_pass_8.rst |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed; failed on slack (hold -11.9 ps at FF on 24 endpoints after the setup ECO's whole route); drc open on the tool item M4.W.3 (seventeenth build, recorded at dbecad1). Sixteenth build at 9dcb690: SIGNOFF FAIL, 26 passed, on hold at the `cnt_data` inputs and on levels | runs/tcc_top_pass_17.rst, runs/tcc_top_pass_16.rst |
-| Clock, top, signoff | 889 ps at SS, every mode | seventeenth build: setup +5.3 ps (SS), hold -11.9 ps (FF, 24 endpoints, every mode; -0.7 ps at TT on one), port skew and clock slew pass; flat timing of both netlists between registers: setup +5.3 ps at slow, hold -11.9 ps at fast. Sixteenth build's last setup ECO (627e8f6, the RTL before the ready return), `--only slack`: setup +11.3 ps, hold +2.6 ps | runs/tcc_top_pass_17.rst |
-| BIST, top | passes in gate simulation | passed (signoff's gatesim on both final netlists of the seventeenth build, every bench run included; also on the sixteenth and thirteenth) | runs/tcc_top_pass_17.rst |
-| Power, top | | 324.9 mW with the slices over the workload's steady windows (seventeenth build, signoff's power, the slice's run found in the same folder); 325.1 mW on the thirteenth pass | runs/tcc_top_pass_17.rst, runs/tcc_top_pass_13.rst |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed; drc open on the tool item M4.W.3 alone (eighteenth build, recorded at e6d3ffb). Seventeenth build at dbecad1: SIGNOFF FAIL, 27 passed, on hold (-11.9 ps at FF on 24 endpoints after the setup ECO's whole route) | runs/tcc_top_pass_18.rst, runs/tcc_top_pass_17.rst |
+| Clock, top, signoff | 889 ps at SS, every mode | eighteenth build: setup +3.3 ps (SS, `pk_ready` to `u_merge/skid_beat[221]`), hold +1.1 ps (FF, at `u_fifo2/u_ram_high/u_macro`), 81 of 81 slack items, port skew and clock slew pass; flat timing of both netlists between registers: setup +11.8 ps at slow, hold +1.1 ps at fast, every mode. Seventeenth build: setup +5.3 ps, hold -11.9 ps | runs/tcc_top_pass_18.rst, runs/tcc_top_pass_17.rst |
+| BIST, top | passes in gate simulation | passed (signoff's gatesim on both final netlists of the eighteenth build, every bench run included; also on the seventeenth, sixteenth and thirteenth) | runs/tcc_top_pass_18.rst |
+| Power, top | | 324.8 mW with the slices over the workload's steady windows (eighteenth build, signoff's power, the slice's run found in the same folder); 324.9 mW on the seventeenth build, 325.1 mW on the thirteenth pass | runs/tcc_top_pass_18.rst, runs/tcc_top_pass_13.rst |
 | Clock, slice | 889 ps at SS, every mode | setup +15.9 ps (SS), hold +10.9 ps | runs/tcc_slice_pass_8.rst |
 | Slew, slice | 0.32 ns | no pin over (worst clock slew 41.5 ps); the fourth run had 21 pins over at SS and 43 at FF on one 122-pin net, and a fanout bound alone left 33 and 42 | runs/tcc_slice_pass_8.rst |
 | Slice flow, final | | setup +15.9 ps, hold +10.1 ps, 0 routing violations after eight rounds, 44,712 cells, no threshold-voltage swap | `tcc_slice_final_8b` in runs/runs.csv |
@@ -83,13 +80,13 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Static IR, slice | 0.4 % share | 0.154 % (1.08 mV, signoff's ir) | runs/tcc_slice_pass_8.rst |
 | Power, slice | | 57.02 mW over the workload's steady windows (signoff's power) | runs/tcc_slice_pass_8.rst |
 | Scan, slice | every chain shifts | 4 chains of 1,032 or 1,033 flops, all pass, alone and through the top (run B's netlist, `make scan-shift` with the tenth pass) | runs/tcc_top_pass_10.rst |
-| Clock, top (flow) | 889 ps at SS | eighth pass: placed +14.6 ps; after the tree -77.6 / -115.7 ps; global route after repair -127.8 / -77.4 ps; final -90.1 / -75.2 ps. Ninth pass: after the tree -134.6 / -108.0 ps; global route -146.4 / -99.0 ps, no detailed route. Tenth pass (b2362ed): placed +4.9 ps; after the tree -18.8 / -21.8 ps; global route after repair -45.1 / -61.8 ps; final -15.6 / -51.8 ps Eleventh pass (58c9843): placed +15.3 ps; after the tree -17.9 / +10.4 ps; global route after repair -129.7 / -64.3 ps; final -26.6 / -70.2 ps. Twelfth pass (430dc3d, on the eleventh's routed database): hold ECO +6.2 / +10.0 ps before routing; after it and the second threshold-voltage ECO, final +2.6 / +2.2 ps. Thirteenth pass (36aa1b6, the final stage again): +2.6 / +3.8 ps. Sixteenth build (49ff066): placed +25.8 ps; after the tree -21.5 / +10.6 ps; global route after repair -56.0 / -12.4 ps; hold ECO +8.8 / +10.0 ps before routing; final -5.5 / +2.6 ps; after the setup ECO (febc5c6) -3.7 / +2.6 ps; after the register ECO (9dcb690) +5.8 / +2.6 ps; its setup ECO of 627e8f6, final +6.4 / +2.6 ps. Seventeenth build (058feac): placed +13.2 ps; after the tree +7.0 / +8.0 ps; global route after repair -23.2 / -3.1 ps; hold ECO +10.3 / +10.0 ps before routing; after its route +7.4 / +0.1 ps; after the setup ECO's whole route (dbecad1), final +5.3 / -11.9 ps | `tcc_top_*_8`, `tcc_top_*_9*`, `tcc_top_*_10`, `tcc_top_*_11`, `tcc_top_*_12`, `tcc_top_final_13`, `tcc_top_*_16`, `tcc_top_*_16c`, `tcc_top_*_17` in runs/runs.csv |
+| Clock, top (flow) | 889 ps at SS | eighth pass: placed +14.6 ps; after the tree -77.6 / -115.7 ps; global route after repair -127.8 / -77.4 ps; final -90.1 / -75.2 ps. Ninth pass: after the tree -134.6 / -108.0 ps; global route -146.4 / -99.0 ps, no detailed route. Tenth pass (b2362ed): placed +4.9 ps; after the tree -18.8 / -21.8 ps; global route after repair -45.1 / -61.8 ps; final -15.6 / -51.8 ps Eleventh pass (58c9843): placed +15.3 ps; after the tree -17.9 / +10.4 ps; global route after repair -129.7 / -64.3 ps; final -26.6 / -70.2 ps. Twelfth pass (430dc3d, on the eleventh's routed database): hold ECO +6.2 / +10.0 ps before routing; after it and the second threshold-voltage ECO, final +2.6 / +2.2 ps. Thirteenth pass (36aa1b6, the final stage again): +2.6 / +3.8 ps. Sixteenth build (49ff066): placed +25.8 ps; after the tree -21.5 / +10.6 ps; global route after repair -56.0 / -12.4 ps; hold ECO +8.8 / +10.0 ps before routing; final -5.5 / +2.6 ps; after the setup ECO (febc5c6) -3.7 / +2.6 ps; after the register ECO (9dcb690) +5.8 / +2.6 ps; its setup ECO of 627e8f6, final +6.4 / +2.6 ps. Seventeenth build (058feac): placed +13.2 ps; after the tree +7.0 / +8.0 ps; global route after repair -23.2 / -3.1 ps; hold ECO +10.3 / +10.0 ps before routing; after its route +7.4 / +0.1 ps; after the setup ECO's whole route (dbecad1), final +5.3 / -11.9 ps. Eighteenth build: routed hold ECO +5.3 / +4.0 ps before routing (6ee523a); after its route with the clock wires kept -2.8 / +1.1 ps; final after 4 SLVT swaps (3feaa4e) +7.0 / +1.1 ps | `tcc_top_*_8`, `tcc_top_*_9*`, `tcc_top_*_10`, `tcc_top_*_11`, `tcc_top_*_12`, `tcc_top_final_13`, `tcc_top_*_16`, `tcc_top_*_16c`, `tcc_top_*_17`, `tcc_top_*_18` in runs/runs.csv |
 | Clock balance, top | slices' flops with the top's | eighth pass, eight buffers behind the port: errors -1.5, -0.5, +13.1 and +5.5 ps; tenth pass, six buffers and clock nets on M5 to M7: +2.8, +5.2, +9.4 and -1.1 ps against 405.9, 408.0, 409.9 and 410.4 ps (SS, M5 estimate); at FF the east pin 278.6 ps against 219.1 to 250.5 ps for the others; eleventh pass: +3.6, -6.6, +5.2 and -7.1 ps against 440.5 to 444.1 ps | runs/tcc_top_pass_8.rst, runs/tcc_top_pass_10.rst |, runs/tcc_top_pass_11.rst
 | Hold buffers, top | | eighth pass 2,486 (RSZ-0064 at -114.3 ps); ninth pass 14,795, stopped by the buffer count (RSZ-0060) with 22,005 endpoints under the 25 ps margin; tenth pass 6,598 at a 15 ps margin, 7,376 endpoints, stopped at -17.3 ps on one scan input (RSZ-0064) | `tcc_top_cts_8`, `tcc_top_cts_9d`, `tcc_top_cts_10` |
-| Routing, top | no overflow before detailed route, no violation after | seventeenth build: no overflow, 0 violations after eight iterations (58 min); the hold ECO's route left 353 violations after a stop on DRT-1231, and the setup ECO's route of every net from a new global route ended with 0 after eight (80 min); signoff's routing and LVS pass. Sixteenth build: no overflow with M6's reserve off, 0 violations after eight iterations (66 min), hold ECO and setup ECO routes 0 violations; signoff's routing and LVS pass. Eleventh pass: 0 violations after 8 rounds (63 min). Fifteenth build: global route did not converge with M6's reserve at 0.10 | `tcc_top_route_17`, `tcc_top_setup_eco_17`, runs/tcc_top_pass_17.rst, `tcc_top_route_16` |
-| Static IR, top | 2.0 % share | thirteenth pass (recorded run, the slices' power counted): VDD 1.59 %, VDD_SW 0.52 %, VSS 1.93 % (13.5 mV at `u_fifo2`'s inner macro), as in the eleventh and twelfth; tenth pass VSS 2.09 % | runs/tcc_top_pass_13.rst, runs/tcc_top_ir_VDD.png, runs/tcc_top_ir_VDD_SW.png, runs/tcc_top_ir_VSS.png |
-| Scan, top | every chain shifts, `iso_en` at both values | 24 chains pass at 4'b0000 and 4'b1111 on the final netlists of the seventeenth build (dbecad1), and the self-test's broken copies fail; also on the sixteenth and twelfth | runs/tcc_top_pass_17.rst |
-| Four-state, top | no unknown control output after reset; none with the slices unknown and clamped | both pass on the final netlists of the seventeenth build (dbecad1); the clamps-open case fails as it must (1,104 failures) | runs/tcc_top_pass_17.rst |
+| Routing, top | no overflow before detailed route, no violation after | eighteenth build: the routed hold ECO's second attempt, every signal net from a new global route without overflow with the clock wires kept, 0 violations after eight iterations (70 min); signoff's routing and LVS pass. Seventeenth build: no overflow, 0 violations after eight iterations (58 min); the hold ECO's route left 353 violations after a stop on DRT-1231, and the setup ECO's route of every net from a new global route ended with 0 after eight (80 min); signoff's routing and LVS pass. Sixteenth build: no overflow with M6's reserve off, 0 violations after eight iterations (66 min), hold ECO and setup ECO routes 0 violations; signoff's routing and LVS pass. Eleventh pass: 0 violations after 8 rounds (63 min). Fifteenth build: global route did not converge with M6's reserve at 0.10 | `tcc_top_routed_hold_route_18`, runs/tcc_top_pass_18.rst, `tcc_top_route_17`, `tcc_top_setup_eco_17`, runs/tcc_top_pass_17.rst, `tcc_top_route_16` |
+| Static IR, top | 2.0 % share | eighteenth build (recorded run, the slices' power counted): VDD 1.60 % (11.2 mV), VDD_SW 0.52 % (3.6 mV), VSS 1.93 % (13.5 mV at `u_fifo2`'s inner macro), as on the thirteenth pass; maps by `make ir-maps`; tenth pass VSS 2.09 % | runs/tcc_top_pass_18.rst, runs/tcc_top_pass_13.rst, runs/tcc_top_ir_VDD.png, runs/tcc_top_ir_VDD_SW.png, runs/tcc_top_ir_VSS.png |
+| Scan, top | every chain shifts, `iso_en` at both values | 24 chains pass at 4'b0000 and 4'b1111 on the final netlists of the eighteenth build (3feaa4e), and the self-test's broken copies fail; also on the seventeenth, sixteenth and twelfth | runs/tcc_top_pass_18.rst |
+| Four-state, top | no unknown control output after reset; none with the slices unknown and clamped | both pass on the final netlists of the eighteenth build (3feaa4e); the clamps-open case fails as it must (1,104 failures) | runs/tcc_top_pass_18.rst |
 | Throughput | 16 nets a cycle at records of 16 bits or less | 16.000000 at 15.08 bits a net over 64 windows | top bench `workload` |
 | Throughput at exactly 16 bits | bound 15.9377 (headers) | 15.9377 | top bench `exact16` |
 | One slice at 40 bits a net | bound 12.8 | 12.79 | top bench `heavy_slice` |
@@ -98,7 +95,7 @@ copies mirrored); `tcc_slice` 180.036 x 128.79 um (its LEF view).
 | Cells, top | about 60,000 estimated at RTL freeze (doc/plan.rst, Sizes; limit file 120,000) | 70,771 synthesized at the tenth pass's RTL, 89,810 after routing; 72,061 synthesized at 4e9a781, 91,827 after routing (eleventh pass); whole block 223,669 synthesized against the requirements' 112,000 | `make top-synth`, `tcc_top_final_10` |
 | Outline, slice | 23,300 um2 at most (goal) | 180.036 x 128.79 um, 23,187 um2 | runs/tcc_slice_pass_8.rst |
 | Outline, top | 138,000 um2 at most (goal) | 760 x 181 um, 137,560 um2 (signoff goals pass) | runs/tcc_top_pass_8.rst |
-| SLVT share | 32 % of cells at most | slice 25.28 %, top 14.40 % (seventeenth build, 90,716 cells; sixteenth 15.01 %), `scripts/vt_share.py` on signoff's final netlists | runs/tcc_top_pass_17.rst |
+| SLVT share | 32 % of cells at most | slice 25.28 %, top 14.39 % (eighteenth build, 90,768 cells; seventeenth 14.40 %), `scripts/vt_share.py` on signoff's final netlists | runs/tcc_top_pass_18.rst |
 | Mutants, coverage | 26 of 30, 14 of 20, 90 % | slice 30 of 30, 18 of 20, 99.6 % of lines; top 28 of 30, 19 of 20, 100 % of lines (1,240) and of branches (484), over all twelve runs (survivors 7 and 12 of all and 102 of control, see the weaknesses) | CI `function_slice`, `function_top` |
 
 ![tcc_slice GDS of the eighth pass, run B, M1 to M6](runs/tcc_slice_final.png)
@@ -115,41 +112,36 @@ coverage in CI), constraints for every mode, the signoff configurations, both le
 designed floorplans with their power grids, the hand-off views (`make views`), and the slice: clock
 tree, routing and GDS with a whole recorded `signoff` run that gives SIGNOFF PASS
 (runs/tcc_slice_pass_8.rst, and again at 49ff066). The top has a routed database and GDS of the
-RTL at HEAD with a whole recorded `signoff` run (seventeenth build, at dbecad1, not signed off), in
-which setup, clocks (port skew and clock slew), routing, LVS, parasitics, static IR, gatesim (the
-memory test and every bench run on both final netlists), crossings, electrical, power, mutants,
-levels and goals pass, and hold (24 endpoints after the whole route of the setup ECO) fails.
+RTL at HEAD with a whole recorded `signoff` run (eighteenth build, at e6d3ffb: SIGNOFF OPEN, not
+signed off), in which setup and hold in every mode and corner, clocks (port skew and clock slew),
+routing, LVS, parasitics, static IR, gatesim (the memory test and every bench run on both final
+netlists), crossings, electrical, power, mutants, levels and goals pass, and DRC stays open on the
+tool item M4.W.3.
 
 Open (each miss is listed in `signoff/pending`):
 
-- Hold after the setup ECO's whole route (seventeenth build). Signoff reads hold -11.9 ps at FF
-  on 24 endpoints in every mode (-0.7 ps at TT on one), the worst
-  `u_fifo2/slot_data[3][117]` to `u_fifo2/slot_data[3][122]/SI`; the flow's own final stage read
-  the same 25 endpoints, 23 of them scan inputs in `u_fifo1` and `u_fifo2`, with
-  `u_fifo2/u_ram_high/u_macro/ren_in` at -5.4 ps. They come from the new wires of the whole route,
-  which no later stage repairs. The next step is a hold repair of these endpoints on the setup ECO's
-  routed database, routed by the ECO's own net-by-net route, then the final stage and signoff again.
-- The hold ECO's route (DRT-1231). In the seventeenth build the router stopped on a scan-enable
-  pin whose net the ECO had freed, so its retry had no wire to free, routed every net again on the
-  saved guides and kept 353 violations; the setup ECO's route of only those violations' nets
-  stopped on two more such pins. Only a route of every net from a new global route cleared them.
-  Why the router finds no access point for an untouched flop's scan enable in its incremental mode
-  was not found.
-- Top DRC (`tcc_top:drc:rule/M4.W.3`), a tool item tried again with signoff 1.6d (seventeenth and sixteenth builds,
+- The ECO routes (DRT-1231). The router stops on pins without access point of untouched
+  registers whenever it routes a few nets on a routed top: in the seventeenth build the hold ECO's
+  route (on a scan-enable pin whose net it had freed) and the setup ECO's route of 296 nets, and in
+  the eighteenth the routed hold ECO's route of 104 nets, 2 minutes into its first round, on three
+  `u_distributor` pins far from any freed net, one of them the pin that stopped the hold ECO. After
+  `pin_access` every pin of the block had a preferred access point in the database. A route of every
+  signal net from a new global route found access for them all, with the clock wires kept
+  (eighteenth build) or not (seventeenth), so each ECO of the top costs a route of about 70 to 80
+  minutes and changes every signal wire. The cause was not found.
+- Top DRC (`tcc_top:drc:rule/M4.W.3`), a tool item tried again with signoff 1.6d (eighteenth, seventeenth and sixteenth builds,
   thirteenth pass, twelfth pass, and a `--only drc` run on the eleventh pass's GDS): 1,442 markers
   over the slices' counter RAMs, where signoff draws a RAM's LEF geometry into the DRC windows of
   the level that places it (the slice's window over one RAM holds 46.3 um2 of M4 against 14.9 um2
   in the slice's GDS) and not where the same RAM stands inside the slice at the top.
-- Own checks on the seventeenth build (the database of dbecad1): flat timing between registers
-  passes at slow in every mode (setup +5.3 ps, hold +11.8 ps) and fails at fast on the same hold
-  misses as signoff (-11.9 ps on 24 endpoints in func, slices_off and bist, -6.3 ps on 5 in shift).
-  Scan shift passes (the slice's 4 chains alone; the top's 24 chains at iso_en 4'b0000 and
-  4'b1111; the self-test's broken copies fail). Both four-state simulations pass and the
-  clamps-open case fails as it must (1,104 failures). SLVT share: slice 25.28 %, top 14.40 %
-  (90,716 cells). The slice geometry passes (6 of 6). The IR maps and the top's views were not
-  made from this run. `make signoff` has not yet run end to end from a clean checkout: the
-  seventeenth build ran from synthesis in one build folder, but its setup ECO was changed twice
-  while it ran and the stage was started again from the hold ECO's database.
+- Own checks on the eighteenth build (the database of 3feaa4e), all passing: flat timing between
+  registers in every mode (setup +11.8 ps at slow, hold +1.1 ps at fast); scan shift (the slice's 4
+  chains alone; the top's 24 chains at iso_en 4'b0000 and 4'b1111; the self-test's broken copies
+  fail); both four-state simulations, with the clamps-open case failing as it must (1,104
+  failures); SLVT share, slice 25.28 % and top 14.39 % (90,768 cells); slice geometry, 6 of 6; the
+  IR maps (runs/tcc_top_ir_*.png); the hand-off views of both levels, every check passed. `make signoff` has not yet run end to end from a
+  clean checkout: the seventeenth build ran from synthesis in one build folder, but its setup ECO
+  was changed twice while it ran, and the eighteenth build's stages ran on in that folder.
 - Weaknesses found: the top bench sees a write performed twice only through a memory test start
   (`short_resets`), since a repeated write of an equal value leaves no trace at the ports and
   signoff's design check keeps the bench out of the design; `short_resets` steps the release
@@ -158,7 +150,10 @@ Open (each miss is listed in `signoff/pending`):
   the interface gives, so the bound has no margin in the design; the hold ECO's retry, when the
   pin that stops its route has no wire left, routes every net again on its saved guides, which
   left 353 violations in the seventeenth build; the setup ECO's whole route of the block changes
-  every wire after the last hold repair; the setup ECO traces port registers on the database (a register's D behind an
+  every wire after the hold ECO's repair, and the routed hold ECO's route of every signal net
+  changes the data wires after its own repair (hold +4.0 ps on the estimate, +1.1 ps on the new
+  wires, and setup from +5.3 to -2.8 ps, which 4 SLVT swaps mended), so the top's hold margin at
+  sign-off is 1.1 ps; the routed hold ECO's retry ladder was run only as far as its second step; the setup ECO traces port registers on the database (a register's D behind an
   input port, or a register in front of an output port) and finds 2,400 where signoff counts 1,353,
   so its mean arrival (751.0 ps at SS by its estimate) is not signoff's (717.5 ps); its hold repair
   runs at the flow's constraints, which did not show the input hold miss that signoff found after
@@ -231,13 +226,13 @@ levels, and ends with a line of passed and failed steps.
 | `make slice-views` | the slice's LEF and Liberty views for the top, one corner a session, from `final.odb` |
 | `make top-place` | the top through placement in `build/tcc_top/` |
 | `make top-ir` | static IR of the top's floorplan grid |
-| `make top-gds` | the top from its clock tree to GDS, with the slices' GDS merged, through the hold ECO with its clock balance, a second threshold-voltage ECO and the setup ECO (pads for early register groups at the ports, sizing, and a route of the whole block again when the hold ECO's route left violations) on the routed database (`TOP_HOLD_ECO=1` and `TOP_SETUP_ECO=1`, the defaults) |
+| `make top-gds` | the top from its clock tree to GDS, with the slices' GDS merged, through the hold ECO with its clock balance, a second threshold-voltage ECO, the setup ECO (pads for early register groups at the ports, sizing, and a route of the whole block again when the hold ECO's route left violations), the register threshold-voltage ECO, the routed hold ECO (hold buffers on the extracted wires; its route retried in new sessions, with every signal net and then every net, after a stop on DRT-1231) and a last threshold-voltage ECO on the routed database (`TOP_HOLD_ECO=1`, `TOP_SETUP_ECO=1` and `TOP_ROUTED_HOLD_ECO=1`, the defaults) |
 | `make views` | the hand-off views of both levels in `build/views/`, each checked against its final database ([doc/views.rst](doc/views.rst)) |
 | `make signoff` | both levels from a clean checkout to GDS, the hand-off views, `signoff run --record` on `tcc_slice` then `tcc_top`, then the own checks: scan shift, four-state simulations, flat timing, SLVT share, slice geometry, IR maps |
 | `python3 -m unittest discover -s model` | the reference model's tests |
 | `python3 model/tcc_model.py bounds` | the throughput bounds |
 
-`build/` may be a link to a folder elsewhere. Each layout stage runs at the thread count of flow/threads.mk (the slice at 6, the top's placement and detailed route at 12, its other stages at 8), since runs repeat exactly only at a fixed count; `NUM_CORES` on make's command line overrides them all, and sets the other tools' threads (8 by default).
+`build/` may be a link to a folder elsewhere. Each layout stage runs at the thread count of flow/threads.mk (the slice at 6, the top's placement, detailed route and routed hold ECO at 12, its other stages at 8), since runs repeat exactly only at a fixed count; `NUM_CORES` on make's command line overrides them all, and sets the other tools' threads (8 by default).
 
 ## Layout of the repository
 
