@@ -384,7 +384,7 @@ An access is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` 
 lowers ``reg_ack``. The request and the acknowledge each cross through a two-flop synchronizer.
 Away from resets, ``reg_ack`` rises at the fourth or fifth ``reg_clk`` edge after the edge that first
 samples ``reg_req`` at 1. A request that is up when ``core_rst_n`` or ``reg_rst_n`` is released, or
-that rises in the first ``reg_clk`` cycle after the release, is acknowledged by the ninth
+that rises in the first ``reg_clk`` cycle after the release, is acknowledged by the tenth
 ``reg_clk`` edge after the release. ``reg_ack`` falls at the first edge that samples ``reg_req`` at 0.
 A new request is served once the previous acknowledge has fallen on the core side, two or three
 ``reg_clk`` cycles later. An access takes effect at one ``core_clk`` edge. A read returns the

@@ -410,10 +410,28 @@ the previous acknowledge has fallen.
 Each side also tells the other whether it can take part, through two more flops in each direction.
 The core side sees the ``reg_clk`` side's synchronized reset, and the ``reg_clk`` side sees a ready
 flag from the core side. The core side clears ready in its own reset and while the ``reg_clk`` side
-is in reset, and sets it only once it sees the request low and the ``reg_clk`` side's view of ready,
-returned through two more flops, low. It thus never serves a request that was up when it lost its
-state, nor one that the ``reg_clk`` side raised before it saw ready fall, and at power-up it serves
-nothing before the ``reg_clk`` side has been reset.
+is in reset. It sets ready only once it sees the request low and the ``reg_clk`` side's view of
+ready low, that view taken by a ``reg_clk`` flop one cycle after the ``reg_clk`` side saw it and
+returned through two more flops, and, after its own reset, once 40 ``core_clk`` cycles have passed.
+The ``reg_clk`` side raises or holds the request only on a view of ready at 1, so at any edge at
+which the returned view is 0 the request is 0 as well, and it stays 0 until ready is back. Each of
+the two crossings brings a change to the core side within the 889 ps bound and three ``core_clk``
+edges, well inside one ``reg_clk`` cycle, so the core side sees the two within a cycle of each other,
+and in either order it sets ready only on a request that is low for good. With the reset's two cycles
+and its synchronizer, the 40 cycles put the rise of ready at least 38 ns after the reset began. A
+view that reaches the core side comes from a sample of ready at most 34.5 ns older (the 889 ps
+bound, three ``reg_clk`` cycles if the first flop takes the change a cycle late, and three
+``core_clk`` edges), so the view that the core side acts on was sampled after its reset, even when
+a second reset follows closely on a first. It thus never serves a request that was up when it lost
+its state, nor one that the ``reg_clk`` side raised before it saw ready fall, and at power-up it
+serves nothing before the ``reg_clk`` side has been reset.
+The other decisions rest on no order of arrival either. The core side's clear on the ``reg_clk``
+side's reset wins over a request in either order, and after that reset the request stays low until
+the core side has set ready again. On the ``reg_clk`` side a reset of the core side drops ready and
+the acknowledge at one ``core_clk`` edge: seen in either order, or together, the ``reg_clk`` side
+either takes the acknowledge of an access performed before the reset or lowers the request to raise
+it again. Ready rises at least 40 cycles after that edge, and a new acknowledge only after a request
+raised on it, so both come after the old acknowledge's fall by more than a ``reg_clk`` cycle.
 The ``reg_clk`` side takes an acknowledge only while ready is 1. If ready falls under an outstanding
 request, it lowers the request and raises it again once ready is back and the old acknowledge has
 fallen. Every acknowledge is thus tied to the access that it answers, and a reset of either side
