@@ -21,5 +21,6 @@ $(addprefix $(TOP_DIR)/,synth.v floorplan.odb pdn.odb ir_floorplan.done \
   placed.odb): NUM_CORES = $(TOP_PLACE_THREADS)
 $(TOP_DIR)/cts.odb: NUM_CORES = $(TOP_TREE_THREADS)
 $(TOP_DIR)/grt.odb: NUM_CORES = $(TOP_GLOBAL_ROUTE_THREADS)
-$(addprefix $(TOP_DIR)/,routed.odb hold_eco.odb routed_hold_eco_placed.odb routed_hold_eco.odb): NUM_CORES = $(TOP_ROUTE_THREADS)
-$(addprefix $(TOP_DIR)/,eco.odb vt_eco_swaps.tcl vt_eco_hold_swaps.tcl vt_eco_routed_hold_swaps.tcl final.odb final.gds): NUM_CORES = $(TOP_FINAL_THREADS)
+$(addprefix $(TOP_DIR)/,routed.odb hold_eco.odb routed_hold_eco_placed.odb routed_hold_eco.odb \
+  function_eco_placed.odb function_eco.odb): NUM_CORES = $(TOP_ROUTE_THREADS)
+$(addprefix $(TOP_DIR)/,eco.odb vt_eco_swaps.tcl vt_eco_hold_swaps.tcl vt_eco_routed_hold_swaps.tcl vt_eco_function_swaps.tcl final.odb final.gds): NUM_CORES = $(TOP_FINAL_THREADS)

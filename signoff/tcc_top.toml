@@ -63,8 +63,8 @@ reason = "the core side's ready flag, which the reg_clk side needs before it tak
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port*u_ready_sync*data_out*"]
-reason = "the reg_clk side's view of the ready flag, returned so that the core side sets ready only after a low ready has been seen, from reg_clk into two flops on core_clk"
+from = ["u_reg_port*ready_seen*"]
+reason = "the reg_clk side's view of the ready flag a cycle later, returned so that the core side sets ready only after a low ready has been seen and the request raised before it has fallen, from reg_clk into two flops on core_clk"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -7,6 +7,29 @@
 # since an edit to it would start that stage again on a finished build.
 
 namespace eval eco {}
+namespace eval level {}
+
+# Apply threshold-voltage swap scripts, each swap to a master of the same
+# outline, so that no pin leaves its wires
+proc eco::apply_swaps { stage scripts } {
+  set ::eco::swap_stage $stage
+  proc ::level::swap_master { inst_name master_name } {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    set master [[ord::get_db] findMaster $master_name]
+    if { $inst eq "NULL" || $master eq "NULL" } {
+      utl::error FLW 986 "$::eco::swap_stage: no instance $inst_name or master $master_name."
+    }
+    set old [$inst getMaster]
+    if { [$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight] } {
+      utl::error FLW 986 "$::eco::swap_stage: $inst_name is a [$old getName], whose outline $master_name does not share; the swap would move its pins off their wires."
+    }
+    $inst swapMaster $master
+  }
+  foreach script $scripts {
+    source $script
+  }
+  utl::info FLW 885 "$stage: swaps of [llength $scripts] scripts applied."
+}
 
 proc eco::net_pins { net } {
   set pins {}

@@ -186,6 +186,21 @@ $(TOP_DIR)/register_vt_eco_swaps.tcl: export REGISTER_VT_ECO_MARGIN_PS = 5
 $(TOP_DIR)/register_vt_eco_swaps.tcl: $(TOP_DIR)/register_vt_eco.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/register_vt_eco.log $(COMMON)/register_vt_eco.tcl
 
+# Detailed route of the ECO database $(1)_placed.odb into $(1).odb, each
+# attempt in a session of its own (flow/common/eco_route.tcl, which ends
+# with code 3 when it has freed nets for another attempt), at most three
+define top_eco_route
+cp $(TOP_DIR)/$(1)_placed.odb $(TOP_DIR)/$(1)_work.odb
+status=3; attempt=0; \
+while [ $$status -eq 3 ] && [ $$attempt -lt 3 ]; do \
+  attempt=$$((attempt + 1)); status=0; \
+  export ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_LOG=$(TOP_DIR)/logs/$(1)_route$$attempt.log; \
+  $(TOP_RUN) -log $$ECO_ROUTE_LOG $(COMMON)/eco_route.tcl || status=$$?; \
+done; \
+test $$status -eq 0
+rm -f $(TOP_DIR)/$(1)_work.odb
+endef
+
 # Hold ECO on the setup ECO's routed database with the register swaps:
 # hold buffers on the extracted wires, the new cells legalized alone
 # (flow/common/routed_hold_eco.tcl), then a detailed route of their nets,
@@ -213,15 +228,7 @@ $(TOP_DIR)/routed_hold_eco.odb: export ECO_ROUTE_WORK = $(TOP_DIR)/routed_hold_e
 $(TOP_DIR)/routed_hold_eco.odb: export ECO_ROUTE_OUT = $(TOP_DIR)/routed_hold_eco.odb
 $(TOP_DIR)/routed_hold_eco.odb: export ECO_ROUTE_DRC = $(TOP_DIR)/reports/routed_hold_eco_route_drc.rpt
 $(TOP_DIR)/routed_hold_eco.odb: $(TOP_DIR)/routed_hold_eco_route.hash
-	cp $(TOP_DIR)/routed_hold_eco_placed.odb $(TOP_DIR)/routed_hold_eco_work.odb
-	status=3; attempt=0; \
-	while [ $$status -eq 3 ] && [ $$attempt -lt 3 ]; do \
-	  attempt=$$((attempt + 1)); status=0; \
-	  export ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_LOG=$(TOP_DIR)/logs/routed_hold_eco_route$$attempt.log; \
-	  $(TOP_RUN) -log $$ECO_ROUTE_LOG $(COMMON)/eco_route.tcl || status=$$?; \
-	done; \
-	test $$status -eq 0
-	rm -f $(TOP_DIR)/routed_hold_eco_work.odb
+	$(call top_eco_route,routed_hold_eco)
 
 # Threshold-voltage ECO on the routed hold ECO's database: swaps to SLVT on
 # setup paths under 5 ps on its extracted wires, undone where they leave a
@@ -235,12 +242,59 @@ $(TOP_DIR)/vt_eco_routed_hold_swaps.tcl: export VT_ECO_KEEP_HOLD = 1
 $(TOP_DIR)/vt_eco_routed_hold_swaps.tcl: $(TOP_DIR)/vt_eco_routed_hold.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/vt_eco_routed_hold.log $(COMMON)/vt_eco.tcl
 
+# Function ECO on the routed hold ECO's database with its swaps: the
+# register port of af893aa (flow/tcc_top/function_eco/function_eco.tcl,
+# with the patch that yosys maps from patch.v), then a detailed route of
+# the changed nets as for the routed hold ECO, and a threshold-voltage ECO
+# on the result. The eighteenth build was laid out from the RTL before
+# af893aa and takes it so; a build from synthesis has the change in its
+# netlist already, so the stage is off by default (TOP_FUNCTION_ECO = 1
+# runs it, on a database without the change).
+TOP_FUNCTION_ECO ?= 0
+FUNCTION_ECO_DIR := $(CURDIR)/flow/tcc_top/function_eco
+$(TOP_DIR)/function_eco.hash: $(TOP_DIR)/routed_hold_eco.odb $(TOP_DIR)/vt_eco_routed_hold_swaps.tcl FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/routed_hold_eco.odb $(TOP_DIR)/vt_eco_routed_hold_swaps.tcl \
+	  $(TOP_DIR)/vt_eco_routed_hold_input.spef $(TOP_STAGE_COMMON) $(COMMON)/eco_procs.tcl \
+	  $(addprefix $(FUNCTION_ECO_DIR)/,function_eco.tcl patch.v patch.tcl) "$(TOP_DONT_USE)"
+
+$(TOP_DIR)/function_eco_placed.odb: export FUNCTION_ECO_SOURCE = $(TOP_DIR)/routed_hold_eco.odb
+$(TOP_DIR)/function_eco_placed.odb: export FUNCTION_ECO_SWAPS = $(TOP_DIR)/vt_eco_routed_hold_swaps.tcl
+$(TOP_DIR)/function_eco_placed.odb: export FUNCTION_ECO_SPEF = $(TOP_DIR)/vt_eco_routed_hold_input.spef
+$(TOP_DIR)/function_eco_placed.odb: export FUNCTION_ECO_PATCH = $(TOP_DIR)/function_eco_patch.v
+$(TOP_DIR)/function_eco_placed.odb: export FUNCTION_ECO_HOLD_MARGIN_PS = 4
+$(TOP_DIR)/function_eco_placed.odb: export FUNCTION_ECO_SETUP_MARGIN_PS = 2
+$(TOP_DIR)/function_eco_placed.odb: $(TOP_DIR)/function_eco.hash
+	mkdir -p $(TOP_DIR)/logs
+	FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS="$(TOP_DONT_USE)" PATCH_OUT=$(TOP_DIR)/function_eco_patch.v \
+	  yosys -q -l $(TOP_DIR)/logs/function_eco_patch.log -c $(FUNCTION_ECO_DIR)/patch.tcl
+	$(TOP_RUN) -log $(TOP_DIR)/logs/function_eco.log $(FUNCTION_ECO_DIR)/function_eco.tcl
+
+$(TOP_DIR)/function_eco_route.hash: $(TOP_DIR)/function_eco_placed.odb FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/function_eco_placed.odb $(TOP_STAGE_COMMON) \
+	  $(COMMON)/eco_route.tcl $(COMMON)/eco_procs.tcl
+
+$(TOP_DIR)/function_eco.odb: export ECO_ROUTE_NAME = Function ECO
+$(TOP_DIR)/function_eco.odb: export ECO_ROUTE_WORK = $(TOP_DIR)/function_eco_work.odb
+$(TOP_DIR)/function_eco.odb: export ECO_ROUTE_OUT = $(TOP_DIR)/function_eco.odb
+$(TOP_DIR)/function_eco.odb: export ECO_ROUTE_DRC = $(TOP_DIR)/reports/function_eco_route_drc.rpt
+$(TOP_DIR)/function_eco.odb: $(TOP_DIR)/function_eco_route.hash
+	$(call top_eco_route,function_eco)
+
+$(TOP_DIR)/vt_eco_function.hash: $(TOP_DIR)/function_eco.odb FORCE
+	@flow/scripts/stamp.sh $@ $(TOP_DIR)/function_eco.odb $(TOP_STAGE_COMMON) $(COMMON)/vt_eco.tcl
+
+$(TOP_DIR)/vt_eco_function_swaps.tcl: export VT_ECO_SOURCE = $(TOP_DIR)/function_eco.odb
+$(TOP_DIR)/vt_eco_function_swaps.tcl: export VT_ECO_NAME = vt_eco_function
+$(TOP_DIR)/vt_eco_function_swaps.tcl: export VT_ECO_KEEP_HOLD = 1
+$(TOP_DIR)/vt_eco_function_swaps.tcl: $(TOP_DIR)/vt_eco_function.hash
+	$(TOP_RUN) -log $(TOP_DIR)/logs/vt_eco_function.log $(COMMON)/vt_eco.tcl
+
 # The final stage applies the swaps of the ECO that follows its source: the
 # hold ECO's database already holds the first threshold-voltage ECO's swaps,
-# the setup ECO's holds the second's too, and the routed hold ECO's the
-# register ECO's.
-TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_HOLD_ECO)),$(if $(filter 1,$(TOP_SETUP_ECO)),$(if $(filter 1,$(TOP_ROUTED_HOLD_ECO)),$(TOP_DIR)/routed_hold_eco.odb,$(TOP_DIR)/setup_eco.odb),$(TOP_DIR)/hold_eco.odb),$(TOP_DIR)/routed.odb)
-TOP_FINAL_SWAPS := $(if $(filter 1,$(TOP_HOLD_ECO)),$(if $(filter 1,$(TOP_SETUP_ECO)),$(if $(filter 1,$(TOP_ROUTED_HOLD_ECO)),$(TOP_DIR)/vt_eco_routed_hold_swaps.tcl,$(TOP_DIR)/register_vt_eco_swaps.tcl),$(TOP_DIR)/vt_eco_hold_swaps.tcl),$(TOP_DIR)/vt_eco_swaps.tcl)
+# the setup ECO's holds the second's too, the routed hold ECO's the
+# register ECO's, and the function ECO's those on the routed hold ECO.
+TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_FUNCTION_ECO)),$(TOP_DIR)/function_eco.odb,$(if $(filter 1,$(TOP_HOLD_ECO)),$(if $(filter 1,$(TOP_SETUP_ECO)),$(if $(filter 1,$(TOP_ROUTED_HOLD_ECO)),$(TOP_DIR)/routed_hold_eco.odb,$(TOP_DIR)/setup_eco.odb),$(TOP_DIR)/hold_eco.odb),$(TOP_DIR)/routed.odb))
+TOP_FINAL_SWAPS := $(if $(filter 1,$(TOP_FUNCTION_ECO)),$(TOP_DIR)/vt_eco_function_swaps.tcl,$(if $(filter 1,$(TOP_HOLD_ECO)),$(if $(filter 1,$(TOP_SETUP_ECO)),$(if $(filter 1,$(TOP_ROUTED_HOLD_ECO)),$(TOP_DIR)/vt_eco_routed_hold_swaps.tcl,$(TOP_DIR)/register_vt_eco_swaps.tcl),$(TOP_DIR)/vt_eco_hold_swaps.tcl),$(TOP_DIR)/vt_eco_swaps.tcl))
 $(TOP_DIR)/final.hash: $(TOP_FINAL_SOURCE) $(TOP_FINAL_SWAPS) FORCE
 	@flow/scripts/stamp.sh $@ $(TOP_FINAL_SOURCE) $(TOP_FINAL_SWAPS) \
 	  $(TOP_STAGE_COMMON) $(COMMON)/final.tcl
