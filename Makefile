@@ -196,6 +196,7 @@ include flow/tcc_top/top.mk
 include flow/tcc_slice/ir.mk
 
 # Hand-off views of both levels
+include flow/eco.mk
 include flow/views.mk
 
 # ---------------------------------------------------------------------------
@@ -213,17 +214,17 @@ PYTHON_EXE ?= python3
 GATE_DIR := $(BUILD_DIR)/gate
 OWN_CHECKS := scan-shift xprop flat-timing vt-share slice-geometry ir-maps
 
-.PHONY: signoff signoff-build signoff-slice signoff-top $(OWN_CHECKS)
+.PHONY: signoff signoff-build signoff-slice signoff-top signoff-top-eco $(OWN_CHECKS)
 signoff: signoff-build
 	@failed=""; \
-	for target in views signoff-slice signoff-top $(OWN_CHECKS); do \
+	for target in views signoff-slice signoff-top signoff-top-eco $(OWN_CHECKS); do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-signoff-build: $(SLICE_DIR)/final.gds slice-views $(TOP_DIR)/final.gds
+signoff-build: $(SLICE_DIR)/final.gds slice-views $(TOP_DIR)/final.gds eco-final
 
 signoff-slice:
 	signoff run signoff/tcc_slice.toml --record -j $(SIGNOFF_JOBS)
@@ -231,25 +232,30 @@ signoff-slice:
 signoff-top:
 	signoff run signoff/tcc_top.toml --record -j $(SIGNOFF_JOBS)
 
+signoff-top-eco: eco-source
+	signoff run signoff/tcc_top_eco.toml --record -j $(SIGNOFF_JOBS)
+
 # Scan shift through every chain of both netlists, then the same check on broken copies
 scan-shift:
-	python3 scripts/scan_shift.py --slice $(SLICE_DIR)/final.v --top $(TOP_DIR)/final.v \
+	python3 scripts/scan_shift.py --slice $(SLICE_DIR)/final.v --top $(HANDOFF_TOP_DIR)/final.v \
 	  --work $(GATE_DIR)/scan_shift
 	python3 scripts/scan_shift.py --self-test --slice $(SLICE_DIR)/final.v \
 	  --work $(GATE_DIR)/scan_shift_self_test
 
 # Four-state simulations of the top, with the clamps-open case that must fail
 xprop:
-	python3 scripts/xprop.py --self-test --slice $(SLICE_DIR)/final.v --top $(TOP_DIR)/final.v \
+	python3 scripts/xprop.py --self-test --slice $(SLICE_DIR)/final.v --top $(HANDOFF_TOP_DIR)/final.v \
 	  --work $(GATE_DIR)/xprop
 
 # Flat timing across the hierarchy, every mode at the slow and the fast corner
 flat-timing:
-	scripts/flat_timing.sh --threads $(NUM_CORES) $(BUILD_DIR)/flat_timing
+	scripts/flat_timing.sh --threads $(NUM_CORES) --top-netlist $(HANDOFF_TOP_DIR)/final.v \
+	  --top-spef $(HANDOFF_TOP_DIR)/final_CORNER.spef $(BUILD_DIR)/flat_timing
 
 # SLVT share of each level
 vt-share:
-	BUILD_DIR=$(BUILD_DIR) $(PYTHON_EXE) scripts/vt_share.py
+	BUILD_DIR=$(BUILD_DIR) $(PYTHON_EXE) scripts/vt_share.py tcc_slice=$(BUILD_DIR)/signoff/tcc_slice/layout/final.v \
+	  tcc_top=$(BUILD_DIR)/signoff/tcc_top_eco/layout/final.v
 
 # Utilization, outline, channels and pins of the final slice
 slice-geometry:
@@ -257,7 +263,8 @@ slice-geometry:
 
 # Maps of each supply net's drop, from signoff's ir output
 ir-maps:
-	BUILD_DIR=$(BUILD_DIR) $(PYTHON_EXE) scripts/ir_maps.py --level tcc_top $(BUILD_DIR)/ir_maps/tcc_top
+	BUILD_DIR=$(BUILD_DIR) $(PYTHON_EXE) scripts/ir_maps.py --level tcc_top --run $(BUILD_DIR)/signoff/tcc_top_eco \
+	  $(BUILD_DIR)/ir_maps/tcc_top
 	BUILD_DIR=$(BUILD_DIR) $(PYTHON_EXE) scripts/ir_maps.py --level tcc_slice $(BUILD_DIR)/ir_maps/tcc_slice
 
 # Fixed thread count of each layout stage

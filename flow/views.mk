@@ -6,9 +6,9 @@ VIEW_INPUTS := final.odb final.gds final.spef final_slow.spef final_fast.spef or
 VIEW_SCRIPTS := $(addprefix $(COMMON)/,abstract.tcl netlists.tcl mode_sdc.tcl)
 
 view_level_dir_tcc_slice = $(SLICE_DIR)
-view_level_dir_tcc_top = $(TOP_DIR)
+view_level_dir_tcc_top = $(HANDOFF_TOP_DIR)
 view_env_tcc_slice = $(SLICE_ENV)
-view_env_tcc_top = $(TOP_ENV) VIEW_MACRO_DIR=$(VIEWS_DIR)/tcc_slice
+view_env_tcc_top = $(call top_env,$(HANDOFF_TOP_DIR)) VIEW_MACRO_DIR=$(VIEWS_DIR)/tcc_slice
 view_modes_tcc_slice := func shift bist
 view_modes_tcc_top := func slices_off shift bist
 

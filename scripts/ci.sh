@@ -79,7 +79,12 @@ for unit in tests/units/*/run.sh; do
     step "unit_$(basename "$(dirname "$unit")")" bash "$unit"
 done
 step function_slice signoff run signoff/tcc_slice.toml --only lock,design,bench,coverage,mutants --out "$log_dir/function_slice"
-step function_top signoff run signoff/tcc_top.toml --only lock,design,bench,coverage,mutants --out "$log_dir/function_top"
+step function_top signoff run signoff/tcc_top.toml --only lock,design,bench --out "$log_dir/function_top"
+
+# The register port ECO: its patched sources, their unit tests, and its bench, coverage and mutants
+step eco_source make eco-source
+step unit_top_eco make eco-units
+step function_top_eco signoff run signoff/tcc_top_eco.toml --only lock,design,bench,coverage,mutants --out "$log_dir/function_top_eco"
 
 echo "== physical (waiting)"
 wait "$physical_pid"

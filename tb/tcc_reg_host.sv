@@ -171,7 +171,7 @@ module tcc_reg_host (
   int release_latest = 0;
 
   // Acknowledge bound after a reset
-  localparam int RELEASE_ACK_EDGES = 10;
+  localparam int RELEASE_ACK_EDGES = 9;
   int release_edges = 1000;
   string release_pin = "";
   bit release_watch = 1'b0;

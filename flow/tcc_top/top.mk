@@ -28,10 +28,12 @@ TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_ORFS_RESULTS := $(TOP_DIR)/orfs/results/asap7/tcc_top/base
 TOP_ORFS_OBJECTS := $(TOP_DIR)/orfs/objects/asap7/tcc_top/base
 
-TOP_ENV = LEVEL_DIR=$(TOP_DIR) FLOW_VARS=$(TOP_DIR)/orfs_vars.tcl LEVEL_SETTINGS=$(TOP_SETTINGS) \
+# Environment of the top's openroad runs in a level folder
+top_env = LEVEL_DIR=$(1) FLOW_VARS=$(1)/orfs_vars.tcl LEVEL_SETTINGS=$(TOP_SETTINGS) \
   ECO_SETTINGS=$(CURDIR)/flow/tcc_top/eco_settings.tcl \
   FLOW_SDC=$(TOP_SDC) NUM_CORES=$(NUM_CORES) DESIGN_NAME=tcc_top REPO_DIR=$(CURDIR) \
   LEVEL_HOOKS=$(CURDIR)/flow/tcc_top/hooks.tcl
+TOP_ENV = $(call top_env,$(TOP_DIR))
 TOP_RUN = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && \
   $(TOP_ENV) $(TOP_PIN) $(OPENROAD) -no_init -exit -threads $(NUM_CORES)
 
@@ -242,24 +244,24 @@ $(TOP_DIR)/vt_eco_routed_hold_swaps.tcl: export VT_ECO_KEEP_HOLD = 1
 $(TOP_DIR)/vt_eco_routed_hold_swaps.tcl: $(TOP_DIR)/vt_eco_routed_hold.hash
 	$(TOP_RUN) -log $(TOP_DIR)/logs/vt_eco_routed_hold.log $(COMMON)/vt_eco.tcl
 
-# Function ECO on the routed hold ECO's database with its swaps: the
-# register port of af893aa (flow/tcc_top/function_eco/function_eco.tcl,
+# Function ECO on a routed hold ECO's database with its swaps: the
+# register port change of eco/ (flow/tcc_top/function_eco/function_eco.tcl,
 # with the patch that yosys maps from patch.v), then a detailed route of
 # the changed nets as for the routed hold ECO, and a threshold-voltage ECO
-# on the result. The eighteenth build was laid out from the RTL before
-# af893aa and takes it so; a build from synthesis has the change in its
-# netlist already, so the stage is off by default (TOP_FUNCTION_ECO = 1
-# runs it, on a database without the change).
+# on the result. flow/eco.mk runs these stages in the ECO's own folder
+# (TOP_DIR) with TOP_FUNCTION_ECO = 1 on the frozen top's database
+# (FUNCTION_ECO_BASE).
 TOP_FUNCTION_ECO ?= 0
+FUNCTION_ECO_BASE ?= $(TOP_DIR)
 FUNCTION_ECO_DIR := $(CURDIR)/flow/tcc_top/function_eco
-$(TOP_DIR)/function_eco.hash: $(TOP_DIR)/routed_hold_eco.odb $(TOP_DIR)/vt_eco_routed_hold_swaps.tcl FORCE
-	@flow/scripts/stamp.sh $@ $(TOP_DIR)/routed_hold_eco.odb $(TOP_DIR)/vt_eco_routed_hold_swaps.tcl \
-	  $(TOP_DIR)/vt_eco_routed_hold_input.spef $(TOP_STAGE_COMMON) $(COMMON)/eco_procs.tcl \
+$(TOP_DIR)/function_eco.hash: $(FUNCTION_ECO_BASE)/routed_hold_eco.odb $(FUNCTION_ECO_BASE)/vt_eco_routed_hold_swaps.tcl FORCE
+	@flow/scripts/stamp.sh $@ $(FUNCTION_ECO_BASE)/routed_hold_eco.odb $(FUNCTION_ECO_BASE)/vt_eco_routed_hold_swaps.tcl \
+	  $(FUNCTION_ECO_BASE)/vt_eco_routed_hold_input.spef $(TOP_STAGE_COMMON) $(COMMON)/eco_procs.tcl \
 	  $(addprefix $(FUNCTION_ECO_DIR)/,function_eco.tcl patch.v patch.tcl) "$(TOP_DONT_USE)"
 
-$(TOP_DIR)/function_eco_placed.odb: export FUNCTION_ECO_SOURCE = $(TOP_DIR)/routed_hold_eco.odb
-$(TOP_DIR)/function_eco_placed.odb: export FUNCTION_ECO_SWAPS = $(TOP_DIR)/vt_eco_routed_hold_swaps.tcl
-$(TOP_DIR)/function_eco_placed.odb: export FUNCTION_ECO_SPEF = $(TOP_DIR)/vt_eco_routed_hold_input.spef
+$(TOP_DIR)/function_eco_placed.odb: export FUNCTION_ECO_SOURCE = $(FUNCTION_ECO_BASE)/routed_hold_eco.odb
+$(TOP_DIR)/function_eco_placed.odb: export FUNCTION_ECO_SWAPS = $(FUNCTION_ECO_BASE)/vt_eco_routed_hold_swaps.tcl
+$(TOP_DIR)/function_eco_placed.odb: export FUNCTION_ECO_SPEF = $(FUNCTION_ECO_BASE)/vt_eco_routed_hold_input.spef
 $(TOP_DIR)/function_eco_placed.odb: export FUNCTION_ECO_PATCH = $(TOP_DIR)/function_eco_patch.v
 $(TOP_DIR)/function_eco_placed.odb: export FUNCTION_ECO_HOLD_MARGIN_PS = 4
 $(TOP_DIR)/function_eco_placed.odb: export FUNCTION_ECO_SETUP_MARGIN_PS = 2

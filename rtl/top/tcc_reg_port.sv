@@ -7,21 +7,14 @@
 // sees the core side's ready flag.
 //
 // The core side serves a request only while ready. It clears ready in its
-// own reset and while the reg side is in reset. It sets ready again only
-// once it sees the request low and the reg side's view of ready low, that
-// view taken one reg_clk cycle after the reg side saw it and returned
-// through two flops, and, after its own reset, once 40 core_clk cycles have
-// passed. The reg side raises or holds the request only on a view of ready
-// at 1, so at an edge where the returned view is 0 the request is 0 too, and
-// stays 0 until ready is back. The 40 cycles make the returned view one that
-// the reg side took after the reset, even when a second reset follows
-// closely on a first. The core side thus never serves the request that was
-// up when it lost its state, nor one that the reg side raised before it saw
-// ready fall. The reg side takes an acknowledge only while the core side
-// shows ready. When ready falls under an outstanding request, the reg side
-// lowers the request and raises it again once ready is back and the old
-// acknowledge has fallen, so the access is served after the release and
-// acknowledged once. reg_ack, once up, holds until reg_req falls.
+// own reset and while the reg side is in reset, and sets it again only once
+// it sees the request low and the reg side's view of ready low, so it never
+// serves the request that was up when it lost its state, nor one that the
+// reg side raised before it saw ready fall. The reg side takes an acknowledge only while the core
+// side shows ready. When ready falls under an outstanding request, the reg
+// side lowers the request and raises it again once ready is back and the
+// old acknowledge has fallen, so the access is served after the release
+// and acknowledged once. reg_ack, once up, holds until reg_req falls.
 
 module tcc_reg_port (
   input  logic        reg_clk,
@@ -50,15 +43,12 @@ module tcc_reg_port (
   logic [31:0] host_write_data;
   logic        ack_sync;
   logic        ready_sync;
-  logic        ready_seen;
   logic        ack_take;
 
   logic        request_sync;
   logic        reg_up_sync;
   logic        ready_echo;
   logic        core_ready;
-  logic [5:0]  settle_count;
-  logic        settled;
   logic        captured;
   logic        ack_core;
   logic [31:0] read_data_core;
@@ -91,11 +81,6 @@ module tcc_reg_port (
     .data_in  (core_ready),
     .data_out (ready_sync)
   );
-
-  // The reg side's view of ready a cycle later, which the core side gets back
-  always_ff @(posedge reg_clk) begin
-    ready_seen <= ready_sync;
-  end
 
   // An acknowledge counts only under the request and while the core side
   // shows ready
@@ -146,21 +131,9 @@ module tcc_reg_port (
   // there before the core side serves again
   tcc_sync u_ready_echo_sync (
     .clk      (core_clk),
-    .data_in  (ready_seen),
+    .data_in  (ready_sync),
     .data_out (ready_echo)
   );
-
-  // Count 40 cycles after a core reset, which cover the ready return from a
-  // reg_clk edge after the reset
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      settle_count <= '0;
-    end else if (!settled) begin
-      settle_count <= settle_count + 6'd1;
-    end
-  end
-
-  assign settled = settle_count[5] && settle_count[3];
 
   // Become ready once the reg side is out of reset, has seen ready low, and
   // no request is up. Then capture the held fields, perform the access, and
@@ -171,7 +144,7 @@ module tcc_reg_port (
       captured <= 1'b0;
       ack_core <= 1'b0;
     end else if (!core_ready) begin
-      core_ready <= settled && !request_sync && !ready_echo;
+      core_ready <= !request_sync && !ready_echo;
     end else if (!request_sync) begin
       captured <= 1'b0;
       ack_core <= 1'b0;

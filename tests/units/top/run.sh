@@ -58,7 +58,7 @@ bench() {
   fi
 }
 
-wanted=${*:-lint reg_port reg_port_crossing record_fifo merge distributor bist}
+wanted=${*:-lint reg_port record_fifo merge distributor bist}
 
 for test in $wanted; do
   case $test in
@@ -73,19 +73,6 @@ for test in $wanted; do
       ;;
     reg_port)
       bench reg_port "" $cells $common "$top/tcc_reg_port.sv" "$top/tcc_regfile.sv" "$here/tb_reg_port.sv"
-      ;;
-    reg_port_crossing)
-      # Short core resets against accesses, with an ideal synchronizer, with
-      # one crossing on core_clk taking its changes an edge late, and with
-      # every synchronizer taking late changes at random at the edge or the next
-      crossing="$here/tcc_sync_skew.sv $repo/rtl/common/tcc_reset_sync.sv $top/tcc_reg_port.sv $here/tb_reg_port_crossing.sv"
-      bench reg_port_crossing "" $cells $crossing
-      bench reg_port_crossing.late_request "+sync_late=u_request_sync" $cells $crossing
-      bench reg_port_crossing.late_echo "+sync_late=u_ready_echo_sync" $cells $crossing
-      bench reg_port_crossing.late_reg_up "+sync_late=u_reg_up_sync" $cells $crossing
-      for seed in 1 2 3; do
-        bench "reg_port_crossing.random$seed" "+sync_random=$seed" $cells $crossing
-      done
       ;;
     record_fifo)
       bench record_fifo "" $cells "$macro" $common "$top/tcc_record_fifo.sv" "$here/tb_record_fifo.sv"
