@@ -3,7 +3,8 @@ Hand-off views
 
 Both levels are handed over as a set of views written from their final databases. ``make views``
 writes them into ``build/views/tcc_slice/`` and ``build/views/tcc_top/`` and then checks each set
-against its database. It builds nothing: when a level's final database, GDS, SPEF or flow settings
+against its database. The top's views come from the register port ECO's final database
+(``build/tcc_top_eco/``), the top that is handed over. It builds nothing: when a level's final database, GDS, SPEF or flow settings
 are missing, it stops and names the file. ``make signoff`` runs it right after the build.
 
 Files

@@ -35,3 +35,8 @@ eco-final: eco-synth $(TOP_DIR)/routed_hold_eco.odb $(TOP_DIR)/vt_eco_routed_hol
 # Unit tests of the top on the patched copy
 eco-units: $(ECO_DIR)/design.json
 	BUILD_DIR=$(ECO_DIR)/units bash $(ECO_DIR)/src/tests/units/top/run.sh
+
+# Layout picture of the ECO's GDS, routing layers up to M7
+.PHONY: eco-gds-picture
+eco-gds-picture: $(ECO_TOP_DIR)/final.gds
+	$(PYTHON_EXE) flow/scripts/gds_picture.py $< runs/tcc_top_final.png M7

@@ -142,3 +142,9 @@ tcc_top_routed_hold_eco_18,tcc_top,routed_hold_eco,6ee523a,5.3,0.0,4.0,,,,on the
 tcc_top_routed_hold_route_18,tcc_top,eco_route,1c6f99c,,,,0,0,,attempt 1 (104 nets) stopped on DRT-1231 at three untouched u_distributor register pins; attempt 2: 88924 signal nets freed with the clock wires kept; new global route without overflow; 0 violations after eight iterations in 70 min at 12 threads (peak 24.4 GB)
 tcc_top_vt_eco_routed_hold_18,tcc_top,vt_eco_routed_hold,3feaa4e,7.0,0.0,1.1,,,,extracted wires of the routed hold ECO: -2.8 ps before; 4 cells in u_merge to SLVT; none undone for hold
 tcc_top_final_18,tcc_top,final,3feaa4e,7.0,0.0,1.1,,,,90768 cells; SLVT 14.4 %
+tcc_top_function_eco_19,tcc_top_eco,function_eco,1db1e66,7.0,0.0,4.1,,,,on the eighteenth build's routed hold ECO database with its swaps (+7.0/+1.1 ps): ready_seen and 6 settle_count flops with 19 patch cells and 1 inverter; 13 hold buffers on endpoints under 4 ps; 40 cells legalized alone (at most 1.9 um); 62 nets freed (2 clock leaves); estimate before routing
+tcc_top_function_eco_route_19,tcc_top_eco,eco_route,1db1e66,,,,0,0,,attempt 1 of 62 nets: 81/19/16/0 violations in 25 min at 12 threads (peak 23.8 GB); no DRT-1231
+tcc_top_vt_eco_function_19,tcc_top_eco,vt_eco_function,1db1e66,7.0,0.0,4.1,,,,extracted wires of the function ECO; no swap
+tcc_top_final_19,tcc_top_eco,final,a3d179f,7.0,0.0,4.1,,,,90808 cells; SLVT 14.4 %; in build/tcc_top_eco after the stages moved there
+tcc_top_eco_signoff_19,tcc_top_eco,signoff,e6db984,2.1,0.0,4.1,,1442,13567.7,whole recorded run at -j 10 in 75 min in the slice's build folder: SIGNOFF OPEN 29 passed; drc open on M4.W.3 (tool); frozen 7 of 7; equiv; crossings; gatesim; slack 81 of 81; power 324.9 mW; IR 1.93 % at most
+tcc_slice_signoff_19,tcc_slice,signoff,a3d179f,16.8,0.0,11.3,,0,5436.1,whole recorded run at -j 4 in 37 min: SIGNOFF PASS 28 passed
