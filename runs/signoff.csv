@@ -42,3 +42,23 @@ tcc_top,setup_slack_ns,0.00331
 tcc_top,synth_cells,70821
 tcc_top,timed_endpoints,149947
 tcc_top,wire_length_um,813646
+tcc_top_eco,bench_nets_per_cycle,16
+tcc_top_eco,bench_nets_per_cycle_at_16_bits,15.9377
+tcc_top_eco,bench_nets_per_cycle_slice_at_32_bits,16
+tcc_top_eco,bench_nets_per_cycle_slice_at_40_bits,12.79
+tcc_top_eco,bench_peak_end_ns,34220.3
+tcc_top_eco,bench_peak_start_ns,31553.3
+tcc_top_eco,bench_record_bits_per_net,15.0317
+tcc_top_eco,cell_area_um2,13567.7
+tcc_top_eco,core_area_um2,135070
+tcc_top_eco,die_area_um2,137560
+tcc_top_eco,excepted_endpoints,658
+tcc_top_eco,exceptions,22
+tcc_top_eco,hold_slack_ns,0.004103
+tcc_top_eco,max_delays_ns,8.27903
+tcc_top_eco,period_ns,0.889
+tcc_top_eco,power_mw,324.888
+tcc_top_eco,setup_slack_ns,0.002093
+tcc_top_eco,synth_cells,71426
+tcc_top_eco,timed_endpoints,150003
+tcc_top_eco,wire_length_um,813750
